@@ -1,0 +1,371 @@
+Bazaruto-CME interface
+======================
+
+Bazaruto-CME takes packet descriptors from four MAC groups of 25 ports each and
+delivers them to the host DMA engine as one stream, ordered by time. This note
+gives what is seen at the ports of both levels (``cme_top`` and its partition
+``cme_channel``) and at the configuration registers, closely enough to write a
+testbench from it. The units, the floorplan and the budgets are in the
+Bazaruto-CME plan.
+
+Descriptors
+-----------
+
+A descriptor is 56 bits wide.
+
+=========== ============ ==================================================
+Bits        Field        Meaning
+=========== ============ ==================================================
+[55:24]     ``ts``       Timestamp in ns, wraps every 2^32 ns
+[23:17]     ``port``     Capture port 0 to 99; 126 and 127 are reserved
+[16:0]      ``handle``   Opaque to the engine, carried unchanged
+=========== ============ ==================================================
+
+* Port 127 marks a time report. Its ``ts`` is the group's current time. It
+  travels in order with the group's descriptors and is never stored or
+  delivered.
+* Port 126 marks a status record, which the top inserts in the host stream.
+  A group must not send port 126. If it does, the descriptor is carried like
+  any other.
+* Every other port number is carried unchanged.
+
+Calendar
+--------
+
+Time is cut into slots of 64 ns, so the slot of a descriptor is
+``ts[31:6]``. The calendar is the window of ``BUCKETS`` open slots that starts
+at the base, the oldest open slot. ``BUCKETS`` is a parameter of the partition
+(planned 32, allowed 16 to 34). Because the timestamp wraps, every comparison
+is made relative to the base:
+
+* the slot offset of a descriptor is ``rel = (ts[31:6] - base) mod 2^26``;
+* a descriptor with ``rel < BUCKETS`` is accepted;
+* a descriptor with ``rel >= 2^25`` is late, and one with
+  ``BUCKETS <= rel < 2^25`` is early;
+* group times are compared as signed 32-bit differences from the start of the
+  base slot, ``base * 64``.
+
+Late and early descriptors are dropped and counted. A descriptor is also
+dropped and counted as full when its partition already holds 32 descriptors of
+its slot, or when every bank of its partition is full. Until the base has been
+loaded after a core reset, every descriptor is late.
+
+The host stream is ordered by the key ``(rel, ts[5:0], port)``, ascending,
+where ``rel`` is taken against the base at the time the slot was open.
+Descriptors with equal keys may leave in either order. Status records are not
+ordered by key. They leave between slots.
+
+Closing slots
+^^^^^^^^^^^^^
+
+The slot sequencer in the top keeps the latest time reported by each group.
+Let ``d`` be the smallest signed difference ``time - base * 64`` over the
+enabled groups that have reported since the core reset. The base slot is
+closed once ``d >= 64 + guard``, that is, once every enabled group's reported
+time is past the end of the base slot by at least the guard. The close moves
+the base by one slot. At most one close is in progress at a time, and the
+sequencer issues none while ``enable`` is 0, while no group is enabled, or
+while a base write is in progress.
+
+A slot's descriptors reach the host in key order once the slot is closed. A
+slot with no descriptors costs a few core cycles.
+
+Lateness tolerance
+^^^^^^^^^^^^^^^^^^
+
+Each enabled group must send a time report at least every 256 ns. A group's
+descriptors are then never dropped as early while the group is less than
+
+``64 * BUCKETS - guard - 64 - 256 - 64`` ns
+
+ahead of the slowest enabled group. The terms are the window, the guard, the
+partly elapsed base slot, the longest interval between time reports and the
+time from a report to the close that it allows. With 32 buckets and the
+default guard of 128 ns the tolerance is 1,536 ns. A descriptor older than the
+end of its group's latest report less the guard can be late.
+
+Base
+^^^^
+
+After a core reset the base is not set. Once every enabled group has sent a
+time report, the sequencer loads the base with the slot of the smallest
+reported time (compared as signed differences). A base write command sets the
+base directly. It is accepted only while no descriptor is stored in any
+partition and none is on its way from the asynchronous FIFO to a bank. Before
+the test the top stops every partition from taking new descriptors, and lets
+those in flight be stored. If the calendar is not empty the write is refused
+and a status record reports it. The partitions resume in either case.
+
+Top ``cme_top``
+---------------
+
+Ports
+^^^^^
+
+=================== ====== ======== ==========================================
+Port                Dir    Clock    Function
+=================== ====== ======== ==========================================
+``core_clk``        in              800 MHz core clock
+``core_rst_n``      in     async    Core reset, active low
+``grp_clk0..3``     in              312.5 MHz group clocks, asynchronous
+``grp_rst_n0..3``   in     async    Group resets, active low
+``grpN_valid[1:0]`` in     grpN     Lane valids, bit 1 only with bit 0
+``grpN_data[111:0]``in     grpN     Lane 0 in [55:0], lane 1 in [111:56]
+``grpN_ready``      out    grpN     Group N can take a word
+``host_valid[1:0]`` out    core     Lane valids, bit 1 only with bit 0
+``host_data[111:0]``out    core     Lane 0 in [55:0], lane 1 in [111:56]
+``host_ready``      in     core     Host takes the word
+``cmd_valid``       in     core     Command word valid
+``cmd_data[31:0]``  in     core     Command word
+``scan_en``         in     scan     Scan shift enable
+``scan_in[19:0]``   in     scan     Chains 0 to 15 are the partitions' (four
+                                    each, partition N on 4N to 4N+3), 16 to
+                                    19 the top's own
+``scan_out[19:0]``  out    scan     Chain outputs, numbered as ``scan_in``
+=================== ====== ======== ==========================================
+
+Group bus
+^^^^^^^^^
+
+A word is transferred at a rising edge of ``grp_clkN`` where ``grpN_ready``
+and ``grpN_valid[0]`` are both high. Lane 0 comes before lane 1. ``valid[1]``
+without ``valid[0]`` is not allowed. Each lane carries a descriptor or a time
+report. A group sustains two descriptors per group cycle, 625 M/s, against a
+need of 390 M/s for 25 ports of minimum-size frames.
+
+``grpN_ready`` is low while either reset of the group's FIFO is asserted and
+while the FIFO has no room. It falls asynchronously when ``core_rst_n`` or
+``grp_rst_nN`` falls, so no word is taken once a reset has started.
+
+Host port
+^^^^^^^^^
+
+A word is transferred at a rising edge of ``core_clk`` where ``host_ready``
+and ``host_valid[0]`` are high. The outputs are registered and hold while
+``host_ready`` is low. Lane 0 comes before lane 1 in the order of the stream.
+The engine delivers up to two descriptors per core cycle. The output FIFO
+holds 1,024 words of two lanes. When it is full the merge stops, the
+partitions' streams stop under their credits, their drain walks stop, and
+later slots are not closed. Descriptors then collect in the calendar, and
+once it is full further descriptors are dropped as full or early.
+
+Command stream
+^^^^^^^^^^^^^^
+
+``cmd_valid`` has no backpressure, and the decoder takes one word in every
+cycle. A packet is a header word, with bit 31 set, followed by the payload
+words of its opcode, with bit 31 clear.
+
+====== =========== ======= ===========================================
+Opcode Name        Payload Action
+====== =========== ======= ===========================================
+0      NOP         0       None
+1      SET_GUARD   0       ``guard = hdr[9:0]`` (ns)
+2      SET_ENABLE  0       ``enable = hdr[4]``, ``mask = hdr[3:0]``
+3      SET_BASE    1       Base write of ``payload[25:0]``
+4      READ_COUNT  0       Request a status record of counter
+                           ``hdr[4:0]``
+5-15   (reserved)  0       None
+====== =========== ======= ===========================================
+
+The opcode is ``hdr[30:27]``. Other header bits are ignored.
+
+* A payload word (bit 31 clear) that no open packet expects is discarded and
+  counts in the command error counter.
+* A header that arrives while a payload word is still expected abandons the
+  open packet (the abandoned packet has no effect and is not counted) and
+  starts its own.
+* ``cmd_valid`` must be low during a core reset. Words before the fourth
+  rising edge of ``core_clk`` at which ``core_rst_n`` is high are ignored. The
+  word at that fourth edge is taken.
+* A SET_BASE takes effect, or is refused, within 32 core cycles of its
+  payload word. Descriptors arriving meanwhile wait in the group FIFOs.
+
+Registers
+^^^^^^^^^
+
+======== ======= ======= =====================================================
+Name     Bits    Reset   Function
+======== ======= ======= =====================================================
+guard    10      128     Margin in ns between a slot's end and its close
+enable   1       1       Slot sequencer runs
+mask     4       0xF     Bit N enables group N
+base     26      unset   Oldest open slot, written by SET_BASE only when empty
+======== ======= ======= =====================================================
+
+A disabled group's time reports do not count for closing or loading the base,
+and its descriptors are discarded without being counted. Its FIFO keeps
+draining, so ``grpN_ready`` stays high.
+
+Counters
+^^^^^^^^
+
+Counters are 32 bits, wrap, and are cleared only by a core reset.
+
+========== ==============================================================
+Index      Counts
+========== ==============================================================
+4N + 0     Group N descriptors dropped as late
+4N + 1     Group N descriptors dropped as early
+4N + 2     Group N descriptors dropped as full
+4N + 3     Group N descriptors accepted (stored in a bank)
+16         Command payload words discarded without a packet
+========== ==============================================================
+
+Time reports and discarded descriptors of a disabled group are not counted.
+Every descriptor of an enabled group that enters the core side of its
+partition is counted exactly once.
+
+Status records
+^^^^^^^^^^^^^^
+
+A status record is a descriptor with ``port`` 126.
+
+============== ===============================================================
+Field          Value
+============== ===============================================================
+``ts``         Counter value, or the refused base in bits [25:0]
+``handle``     Bits [16:12] are the code, bits [11:0] are 0
+code 0 to 16   Counter of that index, value when the record is sent
+code 31        A SET_BASE was refused
+============== ===============================================================
+
+Each code has one pending flag. A request sets it, and the record clears it
+when it is sent. A request that arrives while its flag is set adds no record,
+so repeated reads of one counter before its record leaves are answered by one
+record, with the value at the time it is sent. Records are sent only between
+slots: after the four end tokens of a slot have been taken and before any
+descriptor of the next slot. Pending records are then sent one per cycle,
+code 31 first and then by ascending counter index. Records are not sent while
+the output FIFO is full, and none leaves before a slot boundary, so with the
+sequencer stopped no record is sent.
+
+Resets
+^^^^^^
+
+========================= ====================================================
+Event                     Result
+========================= ====================================================
+``core_rst_n`` low        Every ``grpN_ready`` falls at once. The core logic
+                          of the top and all partitions resets: calendar,
+                          sorters, queues, output FIFO, counters, registers
+                          and base. ``host_valid`` is 0. The group sides of
+                          the FIFOs reset after a handshake. Stored
+                          descriptors are lost and not counted.
+``grp_rst_nN`` low        ``grpN_ready`` falls at once. Group N's FIFO is
+                          emptied and the words in it are lost uncounted.
+                          Nothing else changes: descriptors of group N that
+                          are already stored are delivered, and the group's
+                          last time report still counts.
+Release                   ``grpN_ready`` rises only when both sides of the
+                          FIFO are out of reset. The first word may be sent
+                          in the first cycle in which ``grpN_ready`` is high.
+========================= ====================================================
+
+Each reset must stay low for at least 32 ns, which is ten cycles of a group
+clock and 26 cycles of ``core_clk``. Both clocks must run during a reset. The
+length covers the synchronizers and the handshake between the two sides of a
+FIFO. The resets may be asserted and released in any order and at any time.
+
+In shift mode (``scan_en`` high) the resets are held inactive.
+
+Ordering where requests meet
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+============================================ ================================
+Requests                                     Outcome
+============================================ ================================
+Two descriptors with equal keys              Either order
+Two appends to one bucket and one bank in    Both stored, in arrival order;
+consecutive cycles                           the second sees the first's tail
+A walk read and an append on one bank in     The walk reads, and the append
+one cycle                                    goes to another bank or waits
+Equal heads at the merge                     Either order
+Output FIFO read and write on one SRAM       The write waits in the staging
+                                             buffer; both complete, order kept
+Base write with descriptors stored           Refused, code 31 record
+Base write with the calendar empty           Accepted; descriptors that
+                                             arrive after it are checked
+                                             against the new base
+A close and a descriptor in the pipeline     The close is ordered with the
+                                             descriptors: those ahead of it
+                                             are checked against the old
+                                             base, those behind it against
+                                             the new base
+Several requests of one counter's record     One record
+Payload word without a header                Discarded and counted
+============================================ ================================
+
+Partition ``cme_channel``
+-------------------------
+
+The partition is hardened once and placed four times. Every port except the
+clocks and resets is driven by, or captured in, a flip-flop next to its pin.
+
+=================== ====== ======== ============================================
+Port                Dir    Clock    Function
+=================== ====== ======== ============================================
+``core_clk``        in              Core clock
+``core_rst_n``      in     async    Core reset, active low
+``grp_clk``         in              Group clock
+``grp_rst_n``       in     async    Group reset, active low
+``grp_valid[1:0]``  in     grp      As ``grpN_valid``
+``grp_data[111:0]`` in     grp      As ``grpN_data``
+``grp_ready``       out    grp      As ``grpN_ready``
+``seq_close``       in     core     One-cycle pulse: close the base slot
+``seq_hold``        in     core     Take no new descriptor from the FIFO
+``seq_base_load``   in     core     One-cycle pulse: base = ``seq_base``
+``seq_base[25:0]``  in     core     Base for ``seq_base_load``
+``seq_time[31:0]``  out    core     Latest time report stored behind its
+                                    descriptors
+``seq_time_valid``  out    core     A time report has passed since reset
+``seq_progress[1:0]``out   core     Closes completed, mod 4
+``seq_empty``       out    core     No descriptor stored or on its way
+``mrg_valid``       out    core     Stream entry valid
+``mrg_end``         out    core     The entry is the slot's end token
+``mrg_data[55:0]``  out    core     Descriptor
+``mrg_credit``      in     core     One-cycle pulse: one queue entry freed
+``cfg_enable``      in     core     Group enabled
+``cnt_late``        out    core     One-cycle pulse per late drop
+``cnt_early``       out    core     One-cycle pulse per early drop
+``cnt_full``        out    core     One-cycle pulse per full drop
+``cnt_accept``      out    core     One-cycle pulse per stored descriptor
+``scan_en``         in     scan     Scan shift enable
+``scan_in[3:0]``    in     scan     Chains 0 to 2 on core_clk, 3 on grp_clk
+``scan_out[3:0]``   out    scan     Chain outputs
+=================== ====== ======== ============================================
+
+Sequencer interface
+^^^^^^^^^^^^^^^^^^^
+
+* ``seq_time`` changes only when a time report reaches the append stage, so
+  every descriptor that came before the report in the group's stream has been
+  stored or dropped by then.
+* The top issues ``seq_close`` only when ``seq_progress`` of every partition
+  equals the count of closes it has issued, mod 4. The partition latches the
+  base bucket's four tails when the close reaches the append stage, moves its
+  base, walks the slot and counts the close in ``seq_progress`` once the last
+  read of the walk is done.
+* ``seq_base_load`` is issued only while ``seq_hold`` is high and
+  ``seq_empty`` has been seen high. The partition loads the base and restarts
+  its bucket numbering at bucket 0.
+* ``seq_empty`` is high when no descriptor is stored in the banks, none is
+  between the FIFO and the banks, and no walk is in progress. It is
+  registered, so it lags by a cycle.
+
+Stream
+^^^^^^
+
+For every close the partition sends the slot's descriptors in key order,
+then one entry with ``mrg_end`` high. An empty slot sends only the end token.
+The partition starts with 32 credits after a core reset, spends one on every
+entry it sends, end tokens included, and gets one back with each
+``mrg_credit`` pulse. A slot holds at most 32 descriptors in one partition.
+
+Events
+^^^^^^
+
+Each descriptor of an enabled group that leaves the partition's FIFO gives
+exactly one of ``cnt_late``, ``cnt_early``, ``cnt_full`` or ``cnt_accept``,
+at most one event per cycle. A disabled group's descriptors and every time
+report give none.
