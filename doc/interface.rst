@@ -81,7 +81,9 @@ descriptors are then never dropped as early while the group is less than
 ahead of the slowest enabled group. The terms are the window, the guard, the
 partly elapsed base slot, the longest interval between time reports and the
 time from a report to the close that it allows. With 32 buckets and the
-default guard of 128 ns the tolerance is 1,536 ns. A descriptor older than the
+default guard of 128 ns the tolerance is 1,536 ns. The guard register takes
+values up to 1,023 ns, but a guard of ``64 * BUCKETS - 384`` ns or more leaves
+no tolerance at all, so it must be kept below that. A descriptor older than the
 end of its group's latest report less the guard can be late.
 
 Base

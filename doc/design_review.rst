@@ -1,0 +1,154 @@
+Bazaruto-CME design review
+==========================
+
+The plan was reviewed twice by working concrete cases through it and
+recomputing its budgets. Rows R1 to R12 come from the first review and S1 to S6
+from the second, and every fix listed is in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A slot ordered group after group comes out of each stream at one per
+       cycle. With 8-entry merge queues a slot then takes 68 to 85 cycles
+       against 51.2, and the backlog ends in early drops.
+     - serious
+     - Each merge queue holds a whole slot and its end token (32 entries and
+       32 credits) and fills while the slot before it merges.
+     - ``+test=workload``, ``FIGURE descriptors_per_cycle`` of at least 1.86
+   * - R2
+     - With (100, 3) then (101, 4) in queue 0, (200, 30) in queue 1 and 300 at
+       the other heads, picking the two smallest heads sends 100, 200, 101.
+     - serious
+     - Each queue shows two entries. The second pick is the smallest of the
+       other heads and the entry behind the first pick.
+     - ``+test=merge_appends``, order check of the scoreboard in all runs
+   * - R3
+     - After the close of slot S, slot S + 32 appends to the bucket being
+       walked. A walk to the live tail sends those descriptors 2 us early, and
+       moving the head to the live tail loses them.
+     - serious
+     - The four tails are latched at the close, the walk stops there and
+       leaves the head at the latched tail.
+     - ``+test=lag``
+   * - R4
+     - Entry 17 granted in cycle N is offered again in cycle N + 1, because the
+       search ran on the bitmap before the bit cleared. Two lists then share
+       one entry.
+     - serious
+     - Each bank keeps its two lowest free entries ready.
+     - ``+test=merge_appends``, loss and duplicate checks of the scoreboard
+   * - R5
+     - At 40 buckets a partition needs 25 x 41 = 1,025 entries against 864, so
+       a lagging group is dropped as full inside the window.
+     - serious
+     - ``BUCKETS`` is limited to 16 to 34 by 25 (B + 1) <= 4 (256 - B), and the
+       arbiter skips a full bank.
+     - ``+test=lag`` at 32 buckets, no full drops
+   * - R6
+     - Group 0 at 0xFFFF_FF00 and the others at 0x0000_0040. An unsigned
+       minimum closes slots early and drops group 0 as late, and an unsigned
+       key puts descriptors after the wrap first.
+     - serious
+     - Slots are compared mod 2^26 from the base, times as signed differences
+       mod 2^32, and the key is (offset, ``ts[5:0]``, ``port``).
+     - ``+test=wrap``
+   * - R7
+     - Base 1000 with 20 descriptors in slot 1030. Writing 998 sends them 2 us
+       early, and writing 1003 leaves three slots in buckets that now mean other
+       slots.
+     - serious
+     - The base is loaded from the first minimum time after reset, or by
+       command only while the calendar is empty. Otherwise the write is
+       refused with a code 31 record.
+     - ``+test=commands``
+   * - R8
+     - After ``core_rst_n`` falls, ``grp_ready`` stays high for 2 to 3 group
+       cycles and up to 6 descriptors enter a FIFO whose reader is in reset.
+       Command words in reset are lost, and a reset inside a packet turns a
+       payload word into a header.
+     - serious
+     - ``grp_ready`` falls in the cycle either reset is asserted, and release
+       is sequenced. ``cmd_valid`` must be low in reset, headers carry a flag,
+       and orphan payload words are discarded and counted.
+     - ``+test=resets +seed=3``
+   * - R9
+     - The far sinks of partition 3 sit 450 to 490 ps from the port, so a
+       150 ps offset there reaches 600 to 640 ps.
+     - serious
+     - 250 ps to a partition pin and 300 ps inside. An offset is added delay,
+       allowed only where the flat insertion stays within 600 ps in the
+       farthest copy. The one-cycle loops need no offsets.
+     - Flat clock insertion and skew script at each corner
+   * - R10
+     - Group buses registered at the top would put four ``grp_clk`` domains
+       among the four top chains.
+     - minor
+     - The group buses pass through buffers to the registered partition pins,
+       so the top has only ``core_clk`` flops.
+     - Scan shift simulation, chain check in CI
+   * - R11
+     - The 52% left the SRAMs out. Counted as OpenROAD and sign-off count it,
+       the partition was at 66%.
+     - minor
+     - Utilization counts cells and macros over the core at the first
+       placement, giving 81 x 162 um and 410 x 200 um.
+     - Floorplan check in CI on the placed partition
+   * - R12
+     - With 32 buckets and a 128 ns guard a descriptor 1,920 ns ahead of the
+       slowest group is already early, not at 2,048 ns.
+     - minor
+     - The tolerance is stated with the guard subtracted (extended by S5).
+     - ``+test=lag``, drop counts against the tolerance
+   * - S1
+     - A descriptor of slot 100 passes the window check and the close of 100
+       latches the tails in the next cycle. The descriptor is then written
+       behind the latched tail and leaves 2 us later with slot 132.
+     - serious
+     - The close passes through the slot-index-to-append pipeline in order
+       with the descriptors and latches the tails at the append stage.
+       Descriptors behind it are checked against the new base.
+     - ``+test=close_race``
+   * - S2
+     - A group reset asserted asynchronously into running core logic resets
+       some bits of the read pointer and not others, and a stale word is
+       delivered twice.
+     - serious
+     - The group reset reaches the core side through a synchronizer. The read
+       side stops and resets first, and the write pointer is held until that
+       is acknowledged. The minimum reset length includes the handshake.
+     - ``+test=resets +seed=3``
+   * - S3
+     - The IR analysis of the top had power figures for its own SRAMs only,
+       none for the four partitions.
+     - serious
+     - The top takes the power of each partition from the partition's
+       sign-off run, which is the default of the sign-off tool for a hardened
+       block.
+     - IR check of the top, not run yet
+   * - S4
+     - A base write can move the base under a descriptor that is being
+       appended.
+     - serious
+     - A base write holds the intake of all partitions, lets the appends in
+       flight finish, then tests for an empty calendar and loads or refuses.
+     - ``+test=commands``
+   * - S5
+     - The lateness tolerance ignored the interval between time reports.
+     - minor
+     - Reports are required at least every 256 ns, and that interval and the
+       64 ns from report to close come off the tolerance.
+     - ``+test=lag``
+   * - S6
+     - Counter reads can arrive faster than status records can leave.
+     - minor
+     - One pending flag per counter and one for a refused base write. Repeated
+       requests before the record leaves give one record with the value when
+       sent.
+     - ``+test=commands``

@@ -1,0 +1,540 @@
+Bazaruto-CME plan
+=================
+
+Bazaruto-CME is the calendar merge engine of a 100-port capture aggregator.
+It takes timestamped packet descriptors from four MAC groups of 25 ports each
+and hands them to the host DMA engine as one stream in time order. We build it
+in ASAP7 at 800 MHz on two levels. The channel partition ``cme_channel`` is
+hardened once and placed four times, one copy per MAC group. It sorts its
+group's descriptors into 64 ns time slots, kept as linked lists in four SRAM
+banks, and streams each closed slot out in key order. The top ``cme_top``
+decides when a slot closes, merges the four sorted streams at two descriptors
+per core cycle, buffers them in a 1,024-word output FIFO and decodes the
+command stream. Ports and registers are specified in the Bazaruto-CME
+interface and are not repeated here.
+
+Descriptors and calendar
+------------------------
+
+The slot of a descriptor is ``ts[31:6]``. Because the timestamp wraps every
+4.3 s, no comparison in the design uses raw values:
+
+* slots are compared by their offset from the base, ``(slot - base) mod 2^26``
+* group times are compared as signed 32-bit differences from ``base * 64``
+* the output key is ``(offset, ts[5:0], port)``
+
+The calendar is a window of ``BUCKETS`` open slots that starts at the base.
+Each bank keeps one linked list per bucket. The bucket of a slot is the base
+bucket plus the slot offset, reduced by one conditional subtraction, so no
+divider is needed and ``BUCKETS`` need not be a power of two.
+
+Drops
+^^^^^
+
+A descriptor of an enabled group that leaves the FIFO is counted once at the
+top, as accepted, late, early or full:
+
+* late if its offset is 2^25 or more, and always before the first base load
+  after a core reset
+* early if its offset is ``BUCKETS`` or more but below 2^25
+* full if its partition already holds 32 descriptors of its slot, or if no bank
+  of the partition has a free entry
+
+The cap of 32 comes from the sorter, the slot buffer halves and the merge
+credits, which all hold 32 entries. A 10GbE port starts at most one
+minimum-size frame in 67.2 ns, so normal traffic brings at most 25 descriptors
+per slot to a partition. Only a faulty group reaches the cap.
+
+Sizing BUCKETS
+^^^^^^^^^^^^^^
+
+Each bucket owns one reserved entry per bank as its tail, which leaves
+``4 * (256 - BUCKETS)`` entries in a partition. They must hold 25 descriptors
+in each open slot and in the slot being drained:
+
+``25 * (BUCKETS + 1) <= 4 * (256 - BUCKETS)``, which gives ``BUCKETS <= 34``
+
+The accepted range starts at 16, so ``BUCKETS`` may be 16 to 34. We plan 32
+(825 entries needed against 896) and fix the value after the first synthesis.
+A group that sends more than 25 descriptors per slot for long can still use up
+the banks, and its excess is then dropped as full.
+
+Closing and lateness tolerance
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The sequencer closes the base slot once all enabled groups have reported a
+time at least ``guard`` past the end of that slot (the Bazaruto-CME interface,
+section Closing slots). Each enabled group must report its time at least every
+256 ns. A group then sees no early drops while it is less than the tolerance
+ahead of the slowest enabled group:
+
+=================== ======= ================================================
+Term                ns      Reason
+=================== ======= ================================================
+window              +2,048  ``64 * BUCKETS`` at 32 buckets
+guard               -128    Reset value of ``guard``
+base slot           -64     The base slot may have almost fully elapsed
+report interval     -256    Longest time between two reports
+report to close     -64     Report to sequencer, close back to partitions
+tolerance           1,536   ``64 * BUCKETS - guard - 64 - 256 - 64``
+=================== ======= ================================================
+
+Note that at 16 buckets the tolerance is ``640 - guard``, so a guard above
+640 ns leaves none.
+
+Channel partition
+-----------------
+
+The intake runs on ``grp_clk`` and everything else on ``core_clk``.
+
+=============== ==============================================================
+Unit            Function
+=============== ==============================================================
+intake          Group bus captured in flops at the pins
+async FIFO      8 words of 114 bits, Gray pointers through ``cme_sync``
+slot index      One descriptor per core cycle, window check, bucket
+append arbiter  One bank per append, rotating per bucket
+bank (x4)       ``cme_sram_256x64`` of {descriptor, next}, head and tail
+                tables, 256-bit free-entry bitmap
+drain walker    Walks the closed slot's lists, one SRAM read per cycle
+sorter          32 entries in flops, one insert and one extract-min per cycle
+slot buffer     ``cme_regfile_64x64`` as two ping-pong halves of 32 words
+streamer        Each sorted slot and its end token, under 32 credits
+=============== ==============================================================
+
+Intake and FIFO. ``grp_ready`` comes from a flop at the pin and is computed a
+word ahead, so the FIFO cannot overflow. The core side empties a full word in
+two core cycles (400 M words/s) against 312.5 M words/s written.
+
+Slot index. A word is split into its lanes, lane 0 first. Time reports move
+down the pipeline with the descriptors and update ``seq_time`` only at the
+append stage, so the top cannot see a time ahead of descriptors in flight.
+
+A close from the top passes through the slot-index-to-append pipeline as a
+token, in order with the descriptors:
+
+* the token enters at the window check in place of a lane for one cycle
+* descriptors ahead of it are checked against the old base, and the base and
+  base bucket advance as the token leaves the window check
+* at the append stage the token latches the base bucket's four tails, clears
+  its per-slot count and starts the walk
+
+Append. An append writes {descriptor, new entry} at the tail and moves the
+tail to the new entry, so a single SRAM write completes it. The arbiter
+rotates a 2-bit pointer per bucket and skips a full bank and the bank that the
+walker reads in that cycle. With all banks full the descriptor is dropped as
+full. If the only banks with room are being read, the append waits a cycle.
+Each bank keeps its two lowest free entries ready, so the entry offered in a
+cycle is not the one granted in the cycle before. A list is empty when head
+equals tail.
+
+Drain. The walker reads each bank's list from its head to the latched tail, one
+read per cycle for the partition because the sorter takes one insert per cycle.
+The next pointer of a read drives the same bank's address in the following
+cycle. The walk leaves the head at the latched tail, because slot
+``base + BUCKETS`` reuses the bucket and may be appending behind it. Freed
+entries go back to the bitmap. Walker reads have priority over appends.
+
+Sort. The tag in the key {slot tag, ``ts[5:0]``, ``port``} puts the older of
+two slots first, so the next slot can insert while one is extracted. A slot of
+25 takes about 30 cycles.
+
+Top
+---
+
+=============== ==============================================================
+Unit            Function
+=============== ==============================================================
+slot sequencer  Latest time per group, base load, close decision
+merge           Four queues of 32 entries, two picks per cycle
+output FIFO     1,024 words of 128 bits in four ``cme_sram_256x128``
+host port       Registered ``host_*`` outputs behind a skid buffer
+command decoder Packets on ``cmd_*``, registers, status records
+counters        17 counters of 32 bits fed by the ``cnt_*`` pulses
+=============== ==============================================================
+
+Slot sequencer. The minimum over the enabled groups uses signed differences
+from the base and may take a few pipelined cycles. A new close waits until
+``seq_progress`` of each partition matches the closes issued, so no close is
+decided on stale times. The close reaches the four partitions through the same
+number of register stages.
+
+Base write. The sequencer raises ``seq_hold`` to all partitions, lets the
+appends in flight finish and waits for ``seq_empty`` to come back. Only then
+does it test the four ``seq_empty`` flags, and it loads the base or refuses the
+write. An earlier test would let a descriptor already past the window check
+land under the new base.
+
+Merge. Each queue holds a whole slot and its end token, and shows its first two
+entries. The first pick is the smallest head. The second is the smallest of the
+other three heads and the second entry behind the first pick. The four end
+tokens are taken in the cycle of the last picks, so a slot boundary costs no
+cycle. The queues are about 7,000 flops, mostly idle, and sit behind clock
+gates.
+
+Output FIFO. Words are interleaved over the four SRAMs. A small staging buffer
+steers a write around the SRAM being read, and a bypass serves the host while
+the FIFO is nearly empty.
+
+Command decoder. Words are captured at the pins, one per cycle. A counter read
+sets that counter's pending flag. There are 18 flags, one per counter and one
+for a refused base write. Records leave only between slots, one per cycle, code
+31 first, with the value at the time of sending, so repeated requests before a
+record leaves give one record.
+
+Throughput
+----------
+
+======================================= ==================================
+Quantity                                Value
+======================================= ==================================
+Minimum 10GbE frame on the wire         84 bytes, 67.2 ns
+100 ports                               1.488 G descriptors/s
+Engine at two per core cycle            1.6 G descriptors/s
+Needed per core cycle                   1.488 / 0.8 = 1.86
+Core cycles per 64 ns slot              51.2
+Worst slot, one descriptor per port     100 in 51.2 cycles (1.95/cycle)
+Group bus, needed and capacity          390 and 625 M descriptors/s
+Output FIFO                             2,048 descriptors, about 20 full
+                                        slots or 1.3 us of host stall
+======================================= ==================================
+
+A stream delivers one descriptor per cycle. A slot ordered group after group
+therefore pops two per cycle only from queues that already hold the slot,
+which is why a merge queue holds a whole slot.
+
+One-cycle loops
+---------------
+
+Three loops are fixed at one cycle by the architecture and must close without
+clock offsets. At SS the budget is 1,210 ps, the period less 40 ps of setup
+uncertainty. The SRAM views are typical only, so their 218 ps clock-to-output
+and 50 ps setup from the kit's Liberty become 240 and 55 ps with the 10%
+derate.
+
+======== ===================================================== ======== ========
+Loop     Path                                                  Estimate Margin
+======== ===================================================== ======== ========
+drain    SRAM clock-to-output, next-pointer mux and wire to    375 ps   835 ps
+         the same bank's address, SRAM setup
+append   Tail read among ``BUCKETS`` entries, forwarding        700 ps   510 ps
+         between two appends to one bucket and bank, bank
+         pick, SRAM address and setup
+merge    Compare four heads and a second entry, pick two, pop  800 ps   410 ps
+======== ===================================================== ======== ========
+
+Other long paths are pipelined in the RTL, at about 20 to 25 gate levels
+between flops.
+
+Clocks, resets and modes
+------------------------
+
+============================ ======== ============================================
+Clock                        Period   Entry
+============================ ======== ============================================
+``core_clk``                 1.25 ns  Northwest corner of the top, north edge of
+                                      each partition
+``grp_clk0`` to ``grp_clk3`` 3.2 ns   South edge under its partition (``grp_clk``)
+``scan_clk``                 10 ns    Defined on all clock ports in shift mode
+============================ ======== ============================================
+
+The group clocks are asynchronous to ``core_clk`` and to each other. The only
+crossings are the FIFO pointers and the reset handshake, both through
+``cme_sync``.
+
+====== ============================== =========== ===============================
+Mode   Clocks                         ``scan_en`` Resets
+====== ============================== =========== ===============================
+func   ``core_clk``, ``grp_clk0..3``  0           As driven
+shift  ``scan_clk``                   1           Held inactive (case analysis)
+====== ============================== =========== ===============================
+
+Resets
+^^^^^^
+
+Each reset pin goes through a ``cme_reset_sync`` in its domain and is then used
+as a synchronous active-high reset, because the ASAP7 scan flop has no
+asynchronous reset. The two flops of each reset synchronizer are the only
+asynchronous-reset flops in the design.
+
+Either reset of a group pulls ``grp_ready`` low at once, through a reset
+synchronizer on ``grp_clk`` that both pins clear. A group reset reaches the
+core side only through a synchronizer. An asynchronous reset of the read
+pointer while the rest of the core runs can clear some bits and not others,
+and the reader then delivers a stale word twice. The handshake runs as
+follows:
+
+#. The group reset reaches the core side through a two-flop synchronizer.
+#. The read side stops, holds its pointer at 0 and raises its reset flag.
+#. The flag reaches the group side through a two-flop synchronizer. The write
+   pointer is held until then.
+#. The group side clears its write pointer and raises an acknowledge.
+#. The acknowledge reaches the core side through a two-flop synchronizer.
+
+A core reset starts at step 2. Release runs back the same way, and
+``grp_ready`` rises once both sides are out of reset. We count each crossing
+as three edges of the receiving clock, two flops and one for the phase:
+
+=================================== ========== ====== ========
+Step                                Clock      Edges  ns
+=================================== ========== ====== ========
+Group reset to the core side        core_clk   3      3.75
+Read side in reset, flag raised     core_clk   1      1.25
+Flag to the group side              grp_clk    3      9.60
+Write pointer cleared, acknowledge  grp_clk    1      3.20
+Acknowledge to the core side        core_clk   3      3.75
+Group reset in total                                  21.55
+Core reset in total (from step 2)                     17.80
+=================================== ========== ====== ========
+
+The minimum length of each reset is 32 ns, ten group cycles. It covers the
+longer handshake with 10 ns to spare, so the handshake is complete before a
+release is seen. Both clocks must run during a reset.
+
+The top and each partition synchronize ``core_rst_n`` separately, so their
+releases can differ by a cycle. This is harmless, because no group word or
+command can reach the other level within a few cycles of release.
+
+Scan
+^^^^
+
+All flops except those of the reset synchronizers are scan flops, and clock
+gates are opened by ``scan_en`` on their ``SE`` pin. No chain mixes clocks.
+
+* A partition has three chains on ``core_clk`` and one on ``grp_clk``.
+* The top has four chains on ``core_clk``. The group buses pass through the
+  top's buffers to the registered partition pins, so the top has no
+  ``grp_clk`` flops.
+* ``scan_in`` and ``scan_out`` of the top carry all 20 chains.
+
+The ASAP7 scan flop has only a QN output, so a chain inverts from flop to flop,
+and the shift simulation must expect it.
+
+Clock plan
+----------
+
+``core_clk`` insertion is limited to 600 ps at any sink through both levels,
+with at most 100 ps of skew apart from scheduled offsets. We budget it as
+follows at SS:
+
+================================================ ========
+Item                                             Budget
+================================================ ========
+Port to a partition clock pin                    250 ps
+Partition clock pin to its sinks                 300 ps
+Margin                                           50 ps
+Spread between the four partition pins           40 ps
+Skew inside the partition                        60 ps
+================================================ ========
+
+The pin of partition 3 is about 370 um from the northwest root, about 190 ps at
+SS, which leaves room to bring the nearer pins to the same arrival. The
+partition is one hardened block, so its internal tree is the same in all
+copies and the spread between copies comes only from the top. The sinks of the
+top, the output FIFO SRAMs included, are balanced to the partition sinks at
+450 to 550 ps rather than to the root, which makes most of the top tree a
+delay. At both levels the SRAM clock pins hang on the register tree, not on a
+separate macro tree, so their hold needs stay at the 50 ps of the kit.
+
+Scheduled offsets of up to 150 ps either way are added after the tree by
+buffers on named leaf nets:
+
+* An offset is allowed only where the flat insertion of the sink stays within
+  600 ps with it. A partition sink is checked in partition 3, its farthest
+  copy, so a late offset inside the partition is about 50 to 100 ps at most.
+* An early offset is made by building the rest of the tree later, and costs the
+  same budget.
+* Port registers carry no offset, because sign-off holds their clock arrival
+  near the mean.
+* The three one-cycle loops meet timing without offsets.
+* The skew schedule lists each offset with the path it serves and the hold it
+  costs at FF.
+
+``grp_clk`` insertion is limited to 350 ps with 80 ps of skew. Its sinks sit in
+the south band of the partition, next to the pin. We give 100 ps to the top,
+from the port to the partition pin, and 250 ps to the partition.
+
+Timing budgets
+--------------
+
+====== ================== =============================== =====================
+Check  Corner             Derates                         Uncertainty
+====== ================== =============================== =====================
+Setup  SS, 0.63 V, 100 C  5% OCV early and late, 10% on   40 ps core, 100 ps
+                          SRAMs                           grp and scan
+Hold   SS and FF          The same                        10 ps
+====== ================== =============================== =====================
+
+Top ports are budgeted against the mean clock arrival, driven by
+``BUFx4_ASAP7_75t_R`` and loaded with 5 fF:
+
+================================= ========= ========== ============
+Port                              Delay     Clock      Left inside
+================================= ========= ========== ============
+``grpN_valid``, ``grpN_data`` in  1.4 ns    grp_clkN   1.7 ns
+``grpN_ready`` out                1.3 ns    grp_clkN   1.8 ns
+``host_valid``, ``host_data`` out 0.6 ns    core_clk   0.61 ns
+``host_ready``, ``cmd_*`` in      0.5 ns    core_clk   0.71 ns
+``scan_*`` in and out (shift)     4 ns      scan_clk   5.9 ns
+================================= ========= ========== ============
+
+Partition ports other than clocks and resets have a flop next to the pin, and
+the top registers the other end as well. A core path across the boundary is a
+flop, a wire to the partition pin, a wire across the top and a flop. Its
+1,210 ps are shared out as follows:
+
+* Partition outputs get an output delay of 600 ps for the top wire and the top
+  flop setup, which leaves 610 ps for clock-to-Q and the wire to the pin.
+* Partition inputs get an input delay of 600 ps for the top clock-to-Q and
+  wire, which leaves 610 ps for the wire from the pin and setup.
+
+The top places these flops in the strip just above each partition. The real
+paths are a few hundred ps, so the flat timing has room for the clock skew
+between the two ends.
+
+The group bus crosses the south strip of the top, for which we allow 300 ps.
+The partition then gets an input delay of 1.7 ns on ``grp_valid`` and
+``grp_data`` and an output delay of 1.6 ns on ``grp_ready``, which leaves 1.4
+and 1.5 ns of the 3.1 ns inside.
+
+Floorplan
+---------
+
+These are first estimates, to be redone from the first synthesis. Utilization
+counts standard cells and macros over the core area, as the OpenROAD floorplan
+and sign-off count it, and is measured at the first placement.
+
+================================================= ===============
+Partition                                         Estimate
+================================================= ===============
+Instances                                         about 26,000
+Standard cells after scan                         3,800 um2
+SRAMs, 4 x (16.72 x 42 um) and 8.36 x 28 um        3,043 um2
+Core area at 52%, (3,800 + 3,043) / 0.52          13,160 um2
+Outline at 1:2                                    81 x 162 um
+Signal pins on the north and south edges          140 and 117
+================================================= ===============
+
+* The intake, FIFO, slot index and append arbiter are placed in a band along
+  the south edge, where the group bus enters.
+* Banks 0 and 1 stand on the west edge and banks 2 and 3 on the east edge,
+  84 um of SRAM on each side. The SRAM pins are on one side of the macro
+  (M4), so the west banks are mirrored (MY) to face the centre channel, which
+  holds the tables, bitmaps and walkers.
+* The sorter, slot buffer and streamer are placed in a band along the north
+  edge, next to the ``seq_``, ``mrg_``, ``cfg_``, ``cnt_`` and scan pins and
+  ``core_clk``.
+
+The top is about 410 x 200 um:
+
+* The four partitions stand in a row along the south edge, 0 to 3 from west to
+  east, with 12 um channels (360 um).
+* The output FIFO stands as a 2 x 2 block of ``fakeram_256x128`` (16.72 x 84 um
+  each) in a band of about 38 um on the west edge, pins facing east, with a
+  12 um channel to partition 0 (410 um in all).
+* A strip of about 10 um under the partitions holds the group port buffers, and
+  a strip of about 28 um above them holds the merge, sequencer and decoder,
+  with the merge centred (200 um in all).
+* ``core_clk`` enters at the northwest corner. The host and command ports use
+  the north edge over the FIFO band.
+
+The logic of the top (about 16,000 instances, plus the 4,000 flops of the deep
+merge queues) comes to about 3,000 um2 of cells, which fills the upper strip to
+about 30%.
+
+Routing and power
+^^^^^^^^^^^^^^^^^
+
+* Partitions route on M1 to M6 and the top on M1 to M7. The SRAMs obstruct M1
+  to M4 only.
+* The partition grid has M1 and M2 rails and M5 and M6 straps, with M5 passing
+  over the SRAMs to reach their M4 supply pins. Its supply pins are the M6
+  straps.
+* The top grid is a mesh on M8 and M9, joined through M7 to the M6 straps of
+  the partitions and to the rails of the top logic.
+* Static IR drop is at most 3% per rail, split as 1% inside a partition and 2%
+  at the top (7 and 14 mV at 0.7 V). The partition is estimated at 3 to 4 mV.
+  The feed points of the top model the chip grid and are written in its
+  sign-off configuration.
+* For IR, a ``fakeram_256x64`` counts 1.0 mW, a ``fakeregfile_64x64`` 0.6 mW
+  and a ``fakeram_256x128`` 1.8 mW, which is 4.6 mW of macros per partition
+  and 7.2 mW at the top. The top analysis takes the power of each partition
+  from that partition's sign-off run.
+
+Cell limits
+^^^^^^^^^^^
+
+* Hold buffers stay under 8% of standard-cell area in a partition (about
+  300 um2) and 10% at the top. Each SRAM input needs 50 ps of hold at every
+  corner. At five small buffers per input, the 370 SRAM inputs of a partition
+  would take about 140 um2, and the 550 of the top most of its allowance. An
+  SRAM clock that arrives after its flops adds to this, hence the clock plan
+  above.
+* SLVT cells are at most 25% of cells. LVT is not limited.
+
+Verification
+------------
+
+A reference model in Python (standard library only) follows the Bazaruto-CME
+interface. For a stimulus of group streams and commands it gives the expected
+host stream, with the freedom of equal keys, and the drop counts. A generator
+writes directed cases and their expected results to ``tests/cases``.
+
+The self-checking testbench drives ``cme_top`` through its ports only and is
+written from the specification, not from the RTL. In all tests its scoreboard
+gives each descriptor a unique handle, expects it once and in ascending key
+order, and at the end flushes the slots and reads all 17 counters. Per group,
+late, early, full and accepted must add up to the descriptors sent while
+enabled, and accepted must equal delivered.
+
+================================ ==========================================================
+Run                              Purpose
+================================ ==========================================================
+``+test=workload``               One descriptor per port per slot for at least 100 slots,
+                                 each slot ordered by group with a rotating leader. Prints
+                                 ``FIGURE descriptors_per_cycle`` (at least 1.86) and gives
+                                 the activity for power
+``+test=random +seed=1``         Random traffic with some host backpressure
+``+test=backpressure +seed=2``   Long host stalls that fill the output FIFO
+``+test=drops``                  Late, early and full drops and the cap of 32
+``+test=lag``                    One group lagging by nearly the tolerance, appends to
+                                 ``base + BUCKETS`` during walks
+``+test=wrap``                   Traffic across the 2^32 ns wrap
+``+test=commands``               All opcodes, orphan payloads, abandoned packets, repeated
+                                 counter reads, base writes accepted, refused and in traffic
+``+test=merge_appends``          The merge case of two entries per queue, back-to-back
+                                 appends to one bank and bucket
+``+test=resets +seed=3``         Each reset alone and together at 32 ns, swept over the
+                                 clock phases, and an access in the first cycle after each
+``+test=close_race``             A late descriptor within a cycle or two of a close
+``+test=cases``                  The directed cases of the model, compared exactly
+================================ ==========================================================
+
+Sign-off
+--------
+
+The installed ``signoff`` command judges both levels, ``cme_channel`` and
+``cme_top``, against the locked limits. It covers the testbench on RTL and
+netlists, coverage and mutants, equivalence, clock-domain crossings, timing in
+both modes at SS and FF with extracted parasitics, port budgets, electrical
+limits, layout, the power grid, IR drop, DRC and LVS.
+
+Scripts of the project cover the rest:
+
+* flat timing, and clock insertion, skew and slew against the skew schedule,
+  through the hierarchy at each corner
+* hold-buffer area, SLVT share and utilization per level
+* a scan shift simulation through all chains
+* a four-state simulation (Icarus) in which no control output is unknown after
+  reset
+
+CI runs the lock, design and bench checks of ``signoff``, its early check on
+each level, and the flow through global placement of the partition, with a
+script that holds the placed partition to the floorplan and scan targets. The
+full sign-off runs outside CI. Each miss stays on the pending list with its
+figure until it passes.
+
+RTL freeze
+----------
+
+RTL freeze has not been declared yet.
