@@ -1,0 +1,46 @@
+include = "signoff/cme_top.limits.toml"
+design = "design.json"
+patience = 6
+
+[files]
+synth = "build/cme_top/synth.v"
+odb = "build/cme_top/final.odb"
+gds = "build/cme_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cme_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cme_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "cme_channel"
+lef = "build/cme_channel/views/cme_channel.lef"
+gds = "build/cme_channel/final.gds"
+lib = { slow = "build/cme_channel/views/cme_channel_SS.lib", typical = "build/cme_channel/views/cme_channel_TT.lib", fast = "build/cme_channel/views/cme_channel_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own chains are stitched by the flow after placement; the RTL ties scan_out[19:16] low"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "outside reset pin, synchronized by the top's reset synchronizer"
