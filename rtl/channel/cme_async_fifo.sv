@@ -9,6 +9,7 @@ module cme_async_fifo (
   output logic         read_pointer_zero,
 
   input  logic         core_clk,
+  input  logic         scan_en,
   input  logic         read_hold,
   output logic         write_pointer_zero,
   output logic         head_valid,
@@ -36,14 +37,31 @@ module cme_async_fifo (
   logic [3:0] read_gray;
   logic [3:0] write_gray_core;
 
+  logic         head_clock;
+  logic [2:0]   head_address;
+  logic [113:0] head_next;
+
   // WRITE SIDE
   assign write_enable = write_valid & ~write_hold;
   assign write_next   = write_pointer + 4'd1;
 
-  always_ff @(posedge grp_clk) begin
-    if (write_enable) begin
-      storage[write_pointer[2:0]] <= write_word;
+  // One clock gate per word replaces the hold multiplexers of the storage
+  for (genvar i = 0; i < DEPTH; i++) begin : g_word
+    logic         word_clock;
+    logic [113:0] word;
+
+    cme_clock_gate u_gate (
+      .clk       (grp_clk),
+      .enable    (write_enable & (write_pointer[2:0] == 3'(i))),
+      .scan_en   (scan_en),
+      .gated_clk (word_clock)
+    );
+
+    always_ff @(posedge word_clock) begin
+      word <= write_word;
     end
+
+    assign storage[i] = word;
   end
 
   always_ff @(posedge grp_clk) begin
@@ -117,10 +135,25 @@ module cme_async_fifo (
   // The head register reads storage that grp_clk wrote. A word is read
   // only after its pointer has crossed the synchronizer, so the path needs
   // a max-delay constraint of one core_clk period rather than a false path.
-  always_ff @(posedge core_clk) begin
-    if (load) begin
-      head_word <= storage[read_pointer[2:0]];
+  cme_clock_gate u_head_gate (
+    .clk       (core_clk),
+    .enable    (load),
+    .scan_en   (scan_en),
+    .gated_clk (head_clock)
+  );
+
+  // An AND-OR of decoded selects maps to fewer cells than an indexed mux
+  assign head_address = read_pointer[2:0];
+
+  always_comb begin
+    head_next = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_next = head_next | (storage[i] & {114{head_address == 3'(i)}});
     end
+  end
+
+  always_ff @(posedge head_clock) begin
+    head_word <= head_next;
   end
 
 endmodule

@@ -90,6 +90,7 @@ module cme_channel #(
     .write_ready        (write_ready),
     .read_pointer_zero  (read_pointer_zero),
     .core_clk           (core_clk),
+    .scan_en            (scan_en),
     .read_hold          (read_hold),
     .write_pointer_zero (write_pointer_zero),
     .head_valid         (fifo_valid),
@@ -168,43 +169,57 @@ module cme_channel #(
   );
 
   // SORTER, SLOT BUFFER AND STREAMER
-  logic        sort_valid;
-  logic        sort_end;
-  logic [55:0] sort_desc;
-  logic        sort_ready;
-  logic        slot_valid;
-  logic [5:0]  slot_count;
-  logic        read_enable;
-  logic [4:0]  read_index;
-  logic [55:0] read_data;
-  logic        slot_release;
+  logic         write_enable;
+  logic [5:0]   write_address;
+  logic [55:0]  write_data;
+  logic         sort_valid;
+  logic         sort_half;
+  logic [5:0]   sort_count;
+  logic [159:0] sort_order;
+  logic         sort_ready;
+  logic         slot_valid;
+  logic [5:0]   slot_count;
+  logic         read_enable;
+  logic [4:0]   read_index;
+  logic [55:0]  read_data;
+  logic         slot_release;
 
   cme_sorter u_sorter (
-    .clk        (core_clk),
-    .reset      (core_reset),
-    .walk_valid (walk_valid),
-    .walk_end   (walk_end),
-    .walk_desc  (walk_desc),
-    .walk_ready (walk_ready),
-    .sort_valid (sort_valid),
-    .sort_end   (sort_end),
-    .sort_desc  (sort_desc),
-    .sort_ready (sort_ready)
+    .clk           (core_clk),
+    .reset         (core_reset),
+    .scan_en       (scan_en),
+    .walk_valid    (walk_valid),
+    .walk_end      (walk_end),
+    .walk_desc     (walk_desc),
+    .walk_ready    (walk_ready),
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_data    (write_data),
+    .sort_valid    (sort_valid),
+    .sort_half     (sort_half),
+    .sort_count    (sort_count),
+    .sort_order    (sort_order),
+    .sort_ready    (sort_ready)
   );
 
   cme_slot_buffer u_slot_buffer (
-    .clk          (core_clk),
-    .reset        (core_reset),
-    .sort_valid   (sort_valid),
-    .sort_end     (sort_end),
-    .sort_desc    (sort_desc),
-    .sort_ready   (sort_ready),
-    .slot_valid   (slot_valid),
-    .slot_count   (slot_count),
-    .read_enable  (read_enable),
-    .read_index   (read_index),
-    .read_data    (read_data),
-    .slot_release (slot_release)
+    .clk           (core_clk),
+    .reset         (core_reset),
+    .scan_en       (scan_en),
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_data    (write_data),
+    .sort_valid    (sort_valid),
+    .sort_half     (sort_half),
+    .sort_count    (sort_count),
+    .sort_order    (sort_order),
+    .sort_ready    (sort_ready),
+    .slot_valid    (slot_valid),
+    .slot_count    (slot_count),
+    .read_enable   (read_enable),
+    .read_index    (read_index),
+    .read_data     (read_data),
+    .slot_release  (slot_release)
   );
 
   cme_streamer u_streamer (
