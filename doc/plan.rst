@@ -97,7 +97,7 @@ append arbiter  One bank per append, rotating per bucket
 bank (x4)       ``cme_sram_256x64`` of {descriptor, next}, head and tail
                 tables, 256-bit free-entry bitmap
 drain walker    Walks the closed slot's lists, one SRAM read per cycle
-sorter          32 entries in flops, one insert and one extract-min per cycle
+sorter          32 keys with word indices in flops, one insert per cycle
 slot buffer     ``cme_regfile_64x64`` as two ping-pong halves of 32 words
 streamer        Each sorted slot and its end token, under 32 credits
 =============== ==============================================================
@@ -135,9 +135,16 @@ cycle. The walk leaves the head at the latched tail, because slot
 ``base + BUCKETS`` reuses the bucket and may be appending behind it. Freed
 entries go back to the bitmap. Walker reads have priority over appends.
 
-Sort. The tag in the key {slot tag, ``ts[5:0]``, ``port``} puts the older of
-two slots first, so the next slot can insert while one is extracted. A slot of
-25 takes about 30 cycles.
+Sort. Each walked descriptor is written straight into the slot buffer, at the
+next word of the half that belongs to its slot. Only the 13-bit key
+{``ts[5:0]``, ``port``} and the 5-bit word index enter the sorter, an insertion
+sort in which every entry compares itself with the new key and shifts by at
+most one place. At the slot's end token the order list, the count and the half
+pass to the slot buffer in one cycle, and the streamer reads the register file
+in that order. The first descriptor of a slot reaches ``mrg_valid`` four
+cycles after the walk's end, and slots of 25 follow each other every 27
+cycles. The partition holds two slots at a time, one streaming and one being
+walked.
 
 Top
 ---

@@ -34,3 +34,33 @@ scheme = "reset"
 from = ["core_rst_n", "grp_rst_n"]
 modes = ["func"]
 reason = "outside reset pins, synchronized in each domain by the reset synchronizers"
+
+# PORT BUDGETS
+# Derived in the Bazaruto-CME plan, section Timing budgets: a flop at both
+# ends of every core-clock port and the top's wire between them.
+[[timing.port]]
+name = ["grp_valid*", "grp_data*"]
+modes = ["func"]
+input_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = ["grp_ready"]
+modes = ["func"]
+output_ns = [0.0, 1.4]
+
+[[timing.port]]
+name = ["seq_*", "mrg_*", "cfg_*", "cnt_*", "scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

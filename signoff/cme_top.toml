@@ -29,9 +29,9 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "cme_channel"
-lef = "build/cme_channel/views/cme_channel.lef"
+lef = "build/cme_channel/cme_channel.lef"
 gds = "build/cme_channel/final.gds"
-lib = { slow = "build/cme_channel/views/cme_channel_SS.lib", typical = "build/cme_channel/views/cme_channel_TT.lib", fast = "build/cme_channel/views/cme_channel_FF.lib" }
+lib = { slow = "build/cme_channel/cme_channel_SS.lib", typical = "build/cme_channel/cme_channel_TT.lib", fast = "build/cme_channel/cme_channel_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -44,3 +44,10 @@ scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
 reason = "outside reset pin, synchronized by the top's reset synchronizer"
+
+# PORT BUDGETS
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]

@@ -1,0 +1,162 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.NOTINTERMEDIATE:
+
+NUM_THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+BUILD ?= build
+YOSYS ?= yosys
+OPENROAD ?= openroad
+
+# SYNTHESIS
+# The kit's scan flop (SDFH) has QN only, so DFFHQx4 is barred and every flop
+# maps to a DFFHQN that the scan stage swaps for its SDFH twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+CLOCK_PERIOD_PS := 1250
+
+# save_image draws the layout picture without a display.
+QT_QPA_PLATFORM := offscreen
+
+export NUM_THREADS FLOW_HOME PLATFORM_DIR DONT_USE_CELLS CLOCK_PERIOD_PS QT_QPA_PLATFORM
+
+CHANNEL := $(BUILD)/cme_channel
+TOP := $(BUILD)/cme_top
+CHANNEL_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/channel/*.sv))
+TOP_RTL := $(CHANNEL_RTL) $(sort $(wildcard rtl/top/*.sv))
+CORNERS := SS TT FF
+
+CHANNEL_SRAMS := fakeram_256x64 fakeregfile_64x64
+TOP_SRAMS := fakeram_256x128
+sram_lefs = $(foreach sram,$(1),$(PLATFORM_DIR)/lef/$(sram).lef)
+sram_libs = $(foreach sram,$(1),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+
+# LEVEL SETTINGS
+$(CHANNEL)/%: export DESIGN := cme_channel
+$(CHANNEL)/%: export LEVEL_DIR := $(CHANNEL)
+$(CHANNEL)/%: export LEVEL_CONFIG := flow/channel/config.tcl
+$(CHANNEL)/%: export SDC := constraints/cme_channel.func.sdc
+$(CHANNEL)/%: export RTL_FILES := $(CHANNEL_RTL)
+$(CHANNEL)/%: export BLACKBOXES :=
+$(CHANNEL)/%: export SYNTH_LIBS := $(call sram_libs,$(CHANNEL_SRAMS))
+$(CHANNEL)/%: export MACRO_LEFS := $(call sram_lefs,$(CHANNEL_SRAMS))
+$(CHANNEL)/%: export MACRO_LIBS := $(call sram_libs,$(CHANNEL_SRAMS))
+
+$(TOP)/%: export DESIGN := cme_top
+$(TOP)/%: export LEVEL_DIR := $(TOP)
+$(TOP)/%: export LEVEL_CONFIG := flow/top/config.tcl
+$(TOP)/%: export SDC := constraints/cme_top.func.sdc
+$(TOP)/%: export RTL_FILES := $(TOP_RTL)
+$(TOP)/%: export BLACKBOXES := cme_channel
+# The partition's sources are read for its ports, and they name its SRAMs too.
+$(TOP)/%: export SYNTH_LIBS := $(call sram_libs,$(TOP_SRAMS) $(CHANNEL_SRAMS))
+$(TOP)/%: export MACRO_LEFS := $(call sram_lefs,$(TOP_SRAMS)) $(CHANNEL)/cme_channel.lef
+$(TOP)/%: export MACRO_LIBS := $(call sram_libs,$(TOP_SRAMS)) $(CHANNEL)/cme_channel_SS.lib
+
+# STAMPS
+# A stage runs again only when the content of an input changes. Its stamp
+# holds a hash of the inputs and the settings, and is rewritten only when the
+# hash differs, so a rebuilt but equal netlist or database stops the chain.
+FORCE:
+define stamp
+	@mkdir -p $(@D)/reports $(@D)/logs
+	@{ echo "$(DONT_USE_CELLS) $(PLATFORM_DIR) $(MACRO_LEFS) $(MACRO_LIBS)"; \
+	  sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Each stage logs to logs/STAGE.log and adds its run time to reports/runtime.txt.
+define run
+	@echo "$(1): $(DESIGN)"
+	@start=$$(date +%s); \
+	$(2) > $(@D)/logs/$(1).log 2>&1 || { tail -30 $(@D)/logs/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(@D)/reports/runtime.txt
+endef
+openroad_run = $(call run,$(1),$(OPENROAD) -no_init -exit $(2))
+
+COMMON_TCL := flow/scripts/load.tcl flow/scripts/util.tcl
+
+# STAGES, BOTH LEVELS
+%/synth.stamp: flow/scripts/synth.tcl FORCE
+	$(stamp)
+$(CHANNEL)/synth.stamp: $(CHANNEL_RTL)
+$(TOP)/synth.stamp: $(TOP_RTL)
+%/synth.v: %/synth.stamp
+	$(call run,synth,$(YOSYS) -c flow/scripts/synth.tcl)
+
+$(CHANNEL)/floorplan.stamp: $(CHANNEL)/synth.v flow/channel/floorplan.tcl flow/channel/config.tcl \
+  constraints/cme_channel.func.sdc $(COMMON_TCL) FORCE
+	$(stamp)
+$(TOP)/floorplan.stamp: $(TOP)/synth.v flow/top/floorplan.tcl flow/top/config.tcl \
+  constraints/cme_top.func.sdc $(CHANNEL)/cme_channel.lef $(CHANNEL)/cme_channel_SS.lib $(COMMON_TCL) FORCE
+	$(stamp)
+$(CHANNEL)/floorplan.odb: $(CHANNEL)/floorplan.stamp
+	$(call openroad_run,floorplan,flow/channel/floorplan.tcl)
+$(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
+	$(call openroad_run,floorplan,flow/top/floorplan.tcl)
+
+%/scan.stamp: %/floorplan.odb flow/scripts/scan_swap.tcl FORCE
+	$(stamp)
+%/scan.odb: %/scan.stamp
+	$(call openroad_run,scan,flow/scripts/scan_swap.tcl)
+
+$(CHANNEL)/pdn.stamp: $(CHANNEL)/scan.odb flow/channel/pdn.tcl $(COMMON_TCL) FORCE
+	$(stamp)
+$(TOP)/pdn.stamp: $(TOP)/scan.odb flow/top/pdn.tcl $(COMMON_TCL) FORCE
+	$(stamp)
+$(CHANNEL)/pdn.odb: $(CHANNEL)/pdn.stamp
+	$(call openroad_run,pdn,flow/channel/pdn.tcl)
+$(TOP)/pdn.odb: $(TOP)/pdn.stamp
+	$(call openroad_run,pdn,flow/top/pdn.tcl)
+
+$(CHANNEL)/place.stamp: constraints/cme_channel.func.sdc flow/channel/config.tcl
+$(TOP)/place.stamp: constraints/cme_top.func.sdc flow/top/config.tcl $(CHANNEL)/cme_channel_SS.lib
+%/place.stamp: %/pdn.odb flow/scripts/place.tcl $(COMMON_TCL) FORCE
+	$(stamp)
+%/place.odb: %/place.stamp
+	$(call openroad_run,place,flow/scripts/place.tcl)
+
+# PARTITION VIEWS
+# Each corner's timing view is written in a session of its own, because with
+# several corners loaded every view gets the slow clock-to-output.
+$(CHANNEL)/views.stamp: $(CHANNEL)/place.odb constraints/cme_channel.func.sdc \
+  flow/scripts/abstract.tcl flow/scripts/timing_model.tcl flow/scripts/load.tcl FORCE
+	$(stamp)
+$(CHANNEL)/cme_channel.lef: $(CHANNEL)/views.stamp
+	$(call openroad_run,abstract,flow/scripts/abstract.tcl)
+$(CHANNEL)/cme_channel_%.lib: $(CHANNEL)/views.stamp
+	$(call openroad_run,timing_model_$*,flow/scripts/timing_model.tcl)
+$(CHANNEL)/cme_channel_%.lib: export CORNER = $*
+
+# TARGETS
+.PHONY: channel-synth channel-floorplan channel-scan channel-pdn channel-place channel-views \
+  top-synth top-floorplan top-scan top-pdn top-place place check-floorplan clean-channel clean-top
+
+channel-synth: $(CHANNEL)/synth.v
+channel-floorplan: $(CHANNEL)/floorplan.odb
+channel-scan: $(CHANNEL)/scan.odb
+channel-pdn: $(CHANNEL)/pdn.odb
+channel-place: $(CHANNEL)/place.odb
+channel-views: $(CHANNEL)/cme_channel.lef $(foreach corner,$(CORNERS),$(CHANNEL)/cme_channel_$(corner).lib)
+
+top-synth: $(TOP)/synth.v
+top-floorplan: $(TOP)/floorplan.odb
+top-scan: $(TOP)/scan.odb
+top-pdn: $(TOP)/pdn.odb
+top-place: $(TOP)/place.odb
+
+place: channel-views top-place
+
+# The floorplan check runs on the placed partition, or on the database and
+# settings given as CHECK_DB and CHECK_CONFIG.
+CHECK_DB ?= $(CHANNEL)/place.odb
+CHECK_CONFIG ?= flow/channel/config.tcl
+check-floorplan: $(CHECK_DB)
+	CHECK_DB=$(CHECK_DB) CHECK_CONFIG=$(CHECK_CONFIG) $(OPENROAD) -no_init -exit flow/scripts/check_floorplan.tcl
+
+clean-channel:
+	rm -rf $(CHANNEL)
+clean-top:
+	rm -rf $(TOP)

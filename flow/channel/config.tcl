@@ -1,0 +1,18 @@
+# FLOORPLAN
+set core_utilization 0.52                  ;# cells and macros over the core
+set core_aspect_ratio 2.0                  ;# height over width
+set core_margin 1.08                       ;# core to die, um
+set macro_halo 2.0                         ;# row keep-out around every macro, um
+set pin_layers {M4 M5}                     ;# horizontal, vertical
+set north_pins {core_clk core_rst_n scan_* seq_* mrg_* cfg_* cnt_*}
+set south_pins {grp_clk grp_*}
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# PLACEMENT
+set scan_enable_delay 600                  ;# scan_en as a core input while its tree is built, ps
+set place_density 0.62
+set signal_layers M2-M6
+set clock_layers M2-M6

@@ -1,0 +1,59 @@
+set_thread_count $::env(NUM_THREADS)
+
+# The kit's Liberty has arcs from output pins that OpenSTA skips.
+suppress_message STA 1212
+
+# LIBRARIES
+# Standard cells come first, so the session's units are the kit's ps and fF.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    set files [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]
+    read_liberty [lindex [lsort $files] 0]
+  }
+}
+foreach lib $::env(MACRO_LIBS) {
+  read_liberty $lib
+}
+
+# Every warning while reading the constraints is an error, so that a
+# constraint that matches nothing stops the flow. check_setup must be clean too.
+proc read_constraints {sdc_file} {
+  sta::redirect_string_begin
+  set failed [catch {read_sdc $sdc_file} message]
+  set log [sta::redirect_string_end]
+  puts -nonewline $log
+  if {$failed} {
+    error "reading $sdc_file failed: $message"
+  }
+  if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\]} $log]} {
+    error "$sdc_file names objects that do not exist or is otherwise faulty"
+  }
+  sta::redirect_string_begin
+  check_setup -verbose
+  set report [sta::redirect_string_end]
+  # Until the chains are stitched after placement, scan inputs are open and
+  # scan outputs have no path.
+  set open_scan_inputs {}
+  set stitched 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set scan_input [$inst findITerm SI]
+    if {$scan_input eq "NULL"} continue
+    if {[$scan_input getNet] eq "NULL"} {
+      dict set open_scan_inputs [string map {\\ ""} [$inst getName]]/SI 1
+    } else {
+      set stitched 1
+    }
+  }
+  set faults 0
+  foreach line [split $report "\n"] {
+    set item [string map {\\ ""} [string trim $line]]
+    if {$item eq "" || [string match "Warning: *" $item] || [dict exists $open_scan_inputs $item]} continue
+    if {!$stitched && [string match {scan_out\[*\]} $item]} continue
+    incr faults
+  }
+  if {$faults} {
+    puts $report
+    error "check_setup is not clean with $sdc_file"
+  }
+}

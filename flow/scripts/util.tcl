@@ -1,0 +1,93 @@
+proc microns {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc macro_instances {} {
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  return $macros
+}
+
+# Names of the instances of one master, in dictionary order.
+proc instances_of {master_name} {
+  set names {}
+  foreach inst [macro_instances] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# Port names for the pin placer, which takes no port objects.
+proc port_names {patterns} {
+  set names {}
+  foreach port [get_ports $patterns] {
+    lappend names [get_full_name $port]
+  }
+  return $names
+}
+
+# Each macro must be placed, lie inside the core on the manufacturing grid and
+# overlap no other macro.
+proc check_macro_placement {} {
+  set block [ord::get_db_block]
+  set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
+  set core [$block getCoreArea]
+  set faults {}
+  set macros [macro_instances]
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {![$inst isPlaced]} {
+      lappend faults "$name is not placed"
+      continue
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    foreach other $macros {
+      if {[$other getName] <= $name} continue
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+          && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend faults "$name overlaps [$other getName]"
+      }
+    }
+  }
+  return $faults
+}
+
+# Every instance with supply pins must have them on VDD and VSS.
+proc check_supply_connections {} {
+  set faults {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ne "POWER" && $type ne "GROUND"} continue
+      set net [$iterm getNet]
+      set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+      if {$net eq "NULL" || [$net getName] ne $expected} {
+        lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is not on $expected"
+      }
+    }
+  }
+  return $faults
+}
+
+proc stop_on_faults {what faults} {
+  if {[llength $faults]} {
+    foreach fault [lrange $faults 0 19] {
+      puts "  $fault"
+    }
+    error "$what: [llength $faults] faults"
+  }
+}

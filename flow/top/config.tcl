@@ -1,0 +1,20 @@
+# FLOORPLAN
+set core_utilization 0.52                  ;# top cells in the strips, macros not counted
+set core_margin 1.08                       ;# core to die, um
+set partition_channel 12.0                 ;# between neighbouring partitions, um
+set group_strip 10.8                       ;# under the partitions, for the group bus buffers, um
+set fifo_channel 10.8                      ;# between the two SRAM columns, for the west column's pins, um
+set macro_halo 2.0                         ;# row keep-out around every macro, um
+set pin_layers {M4 M5}                     ;# horizontal, vertical
+set north_pins {core_clk core_rst_n host_* cmd_* scan_*}
+set south_pins {grp*}
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# PLACEMENT
+set scan_enable_delay 600                  ;# scan_en as a core input while its tree is built, ps
+set place_density 0.60
+set signal_layers M2-M7
+set clock_layers M2-M7
