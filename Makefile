@@ -160,3 +160,23 @@ clean-channel:
 	rm -rf $(CHANNEL)
 clean-top:
 	rm -rf $(TOP)
+
+# CONTINUOUS INTEGRATION
+# The bench, mutants and the partition's flow run side by side. The early
+# sign-off runs judge the placed partition and the synthesized top.
+CI_DIR := $(BUILD)/ci
+.PHONY: ci ci-top-function ci-channel-function ci-flow
+
+ci:
+	$(MAKE) -j3 --output-sync=target ci-top-function ci-channel-function ci-flow
+
+ci-top-function:
+	signoff run signoff/cme_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/top-function
+
+ci-channel-function:
+	signoff run signoff/cme_channel.toml --only lock,design,bench,mutants --out $(CI_DIR)/channel-function
+
+ci-flow: channel-views top-synth
+	$(MAKE) check-floorplan
+	signoff run signoff/cme_channel.toml --early $(CHANNEL)/place.odb --out $(CI_DIR)/channel-early
+	signoff run signoff/cme_top.toml --early $(TOP)/synth.v --out $(CI_DIR)/top-early
