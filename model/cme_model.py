@@ -3,7 +3,7 @@ import copy
 import sys
 
 SLOT_NS = 64
-BUCKETS = 32
+BUCKETS = 16
 SLOT_CAP = 32
 BANK_ENTRIES = 4 * (256 - BUCKETS)
 REPORT_PORT = 127

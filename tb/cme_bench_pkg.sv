@@ -2,7 +2,7 @@
 package cme_bench_pkg;
 
   localparam int SLOT_NS = 64;
-  localparam int BUCKETS = 32;
+  localparam int BUCKETS = 16;
   localparam int COUNTERS = 17;
   localparam int HANDLES = 1 << 15;
   localparam int REPORT_PORT = 127;

@@ -633,8 +633,8 @@ module cme_top_tb;
     light_count = 23;
     jitter_ns = 0;
     set_lanes(10, 5);
-    // Lead of 1,500 ns, reports every 256 ns
-    group_lag[0] = -1500;
+    // Lead 32 ns inside the tolerance, reports every 256 ns
+    group_lag[0] = -(SLOT_NS * BUCKETS - 128 - 64 - 256 - 64 - 32);
     report_ns[0] = 4 * SLOT_NS;
     start_live(64'h4000_0000);
     #(SLOT_NS * 60);

@@ -1,6 +1,6 @@
 // Append arbiter: picks a bank per append and keeps the per-bucket rotation and slot counts.
 module cme_append_arbiter #(
-  parameter int BUCKETS = 32
+  parameter int BUCKETS = 16
 ) (
   input  logic               clk,
   input  logic               reset,

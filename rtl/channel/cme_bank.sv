@@ -1,6 +1,6 @@
 // Calendar bank: one SRAM of linked bucket lists with its head, tail and free-entry tables.
 module cme_bank #(
-  parameter int BUCKETS = 32
+  parameter int BUCKETS = 16
 ) (
   input  logic               clk,
   input  logic               reset,

@@ -1,6 +1,6 @@
 // Calendar core of the channel partition: slot index, append arbiter, four banks and the drain walker.
 module cme_calendar #(
-  parameter int BUCKETS = 32
+  parameter int BUCKETS = 16
 ) (
   input  logic         clk,
   input  logic         reset,

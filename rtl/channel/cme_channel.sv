@@ -1,6 +1,6 @@
 // Channel partition: group intake and FIFO, calendar, sorter, slot buffer and streamer.
 module cme_channel #(
-  parameter int BUCKETS = 32
+  parameter int BUCKETS = 16
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

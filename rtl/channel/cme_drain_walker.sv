@@ -1,6 +1,6 @@
 // Drain walker: reads a closed slot's lists bank by bank and sends its descriptors to the sorter.
 module cme_drain_walker #(
-  parameter int BUCKETS = 32
+  parameter int BUCKETS = 16
 ) (
   input  logic               clk,
   input  logic               reset,

@@ -1,6 +1,6 @@
 // Slot index: splits FIFO words into lanes, checks the calendar window and finds the bucket.
 module cme_slot_index #(
-  parameter int BUCKETS = 32
+  parameter int BUCKETS = 16
 ) (
   input  logic               clk,
   input  logic               reset,
