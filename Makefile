@@ -130,8 +130,61 @@ $(CHANNEL)/cme_channel_%.lib: $(CHANNEL)/views.stamp
 	$(call openroad_run,timing_model_$*,flow/scripts/timing_model.tcl)
 $(CHANNEL)/cme_channel_%.lib: export CORNER = $*
 
+# CLOCK TREE, ROUTING AND FINISH OF THE PARTITION
+BACK_END_TCL := $(COMMON_TCL) flow/scripts/corners.tcl flow/scripts/reports.tcl flow/channel/config.tcl \
+  constraints/cme_channel.func.sdc
+
+$(CHANNEL)/cts.stamp: $(CHANNEL)/place.odb flow/scripts/cts.tcl $(BACK_END_TCL) FORCE
+	$(stamp)
+$(CHANNEL)/cts.odb: $(CHANNEL)/cts.stamp
+	$(call openroad_run,cts,flow/scripts/cts.tcl)
+
+$(CHANNEL)/route.stamp: $(CHANNEL)/cts.odb flow/scripts/route.tcl $(BACK_END_TCL) FORCE
+	$(stamp)
+$(CHANNEL)/route.odb: $(CHANNEL)/route.stamp
+	$(call openroad_run,route,flow/scripts/route.tcl)
+
+# The finish stage also writes final.def, final.v and final.spef.
+$(CHANNEL)/finish.stamp: $(CHANNEL)/route.odb flow/scripts/finish.tcl $(BACK_END_TCL) FORCE
+	$(stamp)
+$(CHANNEL)/final.odb: $(CHANNEL)/finish.stamp
+	$(call openroad_run,finish,flow/scripts/finish.tcl)
+
+# GDS
+# KLayout reads the LEF files from the folder of the DEF, so the run-time copy
+# of the technology file names them from there. The kit has no layout for the
+# fakeram and fakeregfile macros, so they stay empty cells.
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(CHANNEL)/final.gds: $(CHANNEL)/final.odb
+	@mkdir -p $(@D)/klayout
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(@D)/klayout/asap7.lyt --reference-dir $(@D) \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)
+	cp $(PLATFORM_DIR)/KLayout/asap7.lyp $(@D)/klayout/asap7.lyp
+	$(call run,gds,GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) \
+	  -rd in_def=$(@D)/final.def -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= \
+	  -rd tech_file=$(@D)/klayout/asap7.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py)
+
+# ROUTED VIEWS
+# The views of the routed partition go to final/, beside those of the placed
+# partition that the top reads until it is moved over to these.
+$(CHANNEL)/final/%: export VIEW_DB := $(CHANNEL)/final.odb
+$(CHANNEL)/final/%: export VIEW_DIR := $(CHANNEL)/final
+$(CHANNEL)/final/%: export VIEW_SPEF := $(CHANNEL)/final.spef
+$(CHANNEL)/final_views.stamp: $(CHANNEL)/final.odb constraints/cme_channel.func.sdc \
+  flow/scripts/abstract.tcl flow/scripts/timing_model.tcl flow/scripts/load.tcl FORCE
+	$(stamp)
+	@mkdir -p $(CHANNEL)/final/reports $(CHANNEL)/final/logs
+$(CHANNEL)/final/cme_channel.lef: $(CHANNEL)/final_views.stamp
+	$(call openroad_run,abstract,flow/scripts/abstract.tcl)
+$(CHANNEL)/final/cme_channel_%.lib: $(CHANNEL)/final_views.stamp
+	$(call openroad_run,timing_model_$*,flow/scripts/timing_model.tcl)
+$(CHANNEL)/final/cme_channel_%.lib: export CORNER = $*
+
 # TARGETS
 .PHONY: channel-synth channel-floorplan channel-scan channel-pdn channel-place channel-views \
+  channel-cts channel-route channel-final channel-gds channel-final-views \
   top-synth top-floorplan top-scan top-pdn top-place place check-floorplan clean-channel clean-top
 
 channel-synth: $(CHANNEL)/synth.v
@@ -140,6 +193,11 @@ channel-scan: $(CHANNEL)/scan.odb
 channel-pdn: $(CHANNEL)/pdn.odb
 channel-place: $(CHANNEL)/place.odb
 channel-views: $(CHANNEL)/cme_channel.lef $(foreach corner,$(CORNERS),$(CHANNEL)/cme_channel_$(corner).lib)
+channel-cts: $(CHANNEL)/cts.odb
+channel-route: $(CHANNEL)/route.odb
+channel-final: $(CHANNEL)/final.odb
+channel-gds: $(CHANNEL)/final.gds
+channel-final-views: $(CHANNEL)/final/cme_channel.lef $(foreach corner,$(CORNERS),$(CHANNEL)/final/cme_channel_$(corner).lib)
 
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
@@ -180,3 +238,9 @@ ci-flow: channel-views top-synth
 	$(MAKE) check-floorplan
 	signoff run signoff/cme_channel.toml --early $(CHANNEL)/place.odb --out $(CI_DIR)/channel-early
 	signoff run signoff/cme_top.toml --early $(TOP)/synth.v --out $(CI_DIR)/top-early
+
+# FOUR-STATE RESET CHECK
+# Icarus starts every flop at X, which the Verilator bench cannot show.
+.PHONY: fourstate
+fourstate:
+	FOURSTATE_DIR=$(BUILD)/fourstate tests/fourstate/run.sh

@@ -50,7 +50,7 @@ from the second, and every fix listed is in the plan.
      - serious
      - ``BUCKETS`` is limited to 16 to 34 by 25 (B + 1) <= 4 (256 - B), and the
        arbiter skips a full bank.
-     - ``+test=lag`` at 32 buckets, no full drops
+     - ``+test=lag`` at 16 buckets, no full drops
    * - R6
      - Group 0 at 0xFFFF_FF00 and the others at 0x0000_0040. An unsigned
        minimum closes slots early and drops group 0 as late, and an unsigned

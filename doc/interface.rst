@@ -35,7 +35,7 @@ Calendar
 Time is cut into slots of 64 ns, so the slot of a descriptor is
 ``ts[31:6]``. The calendar is the window of ``BUCKETS`` open slots that starts
 at the base, the oldest open slot. ``BUCKETS`` is a parameter of the partition
-(planned 32, allowed 16 to 34). Because the timestamp wraps, every comparison
+(16 in this design, allowed 16 to 34). Because the timestamp wraps, every comparison
 is made relative to the base:
 
 * the slot offset of a descriptor is ``rel = (ts[31:6] - base) mod 2^26``;
@@ -80,10 +80,10 @@ descriptors are then never dropped as early while the group is less than
 
 ahead of the slowest enabled group. The terms are the window, the guard, the
 partly elapsed base slot, the longest interval between time reports and the
-time from a report to the close that it allows. With 32 buckets and the
-default guard of 128 ns the tolerance is 1,536 ns. The guard register takes
-values up to 1,023 ns, but a guard of ``64 * BUCKETS - 384`` ns or more leaves
-no tolerance at all, so it must be kept below that. A descriptor older than the
+time from a report to the close that it allows. With 16 buckets and the
+default guard of 128 ns the tolerance is 512 ns. The guard register takes
+values up to 1,023 ns, but a guard of ``64 * BUCKETS - 384`` ns (640 ns at 16 buckets)
+or more leaves no tolerance at all, so it must be kept below that. A descriptor older than the
 end of its group's latest report less the guard can be late.
 
 Base

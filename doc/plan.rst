@@ -54,8 +54,11 @@ in each open slot and in the slot being drained:
 
 ``25 * (BUCKETS + 1) <= 4 * (256 - BUCKETS)``, which gives ``BUCKETS <= 34``
 
-The accepted range starts at 16, so ``BUCKETS`` may be 16 to 34. We plan 32
-(825 entries needed against 896) and fix the value after the first synthesis.
+The accepted range starts at 16, so ``BUCKETS`` may be 16 to 34. The plan
+started from 32 (825 entries needed against 896). The first synthesis of the
+partition (ASAP7 LVT at SS, before scan) gave 26,004 cells at 16 buckets,
+27,445 at 24 and 28,749 at 32, so we set 16, the value nearest the planned
+26,000 instances. At 16 buckets a partition needs 425 entries and has 960.
 A group that sends more than 25 descriptors per slot for long can still use up
 the banks, and its excess is then dropped as full.
 
@@ -71,12 +74,12 @@ ahead of the slowest enabled group:
 =================== ======= ================================================
 Term                ns      Reason
 =================== ======= ================================================
-window              +2,048  ``64 * BUCKETS`` at 32 buckets
+window              +1,024  ``64 * BUCKETS`` at 16 buckets
 guard               -128    Reset value of ``guard``
 base slot           -64     The base slot may have almost fully elapsed
 report interval     -256    Longest time between two reports
 report to close     -64     Report to sequencer, close back to partitions
-tolerance           1,536   ``64 * BUCKETS - guard - 64 - 256 - 64``
+tolerance           512     ``64 * BUCKETS - guard - 64 - 256 - 64``
 =================== ======= ================================================
 
 Note that at 16 buckets the tolerance is ``640 - guard``, so a guard above
@@ -399,10 +402,11 @@ The top places these flops in the strip just above each partition. The real
 paths are a few hundred ps, so the flat timing has room for the clock skew
 between the two ends.
 
-The group bus crosses the south strip of the top, for which we allow 300 ps.
-The partition then gets an input delay of 1.7 ns on ``grp_valid`` and
-``grp_data`` and an output delay of 1.6 ns on ``grp_ready``, which leaves 1.4
-and 1.5 ns of the 3.1 ns inside.
+The group bus crosses the south strip of the top, for which we allow 100 ps,
+because the partitions' south edges lie within 12 um of the strip's port
+buffers. The partition then gets an input delay of 1.5 ns on ``grp_valid`` and
+``grp_data`` and an output delay of 1.4 ns on ``grp_ready``, which leaves 1.6
+and 1.7 ns of the 3.1 ns inside.
 
 Floorplan
 ---------

@@ -53,22 +53,25 @@ module cme_merge (
   // The comparisons for the next cycle are made here for every pop count of
   // both queues and picked by the pops, which keeps the comparators out of the
   // one-cycle pick loop.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0][3:0] head_first;     // head i before head j, kept for i < j
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0][3:0] second_first;   // second entry of i before head j
   logic [3:0][3:0] beats;
   logic [3:0][2:0] pop_select;
 
   always_comb begin
     for (int stream = 0; stream < 4; stream++) begin
-      pop_select[stream][0] = ~pop_one[stream] & ~pop_two[stream];
-      pop_select[stream][1] = pop_one[stream];
-      pop_select[stream][2] = pop_two[stream];
+      pop_select[stream] = {pop_two[stream], pop_one[stream], ~pop_one[stream] & ~pop_two[stream]};
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int left = 0; left < 4; left++) begin
-      for (int right = 0; right < 4; right++) begin
+  // The pairs are unrolled by generate loops and the picks below read whole
+  // rows, because Icarus takes a variable index only on the outer dimension
+  // of a packed array.
+  for (genvar left = 0; left < 4; left++) begin : g_order_row
+    for (genvar right = 0; right < 4; right++) begin : g_order
+      always_ff @(posedge clk) begin
         head_first[left][right] <= 1'b0;
         second_first[left][right] <= 1'b0;
         for (int left_pop = 0; left_pop < 3; left_pop++) begin
@@ -84,19 +87,13 @@ module cme_merge (
           end
         end
       end
-    end
-  end
 
-  always_comb begin
-    for (int left = 0; left < 4; left++) begin
-      for (int right = 0; right < 4; right++) begin
-        if (left < right) begin
-          beats[left][right] = head_first[left][right];
-        end else if (left > right) begin
-          beats[left][right] = ~head_first[right][left];
-        end else begin
-          beats[left][right] = 1'b1;
-        end
+      if (left < right) begin : g_upper
+        assign beats[left][right] = head_first[left][right];
+      end else if (left > right) begin : g_lower
+        assign beats[left][right] = ~head_first[right][left];
+      end else begin : g_diagonal
+        assign beats[left][right] = 1'b1;
       end
     end
   end
@@ -115,12 +112,17 @@ module cme_merge (
 
   always_comb begin
     for (int stream = 0; stream < 4; stream++) begin
+      logic [3:0] beats_row;
+      logic [3:0] second_row;
+
+      beats_row = beats[stream];
+      second_row = second_first[stream];
       first[stream] = eligible_head[stream];
       own_second[stream] = eligible_second[stream];
       for (int other = 0; other < 4; other++) begin
         if (other != stream) begin
-          first[stream] = first[stream] & (~eligible_head[other] | beats[stream][other]);
-          own_second[stream] = own_second[stream] & (~eligible_head[other] | second_first[stream][other]);
+          first[stream] = first[stream] & (~eligible_head[other] | beats_row[other]);
+          own_second[stream] = own_second[stream] & (~eligible_head[other] | second_row[other]);
         end
       end
     end
@@ -130,27 +132,33 @@ module cme_merge (
   // entry is known, because a later arrival there may be smaller.
   always_comb begin
     for (int winner = 0; winner < 4; winner++) begin
+      logic [3:0] second_row;
+      logic [3:0] other_row;
+
+      second_row = second_first[winner];
       for (int stream = 0; stream < 4; stream++) begin
-        other_second[winner][stream] = 1'b0;
+        logic [3:0] beats_row;
+
+        beats_row = beats[stream];
+        other_row[stream] = 1'b0;
         if (stream != winner) begin
-          other_second[winner][stream] = second_valid[winner] & eligible_head[stream] & (second_end[winner] | ~second_first[winner][stream]);
+          other_row[stream] = second_valid[winner] & eligible_head[stream] & (second_end[winner] | ~second_row[stream]);
           for (int other = 0; other < 4; other++) begin
             if ((other != winner) && (other != stream)) begin
-              other_second[winner][stream] = other_second[winner][stream] & (~eligible_head[other] | beats[stream][other]);
+              other_row[stream] = other_row[stream] & (~eligible_head[other] | beats_row[other]);
             end
           end
         end
       end
+      other_second[winner] = other_row;
     end
   end
 
   always_comb begin
-    for (int stream = 0; stream < 4; stream++) begin
-      second_own[stream] = first[stream] & own_second[stream];
-      second_head[stream] = 1'b0;
-      for (int winner = 0; winner < 4; winner++) begin
-        second_head[stream] = second_head[stream] | (first[winner] & other_second[winner][stream]);
-      end
+    second_own = first & own_second;
+    second_head = '0;
+    for (int winner = 0; winner < 4; winner++) begin
+      second_head = second_head | ({4{first[winner]}} & other_second[winner]);
     end
   end
 

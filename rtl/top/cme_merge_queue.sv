@@ -112,12 +112,12 @@ module cme_merge_queue (
   logic [2:0][56:0]  head_after;
   logic [2:0][56:0]  second_after;
 
-  always_comb begin
-    for (int popped = 0; popped < 3; popped++) begin
-      count_after[popped] = count + {5'd0, push} - 6'(popped);
-      for (int level = 0; level < 4; level++) begin
-        fill_after[popped][level] = count_after[popped] > 6'(level);
-      end
+  // These are generate loops, because Icarus takes a variable index only on
+  // the outer dimension of a packed array.
+  for (genvar popped = 0; popped < 3; popped++) begin : g_after
+    assign count_after[popped] = count + {5'd0, push} - 6'(popped);
+    for (genvar level = 0; level < 4; level++) begin : g_fill
+      assign fill_after[popped][level] = count_after[popped] > 6'(level);
     end
   end
 
@@ -128,11 +128,9 @@ module cme_merge_queue (
   assign second_after[1] = fill[2] ? third : incoming;
   assign second_after[2] = fill[3] ? fourth : incoming;
 
-  always_comb begin
-    for (int popped = 0; popped < 3; popped++) begin
-      head_key_next[popped] = head_after[popped][29:17];
-      second_key_next[popped] = second_after[popped][29:17];
-    end
+  for (genvar popped = 0; popped < 3; popped++) begin : g_key
+    assign head_key_next[popped] = head_after[popped][29:17];
+    assign second_key_next[popped] = second_after[popped][29:17];
   end
 
   // HEAD UPDATE

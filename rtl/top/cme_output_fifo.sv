@@ -147,7 +147,7 @@ module cme_output_fifo (
 
   // READ RETURN
   assign prefetch_push = bypass | read_returning;
-  assign prefetch_in = read_returning ? bank_read_data[read_bank][113:0] : write_data;
+  assign prefetch_in = read_returning ? 114'(bank_read_data[read_bank]) : write_data;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -86,12 +86,20 @@ module cme_slot_sequencer (
   always_ff @(posedge clk) begin
     if (reset) begin
       counted <= '0;
-      past <= '0;
       any_counted <= 1'b0;
     end else begin
       counted <= mask & time_valid;
       any_counted <= |counted;
-      for (int group = 0; group < 4; group++) begin
+    end
+  end
+
+  // These are generate loops, because Icarus takes a variable index only on
+  // the outer dimension of a packed array.
+  for (genvar group = 0; group < 4; group++) begin : g_past
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        past[group] <= 1'b0;
+      end else begin
         past[group] <= ~counted[group] | (~offset[group][31] & (offset[group][30:0] >= {20'd0, threshold}));
       end
     end
@@ -130,7 +138,10 @@ module cme_slot_sequencer (
   always_ff @(posedge clk) begin
     snapshot_time <= group_time;
     snapshot_enabled <= mask;
-    for (int pair = 0; pair < 6; pair++) begin
+  end
+
+  for (genvar pair = 0; pair < 6; pair++) begin : g_not_after
+    always_ff @(posedge clk) begin
       not_after[pair] <= ~difference[pair][31];
     end
   end
@@ -155,11 +166,16 @@ module cme_slot_sequencer (
   // Signed differences are not transitive across half the range, so the
   // lowest group that qualifies is taken when none beats all others.
   always_ff @(posedge clk) begin
-    first_base <= snapshot_time[0][31:6];
-    for (int group = 3; group >= 0; group--) begin
-      if (earliest[group]) begin
-        first_base <= snapshot_time[group][31:6];
-      end
+    if (earliest[0]) begin
+      first_base <= snapshot_time[0][31:6];
+    end else if (earliest[1]) begin
+      first_base <= snapshot_time[1][31:6];
+    end else if (earliest[2]) begin
+      first_base <= snapshot_time[2][31:6];
+    end else if (earliest[3]) begin
+      first_base <= snapshot_time[3][31:6];
+    end else begin
+      first_base <= snapshot_time[0][31:6];
     end
   end
 
