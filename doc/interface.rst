@@ -68,7 +68,8 @@ sequencer issues none while ``enable`` is 0, while no group is enabled, or
 while a base write is in progress.
 
 A slot's descriptors reach the host in key order once the slot is closed. A
-slot with no descriptors costs a few core cycles.
+slot with no descriptors costs about 15 core cycles, mostly the round trip of
+the close and its progress count between the top and the partitions.
 
 Lateness tolerance
 ^^^^^^^^^^^^^^^^^^
@@ -104,27 +105,27 @@ Top ``cme_top``
 Ports
 ^^^^^
 
-=================== ====== ======== ==========================================
-Port                Dir    Clock    Function
-=================== ====== ======== ==========================================
-``core_clk``        in              800 MHz core clock
-``core_rst_n``      in     async    Core reset, active low
-``grp_clk0..3``     in              312.5 MHz group clocks, asynchronous
-``grp_rst_n0..3``   in     async    Group resets, active low
-``grpN_valid[1:0]`` in     grpN     Lane valids, bit 1 only with bit 0
-``grpN_data[111:0]``in     grpN     Lane 0 in [55:0], lane 1 in [111:56]
-``grpN_ready``      out    grpN     Group N can take a word
-``host_valid[1:0]`` out    core     Lane valids, bit 1 only with bit 0
-``host_data[111:0]``out    core     Lane 0 in [55:0], lane 1 in [111:56]
-``host_ready``      in     core     Host takes the word
-``cmd_valid``       in     core     Command word valid
-``cmd_data[31:0]``  in     core     Command word
-``scan_en``         in     scan     Scan shift enable
-``scan_in[19:0]``   in     scan     Chains 0 to 15 are the partitions' (four
-                                    each, partition N on 4N to 4N+3), 16 to
-                                    19 the top's own
-``scan_out[19:0]``  out    scan     Chain outputs, numbered as ``scan_in``
-=================== ====== ======== ==========================================
+====================== ====== ======== ==========================================
+Port                   Dir    Clock    Function
+====================== ====== ======== ==========================================
+``core_clk``           in              800 MHz core clock
+``core_rst_n``         in     async    Core reset, active low
+``grp_clk0..3``        in              312.5 MHz group clocks, asynchronous
+``grp_rst_n0..3``      in     async    Group resets, active low
+``grpN_valid[1:0]``    in     grpN     Lane valids, bit 1 only with bit 0
+``grpN_data[111:0]``   in     grpN     Lane 0 in [55:0], lane 1 in [111:56]
+``grpN_ready``         out    grpN     Group N can take a word
+``host_valid[1:0]``    out    core     Lane valids, bit 1 only with bit 0
+``host_data[111:0]``   out    core     Lane 0 in [55:0], lane 1 in [111:56]
+``host_ready``         in     core     Host takes the word
+``cmd_valid``          in     core     Command word valid
+``cmd_data[31:0]``     in     core     Command word
+``scan_en``            in     scan     Scan shift enable
+``scan_in[19:0]``      in     scan     Chains 0 to 15 are the partitions' (four
+                                       each, partition N on 4N to 4N+3), 16 to
+                                       19 the top's own
+``scan_out[19:0]``     out    scan     Chain outputs, numbered as ``scan_in``
+====================== ====== ======== ==========================================
 
 Group bus
 ^^^^^^^^^
@@ -170,7 +171,8 @@ Opcode Name        Payload Action
 5-15   (reserved)  0       None
 ====== =========== ======= ===========================================
 
-The opcode is ``hdr[30:27]``. Other header bits are ignored.
+The opcode is ``hdr[30:27]``. Other header bits are ignored. A READ_COUNT of
+an index from 17 to 31 has no effect.
 
 * A payload word (bit 31 clear) that no open packet expects is discarded and
   counts in the command error counter.
@@ -196,7 +198,8 @@ base     26      unset   Oldest open slot, written by SET_BASE only when empty
 ======== ======= ======= =====================================================
 
 A disabled group's time reports do not count for closing or loading the base,
-and its descriptors are discarded without being counted. Its FIFO keeps
+and its descriptors are discarded without being counted. Descriptors that it
+stored before it was disabled are delivered normally. Its FIFO keeps
 draining, so ``grpN_ready`` stays high.
 
 Counters
@@ -229,7 +232,7 @@ Field          Value
 ``ts``         Counter value, or the refused base in bits [25:0]
 ``handle``     Bits [16:12] are the code, bits [11:0] are 0
 code 0 to 16   Counter of that index, value when the record is sent
-code 31        A SET_BASE was refused
+code 31        The first SET_BASE refused since the last code-31 record
 ============== ===============================================================
 
 Each code has one pending flag. A request sets it, and the record clears it
@@ -251,7 +254,8 @@ Event                     Result
 ``core_rst_n`` low        Every ``grpN_ready`` falls at once. The core logic
                           of the top and all partitions resets: calendar,
                           sorters, queues, output FIFO, counters, registers
-                          and base. ``host_valid`` is 0. The group sides of
+                          and base. ``host_valid`` is 0 from the second
+                          ``core_clk`` edge of the reset. The group sides of
                           the FIFOs reset after a handshake. Stored
                           descriptors are lost and not counted.
 ``grp_rst_nN`` low        ``grpN_ready`` falls at once. Group N's FIFO is
@@ -304,38 +308,38 @@ Partition ``cme_channel``
 The partition is hardened once and placed four times. Every port except the
 clocks and resets is driven by, or captured in, a flip-flop next to its pin.
 
-=================== ====== ======== ============================================
-Port                Dir    Clock    Function
-=================== ====== ======== ============================================
-``core_clk``        in              Core clock
-``core_rst_n``      in     async    Core reset, active low
-``grp_clk``         in              Group clock
-``grp_rst_n``       in     async    Group reset, active low
-``grp_valid[1:0]``  in     grp      As ``grpN_valid``
-``grp_data[111:0]`` in     grp      As ``grpN_data``
-``grp_ready``       out    grp      As ``grpN_ready``
-``seq_close``       in     core     One-cycle pulse: close the base slot
-``seq_hold``        in     core     Take no new descriptor from the FIFO
-``seq_base_load``   in     core     One-cycle pulse: base = ``seq_base``
-``seq_base[25:0]``  in     core     Base for ``seq_base_load``
-``seq_time[31:0]``  out    core     Latest time report stored behind its
-                                    descriptors
-``seq_time_valid``  out    core     A time report has passed since reset
-``seq_progress[1:0]``out   core     Closes completed, mod 4
-``seq_empty``       out    core     No descriptor stored or on its way
-``mrg_valid``       out    core     Stream entry valid
-``mrg_end``         out    core     The entry is the slot's end token
-``mrg_data[55:0]``  out    core     Descriptor
-``mrg_credit``      in     core     One-cycle pulse: one queue entry freed
-``cfg_enable``      in     core     Group enabled
-``cnt_late``        out    core     One-cycle pulse per late drop
-``cnt_early``       out    core     One-cycle pulse per early drop
-``cnt_full``        out    core     One-cycle pulse per full drop
-``cnt_accept``      out    core     One-cycle pulse per stored descriptor
-``scan_en``         in     scan     Scan shift enable
-``scan_in[3:0]``    in     scan     Chains 0 to 2 on core_clk, 3 on grp_clk
-``scan_out[3:0]``   out    scan     Chain outputs
-=================== ====== ======== ============================================
+====================== ====== ======== ============================================
+Port                   Dir    Clock    Function
+====================== ====== ======== ============================================
+``core_clk``           in              Core clock
+``core_rst_n``         in     async    Core reset, active low
+``grp_clk``            in              Group clock
+``grp_rst_n``          in     async    Group reset, active low
+``grp_valid[1:0]``     in     grp      As ``grpN_valid``
+``grp_data[111:0]``    in     grp      As ``grpN_data``
+``grp_ready``          out    grp      As ``grpN_ready``
+``seq_close``          in     core     One-cycle pulse: close the base slot
+``seq_hold``           in     core     Take no new descriptor from the FIFO
+``seq_base_load``      in     core     One-cycle pulse: base = ``seq_base``
+``seq_base[25:0]``     in     core     Base for ``seq_base_load``
+``seq_time[31:0]``     out    core     Latest time report stored behind its
+                                       descriptors
+``seq_time_valid``     out    core     A time report has passed since reset
+``seq_progress[1:0]``  out    core     Closes completed, mod 4
+``seq_empty``          out    core     No descriptor stored or on its way
+``mrg_valid``          out    core     Stream entry valid
+``mrg_end``            out    core     The entry is the slot's end token
+``mrg_data[55:0]``     out    core     Descriptor
+``mrg_credit``         in     core     One-cycle pulse: one queue entry freed
+``cfg_enable``         in     core     Group enabled
+``cnt_late``           out    core     One-cycle pulse per late drop
+``cnt_early``          out    core     One-cycle pulse per early drop
+``cnt_full``           out    core     One-cycle pulse per full drop
+``cnt_accept``         out    core     One-cycle pulse per stored descriptor
+``scan_en``            in     scan     Scan shift enable
+``scan_in[3:0]``       in     scan     Chains 0 to 2 on core_clk, 3 on grp_clk
+``scan_out[3:0]``      out    scan     Chain outputs
+====================== ====== ======== ============================================
 
 Sequencer interface
 ^^^^^^^^^^^^^^^^^^^

@@ -1,0 +1,24 @@
+Runs
+====
+
+Each row is one run of the flow, newest last. Slacks are at SS with 5% OCV
+and the locked uncertainty. Clocks are ideal until a clock tree is built, and
+the top is timed on the partition's views from its placed database, so its
+slacks are estimates. Areas are standard cells without taps. Hold, overflow
+and DRC are given once the flow reaches the stage that measures them.
+
+=================== ======= ============ ========== ======== ====== ======== ===== ========== ===============================
+Run                 Level   Stage        WNS (ps)   TNS (ps) Hold   Overflow DRC   Area (um2) Record
+=================== ======= ============ ========== ======== ====== ======== ===== ========== ===============================
+channel-place-b32a  channel placement    -0.3       -0.3     n/a    n/a      n/a   not kept   top_scan_enable.rst
+channel-place-b32   channel placement    +40.4      0        n/a    n/a      n/a   5,077      top_scan_enable.rst
+top-place-b32a      top     placement    -1,292.8   -7,003   n/a    n/a      n/a   7,582      top_scan_enable.rst
+top-place-b32       top     placement    +4.0       0        n/a    n/a      n/a   7,633      top_scan_enable.rst
+channel-place-b16   channel placement    +89.3      0        n/a    n/a      n/a   4,459      buckets.rst
+top-place-b16       top     placement    +2.3       0        n/a    n/a      n/a   7,612      buckets.rst
+=================== ======= ============ ========== ======== ====== ======== ===== ========== ===============================
+
+The b32 runs had 32 buckets and the sorter of channel_area.rst already in
+place. Synthesis-only runs that decided something are recorded in
+channel_area.rst (sorter and FIFO area) and buckets.rst (cell counts at 16, 24
+and 32 buckets).

@@ -1,0 +1,112 @@
+# Bazaruto-CME
+
+Bazaruto-CME is the calendar merge engine of a 100-port capture aggregator.
+It takes timestamped packet descriptors from four MAC groups of 25 ports each,
+keeps them in a calendar of 64 ns slots, and hands them to the host DMA engine
+as one time-ordered stream of up to two descriptors per cycle. It is built in
+ASAP7 at 800 MHz on two levels: the channel partition `cme_channel`, hardened
+once and placed four times, and the top `cme_top` with the slot sequencer, the
+four-way merge, a 1,024-word output FIFO and the command decoder. There are 24
+SRAMs in all.
+
+![cme_top after placement](runs/cme_top_place.png)
+
+The picture is the placed top of the run `top-place-b16` (runs/runs.rst): the
+output FIFO's four SRAMs on the west edge, the four partitions along the
+south edge and the top's logic in the strip above them.
+
+## Status
+
+The design is **not signed off**. Both levels are placed at full size with
+four partitions and 24 SRAMs, and placed timing at SS with scan flops, clock
+gates, 5% OCV and uncertainty is met at both levels with ideal clocks. The
+clock trees, routing, GDS and the full sign-off runs are still open, and so is
+RTL freeze.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| core_clk setup at SS, partition (placed, ideal clock) | slack >= 0 | +89.3 ps, TNS 0 | `channel-place-b16` |
+| core_clk setup at SS, top (placed, ideal clock, partition view from placement) | slack >= 0 | +2.3 ps, TNS 0 (estimate) | `top-place-b16` |
+| Hold at SS and FF | slack >= 0 | not measured (no clock tree yet) | |
+| core_clk insertion and skew | 600 ps, 100 ps | not measured | |
+| grp_clk insertion and skew | 350 ps, 80 ps | not measured | |
+| Hold buffers | < 8% partition, < 10% top | not measured | |
+| SLVT cells | <= 25% | 0.1% partition, 0.1% top | both placements |
+| Partition utilization at first placement | 52% | 52.2% | `channel-place-b16` |
+| Channels between partitions | <= 12 um | 12 um | `top-place-b16` |
+| Static IR drop | <= 3% per rail | not measured | |
+| Throughput (`bench_descriptors_per_cycle`) | >= 1.86 | 1.882 | bench `+test=workload` |
+| Partition size | about 26,000 instances | 28,348 cells and 2,048 taps, 86.9 x 171.7 um | `channel-place-b16` |
+| Top size | about 16,000 instances | 46,699 cells and 8,023 taps, 441.2 x 216.5 um | `top-place-b16` |
+| Sign-off (`signoff`) | SIGNOFF PASS at both levels | lock, design, bench and mutants pass; the rest not run | CI |
+
+The figures come from commit `b4e3551` (partition) and `c8e22ff` (top), which
+differ only in rewrites of four top modules for Icarus that Yosys proves
+equal. The partition and top sizes are above the plan's estimates. The
+partition is set to 16 buckets, the value nearest the planned size
+(runs/buckets.rst), and the top carries the whole-slot merge queues (7,300
+flops).
+
+### Open
+
+- Clock tree, routing, fill and GDS of both levels, and the partition views
+  from the routed layout. The top is placed on views of the placed partition.
+- Scan chains are swapped to scan flops but not stitched, so the scan shift
+  simulation has not run.
+- The full `signoff run` of either level, and the project's own checks of flat
+  timing, clock insertion and skew, hold-buffer area and IR drop.
+- Coverage has not been run (it joins CI at RTL freeze).
+- Throughput under a sustained load of 100 descriptors in every 64 ns slot
+  (1.953 per cycle, above the 1.86 of 100 ports of minimum-size frames): the
+  engine delivers 1.88 per cycle, so the backlog grows, and a 1,000-slot run
+  drops about 2,900 descriptors as early after 66 us. The design review's
+  slot-time assertion of 51.2 cycles per slot is not in the bench.
+- Mutant survivors in the merge's second pick, a bank's free search, the
+  arbiter's rotation, a streamer reset and the sequencer's command register
+  (26 or more of 30 are caught, which passes).
+- The partition and top sign-off limits plan 52,000 and 32,000 cells, twice
+  the requirements' estimates of about 26,000 and 16,000 instances. This is
+  listed in signoff/pending.
+
+## Building and testing
+
+The test command, which `.ci/run` calls, is
+
+    make ci
+
+It runs `signoff run --only lock,design,bench,mutants` at both levels, the
+partition's flow through placement with the floorplan check, and
+`signoff run --early` on the placed partition and the synthesized top. It
+takes about 25 minutes on 15 cores.
+
+Other targets:
+
+| Target | What it does |
+|---|---|
+| `make place` | Both levels through placement (partition, its views, then the top) |
+| `make channel-place`, `make top-place` | One level through placement |
+| `make check-floorplan` | Holds the placed partition to the floorplan and scan targets |
+| `make fourstate` | Four-state reset simulation of `cme_top` in Icarus |
+| `python3 tests/cases/make_cases.py` | Regenerates the directed cases from the reference model |
+
+`build/` holds every output and can be a link to a cache folder. Stages rerun
+when the content of their inputs changes.
+
+Tools that the project needs: `signoff` (the sign-off command of this
+machine), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, the
+ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`),
+ImageMagick for the README picture, GNU make and Python 3.
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file: `common/` wrappers, `channel/`, `top/` |
+| `tb/` | Self-checking top-level bench and the simulation models of the macros |
+| `model/` | Reference model of the specification |
+| `tests/` | Directed cases generated by the model, four-state reset check |
+| `constraints/` | SDC of both levels in functional and shift mode |
+| `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `signoff/` | Sign-off configurations, locked limits and the pending list |
+| `doc/` | Plan, interface specification and design review |
+| `runs/` | Run table, run records and layout pictures |
