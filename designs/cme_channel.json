@@ -4,7 +4,6 @@
     "rtl/common/cme_clock_gate.sv",
     "rtl/common/cme_regfile_64x64.sv",
     "rtl/common/cme_reset_sync.sv",
-    "rtl/common/cme_sram_256x128.sv",
     "rtl/common/cme_sram_256x64.sv",
     "rtl/common/cme_sync.sv",
     "rtl/channel/cme_append_arbiter.sv",
@@ -48,6 +47,7 @@
   "bench": {
     "top": "cme_top_tb",
     "files": [
+      "rtl/common/cme_sram_256x128.sv",
       "rtl/top/cme_command_decoder.sv",
       "rtl/top/cme_counters.sv",
       "rtl/top/cme_host_port.sv",
