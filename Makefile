@@ -158,10 +158,10 @@ CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 $(CHANNEL)/final.gds: $(CHANNEL)/final.odb
 	@mkdir -p $(@D)/klayout
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(@D)/klayout/asap7.lyt --reference-dir $(@D) \
 	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)
-	cp $(PLATFORM_DIR)/KLayout/asap7.lyp $(@D)/klayout/asap7.lyp
+	@cp $(PLATFORM_DIR)/KLayout/asap7.lyp $(@D)/klayout/asap7.lyp
 	$(call run,gds,GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) \
 	  -rd in_def=$(@D)/final.def -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= \
 	  -rd tech_file=$(@D)/klayout/asap7.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py)
@@ -169,17 +169,14 @@ $(CHANNEL)/final.gds: $(CHANNEL)/final.odb
 # ROUTED VIEWS
 # The views of the routed partition go to final/, beside those of the placed
 # partition that the top reads until it is moved over to these.
-$(CHANNEL)/final/%: export VIEW_DB := $(CHANNEL)/final.odb
-$(CHANNEL)/final/%: export VIEW_DIR := $(CHANNEL)/final
-$(CHANNEL)/final/%: export VIEW_SPEF := $(CHANNEL)/final.spef
 $(CHANNEL)/final_views.stamp: $(CHANNEL)/final.odb constraints/cme_channel.func.sdc \
-  flow/scripts/abstract.tcl flow/scripts/timing_model.tcl flow/scripts/load.tcl FORCE
+  flow/scripts/final_abstract.tcl flow/scripts/final_timing_model.tcl flow/scripts/load.tcl FORCE
 	$(stamp)
-	@mkdir -p $(CHANNEL)/final/reports $(CHANNEL)/final/logs
+	@mkdir -p $(@D)/final/reports $(@D)/final/logs
 $(CHANNEL)/final/cme_channel.lef: $(CHANNEL)/final_views.stamp
-	$(call openroad_run,abstract,flow/scripts/abstract.tcl)
+	$(call openroad_run,abstract,flow/scripts/final_abstract.tcl)
 $(CHANNEL)/final/cme_channel_%.lib: $(CHANNEL)/final_views.stamp
-	$(call openroad_run,timing_model_$*,flow/scripts/timing_model.tcl)
+	$(call openroad_run,timing_model_$*,flow/scripts/final_timing_model.tcl)
 $(CHANNEL)/final/cme_channel_%.lib: export CORNER = $*
 
 # TARGETS
@@ -226,7 +223,7 @@ CI_DIR := $(BUILD)/ci
 .PHONY: ci ci-top-function ci-channel-function ci-flow
 
 ci:
-	$(MAKE) -j3 --output-sync=target ci-top-function ci-channel-function ci-flow
+	$(MAKE) -k -j3 --output-sync=target ci-top-function ci-channel-function ci-flow
 
 ci-top-function:
 	signoff run signoff/cme_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/top-function

@@ -15,9 +15,12 @@ channel-place-b32   channel placement    +40.4      0        n/a    n/a      n/a
 top-place-b32a      top     placement    -1,292.8   -7,003   n/a    n/a      n/a   7,582      top_scan_enable.rst
 top-place-b32       top     placement    +4.0       0        n/a    n/a      n/a   7,633      top_scan_enable.rst
 channel-place-b16   channel placement    +89.3      0        n/a    n/a      n/a   4,459      buckets.rst
-top-place-b16       top     placement    +2.3       0        n/a    n/a      n/a   7,612      buckets.rst
+top-place-b16a      top     placement    +2.3       0        n/a    n/a      n/a   7,612      buckets.rst
+top-place-b16       top     placement    +7.7       0        n/a    n/a      n/a   7,569      buckets.rst
 =================== ======= ============ ========== ======== ====== ======== ===== ========== ===============================
 
+Run top-place-b16a read the top's RTL while four of its modules were being
+rewritten for Icarus, so it is superseded by top-place-b16 on commit c8e22ff.
 The b32 runs had 32 buckets and the sorter of channel_area.rst already in
 place. Synthesis-only runs that decided something are recorded in
 channel_area.rst (sorter and FIFO area) and buckets.rst (cell counts at 16, 24

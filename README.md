@@ -26,7 +26,7 @@ RTL freeze.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core_clk setup at SS, partition (placed, ideal clock) | slack >= 0 | +89.3 ps, TNS 0 | `channel-place-b16` |
-| core_clk setup at SS, top (placed, ideal clock, partition view from placement) | slack >= 0 | +2.3 ps, TNS 0 (estimate) | `top-place-b16` |
+| core_clk setup at SS, top (placed, ideal clock, partition view from placement) | slack >= 0 | +7.7 ps, TNS 0 (estimate) | `top-place-b16` |
 | Hold at SS and FF | slack >= 0 | not measured (no clock tree yet) | |
 | core_clk insertion and skew | 600 ps, 100 ps | not measured | |
 | grp_clk insertion and skew | 350 ps, 80 ps | not measured | |
@@ -37,7 +37,7 @@ RTL freeze.
 | Static IR drop | <= 3% per rail | not measured | |
 | Throughput (`bench_descriptors_per_cycle`) | >= 1.86 | 1.882 | bench `+test=workload` |
 | Partition size | about 26,000 instances | 28,348 cells and 2,048 taps, 86.9 x 171.7 um | `channel-place-b16` |
-| Top size | about 16,000 instances | 46,699 cells and 8,023 taps, 441.2 x 216.5 um | `top-place-b16` |
+| Top size | about 16,000 instances | 46,137 cells and 8,023 taps, 441.2 x 216.5 um | `top-place-b16` |
 | Sign-off (`signoff`) | SIGNOFF PASS at both levels | lock, design, bench and mutants pass; the rest not run | CI |
 
 The figures come from commit `b4e3551` (partition) and `c8e22ff` (top), which
