@@ -22,6 +22,9 @@ from the second, and every fix listed is in the plan.
      - Each merge queue holds a whole slot and its end token (32 entries and
        32 credits) and fills while the slot before it merges.
      - ``+test=workload``, ``FIGURE descriptors_per_cycle`` of at least 1.86
+       (1.882 measured). The slot-time assertion of 51.2 cycles per slot is
+       not in the bench yet, and a load of 100 descriptors in every slot
+       (1.953 per cycle) outruns the engine after about 66 us.
    * - R2
      - With (100, 3) then (101, 4) in queue 0, (200, 30) in queue 1 and 300 at
        the other heads, picking the two smallest heads sends 100, 200, 101.
@@ -85,14 +88,16 @@ from the second, and every fix listed is in the plan.
      - 250 ps to a partition pin and 300 ps inside. An offset is added delay,
        allowed only where the flat insertion stays within 600 ps in the
        farthest copy. The one-cycle loops need no offsets.
-     - Flat clock insertion and skew script at each corner
+     - Flat clock insertion and skew script at each corner, not written
+       yet because no clock tree is built
    * - R10
      - Group buses registered at the top would put four ``grp_clk`` domains
        among the four top chains.
      - minor
      - The group buses pass through buffers to the registered partition pins,
        so the top has only ``core_clk`` flops.
-     - Scan shift simulation, chain check in CI
+     - Scan shift simulation and the chain check in CI, both waiting for
+       the chains to be stitched
    * - R11
      - The 52% left the SRAMs out. Counted as OpenROAD and sign-off count it,
        the partition was at 66%.
