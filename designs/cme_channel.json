@@ -78,7 +78,8 @@
       "+test=merge_appends",
       "+test=resets +seed=3",
       "+test=close_race",
-      "+test=cases"
+      "+test=cases",
+      "+test=bank_stress"
     ],
     "timescale": "1ns/1ps"
   },

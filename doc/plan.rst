@@ -59,8 +59,10 @@ started from 32 (825 entries needed against 896). The first synthesis of the
 partition (ASAP7 LVT at SS, before scan) gave 26,004 cells at 16 buckets,
 27,445 at 24 and 28,749 at 32, so we set 16, the value nearest the planned
 26,000 instances. At 16 buckets a partition needs 425 entries and has 960.
-A group that sends more than 25 descriptors per slot for long can still use up
-the banks, and its excess is then dropped as full.
+A group that sends more than 25 descriptors per slot loses the excess over 32
+to the per-slot cap. At 16 buckets a partition then holds at most 17 x 32 =
+544 descriptors against 960 entries, so the banks cannot fill. The full-bank
+path of the append arbiter is reached only from about 28 buckets.
 
 Closing and lateness tolerance
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -535,6 +537,8 @@ Run                              Purpose
                                  clock phases, and an access in the first cycle after each
 ``+test=close_race``             A late descriptor within a cycle or two of a close
 ``+test=cases``                  The directed cases of the model, compared exactly
+``+test=bank_stress``            Every bucket filled to the cap, then rounds of closes and
+                                 refills that scatter the banks' free entries
 ================================ ==========================================================
 
 Sign-off

@@ -4,6 +4,7 @@ package cme_bench_pkg;
   localparam int SLOT_NS = 64;
   localparam int BUCKETS = 16;
   localparam int COUNTERS = 17;
+  localparam int SLOT_LIMIT = 32;          // descriptors of one slot in one partition
   localparam int HANDLES = 1 << 15;
   localparam int REPORT_PORT = 127;
   localparam int RECORD_PORT = 126;

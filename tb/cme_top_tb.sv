@@ -627,6 +627,129 @@ module cme_top_tb;
     finish_live(0, values);
   endtask
 
+  // Interleaving the slots gives back-to-back appends to one bank from
+  // different buckets and scatters each slot's entries over the banks.
+  // Filled slot by slot, a bank takes at most every fourth descriptor, so no
+  // free-entry search overlaps the one before.
+  task automatic fill_slots(longint first_slot, int count, int extra, bit interleave);
+    int total;
+    total = (SLOT_LIMIT + extra) * count;
+    for (int step = 0; step < total; step++) begin
+      int slot;
+      slot = interleave ? step % count : step / (SLOT_LIMIT + extra);
+      for (int g = 0; g < 4; g++) begin
+        push_descriptor(g, (first_slot + slot) * SLOT_NS + $urandom_range(SLOT_NS - 1),
+                        25 * g + $urandom_range(24));
+      end
+    end
+  endtask
+
+  task automatic wait_delivered(int count, real limit_ns);
+    realtime start;
+    start = $realtime;
+    while (delivered_total < count) begin
+      #20;
+      if ($realtime - start > limit_ns) begin
+        stop($sformatf("%0d descriptors delivered, %0d expected", delivered_total, count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_bank_stress();
+    localparam int EXTRA = 2;                // over the slot limit, dropped as full
+    longint values [COUNTERS];
+    longint origin;
+    longint first;
+    longint base;
+    longint filled;
+    longint report_ts;
+    int pending;
+    int rounds;
+    int per_slot [longint];
+
+    origin = 64'h3800_0000;
+    first = origin / SLOT_NS;
+    report_ts = origin;
+    time_origin = origin - longint'($realtime);
+    time_shift = 0;
+    set_lanes(0, 0);
+    host_random_pct = 10;
+    if (!$value$plusargs("rounds=%d", rounds)) begin
+      rounds = 24;
+    end
+
+    // EVERY BUCKET AT ITS LIMIT
+    for (int g = 0; g < 4; g++) begin
+      reporting[g] = 0;
+      push_report(g, origin);
+    end
+    wait_groups_idle();
+    #150;
+    fill_slots(first, BUCKETS, EXTRA, 0);
+    wait_groups_idle();
+    #200;
+
+    // CLOSE AND REFILL
+    // The slots freed in one round are refilled during the closes of the
+    // next, so walks and appends overlap.
+    base = first;
+    filled = BUCKETS;
+    pending = 0;
+    for (int round = 0; round < rounds; round++) begin
+      int count;
+      count = 2 + round % 4;
+      base += count;
+      report_ts = base * SLOT_NS + 128;
+      for (int g = 0; g < 4; g++) begin
+        push_report(g, report_ts);
+      end
+      if (pending > 0) begin
+        fill_slots(first + filled, pending, EXTRA, 1);
+        filled += pending;
+      end
+      pending = count;
+      wait_delivered(4 * SLOT_LIMIT * int'(base - first), 5000.0);
+    end
+    fill_slots(first + filled, pending, EXTRA, 1);
+    filled += pending;
+    wait_groups_idle();
+    #200;
+
+    // Group time takes over from the manual reports for the flush
+    if (time_origin + longint'($realtime) < report_ts) begin
+      time_shift = report_ts - time_origin - longint'($realtime);
+    end
+    finish_live(0, values);
+
+    // SLOT LIMIT AND DROP COUNTS
+    for (int g = 0; g < 4; g++) begin
+      if (values[4 * g] != 0 || values[4 * g + 1] != 0) begin
+        fail($sformatf("group %0d has late or early drops under bank stress", g));
+      end
+      if (values[4 * g + 2] != EXTRA * filled) begin
+        fail($sformatf("group %0d dropped %0d as full, expected %0d", g, values[4 * g + 2], EXTRA * filled));
+      end
+      per_slot.delete();
+      for (int index = 0; index < HANDLES; index++) begin
+        if (delivered[g][index]) begin
+          longint slot;
+          slot = longint'(sent_word[g][index][55:30]);
+          per_slot[slot] = per_slot.exists(slot) ? per_slot[slot] + 1 : 1;
+        end
+      end
+      for (longint slot = first; slot < first + filled; slot++) begin
+        int count;
+        count = per_slot.exists(slot) ? per_slot[slot] : 0;
+        if (count != SLOT_LIMIT) begin
+          fail($sformatf("group %0d slot %07h delivered %0d descriptors, expected %0d", g, slot, count, SLOT_LIMIT));
+        end
+      end
+    end
+    $display("bank stress: %0d slots of %0d descriptors per group, %0d closes", filled, SLOT_LIMIT + EXTRA,
+             base - first);
+  endtask
+
   task automatic test_lag();
     longint values [COUNTERS];
     pattern = PATTERN_LIGHT;
@@ -1032,6 +1155,7 @@ module cme_top_tb;
       end
       "resets": test_resets();
       "close_race": test_close_race();
+      "bank_stress": test_bank_stress();
       "cases": begin
         set_lanes(30, 10);
         host_random_pct = 15;
