@@ -223,7 +223,7 @@ CI_DIR := $(BUILD)/ci
 .PHONY: ci ci-top-function ci-channel-function ci-flow
 
 ci:
-	$(MAKE) -k -j3 --output-sync=target ci-top-function ci-channel-function ci-flow
+	$(MAKE) -k -j3 --output-sync=target ci-top-function ci-channel-function ci-flow fourstate
 
 ci-top-function:
 	signoff run signoff/cme_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/top-function

@@ -76,8 +76,8 @@ The test command, which `.ci/run` calls, is
 
 It runs `signoff run --only lock,design,bench,mutants` at both levels, the
 partition's flow through placement with the floorplan check, and
-`signoff run --early` on the placed partition and the synthesized top. It
-takes about 25 minutes on 15 cores.
+`signoff run --early` on the placed partition and the synthesized top, and
+the four-state reset check. It takes about 11 minutes on 15 cores.
 
 Other targets:
 
