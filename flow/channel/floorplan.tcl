@@ -58,12 +58,17 @@ set bank_height [microns [$bank_master getHeight]]
 set core_left $core_margin
 set core_right [expr {$core_margin + $core_width}]
 set core_top [expr {$core_margin + $core_height}]
-set stack_bottom [expr {$core_margin + 0.27 * round(($core_height - 2 * $bank_height) / 2 / 0.27)}]
+# The upper bank of a stack stands one row above the lower one. The lowest
+# fakeram pin lies 48 nm above the macro edge, and M4 asks 72 nm from the
+# wide obstruction of an abutting bank, so abutted banks do not route clean.
+set bank_gap 0.27
+set stack_bottom [expr {$core_margin + 0.27 * round(($core_height - 2 * $bank_height - $bank_gap) / 2 / 0.27)}]
+set upper_bottom [expr {$stack_bottom + $bank_height + $bank_gap}]
 
 place_macro -macro_name [lindex $banks 0] -orientation MY -location [list $core_left $stack_bottom]
-place_macro -macro_name [lindex $banks 1] -orientation MY -location [list $core_left [expr {$stack_bottom + $bank_height}]]
+place_macro -macro_name [lindex $banks 1] -orientation MY -location [list $core_left $upper_bottom]
 place_macro -macro_name [lindex $banks 2] -orientation R0 -location [list [expr {$core_right - $bank_width}] $stack_bottom]
-place_macro -macro_name [lindex $banks 3] -orientation R0 -location [list [expr {$core_right - $bank_width}] [expr {$stack_bottom + $bank_height}]]
+place_macro -macro_name [lindex $banks 3] -orientation R0 -location [list [expr {$core_right - $bank_width}] $upper_bottom]
 
 # SLOT BUFFER
 # One row below the north edge, because place_macro moves the pins onto the

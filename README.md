@@ -38,7 +38,7 @@ RTL freeze.
 | Throughput (`bench_descriptors_per_cycle`) | >= 1.86 | 1.882 | bench `+test=workload` |
 | Partition size | about 26,000 instances | 28,348 cells and 2,048 taps, 86.9 x 171.7 um | `channel-place-b16` |
 | Top size | about 16,000 instances | 46,137 cells and 8,023 taps, 441.2 x 216.5 um | `top-place-b16` |
-| Sign-off (`signoff`) | SIGNOFF PASS at both levels | lock, design, bench and mutants pass; the rest not run | CI |
+| Sign-off (`signoff`) | SIGNOFF PASS at both levels | lock, design and bench pass at both levels, mutants pass at the top and are open at the partition; the rest not run | CI |
 
 The figures come from commit `b4e3551` (partition) and `c8e22ff` (top), which
 differ only in rewrites of four top modules for Icarus that Yosys proves
@@ -61,9 +61,11 @@ flops).
   engine delivers 1.88 per cycle, so the backlog grows, and a 1,000-slot run
   drops about 2,900 descriptors as early after 66 us. The design review's
   slot-time assertion of 51.2 cycles per slot is not in the bench.
-- Mutant survivors in the merge's second pick, a bank's free search, the
-  arbiter's rotation, a streamer reset and the sequencer's command register
-  (26 or more of 30 are caught, which passes).
+- Mutants: the top's draw catches 27 of 30 and 19 of 20 in control logic
+  (pass). The partition's draw catches 25 of 30 against 26 and 18 of 20, so
+  its mutants check stays open in signoff/pending: the five survivors change
+  nothing at the ports under the specified stimulus (two act only on a nearly
+  full bank, which 16 buckets with the cap of 32 per slot never reach).
 - The partition and top sign-off limits plan 52,000 and 32,000 cells, twice
   the requirements' estimates of about 26,000 and 16,000 instances. This is
   listed in signoff/pending.
