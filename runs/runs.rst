@@ -17,7 +17,16 @@ top-place-b32       top     placement    +4.0       0        n/a    n/a      n/a
 channel-place-b16   channel placement    +89.3      0        n/a    n/a      n/a   4,459      buckets.rst
 top-place-b16a      top     placement    +2.3       0        n/a    n/a      n/a   7,612      buckets.rst
 top-place-b16       top     placement    +7.7       0        n/a    n/a      n/a   7,569      buckets.rst
+channel-route-b16a  channel detail route +21.3      0        +2.1   0        2     4,786      channel_route.rst
+channel-place-b16b  channel placement    +87.0      0        n/a    n/a      n/a   4,458      channel_route.rst
+channel-cts-b16     channel clock tree   +36.6      0        +8.5   n/a      n/a   4,763      channel_route.rst
+channel-route-b16   channel final        +19.0      0        +2.3   0        0     4,763      channel_route.rst
 =================== ======= ============ ========== ======== ====== ======== ===== ========== ===============================
+
+From the clock tree on, hold is the worst of SS and FF. Run
+channel-route-b16a gives setup and hold on the global routes and the markers
+left by the detailed router, and kept no database. Run channel-place-b16b
+placed the partition again with one row between the stacked banks.
 
 Run top-place-b16a read the top's RTL while four of its modules were being
 rewritten for Icarus, so it is superseded by top-place-b16 on commit c8e22ff.

@@ -1,0 +1,183 @@
+source $::env(LEVEL_CONFIG)
+source flow/scripts/load.tcl
+source flow/scripts/corners.tcl
+source flow/scripts/util.tcl
+read_db $::env(LEVEL_DIR)/place.odb
+read_constraints $::env(SDC)
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+# The platform's clock wire is 51 ohm/um. The tree is routed on M5 and above,
+# which have about 19 ohm/um.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $::env(DONT_USE_CELLS)
+
+# SRAM CLOCK PINS
+# The SRAM clock pins come off the clock net while the tree is built, because
+# the tree builder would give the macros a tree of their own that arrives well
+# before the flops, and every SRAM input would then need hold buffers.
+set block [ord::get_db_block]
+set sram_clock_pins {}
+foreach port {core_clk grp_clk} {
+  set clock_net [[$block findBTerm $port] getNet]
+  foreach iterm [$clock_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend sram_clock_pins $iterm $clock_net
+    }
+  }
+}
+foreach {iterm clock_net} $sram_clock_pins {
+  $iterm disconnect
+}
+
+# CLOCK TREE
+# -apply_ndr none avoids ODB-0445 in repair_timing after the tree.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
+  -sink_clustering_enable -balance_levels -apply_ndr none -repair_clock_nets
+
+# Each SRAM clock pin joins the ungated leaf net whose buffer is nearest to
+# it, so that it sees the arrival of the flops around it. Only buffers are
+# followed from the clock port, because a leaf behind a clock gate would gate
+# the SRAM too.
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc ungated_leaf_drivers {net} {
+  set drivers {}
+  set has_flops 0
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set inst [$load getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set output [$inst findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        lappend drivers {*}[ungated_leaf_drivers [$output getNet]]
+      }
+    } elseif {[$inst findITerm SI] ne "NULL"} {
+      set has_flops 1
+    }
+  }
+  if {$has_flops} {
+    lappend drivers [$net getFirstOutput]
+  }
+  return $drivers
+}
+
+set report [open $::env(LEVEL_DIR)/reports/cts_srams.txt w]
+foreach {iterm clock_net} $sram_clock_pins {
+  lassign [pin_centre $iterm] pin_x pin_y
+  set nearest ""
+  set nearest_distance 0
+  foreach output [ungated_leaf_drivers $clock_net] {
+    lassign [pin_centre $output] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $output
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "[[$iterm getInst] getName] finds no ungated leaf of its clock tree"
+  }
+  $iterm connect [$nearest getNet]
+  puts $report [format "%-50s %-5s on %-32s %5.1f um from its buffer" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [[$nearest getNet] getName] [microns $nearest_distance]]
+}
+close $report
+
+# CONSTRAINTS ON THE BUILT TREE
+# The port delays are read again, now from the mean arrival at the registers.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+estimate_parasitics -placement
+
+# GATED BRANCHES
+# The tree builder balances the branches behind clock gates coarsely. Those of
+# the slot buffer and the sorter came out 20 to 60 ps before the other flops
+# at SS, so each gate whose flops are early by more than a buffer delay gets a
+# buffer on its clock input, one a round.
+proc clock_sinks {net} {
+  set sinks {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[string match BUF* $master]} {
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      lappend sinks {*}[clock_sinks [get_nets -of_objects $output]]
+    } elseif {[string match SDFH* $master] || [string match DFF* $master]} {
+      lappend sinks $pin
+    }
+  }
+  return $sinks
+}
+
+proc late_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set gates {}
+foreach clock {core_clk grp_clk} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set median [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == CLK"] {
+    if {[get_full_name [get_property $pin clocks]] ne $clock} continue
+    set gated_clock [get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == GCLK"]
+    set sinks [clock_sinks [get_nets -of_objects $gated_clock]]
+    if {[llength $sinks]} {
+      lappend gates [list $pin $sinks $median]
+    }
+  }
+}
+
+set delay_buffers 0
+for {set round 0} {$round < 4} {incr round} {
+  set inserted 0
+  foreach gate $gates {
+    lassign $gate pin sinks median
+    if {$median - [late_arrival $sinks] > 15} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_full_name [get_nets -of_objects $pin]] \
+        -load_pins $pin -buffer_name clock_delay
+      incr inserted
+    }
+  }
+  if {!$inserted} break
+  incr delay_buffers $inserted
+  estimate_parasitics -placement
+}
+puts "delay buffers ahead of clock gates: $delay_buffers"
+
+set reports $::env(LEVEL_DIR)/reports
+report_clock_latency -include_internal_latency > $reports/cts_latency_before_repair.txt
+report_worst_slack -max > $reports/cts_slack_before_repair.txt
+report_worst_slack -min >> $reports/cts_slack_before_repair.txt
+
+# TIMING REPAIR
+# Setup is repaired at SS, hold at SS and FF together.
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 12
+detailed_placement
+check_placement -verbose
+stop_on_faults "macro placement" [check_macro_placement]
+
+# SUPPLY
+global_connect
+stop_on_faults "supply connections" [check_supply_connections]
+
+# REPORTS
+estimate_parasitics -placement
+source flow/scripts/reports.tcl
+report_clock_tree cts
+report_timing_summary cts
+
+write_db $::env(LEVEL_DIR)/cts.odb
