@@ -455,14 +455,14 @@ The logic of the top (about 16,000 instances, plus the 4,000 flops of the deep
 merge queues) comes to about 3,000 um2 of cells, which fills the upper strip to
 about 30%.
 
-The first placements replaced these estimates (runs channel-place-b16 and
-top-place-b16 of the run table):
+The first placements replaced these estimates (runs channel-place-b16b and
+top-place-b16b of the run table):
 
 =========================== ====================== =========================
 Figure                      Partition              Top
 =========================== ====================== =========================
-Cells placed, and taps      28,348 and 2,048       46,137 and 8,023
-Standard-cell area          4,459 um2              7,569 um2
+Cells placed, and taps      28,330 and 2,048       46,088 and 8,023
+Standard-cell area          4,458 um2              7,562 um2
 Die                         86.94 x 171.72 um      441.18 x 216.54 um
 Utilization                 52.2%                  77.5% (partitions counted)
 =========================== ====================== =========================

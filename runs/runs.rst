@@ -21,12 +21,14 @@ channel-route-b16a  channel detail route +21.3      0        +2.1   0        2  
 channel-place-b16b  channel placement    +87.0      0        n/a    n/a      n/a   4,458      channel_route.rst
 channel-cts-b16     channel clock tree   +36.6      0        +8.5   n/a      n/a   4,763      channel_route.rst
 channel-route-b16   channel final        +19.0      0        +2.3   0        0     4,763      channel_route.rst
+top-place-b16b      top     placement    +18.3      0        n/a    n/a      n/a   7,562      buckets.rst
 =================== ======= ============ ========== ======== ====== ======== ===== ========== ===============================
 
 From the clock tree on, hold is the worst of SS and FF. Run
 channel-route-b16a gives setup and hold on the global routes and the markers
 left by the detailed router, and kept no database. Run channel-place-b16b
-placed the partition again with one row between the stacked banks.
+placed the partition again with one row between the stacked banks, and run
+top-place-b16b placed the top again on that partition's placed views.
 
 Run top-place-b16a read the top's RTL while four of its modules were being
 rewritten for Icarus, so it is superseded by top-place-b16 on commit c8e22ff.

@@ -11,7 +11,7 @@ SRAMs in all.
 
 ![cme_top after placement](runs/cme_top_place.png)
 
-The picture is the placed top of the run `top-place-b16` (runs/runs.rst): the
+The picture is the placed top of the run `top-place-b16b` (runs/runs.rst): the
 output FIFO's four SRAMs on the west edge, the four partitions along the
 south edge and the top's logic in the strip above them.
 
@@ -20,37 +20,45 @@ south edge and the top's logic in the strip above them.
 The design is **not signed off**. Both levels are placed at full size with
 four partitions and 24 SRAMs, and placed timing at SS with scan flops, clock
 gates, 5% OCV and uncertainty is met at both levels with ideal clocks. The
-clock trees, routing, GDS and the full sign-off runs are still open, and so is
-RTL freeze.
+partition is also through its clock tree, routing, fill and GDS, with no DRC
+marker from the router, and meets setup and hold in functional mode at SS and
+FF on extracted parasitics. Its hold in shift mode fails. The top's clock
+tree and routing, the full sign-off runs and RTL freeze are open.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS, partition (placed, ideal clock) | slack >= 0 | +89.3 ps, TNS 0 | `channel-place-b16` |
-| core_clk setup at SS, top (placed, ideal clock, partition view from placement) | slack >= 0 | +7.7 ps, TNS 0 (estimate) | `top-place-b16` |
-| Hold at SS and FF | slack >= 0 | not measured (no clock tree yet) | |
-| core_clk insertion and skew | 600 ps, 100 ps | not measured | |
-| grp_clk insertion and skew | 350 ps, 80 ps | not measured | |
-| Hold buffers | < 8% partition, < 10% top | not measured | |
-| SLVT cells | <= 25% | 0.1% partition, 0.1% top | both placements |
-| Partition utilization at first placement | 52% | 52.2% | `channel-place-b16` |
-| Channels between partitions | <= 12 um | 12 um | `top-place-b16` |
+| core_clk setup at SS, partition (routed, extracted) | slack >= 0 | +19.0 ps, TNS 0 | `channel-route-b16` |
+| core_clk setup at SS, top (placed, ideal clock, partition view from placement) | slack >= 0 | +18.3 ps, TNS 0 (estimate) | `top-place-b16b` |
+| Hold at SS and FF, partition | slack >= 0 | func +19.0 ps (SS), +2.3 ps (FF); shift -123 ps (SS), 119 endpoints | `channel-route-b16` |
+| Hold, top | slack >= 0 | not measured (no clock tree yet) | |
+| core_clk insertion and skew | 600 ps, 100 ps (300 ps budgeted inside a partition) | partition alone: 278 to 313 ps at the flops, 301 to 319 ps at the SRAMs (SS); flat through the top not measured | `channel-route-b16` |
+| grp_clk insertion and skew | 350 ps, 80 ps | partition alone: 165 to 188 ps (SS); flat not measured | `channel-route-b16` |
+| Hold buffers | < 8% partition, < 10% top | partition 1.46% (954 cells); top not measured | `channel-route-b16` |
+| SLVT cells | <= 25% | 0.3% partition (routed), 0.1% top (placed) | `channel-route-b16`, `top-place-b16b` |
+| Partition utilization at first placement | 52% | 52.2% | `channel-place-b16b` |
+| Channels between partitions | <= 12 um | 12 um | `top-place-b16b` |
 | Static IR drop | <= 3% per rail | not measured | |
 | Throughput (`bench_descriptors_per_cycle`) | >= 1.86 | 1.882 | bench `+test=workload` |
-| Partition size | about 26,000 instances | 28,348 cells and 2,048 taps, 86.9 x 171.7 um | `channel-place-b16` |
-| Top size | about 16,000 instances | 46,137 cells and 8,023 taps, 441.2 x 216.5 um | `top-place-b16` |
+| Partition size | about 26,000 instances | 28,330 cells and 2,048 taps placed, 86.9 x 171.7 um | `channel-place-b16b` |
+| Top size | about 16,000 instances | 46,088 cells and 8,023 taps, 441.2 x 216.5 um | `top-place-b16b` |
 | Sign-off (`signoff`) | SIGNOFF PASS at both levels | lock, design and bench pass at both levels, mutants pass at the top and are open at the partition; the rest not run | CI |
 
-The figures come from commit `b4e3551` (partition) and `c8e22ff` (top), which
-differ only in rewrites of four top modules for Icarus that Yosys proves
-equal. The partition and top sizes are above the plan's estimates. The
+The layout figures come from commit `433bd8f`, whose RTL and flow built both
+levels; the bench and mutant figures come from the CI run of the same commit. The partition and top sizes are above the plan's estimates. The
 partition is set to 16 buckets, the value nearest the planned size
 (runs/buckets.rst), and the top carries the whole-slot merge queues (7,300
 flops).
 
 ### Open
 
-- Clock tree, routing, fill and GDS of both levels, and the partition views
-  from the routed layout. The top is placed on views of the placed partition.
+- Clock tree, routing, fill and GDS of the top. The top is placed on views of
+  the placed partition; the routed partition's views are built
+  (`make channel-final-views`) but not yet used.
+- Hold in shift mode in the partition: the single scan clock reaches the
+  `grp_clk` flops about 115 ps before the `core_clk` flops, and the functional
+  crossings into the core-side synchronizers miss hold by up to 123 ps at SS
+  (119 endpoints). `grp_ready` misses output hold by 1.2 ps at FF in shift
+  mode. The flow repairs hold in functional mode only.
 - Scan chains are swapped to scan flops but not stitched, so the scan shift
   simulation has not run.
 - The full `signoff run` of either level, and the project's own checks of flat
