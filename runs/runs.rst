@@ -36,3 +36,7 @@ The b32 runs had 32 buckets and the sorter of channel_area.rst already in
 place. Synthesis-only runs that decided something are recorded in
 channel_area.rst (sorter and FIFO area) and buckets.rst (cell counts at 16, 24
 and 32 buckets).
+
+Whole sign-off runs are recorded apart: full-channel-1 (channel_signoff.rst)
+is the first whole run of the partition, on channel-route-b16, and
+full-channel-2 the second, which recorded runs/signoff.csv.

@@ -69,3 +69,15 @@ output_ns = [0.0, 4.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.read_gray[*]_reg", "u_fifo.u_write_sync.async_in[*]_reg", "u_resets.read_reset_reg", "u_resets.u_write_reset_sync.async_in_reg"]
+reason = "the FIFO's Gray pointers and the reset handshake flags, each through a two-stage cme_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_word[*].word[*]_reg"]
+to = ["fifo_word[*]_reg"]
+reason = "FIFO words, loaded into the read side's head only once the synchronized write pointer shows them written"

@@ -37,11 +37,11 @@ tree and routing, the full sign-off runs and RTL freeze are open.
 | SLVT cells | <= 25% | 0.3% partition (routed), 0.1% top (placed) | `channel-route-b16`, `top-place-b16b` |
 | Partition utilization at first placement | 52% | 52.2% | `channel-place-b16b` |
 | Channels between partitions | <= 12 um | 12 um | `top-place-b16b` |
-| Static IR drop | <= 3% per rail | not measured | |
+| Static IR drop | <= 3% per rail (1% in a partition) | partition 0.78% (estimate: SRAM power as configured); top not measured | `full-channel-1` |
 | Throughput (`bench_descriptors_per_cycle`) | >= 1.86 | 1.882 | bench `+test=workload` |
 | Partition size | about 26,000 instances | 28,330 cells and 2,048 taps placed, 86.9 x 171.7 um | `channel-place-b16b` |
 | Top size | about 16,000 instances | 46,088 cells and 8,023 taps, 441.2 x 216.5 um | `top-place-b16b` |
-| Sign-off (`signoff`) | SIGNOFF PASS at both levels | lock, design and bench pass at both levels, mutants pass at the top and are open at the partition; the rest not run | CI |
+| Sign-off (`signoff`) | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN, 23 checks pass in a whole run (equiv, rtl, gatesim, coverage, crossings, drc, lvs, routing, clocks, power, ir among them), structure, constrained, slack and mutants open in signoff/pending; top: lock, design, bench and mutants pass, the rest not run | `full-channel-2`, CI |
 
 The layout figures come from commit `433bd8f`, whose RTL and flow built both
 levels; the bench and mutant figures come from the CI run of the same commit. The partition and top sizes are above the plan's estimates. The
@@ -61,9 +61,15 @@ flops).
   mode. The flow repairs hold in functional mode only.
 - Scan chains are swapped to scan flops but not stitched, so the scan shift
   simulation has not run.
-- The full `signoff run` of either level, and the project's own checks of flat
-  timing, clock insertion and skew, hold-buffer area and IR drop.
-- Coverage has not been run (it joins CI at RTL freeze).
+- The whole `signoff run` of the top. The partition's whole run is open on
+  unstitched scan chains (structure, constrained) and shift-mode hold (slack),
+  each listed in signoff/pending (runs/channel_signoff.rst). Its clock_skew_ns
+  figure reads 148 ps, against 35 ps that the flow measures at the flops;
+  the difference is not yet explained.
+- The project's own checks of flat timing, flat clock insertion and skew,
+  hold-buffer area and summed IR drop.
+- Coverage is not in CI yet (it joins at RTL freeze). The partition's whole
+  run gave 100% of lines and 96.7% of branches.
 - Throughput under a sustained load of 100 descriptors in every 64 ns slot
   (1.953 per cycle, above the 1.86 of 100 ports of minimum-size frames): the
   engine delivers 1.88 per cycle, so the backlog grows, and a 1,000-slot run
