@@ -381,6 +381,36 @@ buffers on named leaf nets:
 * The skew schedule lists each offset with the path it serves and the hold it
   costs at FF.
 
+Top clock tree
+~~~~~~~~~~~~~~
+
+The tree builder alone does not serve the top. Given the port, it put the 128
+merge-queue clock gates and the four partitions on one macro tree, and it laid
+an H-tree over the whole die, most of which is partitions. The top's flops
+then spread from 351 to 818 ps. The top's ``core_clk`` tree is therefore built
+in two parts:
+
+* A buffered binary trunk (``BUFx16f`` every 100 um or less) runs from the
+  root at the northwest corner east along the partitions' north edges, 8 um
+  above their clock pins. It splits at the middle of the row, then at the
+  middle of each pair, and ends in one point over each partition's clock pin,
+  so that the four pins see the same wire and the same five stages.
+* Each point drives its partition's pin and one tap in the strip above.
+  A fifth tap, at the same depth, leaves the first pair's branch for the
+  output FIFO's band. Every sink of the top moves to the tap over it, and the
+  tree builder builds a local tree under each tap and each clock gate.
+
+Afterwards each branch under a tap is delayed, by buffers ahead of it, until
+its mean arrival at SS is within 15 ps of the latest group. The partitions'
+group is their pin arrival plus the mean of the minimum and maximum clock tree
+paths of the partition's SS view. The tree builder balances a tap's clock
+gates against its plain registers only coarsely, so the two are separate
+groups. On the placed top (run top-cts-e3, placement parasitics) the pins
+arrive at 287 to 299 ps, the partitions' registers at about 531 to 594 ps and
+the top's registers at 533 to 598 ps. That is 67 ps of flat skew, but the
+slowest sinks lie only a few picoseconds inside the 600 ps limit, because the
+trunk to the pins takes about 290 ps against its 250 ps budget.
+
 ``grp_clk`` insertion is limited to 350 ps with 80 ps of skew. Its sinks sit in
 the south band of the partition, next to the pin. We give 100 ps to the top,
 from the port to the partition pin, and 250 ps to the partition.

@@ -28,6 +28,12 @@ channel-route-b16c  channel final        -8.3       -33.7    +3.0   0        0  
 channel-eco-b16c    channel ECO          +11.0      0        +5.4   0        0     5,027      scan_and_shift_hold.rst
 top-place-c         top     placement    -1,041.0   -7,378   n/a    n/a      n/a   7,593      scan_and_shift_hold.rst
 top-cts-a           top     clock tree   -1,528.8   -6,958   -214.3 n/a      n/a   not kept   scan_and_shift_hold.rst
+channel-route-d     channel ECO          +11.0      0        +5.4   0        0     5,027      top_clock_tree.rst
+top-cts-b           top     clock tree   n/a        n/a      n/a    n/a      n/a   not kept   top_clock_tree.rst
+top-cts-c           top     clock tree   n/a        n/a      n/a    n/a      n/a   not kept   top_clock_tree.rst
+top-cts-d3          top     clock tree   n/a        n/a      n/a    n/a      n/a   not kept   top_clock_tree.rst
+top-place-d         top     placement    +16.0      0        n/a    n/a      n/a   7,581      top_clock_tree.rst
+top-cts-e3          top     clock tree   n/a        n/a      n/a    n/a      n/a   not kept   top_clock_tree.rst
 =================== ======= ============ ========== ======== ====== ======== ===== ========== ===============================
 
 From the clock tree on, hold is the worst of SS and FF. Run
@@ -47,3 +53,11 @@ Whole sign-off runs are recorded apart: full-channel-1 (channel_signoff.rst)
 is the first whole run of the partition, on channel-route-b16, and
 full-channel-2 the second, which recorded runs/signoff.csv. Run
 full-channel-3 (scan_and_shift_hold.rst) is the first on stitched chains.
+
+Run channel-route-d rebuilt the partition from synthesis to its views on the
+constraints that time scan chain 3 against ``grp_clk``, with 8 threads, and
+came out the same as channel-route-b16c and channel-eco-b16c. Sign-off run
+full-channel-4 read it: 23 checks pass, and crossings, slack and clocks pass
+now (setup +11.0 ps at SS, hold +0.5 ps, clock slew 56.7 ps at TT). The top's
+clock tree runs stopped before timing repair and are described in
+top_clock_tree.rst.

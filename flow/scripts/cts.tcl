@@ -12,42 +12,54 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $::env(DONT_USE_CELLS)
 
-# SRAM CLOCK PINS
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# MACRO CLOCK PINS
 # The SRAM clock pins come off the clock net while the tree is built, because
 # the tree builder would give the macros a tree of their own that arrives well
-# before the flops, and every SRAM input would then need hold buffers. A
-# partition's clock pin stays on the tree, which reads the partition's own
-# insertion delay from its timing view.
+# before the flops, and every SRAM input would then need hold buffers. At the
+# top the partitions' clock pins come off as well, and get a trunk of their
+# own after the tree.
 set block [ord::get_db_block]
 set sram_clock_pins {}
+set partition_clock_pins {}
 foreach port $clock_ports {
   set clock_net [[$block findBTerm $port] getNet]
   foreach iterm [$clock_net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] && [string match fake* [$master getName]]} {
+    if {![$master isBlock]} continue
+    if {[string match fake* [$master getName]]} {
       lappend sram_clock_pins $iterm $clock_net
+    } elseif {[info exists partition_trunk_height]} {
+      lappend partition_clock_pins $iterm $clock_net
     }
   }
 }
-foreach {iterm clock_net} $sram_clock_pins {
+foreach {iterm clock_net} [concat $sram_clock_pins $partition_clock_pins] {
   $iterm disconnect
+}
+
+# PARTITION TRUNK
+set tree_nets {}
+if {[llength $partition_clock_pins]} {
+  source flow/scripts/clock_trunk.tcl
 }
 
 # CLOCK TREE
 # -apply_ndr none avoids ODB-0445 in repair_timing after the tree.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
-  -sink_clustering_enable -balance_levels -apply_ndr none -repair_clock_nets
+  -sink_clustering_enable -apply_ndr none -repair_clock_nets \
+  {*}[expr {[info exists cts_options] ? $cts_options : {}}] \
+  {*}[expr {[llength $tree_nets] ? [list -clk_nets [join $tree_nets " "]] : {}}]
 
 # Each SRAM clock pin joins the ungated leaf net whose buffer is nearest to
 # it, so that it sees the arrival of the flops around it. Only buffers are
 # followed from the clock port, because a leaf behind a clock gate would gate
 # the SRAM too.
-proc pin_centre {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 proc ungated_leaf_drivers {net} {
   set drivers {}
   set has_flops 0
@@ -90,6 +102,11 @@ foreach {iterm clock_net} $sram_clock_pins {
     [[$iterm getMTerm] getName] [[$nearest getNet] getName] [microns $nearest_distance]]
 }
 close $report
+
+# TRUNK BALANCE
+if {[llength $partition_clock_pins]} {
+  source flow/scripts/clock_balance.tcl
+}
 
 # CONSTRAINTS ON THE BUILT TREE
 # The port delays are read again, now from the mean arrival at the registers.

@@ -15,6 +15,15 @@ set tap_distance 25
 
 # CLOCK TREE
 set clock_ports {core_clk}   ;# ports whose trees clock the level's own flops
+set partition_trunk_height 8.0             ;# clock trunk over the partitions' clock pins, um
+set trunk_spacing 100.0                    ;# between trunk buffers, um
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_delay_buffer BUFx4_ASAP7_75t_R   ;# balances the taps and the partitions
+set trunk_balance_tolerance 15.0           ;# mean register arrivals of taps and partitions, ps
+# The taps' local trees lie in the strip over the partitions, about 31 um
+# high, so leaf clusters are kept within that and the tree is not steered
+# round the partitions.
+set cts_options {-no_obstruction_aware -sink_clustering_max_diameter 30}
 
 # SCAN
 # Chains 0 to 15 run through the partitions, four each.

@@ -69,13 +69,20 @@ foreach name $partitions index {0 1 2 3} {
 }
 
 # Soft blockages keep the placer's logic out of the channels between the
-# partitions, which are left for routing and repair buffers.
+# partitions, which are left for routing and repair buffers, and out of the
+# group strip under them, which is left for the group bus buffers. Without the
+# strip's blockage the placer spread about 1,300 of the top's flops along it,
+# and the clock tree had to reach the whole die height.
 foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
   set west_box [[$block findInst $west] getBBox]
   set east_box [[$block findInst $east] getBBox]
   set blockage [odb::dbBlockage_create $block [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]]
   $blockage setSoft
 }
+set core [$block getCoreArea]
+set first_box [[$block findInst [lindex $partitions 0]] getBBox]
+set blockage [odb::dbBlockage_create $block [$first_box xMin] [$core yMin] [$core xMax] [$first_box yMin]]
+$blockage setSoft
 
 # OUTPUT FIFO
 # The fakeram pins are all on the macro's west edge, so both columns are
