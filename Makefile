@@ -132,7 +132,7 @@ $(TOP)/%.stamp: BACK_END_INPUTS = flow/top/config.tcl constraints/cme_top.func.s
 # Only the stamps of the back-end stages list these inputs, through secondary
 # expansion, so that earlier stages keep their own.
 .SECONDEXPANSION:
-$(TOP)/cts.stamp: flow/scripts/clock_trunk.tcl flow/scripts/clock_balance.tcl
+$(TOP)/cts.stamp: flow/scripts/clock_trunk.tcl flow/scripts/clock_balance.tcl flow/scripts/scan_reorder.tcl
 %/cts.stamp: %/place.odb flow/scripts/cts.tcl $(BACK_END_TCL) $$(BACK_END_INPUTS) FORCE
 	$(stamp)
 %/cts.odb: %/cts.stamp

@@ -617,4 +617,17 @@ figure until it passes.
 RTL freeze
 ----------
 
-RTL freeze has not been declared yet.
+The RTL is frozen at commit ``c8e22ff``, the last commit that changed
+``rtl/``. The first runs through the clock tree, routing and sign-off called
+for no RTL change. From here an RTL change needs a reason from a report, a
+review or a failing test, and coverage runs in CI.
+
+The die sizes that the 52% utilization sets on the frozen netlist are:
+
+============ ====================== ====================== ====================
+Level        Die                    Core                   Utilization
+============ ====================== ====================== ====================
+Partition    86.94 x 171.72 um      84.78 x 169.56 um      52.2% at placement
+Top          441.18 x 216.54 um     439.02 x 214.38 um     77.5%, partitions
+                                                           counted
+============ ====================== ====================== ====================

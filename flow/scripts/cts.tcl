@@ -182,10 +182,19 @@ report_clock_latency -include_internal_latency > $reports/cts_latency_before_rep
 report_worst_slack -max > $reports/cts_slack_before_repair.txt
 report_worst_slack -min >> $reports/cts_slack_before_repair.txt
 
+# SCAN ORDER
+if {[info exists scan_reorder_by_leaf]} {
+  source flow/scripts/scan_reorder.tcl
+}
+
 # TIMING REPAIR
-# Setup is repaired at SS, hold at SS and FF together.
+# Setup is repaired at SS, hold at SS and FF together. A level's settings may
+# free the kit's delay cells for hold.
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 12
+if {[info exists hold_delay_cells]} {
+  unset_dont_use [get_lib_cells $hold_delay_cells]
+}
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 detailed_placement
 check_placement -verbose
 stop_on_faults "macro placement" [check_macro_placement]

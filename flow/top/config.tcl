@@ -24,10 +24,15 @@ set trunk_balance_tolerance 15.0           ;# mean register arrivals of taps and
 # high, so leaf clusters are kept within that and the tree is not steered
 # round the partitions.
 set cts_options {-no_obstruction_aware -sink_clustering_max_diameter 30}
+# The group buses are captured 60 to 90 ps after the partitions' clock pins,
+# at every bit of the four buses, and the scan links cross between the taps'
+# branches. Delay cells meet that hold with a fraction of the buffers.
+set hold_delay_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}
 
 # SCAN
 # Chains 0 to 15 run through the partitions, four each.
 set scan_chains {core_clk {16 17 18 19}}
+set scan_reorder_by_leaf 1                 ;# after the clock tree
 
 # PLACEMENT
 set scan_enable_delay 600                  ;# scan_en as a core input while its tree is built, ps
