@@ -128,6 +128,7 @@ dict for {chain flops} $chains {
   }
 }
 close $listing
+estimate_parasitics -placement
 
 set report [open $::env(LEVEL_DIR)/reports/scan_reorder.txt w]
 puts $report "links between clock leaves: $cross_before before the reorder, $cross_after after"
