@@ -4,6 +4,7 @@ set core_margin 1.08                       ;# core to die, um
 set partition_channel 12.0                 ;# between neighbouring partitions, um
 set group_strip 10.8                       ;# under the partitions, for the group bus buffers, um
 set fifo_channel 10.8                      ;# between the two SRAM columns, for the west column's pins, um
+set sram_gap 0.54                          ;# between the two SRAMs of a column, um
 set macro_halo 2.0                         ;# row keep-out around every macro, um
 set pin_layers {M4 M5}                     ;# horizontal, vertical
 set north_pins {core_clk core_rst_n host_* cmd_* scan_*}

@@ -91,10 +91,13 @@ set srams [instances_of fakeram_256x128]
 if {[llength $srams] != 4} {
   error "expected four fakeram_256x128, found [llength $srams]"
 }
+# The two SRAMs of a column stand apart by a small gap. Abutted, the upper
+# macro's lowest pin (read_data[0]) lay too close to the lower macro's M4
+# obstruction, and detailed routing left two spacing violations there.
 set fifo_top [expr {$core_top - 0.27}]
 foreach name $srams column {0 0 1 1} row {0 1 0 1} {
   set x [expr {$core_left + $column * ($sram_width + $fifo_channel)}]
-  set y [expr {$fifo_top - (2 - $row) * $sram_height}]
+  set y [expr {$fifo_top - (2 - $row) * $sram_height - (1 - $row) * $sram_gap}]
   place_macro -macro_name $name -orientation MY -location [list $x $y]
 }
 
