@@ -40,10 +40,22 @@ stage = "layout"
 reason = "the top's own chains are stitched by the flow after placement; the RTL ties scan_out[19:16] low"
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n", "grp_rst_n*"]
+to = ["u_channel*.core_rst_n", "u_channel*.grp_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, taken straight to the partitions' reset pins and synchronized inside each partition, whose own sign-off run checks those synchronizers"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
 reason = "outside reset pin, synchronized by the top's reset synchronizer"
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[26]"]
+reason = "the decoder ignores header bit 26, and a payload word carries only bits 25 to 0 (Bazaruto-CME interface, section Command stream)"
 
 # PORT BUDGETS
 [[timing.port]]

@@ -1124,11 +1124,17 @@ module cme_top_tb;
     end
 
     // Power-on reset of every domain
+    // Gate-level runs start the flops at random values, and the RTL's
+    // assertions would sample them at the first clock edges, before the reset
+    // synchronizers have taken hold. The assertions wait 10 ns for that.
+    $assertoff;
     core_rst_n = 1'b0;
     for (int g = 0; g < 4; g++) begin
       grp_rst_n[g] = 1'b0;
     end
-    #40;
+    #10;
+    $asserton;
+    #30;
     core_rst_n = 1'b1;
     for (int g = 0; g < 4; g++) begin
       grp_rst_n[g] = 1'b1;

@@ -56,8 +56,14 @@ dict for {name cell} $strengthened {
 }
 
 # REPAIR
+# At the top the scan enable's tree reached 0.40 ns of slew on the extracted
+# wires, against the kit's 0.32 ns, so there the Makefile asks for a repair of
+# slew and capacitance first.
 remove_fillers
 global_route -start_incremental
+if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
+  repair_design
+}
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin 5
 foreach inst [$block getInsts] {
@@ -95,7 +101,21 @@ puts "eco: $changed_cells cells changed, [dict size $changed_nets] nets routed a
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 # DETAILED ROUTE AND FILL
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+# The router can stop on a pin that it finds no access point for (DRT-1231),
+# on a net that was not touched, whose old wires block the pin. That net
+# loses its wires too, and the router starts again.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]} break
+  if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    error $message
+  }
+  set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin_name]]]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  puts "eco: [$net getName] routed again for $pin_name"
+}
 check_antennas -report_file $reports/eco_antennas.txt
 set fillers {}
 foreach vt {R L SL} {
