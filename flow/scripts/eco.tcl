@@ -102,19 +102,28 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 
 # DETAILED ROUTE AND FILL
 # The router can stop on a pin that it finds no access point for (DRT-1231),
-# on a net that was not touched, whose old wires block the pin. That net
-# loses its wires too, and the router starts again.
+# on a cell that was not touched, whose old wires block the pin. That cell's
+# nets lose their wires too, and the router starts again. Its error carries
+# only the message number, so the pin is read from the router's log.
+set route_log $reports/eco_route.log
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]} break
-  if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+  if {![catch {tee -file $route_log {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1}} message]} break
+  set file [open $route_log]
+  set text [read $file]
+  close $file
+  if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
     error $message
   }
-  set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin_name]]]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
-  puts "eco: [$net getName] routed again for $pin_name"
+  puts "eco: the nets of [$inst getName] routed again for $pin_name"
 }
 check_antennas -report_file $reports/eco_antennas.txt
 set fillers {}
