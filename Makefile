@@ -58,7 +58,6 @@ $(TOP)/%: export SYNTH_LIBS := $(call sram_libs,$(TOP_SRAMS) $(CHANNEL_SRAMS))
 $(TOP)/%: export MACRO_LEFS := $(call sram_lefs,$(TOP_SRAMS)) $(CHANNEL)/final/cme_channel.lef
 $(TOP)/%: export MACRO_LIBS := $(call sram_libs,$(TOP_SRAMS)) $(CHANNEL)/final/cme_channel_SS.lib
 $(TOP)/%: export FAST_MACRO_LIBS := $(CHANNEL)/final/cme_channel_FF.lib
-$(TOP)/%: export ECO_REPAIR_DESIGN := 1
 
 # STAMPS
 # A stage runs again only when the content of an input changes. Its stamp

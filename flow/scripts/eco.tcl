@@ -56,14 +56,8 @@ dict for {name cell} $strengthened {
 }
 
 # REPAIR
-# At the top the scan enable's tree reached 0.40 ns of slew on the extracted
-# wires, against the kit's 0.32 ns, so there the Makefile asks for a repair of
-# slew and capacitance first.
 remove_fillers
 global_route -start_incremental
-if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
-  repair_design
-}
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin 5
 foreach inst [$block getInsts] {
@@ -107,7 +101,7 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 # only the message number, so the pin is read from the router's log.
 set route_log $reports/eco_route.log
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {tee -file $route_log {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1}} message]} break
+  if {![catch {tee -file $route_log [list detailed_route -output_drc $reports/eco_drc.rpt -verbose 1]} message]} break
   set file [open $route_log]
   set text [read $file]
   close $file
