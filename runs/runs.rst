@@ -34,6 +34,11 @@ top-cts-c           top     clock tree   n/a        n/a      n/a    n/a      n/a
 top-cts-d3          top     clock tree   n/a        n/a      n/a    n/a      n/a   not kept   top_clock_tree.rst
 top-place-d         top     placement    +16.0      0        n/a    n/a      n/a   7,581      top_clock_tree.rst
 top-cts-e3          top     clock tree   n/a        n/a      n/a    n/a      n/a   not kept   top_clock_tree.rst
+top-place-e         top     placement    +4.4       0        n/a    n/a      n/a   7,578      top_route.rst
+top-cts-e           top     clock tree   +8.4       0        +6.2   n/a      n/a   8,608      top_route.rst
+top-route-e         top     ECO          +7.0       0        +5.0   0        2     8,619      top_route.rst
+top-cts-f           top     clock tree   +9.2       0        +6.9   n/a      n/a   7,934      top_route.rst
+top-eco-f           top     ECO          n/a        n/a      n/a    n/a      164   not kept   top_route.rst
 =================== ======= ============ ========== ======== ====== ======== ===== ========== ===============================
 
 From the clock tree on, hold is the worst of SS and FF. Run
@@ -61,3 +66,11 @@ full-channel-4 read it: 23 checks pass, and crossings, slack and clocks pass
 now (setup +11.0 ps at SS, hold +0.5 ps, clock slew 56.7 ps at TT). The top's
 clock tree runs stopped before timing repair and are described in
 top_clock_tree.rst.
+
+Run top-route-e is the first top to reach GDS. Its hold buffers are 10.46% of
+the cell area, and global routing had no overflow. Sign-off run full-top-1
+read it (SIGNOFF FAIL, 21 checks passing), and the project's own checks ran
+on full-top-1 and full-channel-5. Run top-cts-f is the second pass, with the
+chains reordered by clock leaf. Its ECO stage first stopped on DRT-1231, then,
+with a slew repair added, ended with 164 routing violations, so it has no GDS
+yet (top_route.rst).
