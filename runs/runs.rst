@@ -38,7 +38,8 @@ top-place-e         top     placement    +4.4       0        n/a    n/a      n/a
 top-cts-e           top     clock tree   +8.4       0        +6.2   n/a      n/a   8,608      top_route.rst
 top-route-e         top     ECO          +7.0       0        +5.0   0        2     8,619      top_route.rst
 top-cts-f           top     clock tree   +9.2       0        +6.9   n/a      n/a   7,934      top_route.rst
-top-eco-f           top     ECO          n/a        n/a      n/a    n/a      164   not kept   top_route.rst
+top-eco-fa          top     ECO          n/a        n/a      n/a    n/a      164   not kept   top_route.rst
+top-route-f         top     ECO          +5.4       0        +5.1   0        0     7,923      top_route.rst
 =================== ======= ============ ========== ======== ====== ======== ===== ========== ===============================
 
 From the clock tree on, hold is the worst of SS and FF. Run
@@ -71,6 +72,8 @@ Run top-route-e is the first top to reach GDS. Its hold buffers are 10.46% of
 the cell area, and global routing had no overflow. Sign-off run full-top-1
 read it (SIGNOFF FAIL, 21 checks passing), and the project's own checks ran
 on full-top-1 and full-channel-5. Run top-cts-f is the second pass, with the
-chains reordered by clock leaf. Its ECO stage first stopped on DRT-1231, then,
-with a slew repair added, ended with 164 routing violations, so it has no GDS
-yet (top_route.rst).
+chains reordered by clock leaf and the FIFO SRAMs apart. Its ECO stage first
+stopped on DRT-1231, then, with a slew repair added, ended with 164 routing
+violations (top-eco-fa). Without the slew repair it ended clean, and
+top-route-f reached GDS with 2.67% hold buffers. Sign-off run full-top-2
+read it (top_route.rst).

@@ -75,8 +75,20 @@ The second pass's ECO first stopped on DRT-1231 at
 ``u_merge.g_queue[2].u_queue.g_entry[11].odd_value[45]_reg/D``. With the
 retry and a slew repair it routed on but ended at 164 violations (40 shorts
 on M2, 30 on M4, 25 on M5 among them) after 64 iterations, so the slew repair
-was dropped. The rerun without it was still in progress when these figures
-were written down.
+was dropped. Without it (run top-route-f) the retry routed the flop's nets
+again once, and the ECO ended clean:
+
+========================= ========= ========= ========= =========
+Stage (run top-*-f)       Setup SS  Hold FF   Hold buf. Cells
+========================= ========= ========= ========= =========
+clock tree                +9.2      +6.9      2.74%     50,580
+global route, repaired    +14.6     +5.1      n/a       n/a
+detailed route            +5.4      -2.8      n/a       n/a
+ECO (top-route-f)         +5.4      +5.1      2.67%     50,501
+========================= ========= ========= ========= =========
+
+Global routing had no overflow (19.3% of the resources), detailed routing
+and the ECO left 0 violations, and the ECO changed 10 cells and 14 nets.
 
 Own checks on full-top-1
 ------------------------
@@ -103,3 +115,23 @@ partition's ``core_clk`` pin is reached about 290 ps after its ``grp_clk``
 pin, which the partition's own shift-mode hold repair cannot see. The chains
 never mix clocks, so these paths carry no shift data, but no exception or
 proof for them exists yet. The partition's channel widths are 11.988 um.
+
+Sign-off run full-top-2
+-----------------------
+
+full-top-2 read top-route-f (SIGNOFF FAIL, 21 checks passing, drc and lvs
+among them). The structure, crossings, gatesim and routing checks passed, and
+failed only because their pending rows from full-top-1 were still listed.
+What stays open::
+
+    fail slew/func/SS: 138 pins over; worst _78318_/A 0.7011 ns (at most 0.32)
+    fail capacitance/func/SS: 1 pins over; worst u_merge.g_queue[3].u_queue.even_entry[750]_reg/QN 47.72 fF (at most 46.08)
+    fail output_hold/shift/FF: -0.008508 ns (at least 0), u_channel0/scan_out[3] to scan_out[3]; 3 of 138 endpoints miss
+    fail slew/func/TT: 63.424 ps (at most 60), host_data[66]_reg/CLK; 11 of 10709 pins over
+    fail cme_channel: build/signoff/cme_channel/report.json says OPEN
+
+``_78318_`` is the output buffer of ``scan_out[19]``. The reorder took chain
+19's last flop from the chain's north-west end to the merge queue of
+partition 3's strip, so one QN net now crosses the die to the scan pins. The
+reorder must keep each chain's last leaf at the end. The scan shift
+simulation passed through all 20 chains of the top's final netlist.

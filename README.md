@@ -9,83 +9,83 @@ once and placed four times, and the top `cme_top` with the slot sequencer, the
 four-way merge, a 1,024-word output FIFO and the command decoder. There are 24
 SRAMs in all.
 
-![cme_top after placement](runs/cme_top_place.png)
+![cme_top after routing](runs/cme_top_route_small.png)
 
-The picture is the placed top of the run `top-place-c` (runs/runs.rst): the
+The picture is the routed top of run `top-route-f` (runs/runs.rst): the
 output FIFO's four SRAMs on the west edge, the four routed partitions along
 the south edge and the top's logic in the strip above them.
 
 ## Status
 
-The design is **not signed off**. The partition is taken from RTL through
-scan stitching, clock tree, shift-mode hold repair, routing, fill, GDS and
-its routed views, and its whole sign-off run is recorded. The top is placed
-on those views, but its clock tree stage stops in hold repair, so the top has
-no routing, GDS or sign-off run yet. RTL freeze is not declared.
+The design is **not signed off**. Both levels reach GDS in both modes. The
+partition's sign-off run is SIGNOFF OPEN with only its mutant row open. The
+top's run reads the second routed pass, and its misses are listed in
+signoff/pending and below. RTL freeze is declared at commit `c8e22ff`, the
+last commit that changed `rtl/` (doc/plan.rst, section RTL freeze); later RTL
+changes need a reason from a report, a review or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS, partition (routed, extracted) | slack >= 0 | -8.3 ps on 7 endpoints, TNS -33.7 ps in sign-off; +11.0 ps after the ECO stage in the flow's report | `full-channel-3`, `channel-eco-b16c` |
-| Setup at SS, top | slack >= 0 | -1,041 ps at placement, all on the chain into partition 3's group chain, timed against the wrong clock (constraints since fixed); not measured after a tree | `top-place-c` |
-| Hold at SS and FF, both modes, partition | slack >= 0 | +0.5 ps worst (shift mode and function) | `full-channel-3` |
-| Hold, top | slack >= 0 | -214 ps after the first tree, repair stopped | `top-cts-a` |
-| core_clk insertion and skew | 600 ps, 100 ps | partition alone: 267.7 and 310.2 ps at the two ends of its worst setup path (SS); the spread over all sinks and flat through the top not measured | `channel-route-b16c` |
-| grp_clk insertion and skew | 350 ps, 80 ps | flat not measured | |
-| Hold buffers | < 8% partition, < 10% top | partition 6.52% (4,210 cells); top not measured | `channel-route-b16c` |
-| SLVT cells | <= 25% | 0.2% partition (routed), 0.1% top (placed) | `channel-route-b16c`, `top-place-c` |
+| Setup at SS, partition (routed, extracted) | slack >= 0 | +11.0 ps | `full-channel-5` |
+| Setup at SS, top (partitions by their views) | slack >= 0 | +5.4 ps | `full-top-2` |
+| Hold at SS and FF, partition, both modes | slack >= 0 | +0.5 ps worst (shift mode, FF) | `full-channel-5` |
+| Hold, top, both modes | slack >= 0 | function passes; shift-mode output hold -8.5 ps on 3 scan outputs | `full-top-2` |
+| Flat timing through both levels (own check) | slack >= 0 | function passes at SS and FF; shift-mode hold -227.8 ps (SS) on the partitions' synchronizer inputs | own checks on `full-top-1` |
+| core_clk insertion and skew, flat (own check) | 600 ps, 100 ps | 526.1 to 597.0 ps, skew 71.0 ps at SS; passes at SS, TT and FF | own checks on `full-top-1` |
+| grp_clk insertion and skew, flat | 350 ps, 80 ps | 193.2 ps, 22.6 ps at SS | own checks on `full-top-1` |
+| Hold buffers | < 8% partition, < 10% top | partition 6.52%; top 2.67% (10.46% in the first pass) | `channel-route-d`, `top-route-f` |
+| SLVT cells | <= 25% | 0.26% partition, 0.7% top | own checks, `top-route-f` |
 | Partition utilization at first placement | 52% | 52.2% | `channel-place-b16c` |
-| Channels between partitions | <= 12 um | 11.99, 12.04 and 11.99 um in `top-place-c`; the floorplan now rounds the pitch down, not yet rerun | `top-place-c` |
-| Static IR drop | <= 3% per rail (1% in a partition) | partition passes its 1% in `full-channel-3` (estimate: SRAM power as configured); top not measured | `full-channel-3` |
-| Clock slew (sign-off, TT) | <= 60 ps | 61.0 ps on 3 flops of one leaf | `full-channel-3` |
+| Channels between partitions | <= 12 um | 11.988 um, all three | own checks |
+| Static IR drop, both levels added | <= 3% per rail | VDD 1.854%, VSS 1.735% (partition 0.784%, top 1.070%) | own checks on `full-top-1` |
+| Clock slew at TT (sign-off) | <= 60 ps | partition 56.7 ps; top 63.4 ps on 11 flops of the FIFO tap | `full-channel-5`, `full-top-2` |
 | Throughput (`bench_descriptors_per_cycle`) | >= 1.86 | 1.882 | bench `+test=workload` |
-| Partition size | about 26,000 instances | 34,018 cells after routing (28,330 placed), 86.9 x 171.7 um | `channel-route-b16c` |
-| Top size | about 16,000 instances | 46,289 cells and 8,023 taps placed, 441.2 x 216.5 um | `top-place-c` |
-| Scan chains | 4 per partition, 4 at the top, 20 at the top's ports | partition stitched (1,537 x 3 on core_clk, 1,048 on grp_clk), shift simulation passes on the placed netlist; top chains not built | `channel-place-b16c` |
-| Sign-off (`signoff`) | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL with 21 checks passing; slack, crossings, clocks, mutants and record open in signoff/pending; top: lock, design, bench, mutants and coverage run in CI, the rest not run | `full-channel-3`, CI |
+| Partition size | about 26,000 instances | 34,022 cells after routing, 86.94 x 171.72 um | `channel-route-d` |
+| Top size | about 16,000 instances | 50,501 cells and 8,025 taps, 441.18 x 216.54 um | `top-route-f` |
+| Scan chains | 4 per partition, 4 at the top, 20 at the top's ports | stitched, the top's reordered by clock leaf; shift simulation passes through all 20 chains of the top's final netlist and the 4 of the partition's | `top-route-f`, `channel-route-d` |
+| Sign-off (`signoff`) | SIGNOFF PASS at both levels | partition SIGNOFF OPEN (mutants); top SIGNOFF FAIL with 21 checks passing, among them drc, lvs, routing, timing corners, ir and mutants (see below) | `full-channel-5`, `full-top-2` |
 
-The layout figures come from commit `d36be11` (runs/scan_and_shift_hold.rst),
-except that its constraints for the group chains' scan ports were changed
-after those runs; the bench, coverage and mutant figures come from CI on the
-same commit. The partition and top sizes are above the plan's estimates.
+The top's layout figures come from run top-route-f on the scripts of commit
+`42f2552`, and the partition's from run channel-route-d, whose result the
+later script changes leave as it was (they act only at the top). Own-check
+figures marked `full-top-1` come from the first top pass (top-route-e).
 
 ### Open
 
-- The top's clock tree: the tree builder put the 128 merge-queue clock gates
-  on the macro tree with the four partitions, and the top's flops spread from
-  351 to 818 ps at SS, so hold repair ran out of buffers. Routing, GDS, the
-  top's whole sign-off run and its chains' shift simulation follow from it.
-- The partition's setup misses by 8.3 ps at SS on 7 endpoints in its sign-off
-  run. The ECO stage (`make channel-eco`) on the same routed database gave
-  +11.0 ps setup at SS and +5.4 ps hold at FF with 0 routing violations in the
-  flow's report (run `channel-eco-b16c`), but no sign-off run has read it.
-- Clock slew at TT reaches 61.0 ps against 60 ps on one leaf; the ECO stage
-  swaps such leaf buffers to SLVT.
-- The partition's crossings check fails on `scan_out[3]`, which the
-  constraints timed against `core_clk` although chain 3 shifts on `grp_clk`.
-  Both levels' constraints are fixed, and the partition has not been rebuilt
-  with them.
-- Hold buffers in the partition rose from 1.46% to 6.52% with the chains:
-  about 2,400 sit on chain links between leaf clusters. Ordering the chains by
-  clock leaf after the tree would remove most of them.
-- The project's own checks (flow/checks: flat timing, flat clock insertion
-  and skew, hold-buffer area, SLVT share, utilization, channel widths, summed
-  IR drop) exist and were each seen to fail on a bad input, but have not run
-  on a routed top. `make signoff` runs them after both sign-off runs.
-- RTL freeze is not declared. Coverage now runs in CI (the partition's last
-  whole run gave 100% of lines and 96.7% of branches).
+- Top sign-off run full-top-2 gave SIGNOFF FAIL. Its four failures
+  (structure, crossings, gatesim, routing) were pending rows of the first pass
+  whose checks now pass, and those rows are removed. Open, with their figures
+  in signoff/pending: slack, clocks, electrical, levels (the partition is
+  OPEN) and record (no row for the top in runs/signoff.csv yet). Slew at SS reaches 0.70 ns against 0.32 ns on 138 pins and
+  one flop output is over its capacitance limit. The worst is the last flop of
+  chain 19, which the reorder by clock leaf took from the chain's north-west
+  end to the east, so its output now also drives the `scan_out[19]` buffer
+  across the die; the reorder must keep each chain's end leaf last. Other
+  pins are on the scan enable's tree; a slew repair in the ECO stage left
+  164 routing violations and was dropped. Shift-mode output hold misses by
+  8.5 ps on three `scan_out` bits.
+- Flat shift-mode hold misses by 227.8 ps at SS on the partitions'
+  `grp_clk`-to-`core_clk` synchronizer inputs. In shift mode both clock ports
+  carry `scan_clk`, and at the top a partition's `core_clk` pin is reached
+  about 290 ps after its `grp_clk` pin. These paths carry no shift data,
+  since the chains never mix clocks, but no exception with a proof covers
+  them yet.
+- The top's slowest `core_clk` sinks reach 597 ps of the 600 ps limit, because
+  the trunk takes about 290 ps to the partitions' pins against the plan's
+  250 ps.
+- The partition's chains are not reordered by clock leaf after the tree, as
+  the top's are; about 2,400 of its 4,214 hold buffers sit on chain links.
+- Mutants: the partition's draw catches 25 of 30 against 26 (listed in
+  signoff/pending); the top's draw catches 27 of 30 and passes.
+- The sign-off limits plan 52,000 and 32,000 cells, twice the requirements'
+  estimates (listed in signoff/pending).
 - Throughput under a sustained load of 100 descriptors in every 64 ns slot
   (1.953 per cycle, above the 1.86 of 100 ports of minimum-size frames): the
   engine delivers 1.88 per cycle, so the backlog grows, and a 1,000-slot run
   drops about 2,900 descriptors as early after 66 us. The design review's
   slot-time assertion of 51.2 cycles per slot is not in the bench.
-- Mutants: the top's draw catches 27 of 30 and 19 of 20 in control logic
-  (pass). The partition's draw catches 25 of 30 against 26 and 18 of 20, so
-  its mutants check stays open in signoff/pending: the five survivors change
-  nothing at the ports under the specified stimulus (two act only on a nearly
-  full bank, which 16 buckets with the cap of 32 per slot never reach).
-- The partition and top sign-off limits plan 52,000 and 32,000 cells, twice
-  the requirements' estimates of about 26,000 and 16,000 instances. This is
-  listed in signoff/pending.
+- `make signoff` has not been run from a clean checkout in one piece; its
+  stages were run one by one in this order.
 
 ## Building and testing
 
