@@ -135,3 +135,17 @@ What stays open::
 partition 3's strip, so one QN net now crosses the die to the scan pins. The
 reorder must keep each chain's last leaf at the end. The scan shift
 simulation passed through all 20 chains of the top's final netlist.
+
+The own checks on full-top-2 and full-channel-5::
+
+    FLAT_TIMING FAIL hold shift SS WNS -239.8 ps (below 0.0 ps)
+    core_clk: 29185 sinks (24 SRAMs), insertion 529.8 to 604.1 ps, median 563.9 ps
+      skew 74.3 ps (limit 100.0), insertion 604.1 ps (limit 600.0)
+    CLOCK_TREE FAIL SS: core_clk insertion 604.1 ps over 600.0
+    CLOCK_TREE PASS                                    (TT and FF)
+    hold buffers: 2087, 211.8 um2, 2.67% of standard-cell area (limit 10.0%)
+    DESIGN_FIGURES PASS                                (both levels)
+    IR_SUM PASS
+
+Function passes flat at SS and FF. The reorder and the ECO moved the slowest
+sink 7 ps later than in the first pass, past the 600 ps limit.

@@ -30,14 +30,14 @@ changes need a reason from a report, a review or a failing test.
 | Setup at SS, top (partitions by their views) | slack >= 0 | +5.4 ps | `full-top-2` |
 | Hold at SS and FF, partition, both modes | slack >= 0 | +0.5 ps worst (shift mode, FF) | `full-channel-5` |
 | Hold, top, both modes | slack >= 0 | function passes; shift-mode output hold -8.5 ps on 3 scan outputs | `full-top-2` |
-| Flat timing through both levels (own check) | slack >= 0 | function passes at SS and FF; shift-mode hold -227.8 ps (SS) on the partitions' synchronizer inputs | own checks on `full-top-1` |
-| core_clk insertion and skew, flat (own check) | 600 ps, 100 ps | 526.1 to 597.0 ps, skew 71.0 ps at SS; passes at SS, TT and FF | own checks on `full-top-1` |
-| grp_clk insertion and skew, flat | 350 ps, 80 ps | 193.2 ps, 22.6 ps at SS | own checks on `full-top-1` |
+| Flat timing through both levels (own check) | slack >= 0 | function passes at SS and FF; shift-mode hold -239.8 ps (SS) on the partitions' synchronizer inputs | own checks on `full-top-2` |
+| core_clk insertion and skew, flat (own check) | 600 ps, 100 ps | 529.8 to 604.1 ps at SS, skew 74.3 ps; insertion over by 4.1 ps at SS, TT and FF pass | own checks on `full-top-2` |
+| grp_clk insertion and skew, flat | 350 ps, 80 ps | 193.2 ps, 22.6 ps at SS | own checks on `full-top-2` |
 | Hold buffers | < 8% partition, < 10% top | partition 6.52%; top 2.67% (10.46% in the first pass) | `channel-route-d`, `top-route-f` |
-| SLVT cells | <= 25% | 0.26% partition, 0.7% top | own checks, `top-route-f` |
+| SLVT cells | <= 25% | 0.26% partition, 0.74% top | own checks on `full-top-2` |
 | Partition utilization at first placement | 52% | 52.2% | `channel-place-b16c` |
 | Channels between partitions | <= 12 um | 11.988 um, all three | own checks |
-| Static IR drop, both levels added | <= 3% per rail | VDD 1.854%, VSS 1.735% (partition 0.784%, top 1.070%) | own checks on `full-top-1` |
+| Static IR drop, both levels added | <= 3% per rail | VDD 1.854%, VSS 1.735% (partition 0.784%, top 1.070%) | own checks on `full-top-2` |
 | Clock slew at TT (sign-off) | <= 60 ps | partition 56.7 ps; top 63.4 ps on 11 flops of the FIFO tap | `full-channel-5`, `full-top-2` |
 | Throughput (`bench_descriptors_per_cycle`) | >= 1.86 | 1.882 | bench `+test=workload` |
 | Partition size | about 26,000 instances | 34,022 cells after routing, 86.94 x 171.72 um | `channel-route-d` |
@@ -47,8 +47,9 @@ changes need a reason from a report, a review or a failing test.
 
 The top's layout figures come from run top-route-f on the scripts of commit
 `42f2552`, and the partition's from run channel-route-d, whose result the
-later script changes leave as it was (they act only at the top). Own-check
-figures marked `full-top-1` come from the first top pass (top-route-e).
+later script changes leave as it was (they act only at the top). The own
+checks ran on sign-off runs full-top-2 and full-channel-5. CI passed on this
+commit's parent from a fresh clone with an empty HOME.
 
 ### Open
 
@@ -70,9 +71,9 @@ figures marked `full-top-1` come from the first top pass (top-route-e).
   about 290 ps after its `grp_clk` pin. These paths carry no shift data,
   since the chains never mix clocks, but no exception with a proof covers
   them yet.
-- The top's slowest `core_clk` sinks reach 597 ps of the 600 ps limit, because
+- Flat `core_clk` insertion reaches 604.1 ps at SS against 600 ps, because
   the trunk takes about 290 ps to the partitions' pins against the plan's
-  250 ps.
+  250 ps. Skew (74.3 ps) and the TT and FF corners pass.
 - The partition's chains are not reordered by clock leaf after the tree, as
   the top's are; about 2,400 of its 4,214 hold buffers sit on chain links.
 - Mutants: the partition's draw catches 25 of 30 against 26 (listed in
