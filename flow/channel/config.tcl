@@ -17,6 +17,8 @@ set clock_ports {core_clk grp_clk}   ;# ports whose trees clock the level's own 
 # SCAN
 set scan_chains {core_clk {0 1 2} grp_clk {3}}   ;# chains of each clock port
 set scan_reorder_by_leaf 1                 ;# after the clock tree
+set shift_hold_outputs {scan_out*}         ;# 20 ps more hold in the shift hold step
+set shift_hold_capture_pins {fifo_word*_reg/CLK}   ;# the same for the FIFO word capture
 
 # PLACEMENT
 set scan_enable_delay 600                  ;# scan_en as a core input while its tree is built, ps
@@ -24,3 +26,7 @@ set scan_enable_group_size 24              ;# loads of one scan enable buffer
 set place_density 0.62
 set signal_layers M2-M6
 set clock_layers M2-M6
+
+# REPAIR
+set tree_slew_margin 25                    ;# slew repair after the tree, percent
+set route_slew_margin 15                   ;# and on global routes

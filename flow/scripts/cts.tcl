@@ -190,11 +190,11 @@ if {[info exists scan_reorder_by_leaf]} {
 # SLEW AND CAPACITANCE
 # The reorder leaves new scan links, and scan_en is held constant by the
 # constraints, so the resizer would pass over both. scan_en is timed as a core
-# input again for this repair. The margins cover routed slews, which came out
-# up to 25% above the placement estimate.
+# input again for this repair. The level's margin covers routed slews, which
+# came out up to 30% above the placement estimate.
 unset_case_analysis [get_ports scan_en]
 set_input_delay $scan_enable_delay -clock core_clk [get_ports scan_en]
-repair_design -slew_margin 25 -cap_margin 20
+repair_design -slew_margin $tree_slew_margin -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 
 # TIMING REPAIR

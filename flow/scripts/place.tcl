@@ -9,11 +9,51 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $::env(DONT_USE_CELLS)
 
 # GLOBAL PLACEMENT
-# scan_en stays constant here, so that neither buffer_ports nor the resizer
-# touches it before its loads have places.
+# scan_en is timed as a core input here, with the tree that the resizer gives
+# it, and that tree is taken apart after placement. Left constant, scan_en had
+# no pull on the placement, and the partition's calendar and its 144 clock
+# gates went to the south band, far from the clock port on the north edge:
+# the partition's tree then came out 60 ps longer on global routes.
+unset_case_analysis [get_ports scan_en]
+set_input_delay $scan_enable_delay -clock core_clk [get_ports scan_en]
 buffer_ports
 repair_design -pre_placement
 global_placement -timing_driven -density $place_density
+
+proc scan_enable_tree {net buffers_name loads_name} {
+  upvar $buffers_name buffers $loads_name loads
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend buffers $inst
+      scan_enable_tree [[$inst findITerm Y] getNet] buffers loads
+    } elseif {[string match INV* $master]} {
+      error "the scan_en tree has an inverter ([$inst getName])"
+    } else {
+      lappend loads $iterm
+    }
+  }
+}
+
+set scan_enable_db_net [[[ord::get_db_block] findBTerm scan_en] getNet]
+set placement_buffers {}
+set scan_enable_iterms {}
+scan_enable_tree $scan_enable_db_net placement_buffers scan_enable_iterms
+foreach iterm $scan_enable_iterms {
+  $iterm disconnect
+  $iterm connect $scan_enable_db_net
+}
+set placement_nets [lmap buffer $placement_buffers { [$buffer findITerm Y] getNet }]
+foreach buffer $placement_buffers {
+  odb::dbInst_destroy $buffer
+}
+foreach net $placement_nets {
+  odb::dbNet_destroy $net
+}
+set_case_analysis 0 [get_ports scan_en]
+puts "scan enable: [llength $placement_buffers] placement buffers removed"
 
 # SCAN CHAINS
 source flow/scripts/scan_stitch.tcl

@@ -38,19 +38,6 @@ proc chain_units {flops} {
   return $units
 }
 
-proc remove_dangling_buffers {net} {
-  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} break
-    set input_net [[$inst findITerm A] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    set net $input_net
-  }
-}
-
 # REORDER
 set cross_before 0
 set cross_after 0
@@ -121,15 +108,10 @@ dict for {chain flops} $chains {
     set previous_leaf $leaf
   }
 
-  set old_nets {}
   foreach flop $order {
-    set scan_input [$flop findITerm SI]
-    lappend old_nets [$scan_input getNet]
-    $scan_input disconnect
+    [$flop findITerm SI] disconnect
   }
-  set old_tail [$tail_pin getNet]
   $tail_pin disconnect
-  lappend old_nets $old_tail
 
   set previous $head_net
   set previous_leaf ""
@@ -144,10 +126,6 @@ dict for {chain flops} $chains {
     puts $listing "$chain [$flop getName]"
   }
   $tail_pin connect $previous
-
-  foreach net $old_nets {
-    remove_dangling_buffers $net
-  }
 }
 close $listing
 estimate_parasitics -placement

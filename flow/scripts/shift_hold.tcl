@@ -14,10 +14,18 @@ read_constraints $::env(SHIFT_SDC) {
   set_input_delay -max $scan_enable_delay -clock scan_clk [get_ports scan_en]
   set_input_delay -min 0 -clock scan_clk [get_ports scan_en]
   set_false_path -hold -from [get_ports scan_en]
-  # The scan outputs are held to 20 ps more than the constraints ask. The
-  # top's scan_out ports met hold here with the common margin and then missed
-  # it by 8.5 ps at FF on the routed wires.
-  set_output_delay {*}[at_mean_arrival scan_clk] -min -20 [get_ports scan_out*]
+  # Some endpoints are held to 20 ps more than the constraints ask, because
+  # they met hold here with the common margin and then missed it at FF on the
+  # routed wires: the top's scan_out ports by 8.5 ps, and the partition's FIFO
+  # word capture by 3.3 ps. The top's grp*_ready ports also missed by 15 ps
+  # in flat timing, whose mean scan clock arrival lies in the partitions'
+  # trees, later than the top's own.
+  if {[info exists shift_hold_outputs]} {
+    set_output_delay {*}[at_mean_arrival scan_clk] -min -20 [get_ports $shift_hold_outputs]
+  }
+  if {[info exists shift_hold_capture_pins]} {
+    set_clock_uncertainty -hold 30 [get_pins $shift_hold_capture_pins]
+  }
 }
 
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -25,6 +33,33 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $::env(DONT_USE_CELLS)
 set reports $::env(LEVEL_DIR)/reports
+
+# BUFFERS WITHOUT LOADS
+# The scan reorder of the tree stage leaves the buffers of the old links
+# without loads. They are removed at the start of this session, because
+# removing them in the tree stage's session left the resizer with stale timing
+# levels (ORD-2018 in the next repair).
+set dangling_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    lappend dangling_nets $net
+  }
+}
+set dangling_buffers 0
+foreach net $dangling_nets {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    set input_net [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr dangling_buffers
+    set net $input_net
+  }
+}
+puts "buffers without loads removed: $dangling_buffers"
 
 # SHIFT-MODE HOLD
 # In shift mode one scan clock drives every clock port, so paths that cross

@@ -35,6 +35,7 @@ set hold_delay_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP
 # Chains 0 to 15 run through the partitions, four each.
 set scan_chains {core_clk {16 17 18 19}}
 set scan_reorder_by_leaf 1                 ;# after the clock tree
+set shift_hold_outputs {scan_out* grp*_ready}   ;# 20 ps more hold in the shift hold step
 
 # PLACEMENT
 set scan_enable_delay 600                  ;# scan_en as a core input while its tree is built, ps
@@ -44,3 +45,10 @@ set signal_layers M2-M7
 # Clock nets that reach no register (the trunk and the upper tree) route on
 # M6 and M7, at about 12 ohm/um against 20 on M4, where the trunk ran before.
 set clock_layers M6-M7
+
+# REPAIR
+# Single inverters 80 um from their loads in the output FIFO's read path
+# reached 0.36 ns of slew at SS once routed, about 30% above the estimate that
+# the slew repair had passed, so the top repairs to 35% below the limit.
+set tree_slew_margin 35                    ;# slew repair after the tree, percent
+set route_slew_margin 35                   ;# and on global routes
