@@ -129,10 +129,14 @@ global_route -end_incremental -congestion_report_file $reports/${eco_mode}_eco_c
 # on a cell that was not touched, whose old wires block the pin. That cell's
 # nets lose their wires too, and the router starts again. Its error carries
 # only the message number, so the pin is read from the router's log.
-# A route that ends with violations gets one more route, in which the signal
-# nets named in the report lose their wires first.
-proc violating_nets {report} {
+# A route that ends with violations is followed by up to two more, in which
+# the signal nets named in the report lose their wires first, together with
+# every signal net of the cells within 1 um of a marker, because five routes
+# of the named nets alone did not clear one M2 short in the partition. A
+# restart after DRT-1231 does not count as such a route.
+proc violations {report} {
   set names {}
+  set boxes {}
   if {[file readable $report]} {
     set file [open $report]
     foreach line [split [read $file] "\n"] {
@@ -142,24 +146,37 @@ proc violating_nets {report} {
             dict set names $name 1
           }
         }
+      } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+        lappend boxes [list $x0 $y0 $x1 $y1]
       }
     }
     close $file
   }
-  return [dict keys $names]
+  return [list [dict keys $names] $boxes]
+}
+
+proc destroy_signal_wire {net} {
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+    return 0
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  odb::dbWire_destroy $wire
+  return 1
 }
 
 set route_log $reports/${eco_mode}_eco_route.log
 set drc_report $reports/${eco_mode}_eco_drc.rpt
+set violation_routes 0
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {tee -file $route_log [list detailed_route -output_drc $drc_report -verbose 1]} message]} {
-    set nets [violating_nets $drc_report]
+    lassign [violations $drc_report] nets boxes
     if {![llength $nets]} break
-    # What is left after a second route is left to sign-off's checks. The
-    # partition's one M2 short that the router reports here after a DRT-1231
-    # restart was not found by sign-off's routing check or DRC deck.
-    if {$attempt >= 2} {
-      puts "eco: [llength $nets] nets still break the rules after $attempt routes"
+    # What is left after the third route is left to sign-off's checks.
+    if {[incr violation_routes] > 2} {
+      puts "eco: [llength $nets] nets still break the rules after $violation_routes routes with violations"
       break
     }
     set destroyed 0
@@ -168,18 +185,26 @@ for {set attempt 1} {1} {incr attempt} {
       if {$net eq "NULL"} {
         set net [$block findNet [string map {\\ ""} $name]]
       }
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
+      incr destroyed [destroy_signal_wire $net]
+    }
+    set margin [ord::microns_to_dbu 1.0]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      foreach marker $boxes {
+        lassign [lmap value $marker { ord::microns_to_dbu $value }] x0 y0 x1 y1
+        if {[$box xMax] < $x0 - $margin || [$box xMin] > $x1 + $margin ||
+            [$box yMax] < $y0 - $margin || [$box yMin] > $y1 + $margin} continue
+        foreach iterm [$inst getITerms] {
+          incr destroyed [destroy_signal_wire [$iterm getNet]]
+        }
+        break
       }
     }
     if {!$destroyed} {
       puts "eco: the violations name no signal net that can be routed again"
       break
     }
-    puts "eco: $destroyed nets with violations routed again"
+    puts "eco: [llength $boxes] violations, $destroyed nets routed again"
     continue
   }
   set file [open $route_log]
@@ -190,12 +215,7 @@ for {set attempt 1} {1} {incr attempt} {
   }
   set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]]
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+    destroy_signal_wire [$iterm getNet]
   }
   puts "eco: the nets of [$inst getName] routed again for $pin_name"
 }
