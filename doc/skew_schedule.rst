@@ -8,10 +8,11 @@ offset are given in the Bazaruto-CME plan, section Clock plan.
 
 The schedule is empty. Every level and the flat design meet setup at SS
 without an offset, and the three one-cycle loops must meet timing without
-them in any case. No late offset has room either: in the flat design the
-latest ``core_clk`` sink arrives at 629.8 ps at SS, over the 600 ps limit
-before any offset. The figures below come from sign-off runs full-top-3 (flow
-run top-route-h) and full-channel-7 (flow run channel-route-h).
+them in any case. Late offsets have little room: in the flat design the
+latest ``core_clk`` sink arrives at 574.8 ps at SS, 25 ps inside the 600 ps
+limit, and the far partition's sinks are within 30 ps of it. The figures
+below come from sign-off runs full-top-4 (flow run top-route-r) and
+full-channel-8 (flow run channel-route-r) of release 1.0.
 
 Known-risk paths
 ----------------
@@ -20,53 +21,57 @@ Slack is setup slack at SS in function mode. Launch and capture are the
 clock arrivals at the path's two registers, the launch late and the capture
 early, so both include the 5% derate. Into start and out of end are the worst
 setup slacks of the stages before and after the path, which an offset would
-take from.
+take from. Room is what a later clock at the end would have left of the
+600 ps limit.
 
 ================================ ========= ====== ======= ===============================
 Path                             Slack, ps Launch Capture Why no offset
 ================================ ========= ====== ======= ===============================
-Flat and top, worst: merge pick  +10.8     693.1  553.5   Inside the merge loop, which
-(``u_merge.g_queue[0].u_queue``                           closes without offsets, and
-``.third_pointer[0]_reg`` to                              positive
-``u_merge.second_first[3]_reg``)
-Partition alone, worst: free     +33.0     393.3  326.3   Positive, and the launch is
-search of bank 3                                          already late in partition 3
-(``group_any[2]_reg`` to
-``free_map[107]_reg``)
-Drain loop (bank 3 SRAM of       +479.2    679.3  556.2   Positive by far. Stage before
-``u_channel0``, clock to its                              +262.7, after +169.0
+Flat, worst: host ready input    +10.5     port   475.6   An input budget. A later
+(``host_ready`` to                                        capture clock would take from
+``host_data[10]_reg``)                                    the host data outputs
+Top and flat, worst register     +10.9     631.1  503.9   Inside the merge loop, which
+path: merge pick                                          closes without offsets, and
+(``u_merge.g_queue[1].u_queue``                           positive
+``.odd_index[0]_reg`` to
+``head[31]_reg``)
+Partition alone, worst           +25.7     n/a    n/a     Positive
+Drain loop (bank 2 SRAM of       +502.8    642.8  526.0   Positive by far. Stage before
+``u_channel0``, clock to its                              +294.1, after +149.2
 own address)
-Append to the bank address       +518.7    662.2  563.8   Positive by far
-(``append_bucket[3]_reg`` to
+Append to the bank address       +589.6    615.9  525.3   Positive by far
+(``append_bucket[6]_reg`` to
 the bank 1 SRAM address)
-Partition 3 to top, worst        +362.3    661.4  658.3   Positive, and both ends are
-(``cnt_late_reg`` to                                      past 600 ps late at SS
+Partition 3 to top, worst        +504.4    617.6  602.9   Positive, and the end has no
+(``cnt_late_reg`` to                                      room (-17.6 ps)
 ``u_counters.event_pulse[12]``)
-Top to partition 3, worst        +710.4    666.2  666.4   As above
-(``refuse_base[21]_reg`` to
-``seq_base_q[21]_reg``)
-Output FIFO SRAM address         +302.7    643.9  551.2   Positive, and its clock
-(``write_pointer[3]_reg``)                                arrives at 673.9 ps late
-Partition 3 bank SRAM address    +454.0    663.4  538.5   Positive
+Top to partition 3, worst        +589.9    636.8  617.4   As above (-36.8 ps)
+(``refuse_base[1]_reg`` to
+``seq_base_q[1]_reg``)
+Output FIFO SRAM address         +295.6    589.8  493.1   Positive, and its clock
+(``write_pointer[9]_reg``)                                arrives at 597.9 ps late
+Partition 3 bank SRAM address    +437.3    608.8  513.7   Positive, no room (-27.5 ps)
 ================================ ========= ====== ======= ===============================
 
-The ten worst endpoints of the flat design are all merge paths at the top,
-within 6 ps of each other. Hold at FF around the registers of these paths,
-in the same run, shows what an offset would cost. A later clock at the bank
-SRAMs, for example, would come out of the 6.3 ps of hold on their inputs.
+The worst register paths of the flat design are merge paths at the top and
+the ``host_ready`` inputs, within 13 ps of each other. Hold at FF around the
+registers of these paths, in the same run, shows what an offset would cost.
+A later clock at the bank SRAMs, for example, would come out of the 5.9 ps
+of hold on their inputs.
 
 ===================================================== ============ ==============
 Sink                                                  Paths ending Paths starting
 ===================================================== ============ ==============
-``refuse_base[21]_reg``                               33.4         64.8
-``u_channel0/u_calendar.append_bucket[3]_reg``        26.2         25.0
-``u_channel0/u_calendar.g_bank[1].u_bank.u_sram``     6.3          240.1
-``u_channel0/u_calendar.g_bank[3].u_bank.u_sram``     11.0         231.5
-``u_channel3/cnt_late_reg``                           14.3         14.1
-``u_channel3/seq_base_q[21]_reg``                     13.5         13.4
-``u_counters.event_pulse[12]_reg``                    19.2         21.3
-``u_merge.g_queue[0].u_queue.third_pointer[0]_reg``   55.8         30.3
-``u_merge.second_first[3]_reg``                       17.3         16.5
+``host_data[10]_reg``                                 14.4         12.9
+``refuse_base[1]_reg``                                24.0         13.5
+``u_channel0/u_calendar.append_bucket[6]_reg``        16.9         23.0
+``u_channel0/u_calendar.g_bank[1].u_bank.u_sram``     5.9          249.2
+``u_channel0/u_calendar.g_bank[2].u_bank.u_sram``     5.9          259.5
+``u_channel3/cnt_late_reg``                           14.0         15.9
+``u_channel3/seq_base_q[1]_reg``                      26.6         15.6
+``u_counters.event_pulse[12]_reg``                    13.5         37.5
+``u_merge.g_queue[1].u_queue.head[31]_reg``           19.2         19.8
+``u_merge.g_queue[1].u_queue.odd_index[0]_reg``       15.6         35.1
 ===================================================== ============ ==============
 
 Slacks are in ps at FF, the worst hold of the paths that end at the sink and

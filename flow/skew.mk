@@ -1,9 +1,10 @@
 # SKEW SCHEDULE
 # Setup at SS comes first, because the hold run at FF reads the sinks that
-# it picks from build/skew.
+# it picks from build/skew. The target reads the sign-off folders as they
+# are. Through the status files it would run both sign-off runs again.
 SKEW_DIR ?= build/skew
 .PHONY: skew-paths
-skew-paths: $(SIGNOFF_DIR)/cme_channel.status $(SIGNOFF_DIR)/cme_top.status
+skew-paths:
 	@mkdir -p $(SKEW_DIR)
 	@status=0; \
 	for corner in SS FF; do \

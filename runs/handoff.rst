@@ -88,3 +88,34 @@ Not checked
 * The TT Liberty view was not used in any timing check. The top was timed on
   its views at SS and FF only.
 * Shift-mode timing on the views was not run.
+
+Release 1.0
+-----------
+
+``make handoff-check`` ran again in the release checkout, on runs
+top-route-r and channel-route-r with sign-off runs full-top-4 and
+full-channel-8, after ``make signoff`` had ended. Every view was produced
+and every read-back passed::
+
+    HANDOFF_VIEWS PASS cme_channel
+    HANDOFF_VIEWS PASS cme_top
+    HANDOFF_SDC PASS build/handoff/cme_channel/cme_channel.func.sdc
+    HANDOFF_SDC PASS build/handoff/cme_channel/cme_channel.shift.sdc
+    HANDOFF_SDC PASS build/handoff/cme_top/cme_top.func.sdc
+    HANDOFF_SDC PASS build/handoff/cme_top/cme_top.shift.sdc
+
+The GDS outlines, pins and the four merged partitions read back as before,
+and the LEF still has 257 signal pins on M5 and 32 M6 straps for each
+supply.
+
+============== ================== ================== ===================
+Check          Views (Liberty,    Flat, both levels  Sign-off full-top-4
+               LEF, hand-off SDC) as netlists
+============== ================== ================== ===================
+Setup at SS    +10.9 ps           +10.5 ps           +10.9 ps
+Hold at SS     +11.6 ps           +11.5 ps           +11.6 ps
+Hold at FF     +5.3 ps            +5.2 ps            +5.3 ps
+============== ================== ================== ===================
+
+The views agree with sign-off exactly and with flat timing to 0.4 ps, in
+func mode. The shift mode and the TT view were not timed on the views.

@@ -55,6 +55,21 @@ channel-route-h1    channel final        +33.0      0        -3.3   0        0  
 channel-eco-g1      channel ECO          n/a        n/a      -3.3   n/a      14    not kept   closure_scan.rst
 channel-route-h     channel final        +33.0      0        -3.3   0        0     4,903      closure_run.rst
 top-route-h         top     final        +10.5      0        +5.6   0        0     8,032      closure_run.rst
+channel-place-k1    channel placement    +90.1      0        n/a    n/a      n/a   4,488      closure_tree.rst
+channel-place-k2    channel placement    +76.8      0        n/a    n/a      n/a   4,478      closure_tree.rst
+channel-cts-k2      channel clock tree   n/a        n/a      n/a    n/a      n/a   not kept   closure_tree.rst
+channel-cts-k2a     channel clock tree   n/a        n/a      n/a    n/a      n/a   not kept   closure_tree.rst
+channel-hold-k2b    channel shift hold   +46.7      0        +9.1   n/a      n/a   4,923      closure_tree.rst
+channel-hold-k2c    channel shift hold   +46.5      0        +10.0  n/a      n/a   4,893      closure_tree.rst
+channel-gr-k2c      channel global route -11.6      n/a      +24.5  0        n/a   not kept   closure_tree.rst
+top-place-k         top     placement    +4.8       0        n/a    n/a      n/a   7,610      closure_tree.rst
+top-cts-k           top     clock tree   +6.1       0        -0.6   n/a      n/a   8,021      closure_tree.rst
+top-hold-k          top     shift hold   +6.1       0        +10.0  n/a      n/a   8,026      closure_tree.rst
+channel-eco-k       channel ECO          n/a        n/a      n/a    n/a      1     not kept   closure_tree.rst
+channel-eco-r0      channel ECO          n/a        n/a      n/a    0        12    not kept   closure_tree.rst
+channel-route-r     channel final        +25.7      0        +4.8   0        12    4,915      release_run.rst
+top-route-r         top     final        +10.9      0        +5.3   0        0     8,025      release_run.rst
+channel-route-s     channel final        +38.3      0        +5.1   0        0     4,928      release_run.rst
 =================== ======= ============ ========== ======== ====== ======== ===== ========== ===============================
 
 From the clock tree on, hold is the worst of SS and FF. Run
@@ -92,3 +107,14 @@ stopped on DRT-1231, then, with a slew repair added, ended with 164 routing
 violations (top-eco-fa). Without the slew repair it ended clean, and
 top-route-f reached GDS with 2.67% hold buffers. Sign-off run full-top-2
 read it (top_route.rst).
+
+The k runs tried the partition's placement and tree stage on the last
+closure round's inputs, judged at the tree stage and on global routes, and
+the top-k runs took the chosen flow through the top's shift hold stage
+(closure_tree.rst). Hold in channel-gr-k2c is at SS alone. Runs
+channel-route-r and top-route-r are release 1.0, with sign-off runs
+full-channel-8 and full-top-4 (release_run.rst); their DRC column is the
+router's markers, and sign-off's DRC found none at either level. Run
+channel-route-s rebuilt the partition with the flow change that followed
+the release, and had only the electrical, slack and routing checks of
+sign-off.

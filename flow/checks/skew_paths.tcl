@@ -198,7 +198,12 @@ if {[catch {
   rst_table "Worst setup paths of the flat design at SS" $path_headers $rows
   dict set levels flat [lindex $rows 0 0]
   set flat_worst [lindex $rows 0]
-  lappend candidates [owner [get_pins [lindex $flat_worst 1]]] [owner [get_pins [lindex $flat_worst 2]]]
+  # A path from an input port has only its end register as a candidate.
+  foreach name [lrange $flat_worst 1 2] {
+    if {![llength [get_ports -quiet $name]]} {
+      lappend candidates [owner [get_pins $name]]
+    }
+  }
 
   # ONE-CYCLE LOOPS
   set registers [all_registers -cells]

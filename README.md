@@ -11,86 +11,87 @@ SRAMs in all.
 
 ![cme_top after routing](runs/cme_top_route_small.png)
 
-The picture is the routed top of run `top-route-h` (runs/runs.rst): the
+The picture is the routed top of run `top-route-r` (runs/runs.rst): the
 output FIFO's four SRAMs on the west edge, the four routed partitions along
 the south edge and the top's logic in the strip above them.
 
 ## Status
 
-The design is **not signed off**. Both levels reach GDS in both modes from
-one `make signoff` of a clean checkout (runs channel-route-h and
-top-route-h, runs/closure_run.rst), but the partition's sign-off run
-full-channel-7 fails on shift-mode hold by 3.3 ps with its mutant row open,
-the top's run full-top-3 fails on slew at 25 pins, and the flat `core_clk`
-insertion is 29.8 ps over its limit. RTL freeze is declared at commit `c8e22ff`
-(doc/plan.rst, section RTL freeze).
+The design is **not signed off**. Release 1.0 is one `make signoff` of a
+clean checkout of commit `10c8e7d`, in one piece (runs channel-route-r and
+top-route-r, sign-off runs full-channel-8 and full-top-4,
+runs/release_run.rst), followed by `signoff run --release` on both levels.
+Both levels reach GDS in both modes and pass DRC, LVS, routing, IR, clocks
+and the function checks, but the partition's run fails on slew at FF (4
+pins, 3.7 ps over) and on shift-mode hold (-3.2 ps on three inputs) with its
+mutant row open, the top's run fails on shift-mode hold at one `scan_out`
+port (-25.0 ps), and flat shift-mode hold misses by 3.0 ps. RTL freeze is
+declared at commit `c8e22ff` (doc/plan.rst, section RTL freeze).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, partition (routed, extracted) | slack >= 0 | +33.0 ps | `full-channel-7` |
-| Hold at SS and FF, partition | slack >= 0 | function +1.4 ps (FF); shift mode -3.3 ps at FF on 18 endpoints of the FIFO's word capture | `full-channel-7` |
-| Setup and hold, top (partitions by their views) | slack >= 0 | setup +10.5 ps at SS; hold passes at SS and FF in both modes, the `scan_out` ports included | `full-top-3` |
-| Flat timing through both levels (own check) | slack >= 0 | function: setup +10.8 ps, hold +20.2 ps (SS), +2.7 ps (FF); shift: hold +18.6 ps (SS), -15.2 ps at FF on four `grp*_ready` outputs | own checks on `full-top-3` |
-| core_clk insertion and skew, flat (own check) | 600 ps, 100 ps | 543.7 to 629.8 ps at SS, skew 86.1 ps; insertion over by 29.8 ps at SS, TT (413.5 to 497.6 ps) and FF (338.7 to 421.9 ps) pass | own checks on `full-top-3` |
-| grp_clk insertion and skew, flat | 350 ps, 80 ps | 189.7 ps, 14.2 ps at SS | own checks on `full-top-3` |
-| Hold buffers | < 8% partition, < 10% top | partition 3.70% (6.52% before the reorder); top 2.90% | `channel-route-h`, `top-route-h` |
-| SLVT cells | <= 25% | 0.3% partition, 0.6% top | `channel-route-h`, `top-route-h` |
+| Setup at SS, partition (routed, extracted) | slack >= 0 | +25.7 ps | `full-channel-8` |
+| Hold at SS and FF, partition | slack >= 0 | function +4.8 ps (FF); shift mode -3.2 ps at FF on three core-side inputs (`seq_hold`, `scan_in[2]`, `scan_in[1]`) | `full-channel-8` |
+| Setup and hold, top (partitions by their views) | slack >= 0 | setup +10.9 ps at SS; function hold +5.3 ps (FF); shift hold -25.0 ps at FF on `scan_out[7]` | `full-top-4` |
+| Flat timing through both levels (own check) | slack >= 0 | function: setup +10.5 ps, hold +11.5 ps (SS), +5.2 ps (FF); shift: hold +30.5 ps (SS), -3.0 ps at FF on three `grp*_ready` outputs | own checks of the release run |
+| core_clk insertion and skew, flat (own check) | 600 ps, 100 ps | 495.3 to 574.8 ps at SS, skew 79.5 ps; TT 381.8 to 448.2 ps, FF 312.4 to 375.5 ps | own checks of the release run |
+| grp_clk insertion and skew, flat | 350 ps, 80 ps | 194.8 ps, 22.1 ps at SS | own checks of the release run |
+| Hold buffers | < 8% partition, < 10% top | partition 3.80%; top 2.83% | `channel-route-r`, `top-route-r` |
+| SLVT cells | <= 25% | 0.36% partition, 0.85% top | `channel-route-r`, `top-route-r` |
 | Partition utilization at first placement | 52% | 52.4% | `channel-place-g` |
-| Channels between partitions | <= 12 um | 11.988 um, all three | own checks |
-| Static IR drop, both levels added | <= 3% per rail | VDD 1.855%, VSS 1.737% (partition 0.784%, top 1.071%) | own checks on `full-top-3` |
-| Clock slew at TT (sign-off) | <= 60 ps | partition 52.2 ps; top 50.1 ps (63.4 ps before) | `full-channel-7`, `full-top-3` |
-| Slew and capacitance (sign-off) | kit limits | partition passes; top 25 pins over 0.32 ns of slew at SS, 0.364 ns worst (138 pins and 0.70 ns before), no capacitance miss | `full-channel-7`, `full-top-3` |
+| Channels between partitions | <= 12 um | 11.988 um, all three | own checks of the release run |
+| Static IR drop, both levels added | <= 3% per rail | VDD 1.853%, VSS 1.734% (partition 0.784%, top 1.069%) | own checks of the release run |
+| Clock slew at TT (sign-off) | <= 60 ps | partition 54.1 ps; top 56.3 ps | `full-channel-8`, `full-top-4` |
+| Slew and capacitance (sign-off) | kit limits | top passes (25 pins over before); partition 4 pins at 0.324 ns at FF, on one scan enable net | `full-channel-8`, `full-top-4` |
 | Throughput (`bench_descriptors_per_cycle`) | >= 1.86 | 1.884, and the line-rate slot schedule of 51.2 cycles a slot holds | bench `+test=workload` |
-| Partition size | about 26,000 instances | 32,194 cells after routing, 86.94 x 171.72 um | `channel-route-h` |
-| Top size | about 16,000 instances | 51,024 cells, 441.18 x 216.54 um | `top-route-h` |
-| Scan chains | 4 per partition, 4 at the top, 20 at the top's ports | reordered by clock leaf at both levels; the shift simulation passes through all 20 chains of the top and the 4 of the partition with the 48 synchronizer first stages held at X | `make signoff` of `top-route-h` |
-| Sign-off (`signoff`) | SIGNOFF PASS at both levels | partition SIGNOFF FAIL (slack; mutants open), 25 checks passing; top SIGNOFF FAIL (electrical; levels, since the partition fails), 26 checks passing, among them slack, clocks, drc, lvs, routing, ir and mutants | `full-channel-7`, `full-top-3` |
+| Partition size | about 26,000 instances | 32,189 cells after routing, 86.94 x 171.72 um | `channel-route-r` |
+| Top size | about 16,000 instances | 51,188 cells, 441.18 x 216.54 um | `top-route-r` |
+| Scan chains | 4 per partition, 4 at the top, 20 at the top's ports | reordered by clock leaf at both levels; the shift simulation passes through all 20 chains of the top and the 4 of the partition with the 48 synchronizer first stages held at X | `make signoff` of the release run |
+| Sign-off (`signoff`) | SIGNOFF PASS at both levels | partition SIGNOFF FAIL (electrical; slack and mutants open), 24 checks passing; top SIGNOFF FAIL (slack; electrical only on its stale pending row; levels open), 25 checks passing, among them clocks, drc, lvs, routing, ir and mutants | `full-channel-8`, `full-top-4` |
+| Release (`signoff run --release`) | SIGNOFF PASS | SIGNOFF FAIL at both levels: partition 25 checks passing (mutants, slack, electrical fail), top 26 passing (slack, electrical, levels fail) | release run |
 
-The figures come from one `make signoff` run of a clean checkout of commit
-`514a403`, moved on to `4a2d015` during the partition's routing and ECO
-stages (both changes touched only the ECO script; runs/closure_run.rst says
-what each stage read). CI passed on commit `90c778a` from a fresh clone with
-an empty HOME; later commits change documents and pending rows only.
+All figures come from the release run of commit `10c8e7d`
+(runs/release_run.rst). Later commits add the records and one partition
+flow change, described below, that has not been through a whole run.
+CI passed from a fresh clone with an empty HOME on commit `c104de3` of this round.
+
+### Closed in this round
+
+- Flat `core_clk` insertion: 629.8 ps at SS before, 574.8 ps now. The
+  partition's calendar and its 144 clock gates had moved to the south band,
+  far from the partition's clock pin, once `scan_en` was left constant
+  during global placement. It is timed there again, with its placement tree
+  taken apart afterwards (runs/closure_tree.rst).
+- The partition's FIFO word capture meets shift-mode hold (20 ps more hold
+  in the shift hold stage), and the top's slew misses are gone (35% slew
+  margin at the top).
 
 ### Open
 
-- Flat `core_clk` insertion is 629.8 ps at SS against 600 ps (CLOCK_TREE
-  in signoff/pending). The top's trunk is faster than before (on global
-  routes its pins came 45 to 60 ps earlier, runs/top_trunk.rst), but the
-  partition's own tree came out about 50 ps slower (287 to 358 ps in its SS
-  view against 244 to 290 ps). The placement now leaves `scan_en` unbuffered
-  until its loads are grouped, and that 5,845-pin net moved the partition's
-  144 calendar clock gates from the centre to the south band, so the clock
-  gates' tree spans the partition's height (runs/closure_run.rst). A
-  placement with `scan_en` buffered as before put them back, but its clock
-  tree stage then crashed in the resizer, so it is not in the flow.
-- The partition misses shift-mode hold at FF by 3.3 ps on 18 endpoints of
-  the FIFO's word capture (`cme_channel:slack`). Two attempts failed: a wider
-  shift hold margin ran out of buffers, and a shift-mode ECO pass left router
-  shorts (runs/closure_scan.rst).
-- Flat shift-mode hold misses by 15.2 ps at FF on four `grp*_ready` outputs
-  (FLAT_TIMING). The synchronizer first stages are excepted in the flat
-  shift constraints, with the scan shift simulation holding their D pins at X
-  as the proof, which removed the 240 ps misses.
-- The top's slew at SS is over 0.32 ns on 25 pins, 0.364 ns worst, in the
-  output FIFO's read path (`cme_top:electrical`). The scan enable tree and the
-  chain ends are fixed.
+- The partition misses slew at FF on 4 pins of one scan enable net (0.324 ns
+  against 0.32 ns) and shift-mode hold at FF on three core-side inputs
+  (-3.2 ps), so `cme_channel:electrical` and `cme_channel:slack` stand in
+  signoff/pending. The flow after the release commit repairs the
+  partition's slew with 35% margin and gives those inputs 20 ps more shift
+  hold. On a rebuilt partition (channel-route-s) `signoff run --only
+  electrical,slack,routing` passed both, but that partition has not had its
+  whole sign-off run, nor a top built on it.
+- The top misses shift-mode hold at FF by 25.0 ps at `scan_out[7]`, the end
+  of one partition's `grp_clk` chain (`cme_top:slack`).
+- Flat shift-mode hold misses by 3.0 ps at FF on three `grp*_ready` outputs
+  (FLAT_TIMING), down from 15.2 ps.
 - Mutants: the partition's draw catches 25 of 30 against 26
   (`cme_channel:mutants:all`). The five survivors change nothing at the top's
-  ports under legal stimulus. A monitor of the partitions' pins caught one
-  more, but the bench may not reach inside the design, so it was removed.
+  ports under legal stimulus, and the bench may not reach inside the design.
+- The partition's ECO route leaves 12 router markers that two further routes
+  did not clear. Sign-off's routing, DRC and LVS checks found none of them
+  (runs/closure_tree.rst).
 - The design review's slot-time check holds as a schedule (every slot out by
   51.2 (n + 1) cycles after the first), but slot by slot 48 to 60 cycles are
   measured, so the per-slot reading is a listed miss (doc/design_review.rst,
   row R1).
 - The sign-off limits plan 52,000 and 32,000 cells, twice the requirements'
   estimates (`limits-cells`).
-- The `make signoff` run's checkout was moved on twice during the
-  partition's routing and ECO stages, with changes to the ECO script only
-  (runs/closure_run.rst). The own checks in the table were run from that
-  checkout by hand on the sign-off outputs while the run's own `own-checks`
-  step was still going, and `make handoff` had not run on these databases
-  when the figures were written.
 
 ## Building and testing
 
