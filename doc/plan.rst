@@ -342,12 +342,18 @@ that each link joins neighbours:
 
 ``scan_en`` reaches every scan flop and clock gate, about 5,800 loads in a
 partition and 10,800 at the top. It is held constant in both modes, so the
-resizer would leave it alone. After global placement its loads are split by
+resizer would leave it alone. During global placement it is timed as a core
+input with a tree from the resizer, which draws the partition's calendar and
+its clock gates towards the north edge, where ``core_clk`` enters. Without
+that pull they went to the south band and the partition's tree grew by about
+60 ps. That tree is taken apart after placement. The loads are then split by
 place into groups of at most 24, each group gets a ``BUFx4f`` or ``BUFx6f`` at
-the centre of its loads, and the resizer then builds the tree from the port to
-those buffers with ``scan_en`` timed as a core input. The same repair runs
-again after the reorder and on the global routes, with 25% and 15% slew
-margin, because the routed slews came out up to 25% above the estimate.
+the centre of its loads, and the resizer builds the tree from the port to
+those buffers with ``scan_en`` timed again. The same repair runs after the
+reorder and on the global routes. Routed slews came out up to 30% above the
+estimate (single inverters on long nets in the top's output FIFO read path,
+a wide scan enable net in the partition), so both levels repair with 35%
+slew margin at both points.
 
 In shift mode one scan clock reaches both trees, so the group-side flops
 clock about 115 ps before the core-side synchronizers that they feed. Those

@@ -19,6 +19,7 @@ set scan_chains {core_clk {0 1 2} grp_clk {3}}   ;# chains of each clock port
 set scan_reorder_by_leaf 1                 ;# after the clock tree
 set shift_hold_outputs {scan_out*}         ;# 20 ps more hold in the shift hold step
 set shift_hold_capture_pins {fifo_word*_reg/CLK}   ;# the same for the FIFO word capture
+set shift_hold_inputs {seq_close seq_hold seq_base_load seq_base* mrg_credit cfg_enable scan_in*}   ;# and the core side's inputs
 
 # PLACEMENT
 set scan_enable_delay 600                  ;# scan_en as a core input while its tree is built, ps
@@ -28,5 +29,7 @@ set signal_layers M2-M6
 set clock_layers M2-M6
 
 # REPAIR
-set tree_slew_margin 25                    ;# slew repair after the tree, percent
-set route_slew_margin 15                   ;# and on global routes
+# A scan enable buffer driving 33 loads over 79 um reached 0.324 ns of slew
+# at FF once routed, after the 15% repair on global routes had passed it.
+set tree_slew_margin 35                    ;# slew repair after the tree, percent
+set route_slew_margin 35                   ;# and on global routes
