@@ -53,7 +53,7 @@ declared at commit `c8e22ff` (doc/plan.rst, section RTL freeze).
 All figures come from the release run of commit `10c8e7d`
 (runs/release_run.rst). Later commits add the records and one partition
 flow change, described below, that has not been through a whole run.
-CI passed from a fresh clone with an empty HOME on commit `c104de3` of this round.
+CI passed from a fresh clone with an empty HOME on commit `24eb7f2` (530 s); the commit after it changes only this README.
 
 ### Closed in this round
 
