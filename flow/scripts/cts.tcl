@@ -143,6 +143,11 @@ dict for {name net_name} $gate_nets {
 }
 puts "clock gates left open by the tree builder: $open_gates"
 
+# LONG LEAVES
+if {[info exists max_leaf_span]} {
+  source flow/scripts/clock_leaves.tcl
+}
+
 # TRUNK BALANCE
 if {[llength $partition_clock_pins]} {
   source flow/scripts/clock_balance.tcl
@@ -236,6 +241,9 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay $scan_enable_delay -clock core_clk [get_ports scan_en]
 repair_design -slew_margin $tree_slew_margin -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
+if {[info exists partition_input_slew]} {
+  repair_partition_input_slew {*}$partition_input_slew
+}
 
 # TIMING REPAIR
 # Setup is repaired at SS, hold at SS and FF together. A level's settings may

@@ -16,12 +16,56 @@ foreach lib $::env(MACRO_LIBS) {
   read_liberty $lib
 }
 
+# The delay of a -max port delay, with the level's port_budget_margin added.
+proc with_port_budget_margin {arguments} {
+  if {"-max" ni $arguments} {
+    return $arguments
+  }
+  set result {}
+  set value_done 0
+  for {set index 0} {$index < [llength $arguments]} {incr index} {
+    set word [lindex $arguments $index]
+    if {$word in {-clock -reference_pin}} {
+      lappend result $word [lindex $arguments [incr index]]
+    } elseif {!$value_done && [string is double -strict $word]} {
+      lappend result [expr {$word + $::port_budget_margin}]
+      set value_done 1
+    } else {
+      lappend result $word
+    }
+  }
+  if {!$value_done} {
+    error "no delay found in: $arguments"
+  }
+  return $result
+}
+
 # Every warning while reading the constraints is an error, so that a
 # constraint that matches nothing stops the flow. check_setup must be clean too.
 # Amendments that the flow makes to the constraints run before that check.
+#
+# A level may set port_budget_margin (ps): its -max port delays are then read
+# that much larger in the flow, so that repair leaves room that sign-off's
+# reading of the same constraints does not show. Sign-off reads them as written.
 proc read_constraints {sdc_file {amendments ""}} {
   sta::redirect_string_begin
+  if {[info exists ::port_budget_margin]} {
+    rename ::set_input_delay ::flow_set_input_delay
+    rename ::set_output_delay ::flow_set_output_delay
+    proc ::set_input_delay {args} {
+      uplevel 1 [list ::flow_set_input_delay {*}[with_port_budget_margin $args]]
+    }
+    proc ::set_output_delay {args} {
+      uplevel 1 [list ::flow_set_output_delay {*}[with_port_budget_margin $args]]
+    }
+  }
   set failed [catch {read_sdc $sdc_file} message]
+  if {[info exists ::port_budget_margin]} {
+    rename ::set_input_delay ""
+    rename ::set_output_delay ""
+    rename ::flow_set_input_delay ::set_input_delay
+    rename ::flow_set_output_delay ::set_output_delay
+  }
   if {!$failed} {
     set failed [catch {uplevel #0 $amendments} message]
   }

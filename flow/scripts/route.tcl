@@ -29,6 +29,9 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay $scan_enable_delay -clock core_clk [get_ports scan_en]
 repair_design -slew_margin $route_slew_margin -cap_margin 15
 set_case_analysis 0 [get_ports scan_en]
+if {[info exists partition_input_slew]} {
+  repair_partition_input_slew {*}$partition_input_slew
+}
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 5
 global_route -start_incremental

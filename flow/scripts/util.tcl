@@ -116,3 +116,34 @@ proc clock_port {iterm} {
   }
   return ""
 }
+
+# PARTITION INPUT SLEW
+# The partition's timing views have scalar setup and hold arcs at its inputs,
+# written for a sharp edge. At the top, a scan input came to partition 3 with
+# 134 ps of slew, and the delay cell behind the pin then took 187 ps where the
+# view allowed about 110: flat timing read that path 105 ps worse than the
+# top did. Every partition input whose slew is over the limit (ps, at the
+# session's corner) gets a buffer at its pin, which drives only that pin.
+proc repair_partition_input_slew {limit buffer_cell} {
+  set block [ord::get_db_block]
+  set inserted 0
+  foreach inst [macro_instances] {
+    if {[string match fake* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq "" || [get_property $pin is_clock]} continue
+      if {[get_property $pin slew_max] <= $limit} continue
+      set box [$iterm getBBox]
+      set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      insert_buffer -buffer_cell $buffer_cell -net [get_full_name [get_nets -of_objects $pin]] \
+        -load_pins $pin -location [list $x $y] -buffer_name partition_input
+      incr inserted
+    }
+  }
+  puts "partition inputs buffered for slew: $inserted"
+  return $inserted
+}

@@ -26,6 +26,9 @@ set trunk_balance_tolerance 15.0           ;# mean register arrivals of taps and
 # round the partitions. A leaf of 30 flops in the FIFO's band reached 63 ps
 # of clock slew at TT, so leaves are kept to 20.
 set cts_options {-no_obstruction_aware -sink_clustering_max_diameter 30 -sink_clustering_size 20}
+# The tree builder still made leaves up to 83 um long (top-route-u), and one
+# of 78 um in the FIFO's channel gave 66.2 ps at TT. Longer leaves are split.
+set max_leaf_span 40                       ;# um
 # The group buses are captured 60 to 90 ps after the partitions' clock pins,
 # at every bit of the four buses, and the scan links cross between the taps'
 # branches. Delay cells meet that hold with a fraction of the buffers.
@@ -50,6 +53,16 @@ set signal_layers M2-M7
 set clock_layers M6-M7
 
 # REPAIR
+# The partition's views time its inputs with scalar arcs, for a sharp edge,
+# and flat timing read a scan input of partition 3 105 ps worse than the top
+# did where the top's wire gave it 134 ps of slew (full-top-5). Partition
+# inputs are held to 40 ps at SS with a buffer at the pin.
+set partition_input_slew {40 BUFx4f_ASAP7_75t_L}   ;# ps, buffer
+# Port budgets count from the mean arrival at the registers, and in the flat
+# design, with the partitions' flops, that came 30.6 ps later at SS than at
+# the top's own registers (full-top-5). The flow times the top's -max port
+# delays 40 ps larger, so that flat timing keeps that room too.
+set port_budget_margin 40                  ;# ps
 # Single inverters 80 um from their loads in the output FIFO's read path
 # reached 0.36 ns of slew at SS once routed, about 30% above the estimate that
 # the slew repair had passed, so the top repairs to 35% below the limit.
