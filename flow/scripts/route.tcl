@@ -12,6 +12,15 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $::env(DONT_USE_CELLS)
 set reports $::env(LEVEL_DIR)/reports
 
+# PARTITION INPUTS
+# The shift hold step may have changed drivers of partition inputs since the
+# tree. This runs on placement wires: insert_buffer on global-route
+# parasitics took a minute a buffer at the top.
+if {[info exists partition_input_slew]} {
+  estimate_parasitics -placement
+  repair_partition_input_slew {*}$partition_input_slew
+}
+
 # GLOBAL ROUTE
 # The router stops with an error if overflow is left after its iterations, so
 # detailed routing never starts on a congested result.
@@ -29,9 +38,6 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay $scan_enable_delay -clock core_clk [get_ports scan_en]
 repair_design -slew_margin $route_slew_margin -cap_margin 15
 set_case_analysis 0 [get_ports scan_en]
-if {[info exists partition_input_slew]} {
-  repair_partition_input_slew {*}$partition_input_slew
-}
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 5
 global_route -start_incremental
