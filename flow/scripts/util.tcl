@@ -122,9 +122,13 @@ proc clock_port {iterm} {
 # written for a sharp edge. At the top, a scan input came to partition 3 with
 # 134 ps of slew, and the delay cell behind the pin then took 187 ps where the
 # view allowed about 110: flat timing read that path 105 ps worse than the
-# top did. Every partition input whose slew is over the limit (ps, at the
-# session's corner) gets a buffer at its pin, which drives only that pin.
-proc repair_partition_input_slew {limit buffer_cell} {
+# top did. A partition input whose slew is over the limit (ps, at the
+# session's corner) and whose setup slack is under slack_limit (ps) gets a
+# buffer at its pin, which drives only that pin. Buffering every input over
+# 30 ps put 613 buffers along the partitions' edges, and the group buses'
+# ones on the south edge overflowed global routing there (GRT-0116), for
+# inputs with a whole group clock period to spare.
+proc repair_partition_input_slew {limit buffer_cell slack_limit} {
   set block [ord::get_db_block]
   set inserted 0
   foreach inst [macro_instances] {
@@ -136,6 +140,8 @@ proc repair_partition_input_slew {limit buffer_cell} {
       set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
       if {$pin eq "" || [get_property $pin is_clock]} continue
       if {[get_property $pin slew_max] <= $limit} continue
+      set slack [get_property $pin slack_max]
+      if {![string is double -strict $slack] || $slack >= $slack_limit} continue
       set box [$iterm getBBox]
       set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
       set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]

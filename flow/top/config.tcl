@@ -56,9 +56,10 @@ set clock_layers M6-M7
 # The partition's views time its inputs with scalar arcs, for a sharp edge,
 # and flat timing read a scan input of partition 3 105 ps worse than the top
 # did where the top's wire gave it 134 ps of slew (full-top-5). Partition
-# inputs are held to 30 ps at SS on placement wires, which read about 30%
-# below routed ones, with a buffer at the pin.
-set partition_input_slew {30 BUFx4f_ASAP7_75t_L}   ;# ps, buffer
+# inputs with less than 100 ps of setup slack are held to 30 ps at SS on
+# placement wires, which read about 30% below routed ones, with a buffer at
+# the pin.
+set partition_input_slew {30 BUFx4f_ASAP7_75t_L 100}   ;# ps, buffer, slack in ps
 # Port budgets count from the mean arrival at the registers, and in the flat
 # design, with the partitions' flops, that came 30.6 ps later at SS than at
 # the top's own registers (full-top-5). The flow times the top's -max port
