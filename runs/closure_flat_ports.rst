@@ -1,0 +1,92 @@
+Flat setup at the top's ports and clock slew in the FIFO's channel
+==================================================================
+
+The top of full-channel-10's partition (flow run top-route-u2, sign-off run
+full-top-5) left three misses:
+
+* sign-off's setup at SS, -10.2 ps on three ``host_data`` registers fed by
+  ``host_ready``;
+* sign-off's clock slew at TT, 66.2 ps against 60 ps on three output FIFO
+  registers (``u_output_fifo.staged_data[225]_reg/CLK`` worst);
+* the own flat timing check in function mode at SS, -48.0 ps on 16
+  endpoints: ``u_channel3/u_sorter.g_entry[8].entry_key[2]_reg/SI`` (-48.0),
+  ``host_data[7]_reg/D`` (-40.8), ``host_data[85]``, ``host_data[9]``,
+  ``u_channel3/sort_order[26]_reg/SI`` (-22.7),
+  ``u_channel2/u_sorter.g_entry[8].entry_key[2]_reg/SI`` (-14.1) and more
+  ``host_data`` registers.
+
+Causes
+------
+
+**The partition's view hides the slew at its inputs.** The worst flat path
+runs from ``scan_in[12]`` to the head of chain 0 of partition 3. The top
+timed it to the partition's pin with +56.7 ps (full-top-5, setup at SS). The
+view's setup arc at ``scan_in[0]`` is scalar (rise -17.0 ps, fall 3.5 ps):
+``write_timing_model`` wrote it for one input edge, and the arc carries no
+slew index. At the top, two BUFx3 repeaters over a long wire gave the pin
+93 ps of slew at the pin's driver and 134 ps at the pin, and the delay cell
+that the partition's hold repair had put behind the pin then took 187 ps::
+
+    place18082/Y (BUFx3_ASAP7_75t_L)        slew  123.2   1409.4
+    u_channel3/hold10491/Y (HB4xp67_ASAP7_75t_R)  61.5  187.0  1596.3
+    u_channel3/hold9888/Y (BUFx2_ASAP7_75t_R)      22.3   47.0  1643.3
+    u_channel3/hold8879/Y (BUFx2_ASAP7_75t_R)      43.9   43.9  1687.3
+    u_channel3/hold9889/Y (BUFx2_ASAP7_75t_R)      33.9   51.3  1738.5
+    u_channel3/u_sorter.g_entry[8].entry_key[2]_reg/SI         1740.3
+    slack                                                      -48.0
+
+**Port budgets count from a later mean in the flat design.** Sign-off and
+the constraints count each port budget from the mean clock arrival at the
+registers (``at_mean_arrival``). At the top the registers are the top's own,
+whose mean came at 566.9 ps at SS; flat, with the four partitions' flops, it
+came at 597.5 ps. Every port path is therefore 30.6 ps shorter flat than at
+the top, which is the whole difference on ``host_data[7]`` (-10.2 ps at the
+top, -40.8 ps flat). That path crosses from the host port on the north edge
+to the output stage and back, with four wires of 16 to 34 fF::
+
+    host_ready (in)                                          1068.9
+    place18395/Y (BUFx3_ASAP7_75t_L)      26.1 fF  slew  83.4   1145.0
+    _68633_/Y (OR2x6_ASAP7_75t_R)                          1293.6
+    place16511/Y (BUFx6f_ASAP7_75t_L)  47 loads, 33.8 fF   1329.5
+    _70123_/Y (OA211x2_ASAP7_75t_R)       16.2 fF          1502.6
+    place15595/Y (BUFx3_ASAP7_75t_L)      22.9 fF          1599.1
+    host_data[7]_reg/D                                     1683.3
+
+**A clock leaf 78 um long.** The three slow clock pins hang on
+``clknet_leaf_11_clock_fifo_tap_clk``, whose buffer drives 20 flops and one
+SRAM clock pin over 4.2 x 78.0 um in the channel between the FIFO's SRAM
+columns. The tree builder had been given a clustering diameter of 30 um and
+built it anyway; on top-route-u's tree database at least 15 leaves span more than
+30 um, up to 83 um. The ECO's clock slew step had swapped this leaf's buffer
+to SLVT, which does little for a wire this long.
+
+Fixes
+-----
+
+* **Long leaves are split after the tree** (``max_leaf_span`` of 40 um in
+  the top's configuration, flow/scripts/clock_leaves.tcl). A leaf whose
+  sinks span more is cut at the middle of its longer side, and the half away
+  from its buffer gets a copy of the buffer fed from the same net, so both
+  halves keep the leaf's arrival. The trunk balance runs after it.
+* **Partition inputs on critical paths get a buffer at the pin**
+  (``partition_input_slew``: over 30 ps of slew at SS on placement wires and
+  under 100 ps of setup slack), after the tree's repair and again before
+  global routing, so that the view's sharp-edge arcs hold.
+* **The top's flow times its -max port delays 40 ps larger**
+  (``port_budget_margin``). The flow reads the constraints through a wrapper
+  that adds the margin to each -max input and output delay; sign-off reads
+  them as written. 40 ps covers the 30.6 ps between the two means.
+
+Tries that failed
+-----------------
+
+* Buffering every partition input over 40 ps, after global routing: each
+  ``insert_buffer`` on global-route parasitics took about a minute, and the
+  route stage had placed 370 of them after 30 minutes. Stopped.
+* Buffering every partition input over 30 ps, on placement wires: 150 after
+  the tree and 463 more before global routing. The group buses' buffers sat
+  along the partitions' south edges, and global routing stopped on overflow
+  (GRT-0116; 5,811 in all, 2,213 on M2 and 2,931 on M3, at y = 12 to 21 um).
+  Those inputs have a group clock period of slack, so the buffer is now kept
+  for inputs under 100 ps of slack: 6 after the tree and 1 before global
+  routing.
