@@ -145,12 +145,8 @@ proc repair_partition_input_slew {limit buffer_cell slack_limit} {
       set box [$iterm getBBox]
       set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
       set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-      set buffer [insert_buffer -buffer_cell $buffer_cell -net [get_full_name [get_nets -of_objects $pin]] \
-        -load_pins $pin -location [list $x $y] -buffer_name partition_input]
-      # The timing repair after the tree removed the buffer of partition 3's
-      # scan_in[0] (top-route-p3), and the route stage's repair then drove
-      # the pin's 20.6 fF wire from a repeater away from it.
-      set_dont_touch [get_cells [get_full_name $buffer]]
+      insert_buffer -buffer_cell $buffer_cell -net [get_full_name [get_nets -of_objects $pin]] \
+        -load_pins $pin -location [list $x $y] -buffer_name partition_input
       incr inserted
     }
   }
