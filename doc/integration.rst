@@ -9,9 +9,11 @@ the top's abstract timing and its flat timing both use them.
 The views are built by ``make handoff`` into ``build/handoff`` from the
 signed-off databases. The clock insertion table below and the read-back of
 the views come from release 1.0: runs top-route-r and channel-route-r, with
-sign-off runs full-top-4 and full-channel-8. The design is not signed off yet (see the
-open items in the README), so these views are for floorplanning and
-early integration.
+sign-off runs full-top-4 and full-channel-8, which did not pass. Both
+levels were signed off later, by ``make signoff`` of commit e6e0602 (sign-off
+runs full-top-6 and full-channel-11), but ``make handoff`` has not been run
+on that run, so the table and the read-back below still describe release
+1.0's views, which are for floorplanning and early integration only.
 
 Views
 -----
@@ -48,6 +50,16 @@ better than it is. The partition's ``grp_ready`` is such a pin: at FF its
 arc from ``grp_clk`` gives 217.1 ps, and flat timing finds 183.2 ps through
 the port-open flop. Hold at the top's ``grp*_ready`` should therefore be
 judged flat.
+
+The partition's setup and hold arcs at its inputs are scalar, written for
+one sharp input edge, so the views do not see what a slow edge at the pin
+costs inside the partition. At ``scan_in[0]`` the first cell behind the pin
+is a delay cell of the hold repair, and with 134 ps of slew there flat
+timing read the path 74 ps slower than the top did on the view (full-top-5;
+a further 30.6 ps came from the later mean arrival that flat port budgets
+count from). An integrating top should drive
+partition inputs with sharp edges, as this project's top does on its
+critical ones (runs/closure_flat_ports.rst), and judge them flat.
 
 Outline and pins
 ----------------

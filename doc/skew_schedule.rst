@@ -8,11 +8,12 @@ offset are given in the Bazaruto-CME plan, section Clock plan.
 
 The schedule is empty. Every level and the flat design meet setup at SS
 without an offset, and the three one-cycle loops must meet timing without
-them in any case. Late offsets have little room: in the flat design the
-latest ``core_clk`` sink arrives at 574.8 ps at SS, 25 ps inside the 600 ps
-limit, and the far partition's sinks are within 30 ps of it. The figures
-below come from sign-off runs full-top-4 (flow run top-route-r) and
-full-channel-8 (flow run channel-route-r) of release 1.0.
+them in any case. Late offsets have some room: in the flat design the
+latest ``core_clk`` sink arrives at 558.7 ps at SS, 41.3 ps inside the
+600 ps limit, and the sinks of partition 3, the farthest copy, lie between
+518.2 and 558.7 ps. The figures below come from sign-off runs full-top-6
+(flow run top-route-v) and full-channel-11 (flow run channel-route-v) of
+commit e6e0602, the run that signed off both levels.
 
 Known-risk paths
 ----------------
@@ -27,51 +28,51 @@ take from. Room is what a later clock at the end would have left of the
 ================================ ========= ====== ======= ===============================
 Path                             Slack, ps Launch Capture Why no offset
 ================================ ========= ====== ======= ===============================
-Flat, worst: host ready input    +10.5     port   475.6   An input budget. A later
-(``host_ready`` to                                        capture clock would take from
-``host_data[10]_reg``)                                    the host data outputs
-Top and flat, worst register     +10.9     631.1  503.9   Inside the merge loop, which
+Flat and top, worst register     +5.6      595.6  484.9   Inside the merge loop, which
 path: merge pick                                          closes without offsets, and
-(``u_merge.g_queue[1].u_queue``                           positive
-``.odd_index[0]_reg`` to
-``head[31]_reg``)
-Partition alone, worst           +25.7     n/a    n/a     Positive
-Drain loop (bank 2 SRAM of       +502.8    642.8  526.0   Positive by far. Stage before
-``u_channel0``, clock to its                              +294.1, after +149.2
+(``u_merge.g_queue[3].u_queue``                           positive (+6.0 at the top
+``.odd_index[0]_reg`` to                                  alone). Into start +185.5,
+``second_first[12]_reg``)                                 out of end +358.9
+Drain loop (bank 2 SRAM of       +493.3    628.4  513.5   Positive by far. Stage before
+``u_channel0``, clock to its                              +287.9, after +133.8
 own address)
-Append to the bank address       +589.6    615.9  525.3   Positive by far
+Append to the bank address       +597.0    598.7  510.5   Positive by far
 (``append_bucket[6]_reg`` to
 the bank 1 SRAM address)
-Partition 3 to top, worst        +504.4    617.6  602.9   Positive, and the end has no
-(``cnt_late_reg`` to                                      room (-17.6 ps)
-``u_counters.event_pulse[12]``)
-Top to partition 3, worst        +589.9    636.8  617.4   As above (-36.8 ps)
-(``refuse_base[1]_reg`` to
-``seq_base_q[1]_reg``)
-Output FIFO SRAM address         +295.6    589.8  493.1   Positive, and its clock
-(``write_pointer[9]_reg``)                                arrives at 597.9 ps late
-Partition 3 bank SRAM address    +437.3    608.8  513.7   Positive, no room (-27.5 ps)
+Partition 3 to top, worst        +431.4    615.8  578.8   Positive, and the start has no
+(``cnt_full_reg`` to                                      room (-15.8 ps)
+``u_counters.event_pulse[14]``)
+Top to partition 3, worst        +511.1    619.7  616.7   As above (-19.7 ps)
+(``refuse_base[5]_reg`` to
+``seq_base_q[5]_reg``)
+Output FIFO SRAM address         +211.4    582.1  502.0   Positive, and its clock
+(``read_pointer[5]_reg``)                                 arrives at 609.7 ps late
+Partition 3 bank SRAM address    +440.2    606.4  514.1   Positive, no room (-28.4 ps)
 ================================ ========= ====== ======= ===============================
 
-The worst register paths of the flat design are merge paths at the top and
-the ``host_ready`` inputs, within 13 ps of each other. Hold at FF around the
-registers of these paths, in the same run, shows what an offset would cost.
-A later clock at the bank SRAMs, for example, would come out of the 5.9 ps
-of hold on their inputs.
+The ``host_ready`` input paths, which were the worst of the flat design in
+release 1.0, are no longer among the ten worst: the top's flow now times
+its port budgets 40 ps tighter than sign-off (runs/closure_flat_ports.rst).
+
+The worst register paths of the flat design are merge paths at the top,
+within 19 ps of each other. Hold at FF around the registers of these paths,
+in the same run, shows what an offset would cost. A later clock at the bank
+SRAMs, for example, would come out of the 5.4 ps of hold on their inputs,
+and a later clock at ``second_first[12]_reg`` out of the 26.6 ps of hold
+on the paths into it.
 
 ===================================================== ============ ==============
 Sink                                                  Paths ending Paths starting
 ===================================================== ============ ==============
-``host_data[10]_reg``                                 14.4         12.9
-``refuse_base[1]_reg``                                24.0         13.5
-``u_channel0/u_calendar.append_bucket[6]_reg``        16.9         23.0
-``u_channel0/u_calendar.g_bank[1].u_bank.u_sram``     5.9          249.2
-``u_channel0/u_calendar.g_bank[2].u_bank.u_sram``     5.9          259.5
-``u_channel3/cnt_late_reg``                           14.0         15.9
-``u_channel3/seq_base_q[1]_reg``                      26.6         15.6
-``u_counters.event_pulse[12]_reg``                    13.5         37.5
-``u_merge.g_queue[1].u_queue.head[31]_reg``           19.2         19.8
-``u_merge.g_queue[1].u_queue.odd_index[0]_reg``       15.6         35.1
+``refuse_base[5]_reg``                                20.5         24.9
+``u_channel0/u_calendar.append_bucket[6]_reg``        16.9         23.1
+``u_channel0/u_calendar.g_bank[1].u_bank.u_sram``     7.4          248.5
+``u_channel0/u_calendar.g_bank[2].u_bank.u_sram``     5.4          256.1
+``u_channel3/cnt_full_reg``                           19.5         168.1
+``u_channel3/seq_base_q[5]_reg``                      13.4         15.8
+``u_counters.event_pulse[14]_reg``                    28.4         32.2
+``u_merge.g_queue[3].u_queue.odd_index[0]_reg``       60.8         18.7
+``u_merge.second_first[12]_reg``                      26.6         17.6
 ===================================================== ============ ==============
 
 Slacks are in ps at FF, the worst hold of the paths that end at the sink and

@@ -90,3 +90,47 @@ Tries that failed
   Those inputs have a group clock period of slack, so the buffer is now kept
   for inputs under 100 ps of slack: 6 after the tree and 1 before global
   routing.
+
+Runs
+----
+
+The fixes were first run on the top alone, in a scratch checkout on
+full-channel-10's partition (channel-route-u), from the top's floorplan
+onwards: top-route-p1 (every input over 40 ps, after global routing;
+stopped), top-route-p2 (every input over 30 ps; GRT-0116) and top-route-p3
+(the committed fixes of e6e0602), with sign-off run full-top-p3 and the own
+checks. The whole ``make signoff`` of e6e0602 (signoff_run.rst, third
+start) ran beside it.
+
+=============================== ============ ============ ============ ==========
+Figure                          full-top-5   full-top-p3  full-top-6   Limit
+=============================== ============ ============ ============ ==========
+Top setup at SS (sign-off)      -10.2 ps     passes       +6.0 ps      >= 0
+Top clock slew at TT            66.2 ps      passes       53.4 ps      60 ps
+Flat setup at SS, function      -48.0 ps     -31.6 ps     +5.6 ps      >= 0
+Flat endpoints under 0          16           1            0
+Long leaves split               0            12           14
+Partition inputs buffered       0            6 + 1        6 + 2
+Top cells after routing         51,274       51,291       51,274
+Top hold buffers                2.89%        2.89%        2.97%        10%
+Verdict, top (sign-off)         FAIL         PASS         PASS
+=============================== ============ ============ ============ ==========
+
+In full-top-p3 the one flat miss left was the same scan input of
+partition 3, -31.6 ps. The tree stage's timing repair had removed that
+pin's buffer (it reports 2 buffers removed), and the route stage's repair
+then drove the pin's 20.6 fF wire from a repeater (``wire21676``,
+BUFx16f) away from the pin, so the delay cell behind it still took 217 ps.
+In full-top-6, on its own partition and synthesis, the path met. The
+buffers are not protected from that repair: a ``set_dont_touch`` on them
+kept all 5 through ``repair_timing`` on top-route-u's shift hold database,
+but it has not been run through the flow, and the committed flow leaves it
+out. This remains a weakness of the fix: flat timing through a partition
+input depends on a buffer that the timing repair may remove. Of full-top-p3
+only the list of check verdicts was read (SIGNOFF PASS, 29 passed), not its
+figures; its flow ran on full-channel-10's partition, not on its own.
+
+What was not checked: the view's scalar arcs were read only at
+``scan_in[0]``; other partition inputs with 30 to 100 ps of slew and more
+than 100 ps of setup slack keep their slew, and flat timing is the check
+that covers them.

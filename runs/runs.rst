@@ -77,6 +77,11 @@ top-cts-t           top     clock tree   n/a        n/a      n/a    n/a      n/a
 channel-route-u     channel final        +38.3      0        +5.1   0        0     4,927      signoff_run.rst
 top-route-u         top     ECO          -4.0       -8.5     -2.8   0        0     8,063      signoff_run.rst
 top-route-u2        top     final        +6.4       0        +4.8   0        0     8,064      signoff_run.rst
+top-route-p1        top     global route n/a        n/a      n/a    n/a      n/a   not kept   closure_flat_ports.rst
+top-route-p2        top     global route n/a        n/a      n/a    5,811    n/a   not kept   closure_flat_ports.rst
+top-route-p3        top     final        +12.0      0        +5.2   0        0     8,067      closure_flat_ports.rst
+channel-route-v     channel final        +38.6      0        +5.0   0        0     4,928      signoff_run.rst
+top-route-v         top     final        +6.0       0        +5.4   0        0     8,044      signoff_run.rst
 =================== ======= ============ ========== ======== ====== ======== ===== ========== ===============================
 
 From the clock tree on, hold is the worst of SS and FF. Run
@@ -134,4 +139,15 @@ and full-channel-10 passed again from a clean start, and top-route-u stopped
 in its ECO stage on RSZ-0074; its row gives the extracted slacks before the
 ECO's repair. Run top-route-u2 is that top's ECO, finish and GDS stages
 run by hand with the ECO script of cb71225, read by sign-off run full-top-5
-(SIGNOFF FAIL on setup and clock slew).
+(SIGNOFF FAIL on setup and clock slew). Runs top-route-p1
+to top-route-p3 took the top alone, from its floorplan, on channel-route-u,
+in a scratch checkout, with the flat port and clock leaf fixes: p1 was
+stopped in its route stage (a minute a buffer), p2 stopped on global-route
+overflow, and p3 was read by sign-off run full-top-p3 (SIGNOFF PASS) and
+the own checks, where flat setup at SS missed by 31.6 ps
+(closure_flat_ports.rst). Runs channel-route-v and top-route-v are the
+whole ``make signoff`` of e6e0602 from a clean checkout, with sign-off runs
+full-channel-11 and full-top-6: SIGNOFF PASS at both levels, and every own
+check passed (signoff_run.rst, third start). The top's WNS column in runs
+p3 and v is the flow's own, with the top's -max port delays read 40 ps
+larger than sign-off reads them.

@@ -93,8 +93,8 @@ count at a release. The design's own testbench alone catches 25 of 30 (83.3%)
 and 18 of 20, so ``signoff run --release`` would still fail the partition's
 mutants. No release run was made of this commit.
 
-The picture cme_channel_route.png is the routed partition of
-channel-route-u, scaled from the finish stage's image.
+The picture cme_channel_route.png showed the routed partition of
+channel-route-u until the third start below, whose partition it now shows.
 
 The top by hand, ECO of commit cb71225
 --------------------------------------
@@ -131,10 +131,11 @@ split and the tap, which was not there in release 1.0. The clock slew miss
 is on 3 pins of the output FIFO's staging registers, on the FIFO tap's tree.
 The ECO's clock slew step, which judges 75 ps at SS on the flow's own
 extraction, had swapped one leaf buffer of that tap to SLVT and left these.
-Neither miss was diagnosed further.
+Both misses were diagnosed afterwards (closure_flat_ports.rst).
 
-The pictures cme_top_route.png and cme_top_route_small.png are the routed
-top of top-route-u2, scaled from the finish stage's image.
+The pictures cme_top_route.png and cme_top_route_small.png showed the
+routed top of top-route-u2 until the third start below, whose top they now
+show.
 
 After full-top-5 the scan shift simulation passed at both levels (all 24
 chains, 12 and 48 synchronizer D pins held at X). Of the own checks, flat
@@ -150,4 +151,72 @@ when this record was written. Flat timing in function mode at SS fails::
 
 The host_data endpoints are the paths that sign-off's top run finds 10.2 ps
 late on the port budget. The worst endpoint is the scan input of a sorter
-register in partition 3. Neither was diagnosed further.
+register in partition 3. Both were diagnosed afterwards
+(closure_flat_ports.rst).
+
+Third start, commit e6e0602
+---------------------------
+
+The run started again from an empty ``build/`` in a clean checkout, with
+the fixes of closure_flat_ports.rst: long clock leaves split after the
+tree, a buffer at each partition input on a critical path whose slew is
+over 30 ps, and the top's -max port delays read 40 ps larger in the flow.
+The partition's configuration did not change. It ran from 16:33 to 19:30,
+and ``make`` ended with status 0::
+
+    SIGNOFF PASS cme_channel: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cme_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    SCAN SHIFT PASS with 12 synchronizer D pins held at X      (cme_channel)
+    SCAN SHIFT PASS with 48 synchronizer D pins held at X      (cme_top)
+    FOURSTATE PASS  skip_reset=none  2790 samples
+    setup func SS: WNS 5.6 ps, TNS 0.0 ps, 0 violating endpoints
+    FLAT_TIMING PASS                                           (func and shift, SS and FF)
+    CLOCK_TREE PASS                                            (SS, TT and FF)
+    DESIGN_FIGURES PASS                                        (both levels)
+    IR_SUM PASS
+    make rc=0
+
+The partition is channel-route-v with sign-off run full-channel-11, the top
+top-route-v with sign-off run full-top-6. Both levels' rows of
+runs/signoff.csv come from this run (``--record``). Sign-off's lock check
+was N/A, as in the earlier starts, because a clean checkout has no locked
+limits beside it. The top's tree stage split 14 long leaves and buffered 6
+partition inputs, and the route stage 2 more; the tree's and the route
+stage's timing repairs removed 5 and 2 buffers, of which some may be these
+(not traced in this run). The top's ECO stage met no RSZ-0074.
+
+=========================== =============== =============== ===============
+Figure                      full-top-5      full-top-6      Limit
+                            (by hand)       (make signoff)
+=========================== =============== =============== ===============
+Top setup at SS             -10.2 ps        +6.0 ps         >= 0
+Top hold at FF, function    +5.1 ps         +5.4 ps         >= 0
+Top hold at FF, shift       +5.1 ps         +5.4 ps         >= 0
+Top clock slew at TT        66.2 ps         53.4 ps         60 ps
+Top worst slew at SS        0.2800 ns       0.2969 ns       0.32 ns
+Top mutants (all, control)  27, 19          27, 19          26 of 30, 14 of 20
+Top cells after routing     51,274          51,274
+Top hold buffers            2.89%           2.97%           10%
+Top SLVT cells              0.9%            0.97%           25%
+Top IR drop                 1.069%          1.069%          2%
+Flat setup at SS, function  -48.0 ps        +5.6 ps         >= 0
+Flat hold at FF, function   n/a             +4.7 ps         >= 0
+Flat hold at FF, shift      +5.1 ps         +4.7 ps         >= 0
+Flat core_clk insertion SS  498.2-586.6 ps  494.1-558.7 ps  600 ps, skew 100
+Flat grp_clk insertion SS   171.5-194.2 ps  172.1-194.8 ps  350 ps, skew 80
+Verdict, top                FAIL            PASS
+=========================== =============== =============== ===============
+
+The partition's run full-channel-11 passed with setup +38.6 ps at SS,
+function hold +5.0 ps and shift-mode hold +4.8 ps at FF, clock slew 54.0 ps
+at TT, worst slew 0.2284 ns at FF, mutants 26 and 19, IR drop 0.784% and
+26,896 cells counted by sign-off (32,297 standard cells in the layout).
+Flat ``core_clk`` insertion is 379.0 to 432.9 ps at TT, and the flat
+``grp_clk`` trees stay under 195 ps at every corner. The summed IR drop of
+both levels is 1.853% on VDD and 1.734% on VSS against 3%.
+
+The mutant count includes the partition testbench, which sign-off does not
+count at a release: the partition's own bench alone still catches 25 of 30,
+so ``signoff run --release`` would fail there. No release run was made of
+this commit.
+

@@ -11,95 +11,91 @@ SRAMs in all.
 
 ![cme_top after routing](runs/cme_top_route_small.png)
 
-The picture is the routed top of run `top-route-u2` (runs/runs.rst): the
+The picture is the routed top of run `top-route-v` (runs/runs.rst): the
 output FIFO's four SRAMs on the west edge, the four routed partitions along
 the south edge and the top's logic in the strip above them.
 
 ## Status
 
-The design is **not signed off**, but the partition is. `make signoff` of a
-clean checkout of commit `d365ee9` (runs/signoff_run.rst) gave **SIGNOFF
-PASS for `cme_channel`** (run channel-route-u, sign-off run
-full-channel-10, 27 checks passing), and then stopped in the top's ECO
-stage (top-route-u), where the setup repair crashed on a global-route fault
-(RSZ-0074). The ECO now repairs again with sizing and Vt swaps after that
-fault (commit `cb71225`). Run by hand on the same routed top, it gave
-top-route-u2, whose sign-off run full-top-5 is SIGNOFF FAIL on setup at SS
-(-10.2 ps on three `host_data` registers fed by `host_ready`) and on clock
-slew at TT (66.2 ps on three output FIFO registers). Release 1.0 (commit
-`10c8e7d`, runs/release_run.rst) remains the last release, with SIGNOFF
-FAIL at both levels. RTL freeze is declared at commit `c8e22ff`
-(doc/plan.rst, section RTL freeze).
+**Both levels are signed off.** `make signoff` of a clean checkout of
+commit `e6e0602`, with an empty `build/`, three jobs and four threads a
+stage (`make -k -j3 signoff SIGNOFF_FLAGS=--record NUM_THREADS=4`), ran in
+one piece from 16:33 to 19:30 and ended with status 0 (runs/signoff_run.rst,
+third start):
+
+- `cme_channel`: **SIGNOFF PASS**, 27 checks passing (run channel-route-v,
+  sign-off run full-channel-11);
+- `cme_top`: **SIGNOFF PASS**, 28 checks passing, `levels` among them (run
+  top-route-v, sign-off run full-top-6);
+- the scan shift simulation of both levels, the four-state reset check and
+  every own check: flat timing at SS and FF in both modes, `core_clk` and
+  `grp_clk` insertion and skew at SS, TT and FF, hold-buffer area, SLVT
+  share, utilization and channels of each level, and the summed IR drop.
+
+Not applicable in that run: `lock` (a clean checkout has no locked limits
+beside it; in the working tree `signoff run --only lock` compares them),
+`frozen`, `antenna` (the kit has none), `rebuilt` and `faults` (none
+listed), and `record` (figures written, nothing to compare). No `signoff
+run --release` was made of this commit, and at a release the partition's
+mutants would fail (see Open). Release 1.0 (commit `10c8e7d`,
+runs/release_run.rst) remains the last release, with SIGNOFF FAIL at both
+levels. RTL freeze is declared at commit `c8e22ff` (doc/plan.rst, section
+RTL freeze).
+
+All figures below come from that run of `e6e0602` unless the row names
+another. The commits after it change only records, this README and the
+pending list; CI passed from a fresh clone with an empty HOME on `e6e0602`
+(574 s).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off of the partition (`signoff`) | SIGNOFF PASS | SIGNOFF PASS, 27 checks passing (N/A: lock in a clean checkout, frozen, antenna, rebuilt, levels, faults, record) | `full-channel-10` |
-| Setup at SS, partition (routed, extracted) | slack >= 0 | +38.3 ps | `full-channel-10` |
-| Hold at SS and FF, partition | slack >= 0 | function +5.1 ps, shift mode +3.9 ps (FF) | `full-channel-10` |
-| Slew and capacitance, partition | kit limits | pass (worst slew 0.2285 ns at FF against 0.32 ns) | `full-channel-10` |
-| Clock slew at TT, partition | <= 60 ps | 54.1 ps | `full-channel-10` |
-| Mutants, partition | 26 of 30, 14 of 20 in control | 26 and 19, with the partition testbench; 25 and 18 by the top's bench alone, which is what binds at a release | `full-channel-10` |
-| Hold buffers, partition | < 8% | 3.84% | `channel-route-u` |
-| SLVT cells, partition | <= 25% | 0.5% | `channel-route-u` |
-| Partition size | about 26,000 instances | 32,296 cells after routing, 86.94 x 171.72 um | `channel-route-u` |
-| Static IR drop, partition | <= 1% | 0.784% | `full-channel-10` |
-| Sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL: slack (setup -10.2 ps at SS, 3 endpoints) and clocks (clock slew 66.2 ps at TT on 3 pins); 26 checks pass, among them shift-mode hold, electrical, DRC, LVS, routing, IR, mutants and levels | `full-top-5` (ECO by hand) |
-| Setup and hold, top | slack >= 0 | setup -10.2 ps at SS; hold +5.1 ps at FF in both modes | `full-top-5` |
-| Setup and hold, top, release 1.0 | slack >= 0 | setup +10.9 ps at SS, function hold +5.3 ps (FF), shift hold -25.0 ps at FF on `scan_out[7]`; passes after the ECO's shift repair (run top-eco-s2) | `full-top-4`, `top-eco-s2` |
-| Flat timing through both levels (own check) | slack >= 0 | function setup at SS -48.0 ps on 16 endpoints (a scan input in partition 3, the `host_data` registers); function at FF and shift mode at SS and FF pass (shift hold +5.1 ps at FF) | own checks on `full-top-5` and `full-channel-10` |
-| core_clk insertion and skew, flat (own check) | 600 ps, 100 ps | 498.2 to 586.6 ps at SS (pass); TT and FF still running at the time of writing | own checks on `full-top-5` and `full-channel-10` |
-| Flat timing through both levels (own check), release 1.0 | slack >= 0 | function passes at SS and FF; shift-mode hold at FF -3.0 ps on `grp*_ready`, +5.6 ps after the ECO's shift repair (run top-eco-s2) | release 1.0, `top-eco-s2` |
-| core_clk insertion and skew, flat (own check), release 1.0 | 600 ps, 100 ps | 495.3 to 574.8 ps at SS, skew 79.5 ps; TT 381.8 to 448.2 ps, FF 312.4 to 375.5 ps | release 1.0 |
-| grp_clk insertion and skew, flat, release 1.0 | 350 ps, 80 ps | 194.8 ps, 22.1 ps at SS | release 1.0 |
-| Hold buffers and SLVT, top | < 10%, <= 25% | 2.89%, 0.9% | `top-route-u2` |
-| Static IR drop, both levels added, release 1.0 | <= 3% per rail | VDD 1.853%, VSS 1.734% (partition 0.784%, top 1.069%) | release 1.0 |
-| Channels between partitions | <= 12 um | 11.988 um, all three | release 1.0 |
-| Partition utilization at first placement | 52% | 52.4% | `channel-place-g` |
-| Throughput (`bench_descriptors_per_cycle`) | >= 1.86 | 1.884, and the line-rate slot schedule of 51.2 cycles a slot holds | bench `+test=workload` |
-| Top size | about 16,000 instances | 51,274 cells, 441.18 x 216.54 um | `top-route-u2` |
-| Scan chains | 4 per partition, 4 at the top, 20 at the top's ports | reordered by clock leaf at both levels; the shift simulation passes through all 20 chains of the top and the 4 of the partition with the synchronizer first stages held at X | `top-route-u2`, `channel-route-u` |
-
-Figures marked release 1.0 come from the release run of commit `10c8e7d`
-(runs/release_run.rst). The partition's figures come from the `make
-signoff` run of `d365ee9`, and the top's from full-top-5, whose ECO, finish
-and GDS stages were run by hand with the ECO script of `cb71225`. CI passed
-from a fresh clone with an empty HOME on commit `b7ac135` (598 s); the
-commits after it change only records and this README.
+| Sign-off of the partition (`signoff`) | SIGNOFF PASS | SIGNOFF PASS, 27 checks passing | `full-channel-11` |
+| Sign-off of the top (`signoff`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks passing | `full-top-6` |
+| Setup at SS (routed, extracted) | slack >= 0 | partition +38.6 ps, top +6.0 ps | `full-channel-11`, `full-top-6` |
+| Hold at FF, function and shift mode | slack >= 0 | partition +5.0 and +4.8 ps, top +5.4 and +5.4 ps | `full-channel-11`, `full-top-6` |
+| Slew and capacitance | kit limits (0.32 ns) | worst slew 0.2284 ns (partition, FF), 0.2969 ns (top, SS) | `full-channel-11`, `full-top-6` |
+| Clock slew at TT | <= 60 ps | partition 54.0 ps, top 53.4 ps | `full-channel-11`, `full-top-6` |
+| Mutants | 26 of 30, 14 of 20 in control | partition 26 and 19 with the partition testbench (25 and 18 by the top's bench alone, which is what binds at a release), top 27 and 19 | `full-channel-11`, `full-top-6` |
+| Flat timing through both levels (own check) | slack >= 0 | function setup at SS +5.6 ps, function hold at FF +4.7 ps, shift hold at SS +29.9 ps and at FF +4.7 ps | own checks of the run |
+| core_clk insertion and skew, flat (own check) | 600 ps, 100 ps | SS 494.1 to 558.7 ps (skew 64.7 ps, 41 ps of room in the farthest copy), TT 379.0 to 432.9 ps | own checks of the run |
+| grp_clk insertion and skew, flat (own check) | 350 ps, 80 ps | 194.8 ps and 22.5 ps at SS | own checks of the run |
+| Hold buffers | < 8% partition, < 10% top | 3.85%, 2.97% | own checks of the run |
+| SLVT cells | <= 25% | 0.49%, 0.97% | own checks of the run |
+| Static IR drop | <= 1% partition, <= 2% top, <= 3% summed | 0.784%, 1.069%; summed VDD 1.853%, VSS 1.734% | `full-channel-11`, `full-top-6`, own check |
+| Channels between partitions | <= 12 um | 11.988 um, all three | own checks of the run |
+| Partition utilization | 52% at first placement | 55.9% of the core after routing; 52.4% at first placement | own checks of the run; `channel-place-g` |
+| Partition size | about 26,000 instances | 32,297 standard cells after routing (26,896 counted by sign-off, buffers and ties aside), 86.94 x 171.72 um | `channel-route-v` |
+| Top size | about 16,000 instances | 51,274 standard cells (41,603 counted by sign-off), 441.18 x 216.54 um | `top-route-v` |
+| Throughput (`bench_descriptors_per_cycle`) | >= 1.86 | 1.884, and the line-rate slot schedule of 51.2 cycles a slot holds | bench `+test=workload`, both sign-off runs |
+| Power at TT, workload | report | partition 25.99 mW, top with four partitions 130.5 mW | `full-channel-11`, `full-top-6` |
+| Scan chains | 4 per partition, 4 at the top, 20 at the top's ports | reordered by clock leaf at both levels; the shift simulation passes through all 20 chains of the top and the 4 of the partition with the synchronizer first stages held at X | scan shift of the run |
 
 ### Closed in this round
 
-- The partition's slew at FF (4 pins at 0.324 ns) and shift-mode hold at FF
-  (-3.2 ps on three core-side inputs): a 35% slew margin in the partition's
-  repairs and 20 ps more shift hold on those inputs.
-- Mutants: the partition testbench `cme_channel_tb` drives one partition
-  through its own pins and checks the `seq_empty` rules of the interface,
-  which catches the slot-index busy mutant that the top's bench cannot see.
-- The top's shift-mode hold at `scan_out[7]` (-25.0 ps) and flat shift hold
-  at `grp*_ready` (-3.0 ps): the top's ECO now repairs shift-mode hold on
-  routed wires, and `grp*_ready` get 45 ps of extra shift hold, because the
-  partition's view times `grp_ready` 34 ps later than flat timing does
-  (runs/closure_shift_eco.rst). Shown on release 1.0's top only.
-- The clock tree builder once left a clock gate's clock pin open at the top
-  (57 unclocked registers, run top-cts-t); the tree stage now reconnects
-  such a gate to the nearest ungated leaf.
+- The top's setup at SS on the host port's input budget (-10.2 ps in
+  full-top-5), flat function setup at SS (-48.0 ps on 16 endpoints) and the
+  top's clock slew at TT (66.2 ps on three output FIFO registers). Causes
+  and fixes are in runs/closure_flat_ports.rst: the partition's views give
+  scalar arcs at its inputs, so slow edges at the top cost setup that only
+  flat timing sees, and critical partition inputs now get a buffer at the
+  pin; flat port budgets count from a mean clock arrival 30.6 ps later than
+  the top's, so the top's flow times its -max port delays 40 ps larger; and
+  clock leaves longer than 40 um are split after the tree.
+- The whole `make signoff` in one piece, with both levels and every own
+  check passing.
 
 ### Open
 
-- The top on the new partition misses setup at SS by 10.2 ps on the host
-  port's input budget and clock slew at TT by 6.2 ps on three output FIFO
-  registers (`cme_top:slack`, `cme_top:clocks` in signoff/pending). Its ECO
-  ran by hand with commit `cb71225`'s script, since the run of `d365ee9`
-  stopped there on RSZ-0074.
-- The whole `make signoff`, with both levels and the own checks passing in
-  one run, has not been achieved.
-- Flat timing through both levels misses setup at SS by 48.0 ps in
-  function mode (own check on full-top-5 and full-channel-10). The clock
-  tree check at TT and FF, the design figures and the summed IR drop had not
-  finished when this README was written (`own-checks` in signoff/pending).
+- The fix for flat timing through partition inputs depends on buffers that
+  the flow's timing repair may remove. In the trial top-route-p3 (the same
+  commit on the previous partition) the tree stage's repair removed the
+  buffer of partition 3's `scan_in[0]`, and flat setup at SS missed there by
+  31.6 ps; in the signed-off run the path met. Protecting the buffers was
+  tried only on a stored database and is not in the flow.
 - At a release, sign-off counts only the design's own testbench, which
-  catches 25 of 30 mutants against 26, so `signoff run --release` still
-  fails the partition's mutants. The five survivors change nothing at the
-  top's ports under legal stimulus: the order of equal keys (which the
+  catches 25 of 30 partition mutants against 26, so `signoff run --release`
+  would fail the partition's mutants. The five survivors change nothing at
+  the top's ports under legal stimulus: the order of equal keys (which the
   specification leaves free), two paths that act only on nearly full banks,
   which no legal load reaches, the first stage of the `grp_ready` reset
   synchronizer, which the FIFO's write hold masks, and the slot-index busy
@@ -110,8 +106,9 @@ commits after it change only records and this README.
   row R1).
 - The sign-off limits plan 52,000 and 32,000 cells, twice the requirements'
   estimates (`limits-cells`).
-- The hand-off views, the clock insertion table of doc/integration.rst and
-  the skew schedule are still those of release 1.0.
+- The hand-off views and the clock insertion table of doc/integration.rst
+  are still those of release 1.0, and no release was made of the signed-off
+  commit.
 
 ## Building and testing
 
