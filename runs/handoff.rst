@@ -1,8 +1,8 @@
 Hand-off views
 ==============
 
-We built the hand-off views of both levels with ``make handoff`` and read
-each of them back once. The views come from run top-route-f with sign-off
+The hand-off views of both levels were built with ``make handoff`` and
+each of them read back once. The views come from run top-route-f with sign-off
 run full-top-2, and from run channel-route-d with sign-off run
 full-channel-5. The target ran on a copy of the build folder that held only
 the final databases, the partition's views and the two sign-off folders, so
@@ -119,3 +119,41 @@ Hold at FF     +5.3 ps            +5.2 ps            +5.3 ps
 
 The views agree with sign-off exactly and with flat timing to 0.4 ps, in
 func mode. The shift mode and the TT view were not timed on the views.
+
+Commit e6e0602, signed off
+--------------------------
+
+``make handoff-check`` ran in the checkout of the ``make signoff`` run of
+e6e0602, after that run had ended, on runs top-route-v and channel-route-v
+with sign-off runs full-top-6 and full-channel-11; no flow stage ran again.
+It ended with status 0, and every view was produced and read back::
+
+    HANDOFF_VIEWS PASS cme_channel
+    HANDOFF_VIEWS PASS cme_top
+    HANDOFF_SDC PASS build/handoff/cme_channel/cme_channel.func.sdc
+    HANDOFF_SDC PASS build/handoff/cme_channel/cme_channel.shift.sdc
+    HANDOFF_SDC PASS build/handoff/cme_top/cme_top.func.sdc
+    HANDOFF_SDC PASS build/handoff/cme_top/cme_top.shift.sdc
+    FLAT_TIMING PASS                                       (SS and FF)
+
+The GDS outlines equal the DEF die areas (86.94 x 171.72 um and
+441.18 x 216.54 um), all 259 and 661 pins are labelled, the four partitions
+are merged, and the LEF has 257 signal pins on M5 and 32 M6 straps for each
+supply.
+
+============== ================== ================== ===================
+Check          Views (Liberty,    Flat, both levels  Sign-off full-top-6
+               LEF, hand-off SDC) as netlists
+============== ================== ================== ===================
+Setup at SS    +6.0 ps            +5.6 ps            +6.0 ps
+Hold at SS     +15.3 ps           +0.8 ps            +15.3 ps
+Hold at FF     +5.4 ps            +4.7 ps            +5.4 ps
+============== ================== ================== ===================
+
+The views agree with sign-off, in func mode. Flat hold at SS is 14.5 ps
+below what the views give, on the same endpoint: the head of a top chain,
+``scan_in[19]`` to ``u_merge.g_queue[2].u_queue.even_entry[262]_reg/SI``,
+which sign-off's top run passes with +15.3 ps and flat timing with +0.8 ps.
+Why the two differ there was not analysed.
+The shift mode and the TT view were not timed on the views. The clock
+insertion table of doc/integration.rst was taken from this run.

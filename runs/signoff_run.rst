@@ -200,6 +200,7 @@ Top hold buffers            2.89%           2.97%           10%
 Top SLVT cells              0.9%            0.97%           25%
 Top IR drop                 1.069%          1.069%          2%
 Flat setup at SS, function  -48.0 ps        +5.6 ps         >= 0
+Flat hold at SS, function   +18.7 ps        +0.8 ps         >= 0
 Flat hold at FF, function   n/a             +4.7 ps         >= 0
 Flat hold at FF, shift      +5.1 ps         +4.7 ps         >= 0
 Flat core_clk insertion SS  498.2-586.6 ps  494.1-558.7 ps  600 ps, skew 100

@@ -56,7 +56,7 @@ pending list; CI passed from a fresh clone with an empty HOME on `e6e0602`
 | Slew and capacitance | kit limits (0.32 ns) | worst slew 0.2284 ns (partition, FF), 0.2969 ns (top, SS) | `full-channel-11`, `full-top-6` |
 | Clock slew at TT | <= 60 ps | partition 54.0 ps, top 53.4 ps | `full-channel-11`, `full-top-6` |
 | Mutants | 26 of 30, 14 of 20 in control | partition 26 and 19 with the partition testbench (25 and 18 by the top's bench alone, which is what binds at a release), top 27 and 19 | `full-channel-11`, `full-top-6` |
-| Flat timing through both levels (own check) | slack >= 0 | function setup at SS +5.6 ps, function hold at FF +4.7 ps, shift hold at SS +29.9 ps and at FF +4.7 ps | own checks of the run |
+| Flat timing through both levels (own check) | slack >= 0 | function setup at SS +5.6 ps, function hold at SS +0.8 ps and at FF +4.7 ps, shift hold at SS +29.9 ps and at FF +4.7 ps | own checks of the run |
 | core_clk insertion and skew, flat (own check) | 600 ps, 100 ps | SS 494.1 to 558.7 ps (skew 64.7 ps, 41 ps of room in the farthest copy), TT 379.0 to 432.9 ps | own checks of the run |
 | grp_clk insertion and skew, flat (own check) | 350 ps, 80 ps | 194.8 ps and 22.5 ps at SS | own checks of the run |
 | Hold buffers | < 8% partition, < 10% top | 3.85%, 2.97% | own checks of the run |
@@ -106,9 +106,13 @@ pending list; CI passed from a fresh clone with an empty HOME on `e6e0602`
   row R1).
 - The sign-off limits plan 52,000 and 32,000 cells, twice the requirements'
   estimates (`limits-cells`).
-- The hand-off views and the clock insertion table of doc/integration.rst
-  are still those of release 1.0, and no release was made of the signed-off
-  commit.
+- Flat function hold at SS is +0.8 ps on the head of a top chain
+  (`scan_in[19]` into merge queue 2), where sign-off's top run reads
+  +15.3 ps; the difference was not analysed (runs/handoff.rst).
+- No release was made of the signed-off commit. Its hand-off views were
+  built and read back (`make handoff-check`, runs/handoff.rst) in the run's
+  checkout after the run, and the clock insertion table of
+  doc/integration.rst comes from them.
 
 ## Building and testing
 
