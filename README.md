@@ -45,7 +45,8 @@ RTL freeze).
 All figures below come from that run of `e6e0602` unless the row names
 another. The commits after it change only records, this README and the
 pending list; CI passed from a fresh clone with an empty HOME on `e6e0602`
-(574 s) and on `3aa1469` (433 s), the commit of these records.
+(574 s) and on `3aa1469` (433 s), the first commit of these records; the
+commits after it change only records and documents.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
