@@ -43,10 +43,12 @@ levels. RTL freeze is declared at commit `c8e22ff` (doc/plan.rst, section
 RTL freeze).
 
 All figures below come from that run of `e6e0602` unless the row names
-another. The commits after it change only records, this README and the
-pending list; CI passed from a fresh clone with an empty HOME on `e6e0602`
-(574 s) and on `3aa1469` (433 s), the first commit of these records; the
-commits after it change only records and documents.
+another. The commits after it leave the RTL, benches, constraints and flow
+as they were in it (one flow change, `0337f6a`, was backed out again in
+`0265176`, since no whole run had tried it) and change only records,
+documents and the pending list. CI passed from a fresh clone with an empty
+HOME on `e6e0602` (574 s) and on `3aa1469` (433 s), the first commit of
+these records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
