@@ -16,9 +16,20 @@ foreach lib $::env(MACRO_LIBS) {
   read_liberty $lib
 }
 
-# The delay of a -max port delay, with the level's port_budget_margin added.
-proc with_port_budget_margin {arguments} {
-  if {"-max" ni $arguments} {
+# A port delay with the level's margins: port_budget_margin (ps) is added to
+# every -max delay, and port_hold_margin (clock and ps) is taken off the -min
+# input delays of that clock.
+proc with_port_margins {direction arguments} {
+  set margin 0
+  if {"-max" in $arguments && [info exists ::port_budget_margin]} {
+    set margin $::port_budget_margin
+  } elseif {"-min" in $arguments && $direction eq "input" && [info exists ::port_hold_margin]} {
+    set clock [lindex $arguments [expr {[lsearch -exact $arguments -clock] + 1}]]
+    if {[dict exists $::port_hold_margin $clock]} {
+      set margin [expr {-[dict get $::port_hold_margin $clock]}]
+    }
+  }
+  if {$margin == 0} {
     return $arguments
   }
   set result {}
@@ -28,7 +39,7 @@ proc with_port_budget_margin {arguments} {
     if {$word in {-clock -reference_pin}} {
       lappend result $word [lindex $arguments [incr index]]
     } elseif {!$value_done && [string is double -strict $word]} {
-      lappend result [expr {$word + $::port_budget_margin}]
+      lappend result [expr {$word + $margin}]
       set value_done 1
     } else {
       lappend result $word
@@ -44,23 +55,23 @@ proc with_port_budget_margin {arguments} {
 # constraint that matches nothing stops the flow. check_setup must be clean too.
 # Amendments that the flow makes to the constraints run before that check.
 #
-# A level may set port_budget_margin (ps): its -max port delays are then read
-# that much larger in the flow, so that repair leaves room that sign-off's
-# reading of the same constraints does not show. Sign-off reads them as written.
+# A level's port margins make repair leave room that sign-off's reading of
+# the same constraints does not show. Sign-off reads them as written.
 proc read_constraints {sdc_file {amendments ""}} {
   sta::redirect_string_begin
-  if {[info exists ::port_budget_margin]} {
+  set port_margins [expr {[info exists ::port_budget_margin] || [info exists ::port_hold_margin]}]
+  if {$port_margins} {
     rename ::set_input_delay ::flow_set_input_delay
     rename ::set_output_delay ::flow_set_output_delay
     proc ::set_input_delay {args} {
-      uplevel 1 [list ::flow_set_input_delay {*}[with_port_budget_margin $args]]
+      uplevel 1 [list ::flow_set_input_delay {*}[with_port_margins input $args]]
     }
     proc ::set_output_delay {args} {
-      uplevel 1 [list ::flow_set_output_delay {*}[with_port_budget_margin $args]]
+      uplevel 1 [list ::flow_set_output_delay {*}[with_port_margins output $args]]
     }
   }
   set failed [catch {read_sdc $sdc_file} message]
-  if {[info exists ::port_budget_margin]} {
+  if {$port_margins} {
     rename ::set_input_delay ""
     rename ::set_output_delay ""
     rename ::flow_set_input_delay ::set_input_delay

@@ -145,8 +145,13 @@ proc repair_partition_input_slew {limit buffer_cell slack_limit} {
       set box [$iterm getBBox]
       set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
       set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-      insert_buffer -buffer_cell $buffer_cell -net [get_full_name [get_nets -of_objects $pin]] \
-        -load_pins $pin -location [list $x $y] -buffer_name partition_input
+      set buffer [insert_buffer -buffer_cell $buffer_cell -net [get_full_name [get_nets -of_objects $pin]] \
+        -load_pins $pin -location [list $x $y] -buffer_name partition_input]
+
+      # Later timing repair removed such a buffer (partition 3's scan_in[0],
+      # top-route-p3), and flat setup then missed there. A dont_touch on the
+      # net to the pin stops removal but leaves the buffer free to be sized.
+      set_dont_touch [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]
       incr inserted
     }
   }

@@ -65,6 +65,11 @@ set partition_input_slew {30 BUFx4f_ASAP7_75t_L 100}   ;# ps, buffer, slack in p
 # the top's own registers (full-top-5). The flow times the top's -max port
 # delays 40 ps larger, so that flat timing keeps that room too.
 set port_budget_margin 40                  ;# ps
+# Flat timing took its reference for core_clk port budgets at a register
+# whose early arrival at SS came 15.8 ps before that of the top's own
+# reference, so scan_in[19] held by 0.8 ps flat and by 15.3 ps at the top
+# (full-top-6). The flow times core_clk -min input delays 20 ps smaller.
+set port_hold_margin {core_clk 20}         ;# clock, ps
 # Single inverters 80 um from their loads in the output FIFO's read path
 # reached 0.36 ns of slew at SS once routed, about 30% above the estimate that
 # the slew repair had passed, so the top repairs to 35% below the limit.
