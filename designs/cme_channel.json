@@ -45,41 +45,22 @@
     }
   ],
   "bench": {
-    "top": "cme_top_tb",
+    "top": "cme_channel_tb",
     "files": [
-      "rtl/common/cme_sram_256x128.sv",
-      "rtl/top/cme_command_decoder.sv",
-      "rtl/top/cme_counters.sv",
-      "rtl/top/cme_host_port.sv",
-      "rtl/top/cme_merge.sv",
-      "rtl/top/cme_merge_queue.sv",
-      "rtl/top/cme_output_fifo.sv",
-      "rtl/top/cme_slot_sequencer.sv",
-      "rtl/top/cme_top.sv",
       "tb/cme_bench_pkg.sv",
       "tb/cme_bench_group.sv",
-      "tb/cme_bench_host.sv",
-      "tb/cme_top_tb.sv"
+      "tb/cme_channel_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
-    "instance": "dut.u_channel0",
+    "data": [],
+    "seconds": 5,
     "plusargs": [
       "+test=workload",
-      "+test=random +seed=1",
-      "+test=backpressure +seed=2",
-      "+test=drops",
-      "+test=lag",
-      "+test=wrap",
-      "+test=commands",
-      "+test=merge_appends",
-      "+test=resets +seed=3",
-      "+test=close_race",
-      "+test=cases",
-      "+test=bank_stress"
+      "+seed=1",
+      "+seed=2",
+      "+seed=3",
+      "+test=banks +seed=4",
+      "+test=banks +seed=5"
     ],
     "timescale": "1ns/1ps"
   },

@@ -413,12 +413,26 @@ Sequencer interface
   which ``seq_hold`` is sampled low again.
 
 These two rules were measured on the RTL at the partition's pins. The
-partition testbench ``cme_channel_tb`` checks them there in its runs
-``+seed=1`` to ``+seed=3``, with the bench in place of the top's sequencer.
-Sign-off counts this testbench for coverage and mutants, but not at a release,
-where only the design's own testbench binds. That testbench sees only the
-top's ports, and the top reads ``seq_empty`` only 14 cycles after it raises
-``seq_hold``.
+partition testbench ``cme_channel_tb`` checks them there in every run, with the
+bench in place of the top's sequencer. It is the partition's design
+testbench, so it alone binds at a release, and the top's testbench counts for
+coverage and mutants of the partition as a further testbench.
+
+The partition testbench catches every drawn mutant that changes the pins for
+some legal stimulus. Three of the 30 over all modules do not, and they are left
+as survivors:
+
+* ``append_accept`` cleared while the append stage stalls. An accepted
+  descriptor stalls only when every bank with a reserved entry is being
+  walked, and every bank keeps two reserved entries because the banks never
+  come near full (see Calendar).
+* Bit 5 of the refill entry lost in bank 2 when an append takes its last
+  reserved entry. The bank must then be within two entries of full, which the
+  same bound rules out.
+* The first stage of the group-side reset synchronizer left without reset. It
+  releases the synchronizer one group cycle early, but ``grp_ready`` also
+  waits for the FIFO's reset handshake, which is longer for every reset of at
+  least 32 ns.
 
 Stream
 ^^^^^^
@@ -428,6 +442,12 @@ then one entry with ``mrg_end`` high. An empty slot sends only the end token.
 The partition starts with 32 credits after a core reset, spends one on every
 entry it sends, end tokens included, and gets one back with each
 ``mrg_credit`` pulse. A slot holds at most 32 descriptors in one partition.
+
+Descriptors with equal keys leave in bank order (0 to 3), and in arrival
+order within a bank. While no walk runs and no bank is full, each bucket
+sends its appends to banks 0 to 3 in turn, starting at bank 0 after a core
+reset. The partition testbench checks this order, and the top must not rely
+on it.
 
 Events
 ^^^^^^

@@ -625,15 +625,39 @@ Run                              Purpose
                                  refills that scatter the banks' free entries
 ================================ ==========================================================
 
-A second testbench, ``cme_channel_tb``, drives one ``cme_channel`` through
-its own pins, in place of the top's sequencer and merge. It loads bases under
-``seq_hold``, closes slots by the ``seq_progress`` rule, returns credits
-after random delays and sends descriptors at the window's edges and past the
-cap of 32. It checks the ``seq_empty`` rules of the Bazaruto-CME interface
-(section Sequencer interface), the key order and end token of every slot,
-the credit count and one event per descriptor. Its runs are ``+seed=1`` to
-``+seed=3``, each under a second. Sign-off counts it for coverage and
-mutants of the partition, but not at a release.
+The partition has its own testbench, ``cme_channel_tb``, which is the
+design testbench of ``cme_channel`` and the only one that binds for it at a
+release. It drives one ``cme_channel`` through its own pins, in place of the
+top's sequencer and merge. It loads bases under ``seq_hold``, closes slots by
+the ``seq_progress`` rule and returns credits. It checks the ``seq_empty``
+rules of the Bazaruto-CME interface (section Sequencer interface), the key
+order and end token of every slot, the credit count and one event per
+descriptor, and it fails when ``seq_empty`` is read high under ``seq_hold``
+while an open slot still holds an accepted descriptor. The top's testbench
+runs on the partition as well, as a further testbench for coverage and
+mutants.
+
+================================ ==========================================================
+Run                              Purpose
+================================ ==========================================================
+``+test=workload``               25 descriptors per slot at the line rate of 25 ports,
+                                 offered two per group cycle, with closes 128 ns after
+                                 each slot and credits back within two cycles. Measures
+                                 150 slots with no drop, prints
+                                 ``FIGURE descriptors_per_cycle`` (about 0.49 at line rate).
+                                 Its measured window gives the activity for power
+``+seed=1`` to ``+seed=3``       Random traffic and holds, two base loads, descriptors at
+                                 the window's edges and past the cap of 32, credit stalls
+``+test=banks +seed=4`` and      Every slot filled in interleaved order, past the cap in
+``+test=banks +seed=5``          the first round, then closed with the stream compared
+                                 entry by entry with the order predicted from the banks.
+                                 Then rounds of closes and refills that overlap
+================================ ==========================================================
+
+The runs take under a second each. For the order of equal keys the banks run
+relies on the partition's own choice of banks (each bucket appends to banks 0
+to 3 in turn, and a walk reads the banks in that order), which the top's
+testbench must not rely on.
 
 Sign-off
 --------

@@ -28,14 +28,24 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
-# The partition's own pins, which the top's bench cannot see
+# The top's bench, with this partition in place as its channel 0
 [[extra_bench]]
-top = "cme_channel_tb"
-files = ["tb/cme_bench_pkg.sv", "tb/cme_bench_group.sv", "tb/cme_channel_tb.sv"]
+top = "cme_top_tb"
+files = ["rtl/common/cme_sram_256x128.sv", "rtl/top/cme_command_decoder.sv", "rtl/top/cme_counters.sv",
+         "rtl/top/cme_host_port.sv", "rtl/top/cme_merge.sv", "rtl/top/cme_merge_queue.sv",
+         "rtl/top/cme_output_fifo.sv", "rtl/top/cme_slot_sequencer.sv", "rtl/top/cme_top.sv",
+         "tb/cme_bench_pkg.sv", "tb/cme_bench_group.sv", "tb/cme_bench_host.sv", "tb/cme_top_tb.sv"]
 inc = []
-plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+plusargs = ["+test=workload", "+test=random +seed=1", "+test=backpressure +seed=2", "+test=drops",
+            "+test=lag", "+test=wrap", "+test=commands", "+test=merge_appends", "+test=resets +seed=3",
+            "+test=close_race", "+test=cases", "+test=bank_stress"]
 timescale = "1ns/1ps"
 defines = []
+
+# Power over the measured line-rate window of the workload run
+[power]
+from_ns = "line_rate_from_ns"
+to_ns = "line_rate_to_ns"
 
 [[inserted]]
 hold = { scan_en = 0 }

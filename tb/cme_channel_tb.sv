@@ -165,7 +165,17 @@ module cme_channel_tb;
   longint      credit_stall_until;
   int          credit_delay_max;
 
+  // Accepted descriptors, in event order, that may still be stored
+  int          accepted_queue [$];
+
+  // Exact stream order, when the bank of every append is known
+  bit          exact_order;
+  bit          expected_end [$];
+  logic [55:0] expected_word [$];
+
   // Checks that ran
+  int          exact_checks;
+  int          stored_checks;
   int          event_checks;
   int          hold_reads;
   int          resume_checks;
@@ -211,6 +221,9 @@ module cme_channel_tb;
     credit_checks = 0;
     time_checks = 0;
     quiet_checks = 0;
+    exact_checks = 0;
+    stored_checks = 0;
+    exact_order = 0;
   end
 
   function automatic string kind_name(int kind);
@@ -426,6 +439,8 @@ module cme_channel_tb;
     events_total++;
     if (events_total > enabled_taken) begin
       fail($sformatf("%s event pulse with no descriptor taken for it", kind_name(kind)));
+    end else if (kind == ACCEPT) begin
+      accepted_queue.push_back(taken_order[events_total - 1]);
     end
 
     // Lead before each event
@@ -443,6 +458,24 @@ module cme_channel_tb;
     end
   endtask
 
+  // An accepted descriptor of a slot not yet closed is still in a bank.
+  task automatic check_nothing_stored();
+    while (accepted_queue.size() > 0 && delivered_once[accepted_queue[0]]) begin
+      void'(accepted_queue.pop_front());
+    end
+    foreach (accepted_queue[position]) begin
+      int index;
+      logic [25:0] offset;
+      index = accepted_queue[position];
+      offset = taken_word[index][55:30] - base;
+      if (!delivered_once[index] && offset < BUCKETS) begin
+        fail($sformatf("seq_empty high under seq_hold with %s stored in an open slot",
+                       describe(taken_word[index])));
+        return;
+      end
+    end
+  endtask
+
   task automatic check_hold_rule();
     // A read stays binding until six edges after the hold ends, even when
     // the next hold starts sooner.
@@ -456,10 +489,14 @@ module cme_channel_tb;
     end
     if (seq_hold) begin
       held_edges++;
+      if (held_edges > HOLD_VALID && !seq_empty) begin
+        stored_checks++;
+      end
       if (held_edges > HOLD_VALID && seq_empty && live_edges > EMPTY_LEAD + 4) begin
         if (!empty_read) begin
           hold_reads++;
         end
+        check_nothing_stored();
         empty_read = 1;
         resume_edge = 0;
       end
@@ -513,6 +550,20 @@ module cme_channel_tb;
     end
   endtask
 
+  task automatic check_exact_entry();
+    if (expected_end.size() == 0) begin
+      fail($sformatf("stream entry beyond the predicted ones: %s", mrg_end ? "end token" : describe(mrg_data)));
+      return;
+    end
+    if (mrg_end != expected_end[0] || (!mrg_end && mrg_data != expected_word[0])) begin
+      fail($sformatf("slot %07h: got %s, expected %s", closing[0], mrg_end ? "end token" : describe(mrg_data),
+                     expected_end[0] ? "end token" : describe(expected_word[0])));
+    end
+    exact_checks++;
+    void'(expected_end.pop_front());
+    void'(expected_word.pop_front());
+  endtask
+
   task automatic check_stream_pins();
     if (mrg_credit) begin
       credits_returned++;
@@ -534,6 +585,9 @@ module cme_channel_tb;
     if (closing.size() == 0) begin
       fail("stream entry with no close outstanding");
       return;
+    end
+    if (exact_order) begin
+      check_exact_entry();
     end
     if (mrg_end) begin
       end_checks++;
@@ -858,6 +912,333 @@ module cme_channel_tb;
     repeat (3) push(base_ns(0) + $urandom_range(63), $urandom_range(99));
   endtask
 
+  // RANDOM RUN
+
+  task automatic test_random();
+    // BASE NOT SET
+    // Every descriptor is late here, and stays late under the base loaded below.
+    reporting[0] = 1;
+    late_floor = group_now() - 400;
+    late_traffic = 1;
+    #300;
+    repeat (3) begin
+      run_hold($urandom_range(30, 3), 0, '0);
+      #($urandom_range(150, 40));
+    end
+
+    // Disabled group
+    late_traffic = 0;
+    wait_idle(150.0);
+    cfg_enable = 1'b0;
+    late_traffic = 1;
+    #300;
+    late_traffic = 0;
+    wait_idle(150.0);
+    cfg_enable = 1'b1;
+
+    late_traffic = 1;
+    #200;
+    run_hold(0, 1, 26'((group_now() - SLOT_NS) >> 6));
+    #200;
+    late_traffic = 0;
+
+    // LIVE
+    normal_traffic = 1;
+    stray_pct = 10;
+    random_actions(8);
+    boundaries();
+    random_actions(4);
+    flush("first base");
+
+    // NEW BASE
+    // The group's time jumps ahead, and the base is loaded again while
+    // descriptors older than the old base keep arriving.
+    late_floor = base_ns(-4);
+    late_traffic = 1;
+    time_shift += 100000 + $urandom_range(100000);
+    #200;
+    for (int offset = 0; offset < 4; offset++) begin
+      load_after_close(offset);
+    end
+    #150;
+    late_traffic = 0;
+    normal_traffic = 1;
+    random_actions(4);
+    flush("second base");
+    reporting[0] = 0;
+
+    if (event_checks == 0 || hold_reads == 0 || resume_checks == 0 || time_checks == 0) begin
+      fail("a seq_empty or seq_time check never ran");
+    end
+    if (quiet_checks < 2) begin
+      fail("a scoreboard check never ran");
+    end
+    for (int kind = 0; kind < 4; kind++) begin
+      if (events[kind] == 0) begin
+        fail($sformatf("no %s event was seen", kind_name(kind)));
+      end
+    end
+  endtask
+
+  // WORKLOAD RUN
+  // Line rate of 25 ports of minimum-size frames, with the top's close and
+  // credit timing and no drop.
+
+  task automatic test_workload();
+    int          slots;
+    int          streamed;
+    int          closed;
+    int          drops;
+    longint      edges;
+    real         rate;
+
+    if (!$value$plusargs("slots=%d", slots)) begin
+      slots = 150;
+    end
+    random_report = 0;
+    report_ns[0] = SLOT_NS;
+    idle_pct = 0;
+    single_lane_pct = 0;
+    credit_delay_max = 2;
+    reporting[0] = 1;
+    wait_time_valid();
+    run_hold(0, 1, 26'((group_now() - SLOT_NS) >> 6));
+
+    pattern = PATTERN_WORKLOAD;
+    producing[0] = 1;
+    #(20 * SLOT_NS);
+
+    // Measured window
+    streamed = stream_checks;
+    closed = end_checks;
+    drops = events[LATE] + events[EARLY] + events[FULL];
+    edges = core_edges;
+    $display("FIGURE line_rate_from_ns %0.1f", $realtime);
+    #(slots * SLOT_NS);
+    $display("FIGURE line_rate_to_ns %0.1f", $realtime);
+    streamed = stream_checks - streamed;
+    closed = end_checks - closed;
+    drops = events[LATE] + events[EARLY] + events[FULL] - drops;
+    edges = core_edges - edges;
+    rate = real'(streamed) / real'(edges);
+    $display("workload: %0d descriptors in %0d slots and %0d core cycles, %0d drops", streamed, closed, edges,
+             drops);
+    $display("FIGURE descriptors_per_cycle %0.3f", rate);
+    if (drops != 0) begin
+      fail($sformatf("%0d descriptors dropped at line rate", drops));
+    end
+    if (closed < slots - 1 || streamed < 25 * (slots - 1)) begin
+      fail($sformatf("%0d descriptors in %0d slots streamed, expected 25 in each of %0d", streamed, closed, slots));
+    end
+
+    producing[0] = 0;
+    while (plan[0].size() > 0) begin
+      #10;
+    end
+    flush("workload");
+    reporting[0] = 0;
+    if (event_checks == 0 || time_checks == 0 || quiet_checks == 0) begin
+      fail("an event, seq_time or scoreboard check never ran");
+    end
+  endtask
+
+  // BANK RUN
+  // The partition's order of equal keys follows its banks. Each bucket sends
+  // its appends to banks 0 to 3 in turn, from a rotation that only an append
+  // moves, and a walk reads bank 0 to 3, each in append order. The sorter
+  // keeps that order for equal keys. The bench predicts it only while no walk
+  // overlaps the appends, so the closes wait for the fills there.
+
+  logic [1:0]  rotation [BUCKETS];
+  logic [25:0] load_base;
+
+  task automatic wait_time_valid();
+    realtime start;
+    start = $realtime;
+    while (!seq_time_valid) begin
+      #10;
+      if ($realtime - start > 2000.0) begin
+        stop("seq_time_valid did not rise");
+      end
+    end
+  endtask
+
+  task automatic wait_events(string phase);
+    realtime start;
+    wait_idle(100.0);
+    start = $realtime;
+    while (events_total != enabled_taken) begin
+      #10;
+      if ($realtime - start > 2000.0) begin
+        stop($sformatf("%s: %0d events for %0d descriptors", phase, events_total, enabled_taken));
+      end
+    end
+  endtask
+
+  // Closes up to the new base, then waits for their streams
+  task automatic close_to(logic [25:0] target, string phase);
+    realtime start;
+    send_queue[0].push_back(new_report(0, longint'(target) * SLOT_NS + GUARD_NS));
+    start = $realtime;
+    while (base != target || closes_done != closes_issued || closing.size() > 0) begin
+      #10;
+      if ($realtime - start > 20000.0) begin
+        stop($sformatf("%s: slots up to %07h did not stream", phase, target));
+      end
+    end
+  endtask
+
+  task automatic predict_slot(int offset, logic [55:0] words [$]);
+    logic [55:0] banked [4][$];
+    logic [55:0] order [$];
+    int bucket;
+    bucket = int'(26'(base + 26'(offset) - load_base)) % BUCKETS;
+    foreach (words[k]) begin
+      if (k < SLOT_LIMIT) begin
+        banked[rotation[bucket]].push_back(words[k]);
+        rotation[bucket] = rotation[bucket] + 2'd1;
+      end
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      foreach (banked[bank][k]) begin
+        int position;
+        position = order.size();
+        while (position > 0 && order[position - 1][29:17] > banked[bank][k][29:17]) begin
+          position--;
+        end
+        order.insert(position, banked[bank][k]);
+      end
+    end
+    foreach (order[k]) begin
+      expected_end.push_back(0);
+      expected_word.push_back(order[k]);
+    end
+    expected_end.push_back(1);
+    expected_word.push_back('0);
+  endtask
+
+  // Slots are filled in interleaved order, so one bank takes back-to-back
+  // appends from different buckets.
+  task automatic fill_window(int offset, int count, int sizes [], bit equal_keys);
+    int most;
+    most = 0;
+    foreach (sizes[k]) begin
+      most = (sizes[k] > most) ? sizes[k] : most;
+    end
+    for (int rank = 0; rank < most; rank++) begin
+      for (int slot = 0; slot < count; slot++) begin
+        if (rank < sizes[slot]) begin
+          if (equal_keys) begin
+            push(base_ns(offset + slot) + $urandom_range(3), $urandom_range(1));
+          end else begin
+            push(base_ns(offset + slot) + $urandom_range(63), $urandom_range(99));
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic test_banks();
+    int          sizes [];
+    logic [25:0] first;
+    logic [25:0] target;
+    int          filled;
+    int          pending;
+
+    reporting[0] = 0;
+    idle_pct = 0;
+    single_lane_pct = 0;
+    credit_delay_max = 4;
+    foreach (rotation[bucket]) begin
+      rotation[bucket] = '0;
+    end
+    send_queue[0].push_back(new_report(0, group_now()));
+    wait_time_valid();
+    load_base = 26'(group_now() >> 6);
+    run_hold(0, 1, load_base);
+
+    // PREDICTED ORDER
+    // Round 0 fills every slot past its cap. The later rounds take random
+    // counts, which leave the rotations at every phase.
+    for (int round = 0; round < 4; round++) begin
+      int handle;
+      sizes = new[BUCKETS];
+      foreach (sizes[slot]) begin
+        sizes[slot] = (round == 0) ? SLOT_LIMIT + 3 : $urandom_range(SLOT_LIMIT + 2);
+      end
+      handle = sequence_number[0];
+      fill_window(0, BUCKETS, sizes, 1);
+      wait_events("filling");
+
+      // The slots hold descriptors, so seq_empty must stay low under a hold.
+      run_hold(12, 0, '0);
+
+      begin
+        logic [55:0] words [BUCKETS][$];
+        int position;
+        position = handle;
+        for (int rank = 0; rank < SLOT_LIMIT + 3; rank++) begin
+          for (int slot = 0; slot < BUCKETS; slot++) begin
+            if (rank < sizes[slot]) begin
+              words[slot].push_back(taken_word[position]);
+              position++;
+            end
+          end
+        end
+        for (int slot = 0; slot < BUCKETS; slot++) begin
+          predict_slot(slot, words[slot]);
+        end
+      end
+      exact_order = 1;
+      close_to(base + 26'(BUCKETS), "predicted order");
+      exact_order = 0;
+      if (expected_end.size() != 0) begin
+        fail($sformatf("%0d predicted stream entries never came", expected_end.size()));
+        expected_end.delete();
+        expected_word.delete();
+      end
+    end
+
+    // CLOSES MEET APPENDS
+    // Every slot starts at its cap, and the slots freed in one round are
+    // refilled during the closes of the next.
+    sizes = new[BUCKETS];
+    foreach (sizes[slot]) begin
+      sizes[slot] = SLOT_LIMIT + 2;
+    end
+    fill_window(0, BUCKETS, sizes, 0);
+    wait_events("filling");
+    first = base;
+    target = base;
+    filled = BUCKETS;
+    pending = 0;
+    for (int round = 0; round < 12; round++) begin
+      int count;
+      count = 2 + round % 4;
+      target = target + 26'(count);
+      send_queue[0].push_back(new_report(0, longint'(target) * SLOT_NS + GUARD_NS));
+      if (pending > 0) begin
+        sizes = new[pending];
+        foreach (sizes[slot]) begin
+          sizes[slot] = SLOT_LIMIT + 2;
+        end
+        fill_window(int'(first + 26'(filled) - base), pending, sizes, round % 2);
+        filled += pending;
+      end
+      pending = count;
+      close_to(target, "closes meet appends");
+    end
+    close_to(target + 26'(BUCKETS), "last slots");
+    quiet_check("banks");
+
+    if (exact_checks == 0 || stored_checks == 0 || quiet_checks == 0) begin
+      fail("an order, seq_empty or scoreboard check never ran");
+    end
+    if (events[FULL] == 0 || events[ACCEPT] == 0) begin
+      fail("no slot reached its cap");
+    end
+  endtask
+
   // RUN
 
   initial begin
@@ -916,56 +1297,14 @@ module cme_channel_tb;
       end
     end
 
-    // BASE NOT SET
-    // Every descriptor is late here, and stays late under the base loaded below.
-    reporting[0] = 1;
-    late_floor = group_now() - 400;
-    late_traffic = 1;
-    #300;
-    repeat (3) begin
-      run_hold($urandom_range(30, 3), 0, '0);
-      #($urandom_range(150, 40));
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "random";
     end
-
-    // Disabled group
-    late_traffic = 0;
-    wait_idle(150.0);
-    cfg_enable = 1'b0;
-    late_traffic = 1;
-    #300;
-    late_traffic = 0;
-    wait_idle(150.0);
-    cfg_enable = 1'b1;
-
-    late_traffic = 1;
-    #200;
-    run_hold(0, 1, 26'((group_now() - SLOT_NS) >> 6));
-    #200;
-    late_traffic = 0;
-
-    // LIVE
-    normal_traffic = 1;
-    stray_pct = 10;
-    random_actions(8);
-    boundaries();
-    random_actions(4);
-    flush("first base");
-
-    // NEW BASE
-    // The group's time jumps ahead, and the base is loaded again while
-    // descriptors older than the old base keep arriving.
-    late_floor = base_ns(-4);
-    late_traffic = 1;
-    time_shift += 100000 + $urandom_range(100000);
-    #200;
-    for (int offset = 0; offset < 4; offset++) begin
-      load_after_close(offset);
-    end
-    #150;
-    late_traffic = 0;
-    normal_traffic = 1;
-    random_actions(4);
-    flush("second base");
+    case (test_name)
+      "workload": test_workload();
+      "banks": test_banks();
+      default: test_random();
+    endcase
 
     // Last closes
     reporting[0] = 0;
@@ -985,21 +1324,16 @@ module cme_channel_tb;
              event_checks, hold_reads, resume_checks, time_checks);
     $display("stream: %0d descriptors, %0d end tokens, %0d credit checks, %0d closes",
              stream_checks, end_checks, credit_checks, closes_issued);
-    if (event_checks == 0 || hold_reads == 0 || resume_checks == 0 || time_checks == 0) begin
-      fail("a seq_empty or seq_time check never ran");
-    end
-    if (stream_checks == 0 || end_checks == 0 || credit_checks == 0 || quiet_checks < 2) begin
+    if (stream_checks == 0 || end_checks == 0 || credit_checks == 0) begin
       fail("a stream check never ran");
-    end
-    for (int kind = 0; kind < 4; kind++) begin
-      if (events[kind] == 0) begin
-        fail($sformatf("no %s event was seen", kind_name(kind)));
-      end
     end
     if (end_checks != closes_issued) begin
       fail($sformatf("%0d end tokens for %0d closes", end_checks, closes_issued));
     end
+    $display("order: %0d predicted entries, %0d hold cycles with descriptors stored", exact_checks,
+             stored_checks);
     $display("cme_channel_tb: %0d core cycles, %0d errors", core_edges, errors);
+    $display("FIGURE cycles %0d", core_edges);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
