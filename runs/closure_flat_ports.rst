@@ -134,3 +134,49 @@ What was not checked: the view's scalar arcs were read only at
 ``scan_in[0]``; other partition inputs with 30 to 100 ps of slew and more
 than 100 ps of setup slack keep their slew, and flat timing is the check
 that covers them.
+
+Flat hold at the top's chain head
+---------------------------------
+
+In the signed-off run, flat timing read function hold at SS as +0.8 ps from
+``scan_in[19]`` to ``u_merge.g_queue[2].u_queue.even_entry[262]_reg/SI``, the
+head of one of the top's own chains, where sign-off's top run (full-top-6)
+read +15.3 ps on the same path. Both sessions were read back with
+``report_checks -format full_clock_expanded`` on full-top-6's netlists and
+parasitics. The data path (121.7 ps from the port through two repeaters) and
+the capturing clock (567.3 ps) are the same in both. The difference is the
+register that ``at_mean_arrival`` takes as the port's reference::
+
+    sign-off, top alone   host_data[58]_reg/CLK                                   479.8 ps
+    flat                  u_merge.g_queue[3].u_queue.g_entry[10].odd_value[0]_reg/CLK  464.0 ps
+
+``at_mean_arrival`` picks the register whose mean of early and late arrival
+lies nearest the mean over all registers of the clock. In the flat design
+those include the partitions' registers and SRAMs, and the register it picked
+at SS is a gated merge-queue register whose early arrival lies 15.8 ps before
+that of the top's reference. The -min input delay of 0 therefore starts
+15.8 ps earlier in flat timing. At FF the flat reference is a partition
+register (``u_channel2/calendar_time[16]_reg/CLK``, 325.3 ps) that lies later
+than the top's, and the same path reads +37.8 ps flat against +17.4 ps at the
+top.
+
+The top's flow now times every ``core_clk`` -min input delay 20 ps smaller
+(``port_hold_margin`` in the top's settings), so that its hold repair leaves
+that room at the ports; sign-off and flat timing read the constraints as
+written. A trial of the tree stage on full-top-6's placement added 20 hold
+buffers (2,269 to 2,289), and the stage's own hold at SS rose from 9.0 to
+13.0 ps.
+
+Partition-input buffers kept
+----------------------------
+
+The same trial also set a ``dont_touch`` on the net from each partition-input
+buffer to its pin, which stops the timing repair from removing the buffer
+(the resizer never removes a buffer next to a dont_touch net) but lets it size
+the buffer. All 6 buffers of the tree stage stayed, and the repair made two
+of them BUFx6f (SLVT), where the committed flow had removed two of the six.
+The stage's own setup at SS, with the flow's 40 ps port margin, read -17.7 ps
+on ``scan_in[12]`` to partition 3's ``scan_in[0]``: the kept buffer sits at
+the end of a long wire (35.3 fF) that the placement estimate times at
+136.9 ps with the buffer. The routed run must show whether the later stages
+recover it (the route stage's repair may still buffer the wire ahead of it).
