@@ -21,7 +21,7 @@ from the second, and every fix listed is in the plan.
      - serious
      - Each merge queue holds a whole slot and its end token (32 entries and
        32 credits) and fills while the slot before it merges.
-     - ``+test=workload`` (sign-off runs full-channel-11 and full-top-6):
+     - ``+test=workload`` of the top's testbench (release run full-top-7):
        ``FIGURE descriptors_per_cycle`` of at least 1.86 (1.884), and at line
        rate every slot leaves the host port by 51.2 (n + 1) cycles after the
        first slot's last descriptor. Read slot by slot, from a slot's first
@@ -94,15 +94,15 @@ from the second, and every fix listed is in the plan.
        allowed only where the flat insertion stays within 600 ps in the
        farthest copy. The one-cycle loops need no offsets.
      - Flat clock insertion and skew check at each corner, on sign-off runs
-       full-top-6 and full-channel-11: 494.1 to 558.7 ps at SS, skew 64.7 ps,
-       passes at SS, TT and FF. No offset is used (doc/skew_schedule.rst).
+       full-top-7 and full-channel-12 (release 1.1): 492.4 to 563.3 ps at
+       SS, skew 70.9 ps, passes at SS, TT and FF. No offset is used (doc/skew_schedule.rst).
    * - R10
      - Group buses registered at the top would put four ``grp_clk`` domains
        among the four top chains.
      - minor
      - The group buses pass through buffers to the registered partition pins,
        so the top has only ``core_clk`` flops.
-     - Scan shift simulation of ``make signoff`` on top-route-v, through all
+     - Scan shift simulation of ``make signoff`` on top-route-w, through all
        20 chains, and the chain check of the floorplan check in CI
    * - R11
      - The 52% left the SRAMs out. Counted as OpenROAD and sign-off count it,
@@ -142,8 +142,8 @@ from the second, and every fix listed is in the plan.
      - The top takes the power of each partition from the partition's
        sign-off run, which is the default of the sign-off tool for a hardened
        block.
-     - IR check of the top in sign-off run full-top-6, which reads the
-       partitions' power from full-channel-11 (passes)
+     - IR check of the top in sign-off run full-top-7, which reads the
+       partitions' power from full-channel-12 (passes)
    * - S4
      - A base write can move the base under a descriptor that is being
        appended.

@@ -9,70 +9,72 @@ offset are given in the Bazaruto-CME plan, section Clock plan.
 The schedule is empty. Every level and the flat design meet setup at SS
 without an offset, and the three one-cycle loops must meet timing without
 them in any case. Late offsets have some room: in the flat design the
-latest ``core_clk`` sink arrives at 558.7 ps at SS, 41.3 ps inside the
+latest ``core_clk`` sink arrives at 563.3 ps at SS, 36.7 ps inside the
 600 ps limit, and the sinks of partition 3, the farthest copy, lie between
-518.2 and 558.7 ps. The figures below come from sign-off runs full-top-6
-(flow run top-route-v) and full-channel-11 (flow run channel-route-v) of
-commit e6e0602, the run that signed off both levels.
+519.4 and 561.3 ps. The figures below come from ``make skew-paths`` on
+sign-off runs full-top-7 (flow run top-route-w) and full-channel-12 (flow
+run channel-route-w) of commit 514c933, release 1.1.
 
 Known-risk paths
 ----------------
 
 Slack is setup slack at SS in function mode. Launch and capture are the
 clock arrivals at the path's two registers, the launch late and the capture
-early, so both include the 5% derate. Into start and out of end are the worst
-setup slacks of the stages before and after the path, which an offset would
-take from. Room is what a later clock at the end would have left of the
-600 ps limit.
+early, so both include the 5% derate. For the paths across the boundary of
+partition 3 both columns give the late arrivals. Into start and out of end
+are the worst setup slacks of the stages before and after the path, which an
+offset would take from. Room is what a later clock at the end would have
+left of the 600 ps limit.
 
 ================================ ========= ====== ======= ===============================
 Path                             Slack, ps Launch Capture Why no offset
 ================================ ========= ====== ======= ===============================
-Flat and top, worst register     +5.6      595.6  484.9   Inside the merge loop, which
-path: merge pick                                          closes without offsets, and
-(``u_merge.g_queue[3].u_queue``                           positive (+6.0 at the top
-``.odd_index[0]_reg`` to                                  alone). Into start +185.5,
-``second_first[12]_reg``)                                 out of end +358.9
-Drain loop (bank 2 SRAM of       +493.3    628.4  513.5   Positive by far. Stage before
-``u_channel0``, clock to its                              +287.9, after +133.8
+Flat and top, worst register     +7.8      597.3  474.9   Inside the merge loop, which
+path: merge head                                          closes without offsets, and
+(``u_merge.g_queue[2].u_queue``                           positive (+7.8 at the top
+``.odd_index[1]_reg`` to                                  alone). Into start +183.0,
+``head[45]_reg``)                                         out of end +405.3
+Drain loop (bank 2 SRAM of       +493.0    630.4  516.1   Positive by far. Stage before
+``u_channel0``, clock to its                              +295.8, after +136.3
 own address)
-Append to the bank address       +597.0    598.7  510.5   Positive by far
+Append to the bank address       +597.4    602.3  515.7   Positive by far
 (``append_bucket[6]_reg`` to
 the bank 1 SRAM address)
-Partition 3 to top, worst        +431.4    615.8  578.8   Positive, and the start has no
-(``cnt_full_reg`` to                                      room (-15.8 ps)
-``u_counters.event_pulse[14]``)
-Top to partition 3, worst        +511.1    619.7  616.7   As above (-19.7 ps)
-(``refuse_base[5]_reg`` to
-``seq_base_q[5]_reg``)
-Output FIFO SRAM address         +211.4    582.1  502.0   Positive, and its clock
-(``read_pointer[5]_reg``)                                 arrives at 609.7 ps late
-Partition 3 bank SRAM address    +440.2    606.4  514.1   Positive, no room (-28.4 ps)
+Partition 3 to top, worst        +469.5    614.4  621.8   Positive, and the end has no
+(``cnt_accept_reg`` to                                    room (-21.8 ps)
+``u_counters.accept[3]``)
+Top to partition 3, worst        +391.8    605.5  616.7   As above (-16.7 ps)
+(``refuse_base[6]_reg`` to
+``seq_base_q[6]_reg``)
+Output FIFO SRAM address         +223.7    571.5  493.3   Positive; its clock arrives
+(``write_pointer[5]_reg``)                                at 598.1 ps late (1.9 ps room)
+Partition 3 bank SRAM address    +443.1    607.5  524.6   Positive, no room (-38.6 ps)
 ================================ ========= ====== ======= ===============================
 
 The ``host_ready`` input paths, which were the worst of the flat design in
-release 1.0, are no longer among the ten worst: the top's flow now times
-its port budgets 40 ps tighter than sign-off (runs/closure_flat_ports.rst).
+release 1.0, are not among the ten worst: the top's flow times its port
+budgets 40 ps tighter than sign-off (runs/closure_flat_ports.rst).
 
-The worst register paths of the flat design are merge paths at the top,
-within 19 ps of each other. Hold at FF around the registers of these paths,
+The ten worst register paths of the flat design lie at the top, within
+10 ps of each other: eight merge paths and two from ``fifo_stop_reg`` into
+the status record (+10.4 and +12.3 ps). Hold at FF around the registers of these paths,
 in the same run, shows what an offset would cost. A later clock at the bank
-SRAMs, for example, would come out of the 5.4 ps of hold on their inputs,
-and a later clock at ``second_first[12]_reg`` out of the 26.6 ps of hold
-on the paths into it.
+SRAMs, for example, would come out of the 6.0 ps of hold on their inputs,
+and a later clock at ``head[45]_reg`` out of the 33.8 ps of hold on the
+paths into it.
 
 ===================================================== ============ ==============
 Sink                                                  Paths ending Paths starting
 ===================================================== ============ ==============
-``refuse_base[5]_reg``                                20.5         24.9
-``u_channel0/u_calendar.append_bucket[6]_reg``        16.9         23.1
-``u_channel0/u_calendar.g_bank[1].u_bank.u_sram``     7.4          248.5
-``u_channel0/u_calendar.g_bank[2].u_bank.u_sram``     5.4          256.1
-``u_channel3/cnt_full_reg``                           19.5         168.1
-``u_channel3/seq_base_q[5]_reg``                      13.4         15.8
-``u_counters.event_pulse[14]_reg``                    28.4         32.2
-``u_merge.g_queue[3].u_queue.odd_index[0]_reg``       60.8         18.7
-``u_merge.second_first[12]_reg``                      26.6         17.6
+``refuse_base[6]_reg``                                22.4         22.3
+``u_channel0/u_calendar.append_bucket[6]_reg``        17.3         22.7
+``u_channel0/u_calendar.g_bank[1].u_bank.u_sram``     6.0          247.4
+``u_channel0/u_calendar.g_bank[2].u_bank.u_sram``     7.8          255.6
+``u_channel3/cnt_accept_reg``                         13.8         17.4
+``u_channel3/seq_base_q[6]_reg``                      13.5         14.3
+``u_counters.accept[3]_reg``                          26.1         31.0
+``u_merge.g_queue[2].u_queue.head[45]_reg``           33.8         37.8
+``u_merge.g_queue[2].u_queue.odd_index[1]_reg``       25.6         15.4
 ===================================================== ============ ==============
 
 Slacks are in ps at FF, the worst hold of the paths that end at the sink and

@@ -178,5 +178,36 @@ of them BUFx6f (SLVT), where the committed flow had removed two of the six.
 The stage's own setup at SS, with the flow's 40 ps port margin, read -17.7 ps
 on ``scan_in[12]`` to partition 3's ``scan_in[0]``: the kept buffer sits at
 the end of a long wire (35.3 fF) that the placement estimate times at
-136.9 ps with the buffer. The routed run must show whether the later stages
-recover it (the route stage's repair may still buffer the wire ahead of it).
+136.9 ps with the buffer. The later stages recovered it: the route stage's
+repair read +0.1 ps on global routes, and the ECO +5.6 ps on extracted wires
+(both with the 40 ps port margin).
+
+Both changes were then run on the top alone, from the tree stage to the
+final database, on channel-route-v's partition and full-top-6's placement
+(run top-route-q, in a scratch checkout). Sign-off's slack check read it
+(setup +5.7 ps at SS, hold +5.1 ps at FF), and so did flat timing at SS and
+FF in function mode, with full-channel-11 for the partition. All 6 partition
+input buffers are in its final database, two of them sized up to BUFx6f.
+Flat setup at SS through each buffered pin, and flat hold at the chain head,
+with ``report_checks``-style queries (``find_timing_paths -through``) on the
+flat design:
+
+=================================== ============ ============ =====
+Flat figure at SS                   top-route-v  top-route-q  Limit
+=================================== ============ ============ =====
+Setup through u_channel2/scan_in[0] +61.8 ps     +48.2 ps     >= 0
+Setup through u_channel2/scan_in[1] +109.2 ps    +100.9 ps    >= 0
+Setup through u_channel2/scan_in[2] +76.2 ps     +72.3 ps     >= 0
+Setup through u_channel3/scan_in[0] +90.3 ps     +104.3 ps    >= 0
+Setup through u_channel3/scan_in[1] +59.7 ps     +95.2 ps     >= 0
+Setup through u_channel3/scan_in[2] +57.5 ps     +74.2 ps     >= 0
+Hold at the scan_in[19] chain head  +0.8 ps      +112.3 ps    >= 0
+Flat setup, function (worst)        +5.6 ps      +5.3 ps      >= 0
+Flat hold, function (worst)         +0.8 ps      +17.3 ps     >= 0
+Flat hold at FF, function (worst)   +4.7 ps      +5.0 ps      >= 0
+=================================== ============ ============ =====
+
+In top-route-v the tree stage had removed the buffer of partition 3's
+``scan_in[0]``, and its route stage inserted a new one at ``scan_in[1]``
+(buffers at 5 of the 6 pins). The shift mode was not read flat on
+top-route-q.

@@ -157,3 +157,39 @@ which sign-off's top run passes with +15.3 ps and flat timing with +0.8 ps.
 Why the two differ there was not analysed.
 The shift mode and the TT view were not timed on the views. The clock
 insertion table of doc/integration.rst was taken from this run.
+
+Release 1.1
+-----------
+
+``make handoff-check`` ran in the release checkout of 514c933 after its
+``make signoff`` and the two ``--release`` runs, on runs top-route-w and
+channel-route-w with sign-off runs full-top-7 and full-channel-12; no flow
+stage ran again. It ended with status 0, and every view was produced and read
+back::
+
+    HANDOFF_VIEWS PASS cme_channel
+    HANDOFF_VIEWS PASS cme_top
+    HANDOFF_SDC PASS build/handoff/cme_channel/cme_channel.func.sdc
+    HANDOFF_SDC PASS build/handoff/cme_channel/cme_channel.shift.sdc
+    HANDOFF_SDC PASS build/handoff/cme_top/cme_top.func.sdc
+    HANDOFF_SDC PASS build/handoff/cme_top/cme_top.shift.sdc
+    FLAT_TIMING PASS                                       (SS and FF)
+
+All 259 and 661 pins are labelled in the GDS, and the LEF and the netlist of
+the partition both have 257 signal pins.
+
+============== ================== ================== ===================
+Check          Views (Liberty,    Flat, both levels  Sign-off full-top-7
+               LEF, hand-off SDC) as netlists
+============== ================== ================== ===================
+Setup at SS    +7.8 ps            +7.8 ps            +7.8 ps
+Hold at SS     +16.3 ps           +17.7 ps           +16.3 ps
+Hold at FF     +5.1 ps            +4.6 ps            +5.1 ps
+============== ================== ================== ===================
+
+Flat hold at SS is now above what the views give, where it was 14.5 ps below
+in full-top-6 (the port reference of closure_flat_ports.rst). The shift mode
+and the TT view were not timed on the views. The clock insertion table of
+doc/integration.rst was taken from this run. The hand-off copy of the skew
+schedule is the one committed in 514c933, since ``make skew-paths`` ran after
+``make handoff``.

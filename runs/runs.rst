@@ -82,6 +82,9 @@ top-route-p2        top     global route n/a        n/a      n/a    5,811    n/a
 top-route-p3        top     final        +12.0      0        +5.2   0        0     8,067      closure_flat_ports.rst
 channel-route-v     channel final        +38.6      0        +5.0   0        0     4,928      signoff_run.rst
 top-route-v         top     final        +6.0       0        +5.4   0        0     8,044      signoff_run.rst
+top-route-q         top     final        +5.7       0        +5.1   0        0     8,050      closure_flat_ports.rst
+channel-route-w     channel final        +38.3      0        +3.9   0        0     4,927      release_1_1.rst
+top-route-w         top     final        +7.8       0        +5.1   0        0     8,069      release_1_1.rst
 =================== ======= ============ ========== ======== ====== ======== ===== ========== ===============================
 
 From the clock tree on, hold is the worst of SS and FF. Run
@@ -151,3 +154,13 @@ full-channel-11 and full-top-6: SIGNOFF PASS at both levels, and every own
 check passed (signoff_run.rst, third start). The top's WNS column in runs
 p3 and v is the flow's own, with the top's -max port delays read 40 ps
 larger than sign-off reads them.
+
+Run top-route-q took the top alone from its tree stage to its final
+database, in a scratch checkout, on channel-route-v's partition and
+top-route-v's placement, with the protected partition-input buffers and the
+20 ps hold margin on ``core_clk`` inputs; only sign-off's parasitics and slack
+checks and flat function timing read it (closure_flat_ports.rst). Runs
+channel-route-w and top-route-w are release 1.1, the ``make signoff`` run of
+514c933 from a clean clone, with sign-off runs full-channel-12 and full-top-7
+and the release runs release-channel-1.1 and release-top-1.1
+(release_1_1.rst). Their slacks are sign-off's.
