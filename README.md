@@ -44,7 +44,8 @@ at commit `c8e22ff` (doc/plan.rst, section RTL freeze). Release 1.0
 
 All figures below come from the release run of `514c933` unless the row
 names another. The commits after it change only records and documents. CI
-passed from a fresh clone with an empty HOME on `514c933` (539 s).
+passed from a fresh clone with an empty HOME on `514c933` (539 s) and on
+`ead474c` (499 s), the commit of the release records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
