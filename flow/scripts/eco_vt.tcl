@@ -7,6 +7,16 @@
 # the SPEF that a session of its own extracted from it, and writes
 # eco_vt.odb; reports/eco_vt.txt lists every swap. A level's settings may set
 # eco_vt_margin (ps of setup slack to reach, 3 by default).
+#
+# Hold is then raised the other way where it is thin: on each path under
+# eco_vt_hold_margin (5 ps by default) of hold slack, the cells from its
+# start, the launching register first, take the next slower Vt (SL to L, L
+# to R) one at a time until the path reaches the margin, and a swap that
+# lowers the worst setup slack, or takes the worst hold below zero, is
+# undone. Paths that end at a port are left to the ECO and listed. The ECO's hold repair times the nets that it
+# routes again on estimated wires, and the partition's register file write
+# data held by 0.5 ps at FF on the routed ones (channel-850-c); a register
+# of L taken to R held it by 11.3 ps, with setup unchanged.
 source $::env(LEVEL_CONFIG)
 source flow/scripts/load.tcl
 source flow/scripts/corners.tcl
@@ -61,11 +71,87 @@ for {set round 1} {$round <= 20} {incr round} {
     incr swaps
   }
 }
+puts $report [format "after %d setup swaps: setup %.1f ps, hold %.1f ps" $swaps [worst_slack -max] [worst_slack -min]]
+
+# HOLD
+proc slower_vt {ref} {
+  if {[regexp {^(ICG|DLL|DHL)} $ref]} {
+    return ""
+  }
+  if {[regexp {^(.*_ASAP7_75t_)SL$} $ref -> base]} {
+    return ${base}L
+  }
+  if {[regexp {^(.*_ASAP7_75t_)L$} $ref -> base]} {
+    return ${base}R
+  }
+  return ""
+}
+set hold_margin [expr {[info exists eco_vt_hold_margin] ? $eco_vt_hold_margin : 5}]
+set hold_swaps 0
+set undone 0
+set tried {}
+set port_ends {}
+for {set round 1} {$round <= 5} {incr round} {
+  set ends [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+    -sort_by_slack -slack_max $hold_margin]
+  set paths {}
+  foreach end $ends {
+    set cells {}
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port] || [sta::is_clock $pin]} continue
+      if {[get_property $pin direction] ne "output"} continue
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if {$name ni $cells} {
+        lappend cells $name
+      }
+    }
+    set endpoint [get_property $end endpoint]
+    if {[$endpoint is_top_level_port]} {
+      dict set port_ends [get_full_name $endpoint] 1
+      continue
+    }
+    lappend paths [list [get_full_name $endpoint] $cells]
+  }
+  set round_swaps 0
+  foreach path $paths {
+    lassign $path endpoint cells
+    foreach name $cells {
+      if {[get_property [get_pins $endpoint] slack_min] >= $hold_margin} break
+      if {[dict exists $tried $name]} continue
+      dict set tried $name 1
+      set cell [get_cells $name]
+      set old [get_property $cell ref_name]
+      set target [slower_vt $old]
+      if {$target eq ""} continue
+      set lib_cell [lindex [get_lib_cells */$target] 0]
+      if {$lib_cell eq ""} continue
+      set setup_before [worst_slack -max]
+      set hold_before [worst_slack -min]
+      replace_cell $cell $lib_cell
+      set setup_after [worst_slack -max]
+      if {$setup_after < $setup_before - 0.01 || [worst_slack -min] < min($hold_before, 0)} {
+        replace_cell $cell [lindex [get_lib_cells */$old] 0]
+        puts $report [format "hold round %d: %s %s -> %s undone (setup %.1f -> %.1f ps)" $round $name $old $target $setup_before $setup_after]
+        incr undone
+        continue
+      }
+      puts $report [format "hold round %d: %s %s -> %s for %s (setup %.1f -> %.1f ps)" $round $name $old $target $endpoint $setup_before $setup_after]
+      incr hold_swaps
+      incr round_swaps
+    }
+  }
+  if {!$round_swaps} break
+}
+foreach port [dict keys $port_ends] {
+  puts $report "hold: $port ends a path under $hold_margin ps at a port, left to the ECO"
+}
 set setup [worst_slack -max]
 set hold [worst_slack -min]
-puts $report [format "after %d swaps: setup %.1f ps, hold %.1f ps" $swaps $setup $hold]
+puts $report [format "after %d setup swaps and %d hold swaps (%d undone): setup %.1f ps, hold %.1f ps" \
+  $swaps $hold_swaps $undone $setup $hold]
 close $report
-puts [format "eco vt: %d swaps, setup %.1f ps, hold %.1f ps" $swaps $setup $hold]
+puts [format "eco vt: %d setup swaps, %d hold swaps, setup %.1f ps, hold %.1f ps" $swaps $hold_swaps $setup $hold]
 if {$hold < 0} {
   error "the Vt swaps left hold at [format %.1f $hold] ps"
 }
