@@ -39,11 +39,18 @@ Sinks                                       Path served              Offset Setu
                                                                             (channel-850-c); the   +29.4 and +5.0 ps before clock buffers and made
                                                                             partition's worst                               +32.8 ps
                                                                             +18.2 ps
+``merge_data*_reg``                         Top, merge output: the   +45    -46.8 ps before        not yet measured         not yet measured
+                                            merge queues to                 (release 1.1's top at
+                                            ``merge_data``                  1.176 ns)
+``u_counters.count[16]*_reg``               Top, orphan counter:     +35    -30.8 ps before        not yet measured         not yet measured
+                                            ``orphan_payload`` to           (release 1.1's top at
+                                            ``count[16]``                   1.176 ns)
 =========================================== ======================== ====== ====================== ======================== ========================
 
 In the flat design of top-850-c the offset sinks of all four copies, 4,096
 of them, are the only sinks behind offset buffers, and ``core_clk`` reaches
 every sink within 468.9 to 551.6 ps at SS, 68.6 ps of skew with the offset
-taken out (runs/grade_850.rst, section Runs). The top lists no offset yet:
-its merge output and counters, which the estimate shows within reach, are
-the next rows (Bazaruto-CME plan, section Speed grade 850 MHz).
+taken out (runs/grade_850.rst, section Runs). That run had no top offset.
+The top's two rows serve the merge output and the orphan counter, which the
+estimate shows within reach (Bazaruto-CME plan, section Speed grade 850
+MHz); their figures come from the grade's release run.
