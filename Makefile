@@ -327,8 +327,9 @@ signoff-top: $(SIGNOFF_DIR)/$(TOP_SIGNOFF).status
 
 # OWN CHECKS
 # Flat timing and clock trees through both levels, hold-buffer area, SLVT
-# share, utilization, channel widths and the summed IR drop, on the sign-off
-# runs' netlists, parasitics and reports.
+# share, utilization, channel widths, the summed IR drop and the hold into the
+# skew schedule's offset sinks, on the sign-off runs' netlists, parasitics and
+# reports.
 CHECK = flow/checks/run_check.sh
 # The own checks read the grade's sign-off runs and skew schedule.
 OWN_CHECK_ENV = SIGNOFF_TOP=$(SIGNOFF_DIR)/$(TOP_SIGNOFF) SIGNOFF_CHANNEL=$(SIGNOFF_DIR)/$(CHANNEL_SIGNOFF) \
@@ -346,6 +347,7 @@ own-checks: $(SIGNOFF_DIR)/$(CHANNEL_SIGNOFF).status $(SIGNOFF_DIR)/$(TOP_SIGNOF
 	done; \
 	$(CHECK) IR_SUM 60 python3 flow/checks/ir_sum.py --channel $(SIGNOFF_DIR)/$(CHANNEL_SIGNOFF)/report.json \
 	  --top $(SIGNOFF_DIR)/$(TOP_SIGNOFF)/report.json || status=1; \
+	$(MAKE) --no-print-directory offset-hold OFFSET_HOLD_DIR=$(SIGNOFF_DIR)/offset_hold || status=1; \
 	exit $$status
 
 # SCAN SHIFT SIMULATION

@@ -37,3 +37,19 @@ grade-estimate:
 	  tail -n 1 $(ESTIMATE_DIR)/$${level}_$${mode}_$$corner.log | grep -q '^GRADE_ESTIMATE DONE' || status=1; \
 	done; done; done; \
 	exit $$status
+
+# HOLD COST OF THE OFFSETS
+# The worst hold into each listed offset's sinks, at its level, in both modes
+# at SS and FF, on the grade's sign-off runs as they are (design review G5).
+OFFSET_HOLD_DIR ?= $(BUILD)/offset_hold
+.PHONY: offset-hold
+offset-hold:
+	@mkdir -p $(OFFSET_HOLD_DIR)
+	@status=0; \
+	for level in cme_channel cme_top; do for mode in func shift; do for corner in SS FF; do \
+	  LEVEL=$$level MODE=$$mode CORNER=$$corner CHANNEL_VIEW_DIR=$(CHANNEL)/final $(OWN_CHECK_ENV) \
+	    $(CHECK) OFFSET_HOLD 1800 sta -no_init -no_splash -exit flow/checks/offset_hold.tcl \
+	    > $(OFFSET_HOLD_DIR)/$${level}_$${mode}_$$corner.log || status=1; \
+	  grep -E "^OFFSET_(ROW|HOLD)|rows timed" $(OFFSET_HOLD_DIR)/$${level}_$${mode}_$$corner.log; \
+	done; done; done; \
+	exit $$status
