@@ -792,14 +792,15 @@ Top: merge loop (heads, pick,   94, -65.5 ps   Loop path at 1.25 ns +7.8 ps  No 
 pop; ``odd_index`` and                         and 74 ps less now            and sizing by the repair at the
 ``third_pointer`` to ``head``,                                               grade: setup >= 0 with the
 ``beats``)                                                                   flow's 5 ps margin
-Top: merge output (queue to     16, -46.8 ps   ``merge_data`` clocked 176 ps Sizing by the repair in the
-``merge_data``)                                before the queue registers    first run; a late offset at
-                                               (470.9 against 646.9 ps)      ``merge_data`` is the next
-                                                                             step if the repair leaves a
-                                                                             miss
-Top: counters                   8, -30.8 ps    ``count`` registers clocked   As for the merge output
-(``orphan_payload`` to                         98 ps before the launch
-``count``)
+Top: merge output (queue to     16, -46.8 ps   ``merge_data`` clocked 176 ps Late offset of +45 ps at the
+``merge_data``)                                before the queue registers    114 ``merge_data`` registers;
+                                               (470.9 against 646.9 ps)      the paths out of them keep
+                                                                             712.8 ps. Then sizing:
+                                                                             setup >= 0
+Top: orphan counter             8, -30.8 ps    ``count[16]`` clocked 98 ps   Late offset of +35 ps at the
+(``orphan_payload`` to                         before the launch             32 ``count[16]`` registers;
+``count[16]``)                                                               the paths out keep 854.5 ps.
+                                                                             Then sizing: setup >= 0
 Top: sequencer                  2, -22.9 ps    Logic depth                   Sizing
 (``write_pending`` to ``base``)
 Port in: ``host_ready``         17, -25.1 ps   0.5 ns outside leaves 536 ps  No offset (port registers).
@@ -816,5 +817,13 @@ placement, and left the top's classes to the repair at the grade, to see how
 far sizing and Vt swap reach before any top offset is chosen. The merge loop
 came out 0.96 ps short after the ECO's sizing; a Vt-swap stage on the routed
 database (R to L to SL on the paths under 3 ps, same footprints and pins, so
-nothing moves or is routed again) closes it, as the loop rule allows. Their results
+nothing moves or is routed again) closes it, as the loop rule allows. The
+merge output and the orphan counter then took their late offsets, as the
+order of fixes asks, ahead of the sizing that had met them. Their results
 are in runs/grade_850.rst, section Runs.
+
+The same stage raises thin hold the other way: on a path under 5 ps of hold
+slack on the routed wires, the next slower Vt of its cells, the launching
+register first, as long as the worst setup does not fall. The partition's
+register file write data, which the ECO's hold repair meets only on the
+estimated wires of nets that it routes again, is held so.

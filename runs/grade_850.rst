@@ -259,10 +259,70 @@ sign-off timed the result (run top-850-c-vt):
   SS and +0.5 ps at FF; shift hold at FF +0.5 ps. The clock tree is the one
   that top-850-c's clock check passed, since no clock cell changed.
 
-Where the grade stands
-----------------------
+Hold by a slower Vt on routed wires
+-----------------------------------
 
-Both levels and the flat design meet setup and hold at 1.176 ns in sign-off's
+The partition's thinnest hold, the register file write data (+0.5 ps at FF),
+rests on the ECO's estimate of wires that it then routes again (below,
+section Where the grade stood before release 1.2). The Vt-swap stage now
+also raises hold where it is under 5 ps on the extracted wires of the ECO's
+output: the next slower Vt of each cell on the path, the launching register
+first, one at a time, as long as the worst setup does not fall. The kit
+draws a cell's three Vt flavours with one footprint and one set of pins, so
+nothing moves or is routed again. On channel-850-c's ECO database, by hand
+with the committed stage (flow/scripts/eco_vt.tcl at 729a51a):
+
+* one swap, ``u_slot_buffer.u_regfile.write_data[28]_reg`` from
+  SDFHx1 L to R: the path went from +0.53 to +11.3 ps at FF, the worst
+  hold of the partition from +0.5 to +7.8 ps, and the worst setup stayed
+  at +18.2 ps;
+* on top-850-c's ECO database the same stage made the 15 setup swaps of
+  top-850-c-vt again (setup -1.0 to +6.0 ps) and no hold swap, since the
+  top's worst hold was +6.0 ps.
+
+Top offsets (top-850-d)
+-----------------------
+
+The plan gives the merge output and the orphan counter late offsets ahead
+of any SLVT. The flow's offset step made them at the top: +51.3 ps at the
+114 ``merge_data`` registers for the listed +45 ps, and +45.5 ps at the 32
+``count[16]`` registers for +35 ps, with 108 buffers (the step adds one
+buffer to each of the sinks' leaves a round, so it overshoots by up to a
+buffer's delay). Run top-850-d took top-850-c's placement and partition
+views (channel-850-c), and ran the tree, the shift hold step, the route and
+the ECO of commit 9575cbf. Against top-850-c, which differs only by the two
+offsets:
+
+=================================== ==================== ====================
+Flow report, function mode          top-850-c            top-850-d
+=================================== ==================== ====================
+After the tree's repair             setup +8.2 ps, hold  setup +8.2 ps, hold
+                                    +8.0 ps at FF, 2,236 +8.0 ps at FF, 2,204
+                                    hold buffers (2.84%) hold buffers (2.79%)
+Global routes, before repair        -89.5 ps, TNS        -97.1 ps, TNS
+                                    -1,970.0 ps          -1,737.8 ps
+Global routes, after repair         +4.3 ps, hold +5.2   +8.5 ps, hold +5.7
+                                    ps                   ps
+Extracted routed wires (the ECO's   -50.3 ps, TNS -296.1 -14.4 ps, TNS -38.3
+start)                              ps, hold -2.5 ps     ps, hold +2.6 ps
+After the ECO, on its own           -1.0 ps, hold +6.0   +6.0 ps, hold +5.2
+extraction (the Vt-swap stage's     ps                   ps, 2,269 hold
+start)                                                   buffers (2.86%)
+Vt-swap stage                       by hand: 15 setup    no swap
+                                    swaps, +6.0 ps       
+=================================== ==================== ====================
+
+The offsets took no hold buffers in the tree's repair (32 fewer), and the
+ECO's sizing met the merge loop, the one class that takes no offset, with
+6 ps to spare, so the top needed no Vt swap on the routed database.
+top-850-d was stopped after the Vt-swap stage, since release 1.2 builds the
+same flow from its own clone.
+
+Where the grade stood before release 1.2
+----------------------------------------
+
+Before release 1.2 (commit 5c21fcd), both levels and the flat design met
+setup and hold at 1.176 ns in sign-off's
 timing and the own flat check, the partition with the listed +35 ps offset
 and the top with the Vt swaps of the new stage (top-850-c-vt, a trial by
 hand, not a whole run of the committed flow). Still open, in order:
