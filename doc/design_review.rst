@@ -196,7 +196,10 @@ passed yet, it says so.
        Vt swaps of the new stage on the routed database (top-850-c-vt, a
        trial by hand): sign-off setup +6.0 ps, flat setup +5.7 ps
        (runs/grade_850.rst, sections Runs and Vt swap on the routed
-       database). Not yet from a whole run of the committed flow.
+       database). With the top's two offsets, which serve the merge output
+       and the orphan counter and no loop, the ECO's sizing met the loop at
+       +6.0 ps in the flow's report with no Vt swap (top-850-d). Not yet
+       from a whole run of the committed flow through sign-off.
    * - G3
      - The latest flat sink arrives at 563.3 ps, so an early offset made by
        delaying the rest of the tree reaches 36.7 ps, and a late one in
@@ -232,10 +235,16 @@ passed yet, it says so.
      - A late offset's cost is the worst hold at SS and FF in both modes on
        the paths into its sinks, an early one's on the paths out of them,
        with the hold buffers it took and the level's hold-buffer share.
-     - The grade's skew schedule row for the partition's ``free_map``
-       offset (hold into its sinks +34.8 ps at SS and +10.3 ps at FF in both
-       modes, 2,275 hold buffers, 3.85%, channel-850-c). The own hold-buffer
-       check has not yet run on a whole run of the grade.
+     - The own check ``make offset-hold`` (flow/checks/offset_hold.tcl,
+       among the own checks of ``make signoff``) times the worst hold into
+       each schedule row's sinks at its level, in both modes at SS and FF,
+       and fails on a row that matches nothing (seen once with a misspelt
+       sink). On channel-850-c the ``free_map`` row holds by +34.8 ps at SS
+       and +10.3 ps at FF in both modes (2,275 hold buffers, 3.85%); on
+       release 1.1's databases at 1.176 ns the same sinks held by +29.4 and
+       +5.0 ps, and the top's ``merge_data`` and ``count[16]`` sinks, before
+       their offsets, by +12.3 and +17.1 ps at FF. The top's rows and the
+       hold-buffer shares await a whole run of the grade through sign-off.
    * - G6
      - The ``set_max_delay`` of 1,250 ps on the crossings and resets is a
        fixed number, so at 850 MHz it stays 74 ps longer than a core period.

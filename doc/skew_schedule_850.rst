@@ -39,12 +39,18 @@ Sinks                                       Path served              Offset Setu
                                                                             (channel-850-c); the   +29.4 and +5.0 ps before clock buffers and made
                                                                             partition's worst                               +32.8 ps
                                                                             +18.2 ps
-``merge_data*_reg``                         Top, merge output: the   +45    -46.8 ps before        not yet measured         not yet measured
-                                            merge queues to                 (release 1.1's top at
-                                            ``merge_data``                  1.176 ns)
-``u_counters.count[16]*_reg``               Top, orphan counter:     +35    -30.8 ps before        not yet measured         not yet measured
-                                            ``orphan_payload`` to           (release 1.1's top at
-                                            ``count[16]``                   1.176 ns)
+``merge_data*_reg``                         Top, merge output: the   +45    -46.8 ps before        Before: +37.4 ps at SS   not yet measured on a
+                                            merge queues to                 (release 1.1's top at  and +12.3 ps at FF, both whole run; the tree's
+                                            ``merge_data``                  1.176 ns); after: not  modes (release 1.1's top repair took 2,204
+                                                                            yet measured on a      at 1.176 ns); after: not (2.79%) with the
+                                                                            whole run              yet measured             offsets and 2,236
+                                                                                                                            without (top-850-d,
+                                                                                                                            top-850-c)
+``u_counters.count[16]*_reg``               Top, orphan counter:     +35    -30.8 ps before        Before: +44.6 ps at SS   as above
+                                            ``orphan_payload`` to           (release 1.1's top at  and +17.1 ps at FF, both
+                                            ``count[16]``                   1.176 ns); after: not  modes; after: not yet
+                                                                            yet measured on a      measured
+                                                                            whole run
 =========================================== ======================== ====== ====================== ======================== ========================
 
 In the flat design of top-850-c the offset sinks of all four copies, 4,096

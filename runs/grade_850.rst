@@ -321,6 +321,10 @@ same flow from its own clone.
 Where the grade stood before release 1.2
 ----------------------------------------
 
+This section is the state at commit 5c21fcd. Items 1 and 2 were closed
+since (above, sections Hold by a slower Vt on routed wires and Top offsets),
+and item 3 is release 1.2 (release_1_2.rst).
+
 Before release 1.2 (commit 5c21fcd), both levels and the flat design met
 setup and hold at 1.176 ns in sign-off's
 timing and the own flat check, the partition with the listed +35 ps offset

@@ -96,6 +96,11 @@ channel-850-b       channel final        +18.2      0        +0.4   0        0  
 channel-850-c       channel final        +18.2      0        +0.5   0        0     4,954      grade_850.rst
 top-850-c           top     final        -1.0       -1.0     +6.0   0        0     8,069      grade_850.rst
 top-850-c-vt        top     Vt swap      +6.0       0        +6.0   0        0     8,069      grade_850.rst
+top-850-d           top     Vt swap      +6.0       0        +5.2   0        n/a   not kept   grade_850.rst
+channel-1.2-850     channel final        +18.2      0        +7.8   0        0     4,954      release_1_2.rst
+channel-1.2-800     channel final        +38.6      0        +4.8   0        0     4,928      release_1_2.rst
+top-1.2-850-a       top     ECO          -64.7      -271.3   -0.1   0        n/a   not kept   release_1_2.rst
+top-1.2-800-a       top     final        +5.3       0        +5.1   0        0     8,058      release_1_2.rst
 =================== ======= ============ ========== ======== ====== ======== ===== ========== ===============================
 
 From the clock tree on, hold is the worst of SS and FF. The runs from
@@ -105,7 +110,12 @@ channel-rep-a on are of the repeatability study and the 850 MHz grade
 the others), and the 850 runs time at 1.176 ns. top-850-a and top-850-b
 stopped in the ECO and give their global-route figures; channel-850-b and -c
 and top-850-c give sign-off's setup and hold (top-850-c: -0.96 ps), and
-top-850-c-vt is top-850-c's ECO database through the Vt-swap stage, by hand. Run
+top-850-c-vt is top-850-c's ECO database through the Vt-swap stage, by hand.
+top-850-d is top-850-c's placement with the top's two offsets, through the
+Vt-swap stage, and gives the flow's report after it. The 1.2 runs are
+release 1.2's first make signoff (release_1_2.rst): the partitions and
+top-1.2-800-a give sign-off's figures; top-1.2-850-a stopped in the ECO's
+routes and gives the extracted routed wires at the ECO's start. Run
 channel-route-b16a gives setup and hold on the global routes and the markers
 left by the detailed router, and kept no database. Run channel-place-b16b
 placed the partition again with one row between the stacked banks, and run

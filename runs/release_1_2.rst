@@ -1,0 +1,84 @@
+Release 1.2
+===========
+
+Release 1.2 is to sign off both speed grades, 800 MHz (``cme_channel``,
+``cme_top``) and 850 MHz (``cme_channel_850``, ``cme_top_850``), from one
+commit (Bazaruto-CME plan, section Speed grade 850 MHz). This record holds
+the runs made towards it.
+
+First make signoff (26c7418)
+----------------------------
+
+A clean clone of ``26c7418``, beside the checkout that holds the locked
+limits, with an empty ``build/`` (a link to an empty cache folder), ran both
+grades side by side from 09:22::
+
+    make -k -j3 signoff GRADE=850 SIGNOFF_FLAGS=--record NUM_THREADS=4 SIGNOFF_JOBS=6
+    make -k -j3 signoff SIGNOFF_FLAGS=--record NUM_THREADS=4 SIGNOFF_JOBS=6
+
+Partitions (runs channel-1.2-850 and channel-1.2-800, sign-off runs in
+``build/850/signoff/cme_channel_850`` and ``build/signoff/cme_channel``):
+
+=================================== ======================= ======================= ==========
+Figure (sign-off)                   cme_channel_850         cme_channel             Limit
+=================================== ======================= ======================= ==========
+Verdict                             SIGNOFF FAIL: 27 pass;  SIGNOFF PASS, 28 pass   PASS
+                                    ``record`` fails, since
+                                    the pending row is no
+                                    longer needed; coverage
+                                    open (the bench race)
+Setup at SS                         +18.2 ps                +38.6 ps                >= 0
+Hold at FF, function / shift        +7.8 / +7.8 ps          +5.0 / +4.8 ps          >= 0
+Cells after routing                 32,611                  32,297
+Cell area                           4,954.4 um2             4,927.5 um2
+Clock slew at TT                    48.6 ps                 54.0 ps                 60 ps
+IR drop                             0.826%                  0.784%                  1%
+Mutants, all / control              90% / 95%               90% / 100%              85% / 70%
+Power at TT over the own workload   27.72 mW                26.25 mW                report
+=================================== ======================= ======================= ==========
+
+The 850 MHz partition is channel-850-c's database again (same setup, 32,611
+cells) with one more step: the Vt-swap stage took the register file's
+``write_data[28]`` register from L to R, and the worst hold at FF went from
++0.5 to +7.8 ps with setup unchanged. The 800 MHz partition has
+channel-route-v's figures (+38.56 ps, 32,297 cells), as the repeatability
+study predicts for a clone of this path; its Vt-swap stage made one hold
+swap (``tail_row[2]`` in bank 1, for a ``free_map`` scan input at 4.98 ps)
+and the worst hold stayed at +5.0 ps in function mode (+4.8 ps in shift
+mode, which the stage does not time).
+
+The tops did not finish cleanly:
+
+* ``cme_top_850`` (run top-1.2-850-a): the extracted routed wires read
+  -64.7 ps at the ECO's start (the merge loop, ``second[48]``), and the ECO's
+  sizing met it on its own estimate (+6.1 ps, 14 cells resized, 3 hold
+  buffers). Its route of the 44 changed nets then stopped once on a pin
+  without access (DRT-1231) and ended with 121 markers; the route of the
+  named nets and their neighbours (1,865 nets) left 419, and the third route
+  (4,205 nets) stopped on a third DRT-1231, which the ECO counted together
+  with its routes and gave up on. The top's flow stopped there.
+* ``cme_top`` (run top-1.2-800-a): the ECO met setup and hold (+5.3 and
+  +5.1 ps after its shift pass). Three routes of the named nets and their
+  neighbours (286 nets each) kept 10 markers in the function pass, shorts
+  and spacing on M2 and M3 near hold buffers of the west edge; the shift
+  pass, which changed no cell, routed once more in a session of its own and
+  ended with none. Sign-off (``build/signoff/cme_top``): SIGNOFF PASS, 29
+  checks passing, setup +5.3 ps, hold +5.1 ps at FF in both modes, 51,316
+  cells, no router violation, power 131.5 mW, IR drop 1.080%. Its own checks
+  were stopped when the second run began, since that run writes the same
+  sign-off folders.
+
+The ECO's routes were changed at 63a8fb9: after a route with violations,
+every signal net is routed again from its guides, and the DRT-1231
+restarts are counted apart from the routes. The 800 MHz top had not needed
+it, as its shift pass showed only after the change was made.
+
+Second make signoff (63a8fb9)
+-----------------------------
+
+The same clone was brought to ``63a8fb9``, which changes only
+flow/scripts/eco.tcl and the records against 26c7418, and ``make signoff``
+ran again for each grade with the same command. The stamps reran the ECO
+of both levels: the partitions' ECO databases came out byte for byte equal
+to those of the first run (sha256), so nothing after them in the partitions
+ran again, and the tops' ECOs ran on the first run's routed databases.

@@ -17,42 +17,49 @@ the south edge and the top's logic in the strip above them.
 
 ## Status
 
+**Release 1.2 (both grades from one commit): not made yet.** A clean clone
+of `26c7418`, beside the locked limits and with an empty `build/`, ran
+`make signoff` of both grades side by side (runs/release_1_2.rst). Its
+partitions signed off as below; its 850 MHz top stopped in the ECO's routes
+(a router stop, DRT-1231, counted against the routes) and its 800 MHz top
+signed off (SIGNOFF PASS, 29 checks). The ECO's routes were changed at
+`63a8fb9` (after a route with violations, every signal net is routed again
+from its guides), and the same clone is running `make signoff` of both
+grades again on that commit; the partitions' ECO databases came out byte
+for byte equal, so only the tops' ECOs and what follows them run again.
+`signoff run --release`, the hand-off views and the run record against
+release 1.1 have not been made for release 1.2.
+
 **Speed grade 850 MHz: open.** The grade (`core_clk` at 1.176 ns, sign-off
-configurations `cme_channel_850` and `cme_top_850`, `make GRADE=850`) is set
-up and its first runs are in runs/grade_850.rst. The figures below come
-from commit `e807aa9` (the top's ECO stage from `81dc308`; the Vt-swap stage
-of `e22f562` run by hand on that top, run `top-850-c-vt`), on one machine,
-not from a release and not from one whole run of the committed flow:
+configurations `cme_channel_850` and `cme_top_850`, `make GRADE=850`) cannot
+give SIGNOFF PASS while the locked testbench is as it is: its coverage build
+meets a race at 1.176 ns (`cme_channel_850:coverage` in signoff/pending).
+Best figures so far, each from the run named:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, partition | slack >= 0 | +18.2 ps (sign-off) | `channel-850-c` |
-| Hold at FF, partition | slack >= 0 | +0.5 ps (sign-off; under the 0.9 ps that may move between checkouts) | `channel-850-c` |
-| Setup at SS, top | slack >= 0 | -0.96 ps, 1 of 22,643 endpoints, the merge loop (sign-off); +6.0 ps after 15 Vt swaps on the routed database (sign-off) | `top-850-c`, `top-850-c-vt` |
-| Hold at FF, top | slack >= 0 | +6.0 ps (sign-off) | `top-850-c` |
-| Flat timing (own check) | slack >= 0 | function setup at SS +5.7 ps (-1.4 ps before the Vt swaps), hold +19.4 ps at SS and +0.5 ps at FF; shift hold +0.5 ps at FF (+21.9 ps at SS in top-850-c) | `top-850-c-vt`, `top-850-c` |
+| Partition sign-off (whole `make signoff`, not a release) | SIGNOFF PASS | FAIL: 27 checks pass; `coverage` open (the bench race) and `record` (no row of the grade in the committed record yet), both in signoff/pending | `channel-1.2-850` (commit `26c7418`) |
+| Setup at SS, partition | slack >= 0 | +18.2 ps (sign-off) | `channel-1.2-850` |
+| Hold at FF, partition, function and shift | slack >= 0 | +7.8 ps (sign-off; +0.5 ps before the Vt-swap stage raised the register file write data) | `channel-1.2-850` |
+| Setup at SS, top | slack >= 0 | +6.0 ps (sign-off, after 15 Vt swaps by hand, no top offset); +6.0 ps in the flow's report after the ECO with the two top offsets and no Vt swap | `top-850-c-vt`; `top-850-d` |
+| Hold at FF, top | slack >= 0 | +6.0 ps (sign-off); +5.2 ps in the flow's report with the offsets | `top-850-c-vt`; `top-850-d` |
+| Flat timing (own check) | slack >= 0 | function setup at SS +5.7 ps, hold +19.4 ps at SS and +0.5 ps at FF (the partition's register file write data, now +7.8 ps in the partition) | `top-850-c-vt` |
 | core_clk insertion and skew, flat (own check) | 600 ps, 100 ps apart from listed offsets | SS 468.9 to 551.6 ps, skew 68.6 ps with the listed +35 ps offset taken out; passes at SS, TT and FF | `top-850-c` |
-| Scheduled offsets | listed, within reach | +35 ps at the partition's 1,024 `free_map` registers (doc/skew_schedule_850.rst) | `channel-850-c` |
-| Partition sign-off (whole run, not a release) | SIGNOFF PASS | FAIL: 27 checks pass; `coverage` (a race of the locked bench at 1.176 ns) and `record` (no row yet) fail, both listed in signoff/pending | `channel-850-c` |
+| Scheduled offsets | listed, within reach | +35 ps at the partition's 1,024 `free_map` registers; at the top +45 ps at the 114 `merge_data` registers and +35 ps at the 32 `count[16]` registers (doc/skew_schedule_850.rst) | `channel-1.2-850`, `top-850-d` |
+| Hold into offset sinks (own check) | slack >= 0 | `free_map`: +34.8 ps at SS, +10.3 ps at FF, both modes | `channel-850-c` |
 | Throughput | >= 1.86 | 1.884 (top's workload run at 1.25 ns, as the plan sets for the grade) | bench of `cme_top_850` |
-| Power at TT, partition | report | 27.72 mW over its own workload at 1.176 ns (26.25 mW at 800 MHz) | `channel-850-c` |
+| Power at TT, partition | report | 27.72 mW over its own workload at 1.176 ns (26.25 mW at 800 MHz), of which leakage 0.67 mW | `channel-1.2-850` |
 | SLVT cells | <= 25% | partition 0.5%, top 1.2% (flow reports) | `channel-850-c`, `top-850-c` |
 
-Not run at the grade yet: the top's whole sign-off run, `--release` on
-either configuration, the hand-off views and the scan shift simulation.
 Closed for the grade: the repeatability study, the estimate on release 1.1's
 databases, the plan by class, the offset step and the clock check that takes
-exactly the listed offsets (and fails on an unlisted one), the scan ports
-over their partitions, and design review rows G1 to G6 (doc/design_review.rst).
-Closed in trial form: the merge loop by the new Vt-swap stage on the routed
-database (flow/scripts/eco_vt.tcl, run by hand once). Open, in order: hold
-margin at the partition's register file inputs (+0.5 ps; the ECO's hold
-repair meets it on estimated wires of nets that it then routes again), late offsets for
-the top's merge output and counters ahead of their sizing, whole runs of both
-grades from one clone of one commit, `--release` on all four configurations,
-the hand-off views and release 1.2. The coverage check at the grade fails on
-a race of the locked testbench (signoff/pending), so the grade cannot reach
-SIGNOFF PASS while the bench is locked as it is.
+exactly the listed offsets (and fails on an unlisted one), the offsets'
+hold check (`make offset-hold`, among the own checks), the scan ports over
+their partitions, the top's offsets ahead of SLVT, the thin partition hold
+raised by a slower Vt on routed wires, and design review rows G1 to G6
+(doc/design_review.rst). Open: a whole run of the grade's top through
+sign-off (running), the own checks and scan shift on it, `--release`, the
+hand-off views and release 1.2.
 
 **Repeatability.** One checkout at one path, with one environment, gives
 the same database at every stage at a fixed thread count. OpenROAD's
@@ -62,13 +69,16 @@ commit, on one machine or on two, may differ after placement: the
 partition by one standard cell, 0.07 um2, 0.2 ps of setup and 0.9 ps of
 hold, and the top by 0.7 ps of setup and 0.3 ps of hold (runs/grade_850.rst,
 section Repeatability). A release is built and signed off from one clone.
+In release 1.2's clone the partitions' ECO databases of two make runs of
+two commits were byte for byte equal.
 
-**The 800 MHz grade** is signed off at release 1.1 (below). The flow has
-changed since `514c933`: the SDC reads the period from `CLOCK_PERIOD_PS`,
-the top's scan ports lie over their partitions, the tree stage can make
-listed offsets (none at 800 MHz), and the ECO's legalization frees resized
-cells. The 800 MHz grade has not been run again on these changes; release
-1.2 signs both grades off from one commit.
+**The 800 MHz grade** is signed off at release 1.1 (below). On the changed
+flow (the period from `CLOCK_PERIOD_PS`, the scan ports over their
+partitions, the offset step, the ECO's legalization, the Vt-swap stage),
+the first make signoff of release 1.2 (`26c7418`) gave SIGNOFF PASS at both
+levels: partition 28 checks, setup +38.6 ps, hold +4.8 ps; top 29 checks,
+setup +5.3 ps, hold +5.1 ps, 51,316 cells, 131.5 mW (runs/release_1_2.rst).
+Its own checks were stopped for the second run and did not finish.
 
 ### Release 1.1 (800 MHz)
 
@@ -99,10 +109,11 @@ at commit `c8e22ff` (doc/plan.rst, section RTL freeze). Release 1.0
 
 All figures below come from the release run of `514c933` unless the row
 names another. The commits after it change the flow for the 850 MHz grade
-(see above), and the 800 MHz grade has not been run again on them. CI
-passed from a fresh clone with an empty HOME on `514c933` (539 s), on
-`ead474c` (499 s), the commit of the release records, and on `7fd0952`
-(508 s), the grade's last flow change.
+(see above). CI passed from a fresh clone with an empty HOME on `514c933`
+(539 s), on `ead474c` (499 s), the commit of the release records, on
+`7fd0952` (508 s), and on `26c7418` (590 s), the commit of release 1.2's
+first make signoff; it has not run on `63a8fb9`, which changes only the
+ECO's routes, which CI does not reach.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -189,6 +200,7 @@ Other targets:
 | `make handoff` | The hand-off views into `build/handoff` from the sign-off runs: GDS, LEF, Liberty of each corner, netlists, SPEF of each corner, flat SDC of both modes, the skew schedule and the clock insertion table (doc/integration.rst) |
 | `make skew-paths` | The measured paths behind the skew schedule, at SS and FF, on the sign-off runs |
 | `make GRADE=850 ...` | Any target at the 850 MHz grade, in `build/850`, with the grade's sign-off configurations and skew schedule; `make signoff GRADE=850` signs the grade off |
+| `make offset-hold` | The worst hold into each skew schedule row's sinks, at its level, in both modes at SS and FF, on the sign-off runs (also among the own checks) |
 | `make grade-estimate` | Failing endpoints of the sign-off runs sorted by class at the grade's period (or `ESTIMATE_PERIOD_PS`), each level and flat, both modes, SS and FF, with the reach of an offset |
 | `python3 flow/grade.py` | Writes the 850 MHz grade's design descriptions and sign-off configurations from the 800 MHz ones (`--check` compares, and runs in CI) |
 | `python3 tests/repeat/compare_builds.py A B` | Compares two builds of a level stage by stage, for the repeatability study |
