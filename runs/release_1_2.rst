@@ -82,3 +82,27 @@ ran again for each grade with the same command. The stamps reran the ECO
 of both levels: the partitions' ECO databases came out byte for byte equal
 to those of the first run (sha256), so nothing after them in the partitions
 ran again, and the tops' ECOs ran on the first run's routed databases.
+
+In the second run:
+
+* ``cme_top_850`` (run top-1.2-850-b): the ECO repeated the first run's
+  repair (14 cells resized, 3 hold buffers) and its first route ended with
+  the same 121 markers. The route of every signal net from its guides
+  (50,383 nets) ended with the same 121, and so did the route of the named
+  nets and their neighbours, so they are not a matter of routing order. They
+  lie where the top's high-fanout buffer nets (20 to 64 pins, such as
+  ``net17816`` and ``net16323``) cross the merge queues, near
+  ``place17808``, whose global route the repair could not read (RSZ-0074:
+  a route to 1 of its 44 pins); the placement is legal (check_placement).
+  The shift pass then routed once more in a session of its own, and its
+  router's count fell from 121 to 11 within its first iterations.
+* ``cme_top`` (run top-1.2-800-b): the first route ended with 10 markers
+  as before, and the route of every signal net began.
+
+``signoff run --release`` on the partitions, in the same clone, on
+``63a8fb9`` with the record that the second run wrote (not committed):
+
+* ``cme_channel``: SIGNOFF PASS, 29 checks passing;
+* ``cme_channel_850``: SIGNOFF FAIL, 27 checks passing; ``coverage`` fails
+  (a release takes no open row: the bench race) and ``record`` (its pending
+  row is no longer needed once the record holds the grade's row).

@@ -27,8 +27,15 @@ signed off (SIGNOFF PASS, 29 checks). The ECO's routes were changed at
 from its guides), and the same clone is running `make signoff` of both
 grades again on that commit; the partitions' ECO databases came out byte
 for byte equal, so only the tops' ECOs and what follows them run again.
-`signoff run --release`, the hand-off views and the run record against
-release 1.1 have not been made for release 1.2.
+In that clone, `signoff run --release` gave SIGNOFF PASS for `cme_channel`
+(29 checks) and SIGNOFF FAIL for `cme_channel_850` (27 pass; `coverage`, the
+bench race, and `record`, since the clone's record holds the grade's row).
+The second run's tops are still running at the time of this commit: the
+850 MHz top's ECO left 121 router markers through three routes, every
+signal net's among them, and its shift pass was clearing them (11 left in
+its first iterations). `--release` of the tops, the hand-off views and the
+run record against release 1.1 have not been made for release 1.2, and the
+committed record (runs/signoff.csv) is still release 1.1's.
 
 **Speed grade 850 MHz: open.** The grade (`core_clk` at 1.176 ns, sign-off
 configurations `cme_channel_850` and `cme_top_850`, `make GRADE=850`) cannot
