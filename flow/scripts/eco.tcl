@@ -173,15 +173,17 @@ global_route -end_incremental -congestion_report_file $reports/${eco_mode}_eco_c
 # on a cell that was not touched, whose old wires block the pin. That cell's
 # nets lose their wires too, and the router starts again. Its error carries
 # only the message number, so the pin is read from the router's log.
-# A route that ends with violations is followed by up to two more. In the
-# first, every signal net loses its wires and is routed from its guides. In
-# the second, the signal nets named in the report lose their wires, together
-# with every signal net of the cells within 1 um of a marker, because five
-# routes of the named nets alone did not clear one M2 short in the partition
-# (before the first of these two routes existed). A
+# A route that ends with violations is followed by up to two more, in which
+# the signal nets named in the report lose their wires first, together with
+# every signal net of the cells within 1 um of a marker, because five routes
+# of the named nets alone did not clear one M2 short in the partition. A
 # restart after DRT-1231 does not count as such a route, and up to five such
-# restarts are made in all (release 1.2's 850 MHz top stopped on its third
-# DRT-1231 when restarts and routes were counted together).
+# restarts are made in all (release 1.2's first 850 MHz top stopped on its
+# third DRT-1231 when restarts and routes were counted together).
+# Markers that these routes leave at the top have so far been cleared by the
+# shift pass's route, in a session of its own: 121 to 0 at 850 MHz and 10 to
+# 0 at 800 MHz in release 1.2's runs, where a route of every signal net in
+# the ECO's own session had left the same 121 and 10.
 proc violations {report} {
   set names {}
   set boxes {}
@@ -227,18 +229,6 @@ for {set attempt 1} {1} {incr attempt} {
     if {[incr violation_routes] > 2} {
       puts "eco: [llength $nets] nets still break the rules after $violation_routes routes with violations"
       break
-    }
-    # The second route takes every signal net again from its guides. In the
-    # first make signoff of release 1.2 the 800 MHz top kept 10 markers
-    # through three routes of the named nets and their neighbours, and the
-    # 850 MHz top went from 121 markers to 419.
-    if {$violation_routes == 1} {
-      set destroyed 0
-      foreach net [$block getNets] {
-        incr destroyed [destroy_signal_wire $net]
-      }
-      puts "eco: [llength $boxes] violations, every signal net ($destroyed) routed again"
-      continue
     }
     set destroyed 0
     foreach name $nets {
