@@ -198,8 +198,10 @@ passed yet, it says so.
        (runs/grade_850.rst, sections Runs and Vt swap on the routed
        database). With the top's two offsets, which serve the merge output
        and the orphan counter and no loop, the ECO's sizing met the loop at
-       +6.0 ps in the flow's report with no Vt swap (top-850-d). Not yet
-       from a whole run of the committed flow through sign-off.
+       +6.0 ps in the flow's report with no Vt swap (top-850-d), and in
+       release 1.2's second make signoff the top met it by sizing alone:
+       sign-off setup +4.6 ps, flat setup +4.2 ps (top-1.2-850-b,
+       runs/release_1_2.rst).
    * - G3
      - The latest flat sink arrives at 563.3 ps, so an early offset made by
        delaying the rest of the tree reaches 36.7 ps, and a late one in
@@ -243,8 +245,12 @@ passed yet, it says so.
        and +10.3 ps at FF in both modes (2,275 hold buffers, 3.85%); on
        release 1.1's databases at 1.176 ns the same sinks held by +29.4 and
        +5.0 ps, and the top's ``merge_data`` and ``count[16]`` sinks, before
-       their offsets, by +12.3 and +17.1 ps at FF. The top's rows and the
-       hold-buffer shares await a whole run of the grade through sign-off.
+       their offsets, by +12.3 and +17.1 ps at FF. In release 1.2's second
+       make signoff (own checks of channel-1.2-850 and top-1.2-850-b):
+       ``free_map`` +34.8 / +10.3 ps, ``merge_data`` +34.9 / +11.2 ps,
+       ``count[16]`` +27.7 / +16.2 ps at SS / FF in both modes; hold
+       buffers 3.85% in the partition and 2.86% at the top (doc/
+       skew_schedule_850.rst).
    * - G6
      - The ``set_max_delay`` of 1,250 ps on the crossings and resets is a
        fixed number, so at 850 MHz it stays 74 ps longer than a core period.

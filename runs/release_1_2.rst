@@ -94,10 +94,17 @@ In the second run:
   ``net17816`` and ``net16323``) cross the merge queues, near
   ``place17808``, whose global route the repair could not read (RSZ-0074:
   a route to 1 of its 44 pins); the placement is legal (check_placement).
-  The shift pass then routed once more in a session of its own, and its
-  router's count fell from 121 to 11 within its first iterations.
+  The shift pass then routed once more in a session of its own, and ended
+  with none. The Vt-swap stage found nothing under its margins (setup
+  +4.6 ps, hold +5.9 ps). runs/cme_top_850_route.png is this top after
+  routing.
 * ``cme_top`` (run top-1.2-800-b): the first route ended with 10 markers
-  as before, and the route of every signal net began.
+  as before, the route of every signal net left the same 10, the route of
+  the named nets and their neighbours did not clear them either, and the
+  shift pass's route cleared them, as in the first run.
+
+The route of every signal net was therefore dropped again from the ECO
+after this run (df0b758); the restarts stay counted apart.
 
 ``signoff run --release`` on the partitions, in the same clone, on
 ``63a8fb9`` with the record that the second run wrote (not committed):
@@ -106,3 +113,74 @@ In the second run:
 * ``cme_channel_850``: SIGNOFF FAIL, 27 checks passing; ``coverage`` fails
   (a release takes no open row: the bench race) and ``record`` (its pending
   row is no longer needed once the record holds the grade's row).
+
+Sign-off of the second run at 850 MHz
+-------------------------------------
+
+``cme_top_850`` (sign-off in ``build/850/signoff/cme_top_850``, on
+top-1.2-850-b and channel-1.2-850): **SIGNOFF FAIL**, 25 checks passing;
+failed ``coverage``, ``power``, ``ir`` and ``levels``:
+
+* ``coverage``: the coverage build of the top's bench meets the same race
+  as the partition's, at 7414.400 ns in ``+test=resets +seed=3``
+  (signoff/pending, ``cme_top_850:coverage``);
+* ``power``: "the workload test=workload,period_ns=1.25 runs core_clk at
+  1.25 ns, and the mode func signs it off at 1.176 ns". The top's workload
+  run stays at 1.25 ns because the locked bench offers its load in ns and
+  reaches 1.86 descriptors a cycle only there (design review G1), so
+  sign-off computes no power for the grade's top, and ``ir``, which takes
+  that power, errors with it (``cme_top_850:power`` and ``cme_top_850:ir``);
+* ``levels``: the grade's partition run says FAIL (its coverage).
+
+Everything else passes, among it ``slack``, ``clocks``, ``electrical``,
+``drc``, ``lvs``, ``routing``, ``bench`` (1.884 descriptors a cycle at
+1.25 ns) and ``mutants`` (90% and 95% in control). Figures:
+
+======================================= ===================== =============
+Figure                                  top-1.2-850-b         Limit
+======================================= ===================== =============
+Setup at SS (sign-off)                  +4.6 ps               >= 0
+Hold at FF, function and shift          +5.9 ps               >= 0
+Clock slew at TT                        49.6 ps               60 ps
+Cells after routing                     51,586 (41,603        32,000
+                                        counted by sign-off)
+Cell area                               8,075.3 um2
+Router violations, DRC                  0, 0 (the deck on a
+                                        sample of windows)
+======================================= ===================== =============
+
+The own checks of ``make signoff GRADE=850`` on these runs:
+
+================ ========================================================== =======
+Check            Result                                                     Verdict
+================ ========================================================== =======
+FLAT_TIMING      function: setup at SS +4.2 ps, hold +18.1 ps at SS and     pass
+                 +6.0 ps at FF; shift: hold +18.1 ps at SS and +6.0 ps at
+                 FF
+CLOCK_TREE       ``core_clk`` 487.8 to 595.0 ps at SS, skew 70.9 ps with    pass
+                 the listed offsets taken out, 4,242 sinks behind offset
+                 buffers and all listed; TT 372.1 to 451.1 ps, FF 306.3 to
+                 383.2 ps; ``grp_clk`` 194.2 ps, skew 22.5 ps at SS
+DESIGN_FIGURES   hold buffers 3.85% (partition) and 2.86% (top), SLVT       pass
+                 0.46% and 1.26%, channels 11.988 um
+OFFSET_HOLD      ``free_map``: +34.8 ps at SS and +10.3 ps at FF;           pass
+                 ``merge_data``: +34.9 and +11.2 ps; ``count[16]``: +27.7
+                 and +16.2 ps; the same in both modes
+IR_SUM           the top's sign-off has no IR figure (``ir`` errors)        fail
+SCAN SHIFT       all 4 partition chains and all 20 top chains               pass
+FOURSTATE        2,790 samples, no control output unknown after reset       pass
+================ ========================================================== =======
+
+The latest ``core_clk`` sink at SS is 595.0 ps, 5 ps under the limit: the
+top's offsets put the ``merge_data`` registers, which sat 76.8 ps under it
+in release 1.1's top, 51.3 ps later.
+
+Power at 850 MHz. The partition's is sign-off's, over its own workload at
+1.176 ns: 27.72 mW (leakage 0.67 mW), against 26.25 mW at 800 MHz. The
+top's is an estimate, since sign-off computes none: the top's own cells drew
+26.52 mW at 800 MHz in top-1.2-800-a (131.52 mW less four partitions at
+26.25 mW), of which 0.57 mW leakage; their switching and internal power
+scaled by 1.25 / 1.176 gives 28.16 mW, and with four partitions at 27.72 mW
+the top draws about **139.0 mW** at 850 MHz, against 131.5 mW at release
+1.1. The estimate takes the 800 MHz top's layout and activity, not the 850
+MHz top's, and leaves out what the grade's own sizing and offsets change.

@@ -19,54 +19,62 @@ the south edge and the top's logic in the strip above them.
 
 **Release 1.2 (both grades from one commit): not made yet.** A clean clone
 of `26c7418`, beside the locked limits and with an empty `build/`, ran
-`make signoff` of both grades side by side (runs/release_1_2.rst). Its
-partitions signed off as below; its 850 MHz top stopped in the ECO's routes
-(a router stop, DRT-1231, counted against the routes) and its 800 MHz top
-signed off (SIGNOFF PASS, 29 checks). The ECO's routes were changed at
-`63a8fb9` (after a route with violations, every signal net is routed again
-from its guides), and the same clone is running `make signoff` of both
-grades again on that commit; the partitions' ECO databases came out byte
-for byte equal, so only the tops' ECOs and what follows them run again.
-In that clone, `signoff run --release` gave SIGNOFF PASS for `cme_channel`
-(29 checks) and SIGNOFF FAIL for `cme_channel_850` (27 pass; `coverage`, the
-bench race, and `record`, since the clone's record holds the grade's row).
-The second run's tops are still running at the time of this commit: the
-850 MHz top's ECO left 121 router markers through three routes, every
-signal net's among them, and its shift pass was clearing them (11 left in
-its first iterations). `--release` of the tops, the hand-off views and the
-run record against release 1.1 have not been made for release 1.2, and the
-committed record (runs/signoff.csv) is still release 1.1's.
+`make signoff` of both grades side by side; its 850 MHz top stopped in the
+ECO's routes (a router stop, DRT-1231, counted against the routes). The same
+clone, brought to `63a8fb9` (the ECO's routes only), ran `make signoff` of
+both grades again: the partitions' ECO databases came out byte for byte
+equal, so only the tops' ECOs and what follows them ran again
+(runs/release_1_2.rst). In that clone `signoff run --release` gave SIGNOFF
+PASS for `cme_channel` (29 checks) and SIGNOFF FAIL for `cme_channel_850`
+(coverage, the bench race, and record). `--release` of the tops, the
+hand-off views of either grade and the run record against release 1.1 have
+not been made for release 1.2, and the committed record (runs/signoff.csv)
+is still release 1.1's. The flow has changed once more since (`df0b758`:
+the ECO's in-session route of every signal net, which cleared nothing, is
+dropped), so release 1.2 needs a whole run of one commit again.
 
-**Speed grade 850 MHz: open.** The grade (`core_clk` at 1.176 ns, sign-off
-configurations `cme_channel_850` and `cme_top_850`, `make GRADE=850`) cannot
-give SIGNOFF PASS while the locked testbench is as it is: its coverage build
-meets a race at 1.176 ns (`cme_channel_850:coverage` in signoff/pending).
-Best figures so far, each from the run named:
+**Speed grade 850 MHz: open; it cannot give SIGNOFF PASS with the locked
+testbench.** The grade (`core_clk` at 1.176 ns, sign-off configurations
+`cme_channel_850` and `cme_top_850`, `make GRADE=850`) meets every timing,
+clock and physical target at both levels and flat, but sign-off fails on
+what the locked bench cannot give at 1.176 ns: its coverage build meets a
+race of a reset with a `grp_clk3` edge at both levels, and the top's
+workload passes only at 1.25 ns, so sign-off computes no power or IR drop
+for the grade's top (signoff/pending, rows `cme_channel_850:*` and
+`cme_top_850:*`). Figures from release 1.2's second `make signoff
+GRADE=850` (commit `63a8fb9`; partition `channel-1.2-850`, top
+`top-1.2-850-b`), one clone, not a release:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Partition sign-off (whole `make signoff`, not a release) | SIGNOFF PASS | FAIL: 27 checks pass; `coverage` open (the bench race) and `record` (no row of the grade in the committed record yet), both in signoff/pending | `channel-1.2-850` (commit `26c7418`) |
-| Setup at SS, partition | slack >= 0 | +18.2 ps (sign-off) | `channel-1.2-850` |
-| Hold at FF, partition, function and shift | slack >= 0 | +7.8 ps (sign-off; +0.5 ps before the Vt-swap stage raised the register file write data) | `channel-1.2-850` |
-| Setup at SS, top | slack >= 0 | +6.0 ps (sign-off, after 15 Vt swaps by hand, no top offset); +6.0 ps in the flow's report after the ECO with the two top offsets and no Vt swap | `top-850-c-vt`; `top-850-d` |
-| Hold at FF, top | slack >= 0 | +6.0 ps (sign-off); +5.2 ps in the flow's report with the offsets | `top-850-c-vt`; `top-850-d` |
-| Flat timing (own check) | slack >= 0 | function setup at SS +5.7 ps, hold +19.4 ps at SS and +0.5 ps at FF (the partition's register file write data, now +7.8 ps in the partition) | `top-850-c-vt` |
-| core_clk insertion and skew, flat (own check) | 600 ps, 100 ps apart from listed offsets | SS 468.9 to 551.6 ps, skew 68.6 ps with the listed +35 ps offset taken out; passes at SS, TT and FF | `top-850-c` |
-| Scheduled offsets | listed, within reach | +35 ps at the partition's 1,024 `free_map` registers; at the top +45 ps at the 114 `merge_data` registers and +35 ps at the 32 `count[16]` registers (doc/skew_schedule_850.rst) | `channel-1.2-850`, `top-850-d` |
-| Hold into offset sinks (own check) | slack >= 0 | `free_map`: +34.8 ps at SS, +10.3 ps at FF, both modes | `channel-850-c` |
+| Sign-off, partition | SIGNOFF PASS | FAIL: 27 pass; `coverage` (bench race) and `record` (no row of the grade in the committed record) | `channel-1.2-850` |
+| Sign-off, top | SIGNOFF PASS | FAIL: 25 pass; `coverage` (bench race), `power` and `ir` (workload at 1.25 ns), `levels` (the partition's FAIL) | `top-1.2-850-b` |
+| Setup at SS | slack >= 0 | partition +18.2 ps, top +4.6 ps (sign-off) | both |
+| Hold at FF, function and shift | slack >= 0 | partition +7.8 ps, top +5.9 ps (sign-off) | both |
+| Flat timing (own check) | slack >= 0 | function setup at SS +4.2 ps, hold +18.1 ps at SS and +6.0 ps at FF; shift hold +18.1 and +6.0 ps | own checks of the run |
+| core_clk insertion and skew, flat (own check) | 600 ps; 100 ps apart from listed offsets of at most 150 ps | SS 487.8 to 595.0 ps, skew 70.9 ps with the offsets taken out, 4,242 offset sinks all listed; TT 372.1 to 451.1 ps | own checks of the run |
+| grp_clk insertion and skew (own check) | 350 ps, 80 ps | 194.2 ps, 22.5 ps at SS | own checks of the run |
+| Scheduled offsets | listed, within reach | +35 ps at the partition's 1,024 `free_map` registers; +45 ps at the top's 114 `merge_data` registers and +35 ps at its 32 `count[16]` registers (doc/skew_schedule_850.rst) | both |
+| Hold into offset sinks (own check) | slack >= 0 | `free_map` +34.8 / +10.3 ps, `merge_data` +34.9 / +11.2 ps, `count[16]` +27.7 / +16.2 ps at SS / FF, both modes | own checks of the run |
+| Hold buffers (own check) | < 8% partition, < 10% top | 3.85%, 2.86% | own checks of the run |
+| SLVT cells (own check) | <= 25% | partition 0.46%, top 1.26% | own checks of the run |
+| Clock slew at TT | <= 60 ps | partition 48.6 ps, top 49.6 ps | both |
+| Static IR drop | <= 1% partition, <= 2% top, <= 3% summed | partition 0.826%; the top's not computed (`power`), so the summed check fails | `channel-1.2-850` |
+| Channels between partitions | <= 12 um | 11.988 um | own checks of the run |
 | Throughput | >= 1.86 | 1.884 (top's workload run at 1.25 ns, as the plan sets for the grade) | bench of `cme_top_850` |
-| Power at TT, partition | report | 27.72 mW over its own workload at 1.176 ns (26.25 mW at 800 MHz), of which leakage 0.67 mW | `channel-1.2-850` |
-| SLVT cells | <= 25% | partition 0.5%, top 1.2% (flow reports) | `channel-850-c`, `top-850-c` |
+| Mutants | 85% all, 70% control | partition 90% / 95%, top 90% / 95% | both |
+| Power at TT, workload | report | partition 27.72 mW at 1.176 ns (26.25 mW at 800 MHz), leakage 0.67 mW; top with four partitions about 139.0 mW, an estimate (the 800 MHz top's own power with its switching and internal power scaled by 1.25 / 1.176, and four partitions at 27.72 mW), against 131.5 mW | `channel-1.2-850`, `top-1.2-800-a` |
+| Scan shift, four-state check | pass | pass | the run |
 
 Closed for the grade: the repeatability study, the estimate on release 1.1's
 databases, the plan by class, the offset step and the clock check that takes
 exactly the listed offsets (and fails on an unlisted one), the offsets'
 hold check (`make offset-hold`, among the own checks), the scan ports over
-their partitions, the top's offsets ahead of SLVT, the thin partition hold
-raised by a slower Vt on routed wires, and design review rows G1 to G6
-(doc/design_review.rst). Open: a whole run of the grade's top through
-sign-off (running), the own checks and scan shift on it, `--release`, the
-hand-off views and release 1.2.
+their partitions, the top's offsets ahead of SLVT (the top then met the
+merge loop by sizing, with no Vt swap), the thin partition hold raised by a
+slower Vt on routed wires, and design review rows G1 to G6
+(doc/design_review.rst). Open: SIGNOFF PASS (blocked by the locked bench, as
+above), `--release`, the hand-off views and release 1.2.
 
 **Repeatability.** One checkout at one path, with one environment, gives
 the same database at every stage at a fixed thread count. OpenROAD's
@@ -85,7 +93,9 @@ partitions, the offset step, the ECO's legalization, the Vt-swap stage),
 the first make signoff of release 1.2 (`26c7418`) gave SIGNOFF PASS at both
 levels: partition 28 checks, setup +38.6 ps, hold +4.8 ps; top 29 checks,
 setup +5.3 ps, hold +5.1 ps, 51,316 cells, 131.5 mW (runs/release_1_2.rst).
-Its own checks were stopped for the second run and did not finish.
+Its own checks were stopped for the second run and did not finish. The
+second run's partition gave SIGNOFF PASS again (28 checks, and 29 with
+`--release`); its top's results are in runs/release_1_2.rst.
 
 ### Release 1.1 (800 MHz)
 
