@@ -184,3 +184,16 @@ scaled by 1.25 / 1.176 gives 28.16 mW, and with four partitions at 27.72 mW
 the top draws about **139.0 mW** at 850 MHz, against 131.5 mW at release
 1.1. The estimate takes the 800 MHz top's layout and activity, not the 850
 MHz top's, and leaves out what the grade's own sizing and offsets change.
+
+Sign-off of the second run at 800 MHz
+-------------------------------------
+
+``cme_channel`` (channel-1.2-800, the same database as the first run's):
+SIGNOFF PASS, 28 checks passing, and 29 with ``--release`` (above).
+``cme_top`` (top-1.2-800-b, sign-off in ``build/signoff/cme_top``):
+**SIGNOFF PASS**, 29 checks passing, ``lock`` and ``levels`` among them:
+setup +8.7 ps at SS, hold +5.4 ps at FF in both modes, 51,317 cells, clock
+slew 50.7 ps at TT, no router violation, IR drop 1.080%, coverage 99.8% of
+lines and 98.2% of branches, mutants 90% and 95% in control, 1.884
+descriptors a cycle, power 131.5 mW at TT with four partitions. The
+Vt-swap stage found nothing under its margins.

@@ -94,8 +94,10 @@ the first make signoff of release 1.2 (`26c7418`) gave SIGNOFF PASS at both
 levels: partition 28 checks, setup +38.6 ps, hold +4.8 ps; top 29 checks,
 setup +5.3 ps, hold +5.1 ps, 51,316 cells, 131.5 mW (runs/release_1_2.rst).
 Its own checks were stopped for the second run and did not finish. The
-second run's partition gave SIGNOFF PASS again (28 checks, and 29 with
-`--release`); its top's results are in runs/release_1_2.rst.
+second run (`63a8fb9`) gave SIGNOFF PASS at both levels again: partition
+28 checks (29 with `--release`), top 29 checks (top-1.2-800-b: setup
++8.7 ps, hold +5.4 ps, 51,317 cells, 131.5 mW, IR drop 1.080%); `--release`
+of that top has not been run.
 
 ### Release 1.1 (800 MHz)
 
@@ -128,9 +130,9 @@ All figures below come from the release run of `514c933` unless the row
 names another. The commits after it change the flow for the 850 MHz grade
 (see above). CI passed from a fresh clone with an empty HOME on `514c933`
 (539 s), on `ead474c` (499 s), the commit of the release records, on
-`7fd0952` (508 s), and on `26c7418` (590 s), the commit of release 1.2's
-first make signoff; it has not run on `63a8fb9`, which changes only the
-ECO's routes, which CI does not reach.
+`7fd0952` (508 s), on `26c7418` (590 s), the commit of release 1.2's
+first make signoff, and on `71022d5` (540 s), after the grade's sign-off
+run and the ECO's route changes.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
