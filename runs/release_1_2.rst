@@ -197,3 +197,24 @@ slew 50.7 ps at TT, no router violation, IR drop 1.080%, coverage 99.8% of
 lines and 98.2% of branches, mutants 90% and 95% in control, 1.884
 descriptors a cycle, power 131.5 mW at TT with four partitions. The
 Vt-swap stage found nothing under its margins.
+
+The second ``make signoff`` (800 MHz) ended with status 0: both sign-off
+runs, the scan shift simulation of both levels (all 4 and all 20 chains),
+the four-state check and every own check passed:
+
+================ ========================================================== =======
+Check            Result                                                     Verdict
+================ ========================================================== =======
+FLAT_TIMING      function: setup at SS +8.5 ps, hold +23.0 ps at SS and     pass
+                 +5.0 ps at FF; shift: hold +5.0 ps at FF
+CLOCK_TREE       ``core_clk`` 467.6 to 545.2 ps at SS (skew 77.6 ps), TT     pass
+                 skew 69.0 ps, FF skew 72.7 ps; ``grp_clk`` 194.6 ps at SS
+DESIGN_FIGURES   hold buffers 3.85% and 2.88%, SLVT 0.49% and 0.95%         pass
+IR_SUM           VDD 0.784% + 1.080% = 1.864%                               pass
+OFFSET_HOLD      the 800 MHz schedule lists no offset: no row to time       pass
+================ ========================================================== =======
+
+What was not run for release 1.2: ``signoff run --release`` of either top
+(the 800 MHz top's was started in the clone after this run and its result
+is not in this record), the hand-off views of either grade, and a whole run
+of one commit since df0b758 changed the ECO again.
