@@ -214,7 +214,10 @@ IR_SUM           VDD 0.784% + 1.080% = 1.864%                               pass
 OFFSET_HOLD      the 800 MHz schedule lists no offset: no row to time       pass
 ================ ========================================================== =======
 
-What was not run for release 1.2: ``signoff run --release`` of either top
-(the 800 MHz top's was started in the clone after this run and its result
-is not in this record), the hand-off views of either grade, and a whole run
-of one commit since df0b758 changed the ECO again.
+``signoff run signoff/cme_top.toml --release`` then ran in the same clone
+(``63a8fb9`` with the record that the second run wrote, not committed, into
+``build/release/cme_top``): **SIGNOFF PASS**, 30 checks passing, in 1,743 s.
+
+What was not run for release 1.2: ``signoff run --release`` of the 850 MHz
+top, the hand-off views of either grade, and a whole run of one commit
+since df0b758 changed the ECO again.

@@ -25,8 +25,9 @@ clone, brought to `63a8fb9` (the ECO's routes only), ran `make signoff` of
 both grades again: the partitions' ECO databases came out byte for byte
 equal, so only the tops' ECOs and what follows them ran again
 (runs/release_1_2.rst). In that clone `signoff run --release` gave SIGNOFF
-PASS for `cme_channel` (29 checks) and SIGNOFF FAIL for `cme_channel_850`
-(coverage, the bench race, and record). `--release` of the tops, the
+PASS for `cme_channel` (29 checks) and `cme_top` (30 checks), and SIGNOFF
+FAIL for `cme_channel_850` (coverage, the bench race, and record).
+`--release` of the 850 MHz top, the
 hand-off views of either grade and the run record against release 1.1 have
 not been made for release 1.2, and the committed record (runs/signoff.csv)
 is still release 1.1's. The flow has changed once more since (`df0b758`:
@@ -99,7 +100,9 @@ second run (`63a8fb9`) gave SIGNOFF PASS at both levels again: partition
 +8.7 ps, hold +5.4 ps, 51,317 cells, 131.5 mW, IR drop 1.080%), and the
 run ended with status 0: scan shift, the four-state check and every own
 check passed (flat setup +8.5 ps, flat hold +5.0 ps at FF, `core_clk` 467.6
-to 545.2 ps at SS). `--release` of that top has not been recorded.
+to 545.2 ps at SS), and `signoff run --release` of that top in the same
+clone gave SIGNOFF PASS, 30 checks. These are runs of `63a8fb9` with an
+uncommitted record, not release 1.2.
 
 ### Release 1.1 (800 MHz)
 
