@@ -201,7 +201,8 @@ passed yet, it says so.
        +6.0 ps in the flow's report with no Vt swap (top-850-d), and in
        release 1.2's second make signoff the top met it by sizing alone:
        sign-off setup +4.6 ps, flat setup +4.2 ps (top-1.2-850-b,
-       runs/release_1_2.rst).
+       runs/release_1_2.rst), and in release 1.2's release run +5.6 ps at
+       sign-off and +5.5 ps flat (top-1.2-850-c).
    * - G3
      - The latest flat sink arrives at 563.3 ps, so an early offset made by
        delaying the rest of the tree reaches 36.7 ps, and a late one in
@@ -249,7 +250,10 @@ passed yet, it says so.
        make signoff (own checks of channel-1.2-850 and top-1.2-850-b):
        ``free_map`` +34.8 / +10.3 ps, ``merge_data`` +34.9 / +11.2 ps,
        ``count[16]`` +27.7 / +16.2 ps at SS / FF in both modes; hold
-       buffers 3.85% in the partition and 2.86% at the top (doc/
+       buffers 3.85% in the partition and 2.86% at the top. In release
+       1.2's release run (channel-1.2-850-c, top-1.2-850-c): ``free_map``
+       +34.8 / +10.3 ps, ``merge_data`` +34.1 / +7.2 ps, ``count[16]``
+       +26.4 / +16.3 ps, hold buffers 3.85% and 2.86% (doc/
        skew_schedule_850.rst).
    * - G6
      - The ``set_max_delay`` of 1,250 ps on the crossings and resets is a

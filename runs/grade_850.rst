@@ -234,6 +234,12 @@ Checks of the project, seen to fail
 * The clock check on top-850-c with the 800 MHz grade's empty schedule:
   ``CLOCK_TREE FAIL SS: 4096 sinks behind offset buffers are not in the skew
   schedule``.
+* ``flow/checks/grade_power.py`` (``make grade-power``), given /dev/null as
+  the top's instance table: ``GRADE_POWER FAIL /dev/null lacks the columns
+  instance, cell, internal_w, switching_w, leakage_w, total_w``, status 1;
+  given the 800 MHz top's report, whose power item names no workload
+  period: ``GRADE_POWER FAIL cannot read the workload period in: 131.5 mW
+  on the run test=workload, mode func, corner TT``, status 1.
 * The estimate crashed (status 139) on the flat design while it read path
   ends after a further timing query; ``make grade-estimate`` counts a run
   without its closing line as failed. The script now reads every end first.
@@ -360,3 +366,38 @@ hand, not a whole run of the committed flow). Still open, in order:
    ``--release`` runs, the hand-off views, and release 1.2. The coverage
    race of the locked bench (signoff/pending) keeps the partition's
    configuration, and probably the top's, from SIGNOFF PASS at the grade.
+
+Attempts
+--------
+
+The grade was closed in three attempts, each with its own fix at the cause
+that the one before it showed:
+
+1. The period alone, then the scan ports over their partitions
+   (channel-850-a, top-850-a, top-850-b, commits 6b5d02f and 38c43b4). The
+   partition met setup but missed hold at FF by 3.5 ps on its register
+   file write data; the top's merge loop missed by 18.5 ps at global route,
+   and both tops stopped in the ECO's routes.
+2. The partition's bank free list took the +35 ps offset at ``free_map``
+   that the estimate showed within reach, and the ECO's hold margin rose to
+   10 ps (channel-850-b, channel-850-c); the top on it met setup after the
+   new Vt-swap stage on the routed database (top-850-c, top-850-c-vt).
+   Setup and hold were met at both levels and flat, but the partition's
+   hold was +0.5 ps, under what may move between checkouts.
+3. The top's merge output and orphan counter took their late offsets ahead
+   of any SLVT, and the Vt-swap stage raised thin hold with slower Vt on the
+   routed wires (top-850-d; channel-1.2-850). Three whole runs of both
+   grades followed, the last of them release 1.2's release run
+   (release_1_2.rst): setup +18.2 and +5.6 ps, hold +7.8 and +5.4 ps at
+   sign-off, flat setup +5.5 ps and hold +5.4 ps at FF, and every clock,
+   offset, hold-buffer, SLVT, channel and scan target met.
+
+What limits the grade after the third attempt is the locked testbench
+alone: its coverage build meets a race of a reset with a ``grp_clk3`` edge
+at 1.176 ns at both levels, and the top's workload reaches 1.86
+descriptors a cycle only at 1.25 ns, so sign-off computes no power or IR
+drop for the grade's top and the summed IR check has no top figure. These
+are the rows of signoff/pending that start with "bench:". Beyond them, the
+latest ``core_clk`` sink at SS is 592.5 ps in the release run, 7.5 ps under
+the 600 ps limit, because of the top's +45 ps ``merge_data`` offset; a
+later tree that grows would need that offset lowered first.

@@ -1,10 +1,210 @@
 Release 1.2
 ===========
 
-Release 1.2 is to sign off both speed grades, 800 MHz (``cme_channel``,
-``cme_top``) and 850 MHz (``cme_channel_850``, ``cme_top_850``), from one
-commit (Bazaruto-CME plan, section Speed grade 850 MHz). This record holds
-the runs made towards it.
+Release 1.2 signs off the 800 MHz grade (``cme_channel``, ``cme_top``) and
+records the 850 MHz grade (``cme_channel_850``, ``cme_top_850``) beside it,
+both built from one commit (Bazaruto-CME plan, section Speed grade 850 MHz).
+Its layouts come from ``b607577``; its record and pending list are commit
+``8bee869``, whose three commits after ``b607577`` add only runs/signoff.csv,
+signoff/pending and the ``make grade-power`` estimate
+(flow/checks/grade_power.py), none of them an input of a flow stage. The
+``--release`` runs are of ``8bee869``, in the release clone. This record holds the release run first, then
+the two earlier runs towards it.
+
+Release run (b607577)
+---------------------
+
+A clean clone of ``b607577`` at /work/release12c, beside the checkout that
+holds the locked limits, with an empty ``build/`` (a link to an empty cache
+folder), ran both grades side by side from 16:51::
+
+    make -k -j3 signoff SIGNOFF_FLAGS=--record NUM_THREADS=4 SIGNOFF_JOBS=6
+    make -k -j3 signoff GRADE=850 SIGNOFF_FLAGS=--record NUM_THREADS=4 SIGNOFF_JOBS=6
+
+The 850 MHz run ended at about 20:00 with status 2, as its sign-off runs and the
+summed IR check fail on what the locked bench cannot give at 1.176 ns
+(below); the 800 MHz run ended at 20:41 with status 0. Runs:
+channel-1.2-800-c, top-1.2-800-c, channel-1.2-850-c and top-1.2-850-c
+(runs.rst).
+
+The clone's path differs from that of the earlier runs, so the placement
+differs (runs/grade_850.rst, section Repeatability), and the tops' ECOs
+started from other routed databases: at 850 MHz -27.1 ps of setup on the
+extracted wires (-64.7 ps in the earlier runs), met by resizing 13 cells
+with no hold buffer; at 800 MHz -22.0 ps and -3.3 ps of hold at FF, met by
+resizing and 12 hold buffers, with one router stop on a pin without access
+(DRT-1231) handled by the restart count and 10 markers after the function
+pass, which the shift pass's route cleared, as in both earlier runs. The
+partitions came out with the figures of the earlier runs (channel-route-v's
+at 800 MHz; channel-850-c's with the Vt-swap stage's hold swap at 850 MHz).
+
+Sign-off of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======================================= ============== ============== ============== ============== ==========
+Figure (sign-off)                       cme_channel    cme_top        cme_channel    cme_top        Limit
+                                                                      _850           _850
+======================================= ============== ============== ============== ============== ==========
+make signoff (--record)                 PASS, 28       PASS, 29       FAIL, 27:      FAIL, 25:      PASS
+                                                                      record;        levels,
+                                                                      coverage open  record;
+                                                                                     coverage,
+                                                                                     power, ir
+                                                                                     open
+signoff run --release                   PASS, 29       PASS, 30       FAIL, 28:      FAIL, 26:      PASS
+                                                                      coverage       coverage,
+                                                                                     power, ir,
+                                                                                     levels
+Setup at SS                             +38.6 ps       +5.3 ps        +18.2 ps       +5.6 ps        >= 0
+Hold at FF, both modes                  +4.8 ps        +5.1 ps        +7.8 ps        +5.4 ps        >= 0
+Cells after routing                     32,297         51,316         32,611         51,575
+Cell area                               4,927.5 um2    8,058.2 um2    4,954.4 um2    8,072.9 um2
+Clock slew at TT                        54.0 ps        50.7 ps        48.6 ps        48.0 ps        60 ps
+IR drop                                 0.784%         1.080%         0.826%         not computed   1%, 2%
+Mutants, all / control                  90% / 100%     90% / 95%      90% / 95%      90% / 95%      85% / 70%
+Descriptors a cycle (top's workload)    0.486 (own     1.884          0.457 (own     1.884 at       1.86
+                                        workload)                     workload)      1.25 ns
+Power at TT over the workload           26.25 mW       131.52 mW      27.72 mW       see below      report
+======================================= ============== ============== ============== ============== ==========
+
+``record`` failed in the 850 MHz runs of make signoff because their
+pending rows (``cme_channel_850:record``, ``cme_top_850:record``) were no
+longer needed once the runs had written the grade's rows; the rows were
+removed in ``2f45c9c``. The top's ``levels`` failed because the partition's
+run said FAIL for that reason. The partition's sign-off then ran again
+without ``--record`` on ``2f45c9c``, into its own folder, so that the
+top's release run reads it: SIGNOFF OPEN, 28 checks passing, ``coverage``
+open (the bench race).
+
+The release runs (``signoff run signoff/NAME.toml --release -j 4 --out
+build/release/NAME``, runs release-channel-1.2, release-top-1.2,
+release-channel-850-1.2 and release-top-850-1.2) passed ``lock`` and
+``record`` in all four, so the record and the pending list are exact: at
+800 MHz **SIGNOFF PASS** at both levels (29 and 30 checks; cme_top in
+about 60 minutes beside the other three); at 850 MHz SIGNOFF FAIL, on
+the partition's ``coverage`` and on the top's ``coverage``, ``power``,
+``ir`` and ``levels``, where ``levels`` reads the partition's run as OPEN
+("listed at the block's level"), which a release does not take.
+
+The failures at 850 MHz that remain are those of signoff/pending, all
+from the locked bench:
+
+* ``coverage`` (both levels): the coverage build of the top's bench, run
+  ``+test=resets +seed=3`` at 1.176 ns, meets a reset in the same time step
+  as a ``grp_clk3`` edge at 7414.400 ns;
+* ``power`` and ``ir`` (top): the top's workload runs at 1.25 ns (design
+  review G1), and sign-off takes a workload only at the signed-off period.
+  It still computed the power of that run: 137.5 mW at TT on
+  top-1.2-850-c (item ``total``).
+
+Own checks of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================ ========================================= ========================================= =======
+Check            800 MHz                                   850 MHz                                   Limit
+================ ========================================= ========================================= =======
+FLAT_TIMING      setup at SS +5.1 ps; hold at SS +22.4     setup at SS +5.5 ps; hold at SS +18.6     >= 0
+                 ps, at FF +5.0 ps; shift hold +29.0 and   ps, at FF +5.4 ps; shift hold +18.6 and
+                 +5.0 ps                                   +5.4 ps
+CLOCK_TREE       ``core_clk`` SS 468.0 to 544.6 ps (skew   ``core_clk`` SS 479.3 to 592.5 ps (skew   600 ps,
+                 76.6 ps), TT skew 69.1 ps, FF skew 73.9   77.0 ps with the listed offsets taken     100 ps
+                 ps; ``grp_clk`` 194.6 ps, skew 22.5 ps    out, 4,242 offset sinks, all listed), TT
+                 at SS                                     skew 63.1 ps, FF skew 60.2 ps;
+                                                           ``grp_clk`` 194.2 ps, skew 22.5 ps at SS
+DESIGN_FIGURES   hold buffers 3.85% and 2.88%, SLVT 0.49%  hold buffers 3.85% and 2.86%, SLVT 0.46%  8%, 10%;
+                 and 0.95%, channels 11.988 um             and 1.20%, channels 11.988 um             25%;
+                                                                                                     12 um
+IR_SUM           VDD 0.784% + 1.080% = 1.864%, VSS 1.766%  fails: the top's sign-off has no IR       3%
+                                                           figure (``ir`` open)
+OFFSET_HOLD      no row in the 800 MHz schedule            ``free_map`` +34.8 / +10.3 ps,            >= 0
+                                                           ``merge_data`` +34.1 / +7.2 ps,
+                                                           ``count[16]`` +26.4 / +16.3 ps at SS /
+                                                           FF, both modes
+SCAN SHIFT       all 4 and all 20 chains                   all 4 and all 20 chains                   pass
+FOURSTATE        2,790 samples                             2,790 samples                             pass
+================ ========================================= ========================================= =======
+
+Power of the 850 MHz top. ``make grade-power GRADE=850`` (on ``8bee869``,
+reading top-1.2-850-c's sign-off folder) takes the power that sign-off
+wrote for the top's workload at 1.25 ns, instance by instance, scales the
+internal and switching power of the top's own cells and SRAMs by 1.25 /
+1.176 and adds the partitions at their own sign-off power at 1.176 ns. It
+is an estimate, and an upper bound for the top's own part, since the
+workload's offered load is fixed in ns and only the clocked part of the
+activity follows the clock:
+
+=================================== ============== ==============
+Part                                At 1.25 ns     At 1.176 ns
+=================================== ============== ==============
+Top's cells and SRAMs, internal        15.049 mW      15.996 mW
+Top's cells and SRAMs, switching        3.782 mW       4.020 mW
+Top's cells and SRAMs, leakage          0.574 mW       0.574 mW
+Macros, power.macro_mw                  7.200 mW       7.200 mW
+Partitions, 4 x 27.72 mW              110.872 mW     110.872 mW
+Total                                 137.477 mW     138.661 mW
+=================================== ============== ==============
+
+So the 850 MHz top draws about 138.7 mW at TT, against 131.5 mW at 800 MHz
+in release 1.1 and in this release; the partition 27.72 mW (leakage
+0.67 mW), against 26.25 mW. SLVT cells are 0.46% of the partition and
+1.20% of the top.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff-check`` (800 MHz, into ``build/handoff``) and ``make
+handoff-check GRADE=850`` (into ``build/850/handoff``) ran in the release
+clone on the release run's databases and sign-off runs, and both ended with
+status 0. Each wrote the GDS, LEF, Liberty of each corner, netlists, SPEF
+of each corner, flat SDC of both modes, the skew schedule and the clock
+insertion table, and read every view back:
+
+============================================ ======================== ========================
+Read-back                                    800 MHz                  850 MHz
+============================================ ======================== ========================
+GDS against DEF, abstract against netlist    pass, both levels        pass, both levels
+(HANDOFF_VIEWS)
+Each SDC in a plain timer session            pass, 4 files            pass, 4 files
+(HANDOFF_SDC)
+The top timed on the partition's abstract    setup +5.3 ps at SS,     setup +5.6 ps at SS,
+and Liberty views, function mode             hold +5.1 ps at FF       hold +5.4 ps at FF
+The same, flat through both levels           setup +5.1 ps, hold      setup +5.5 ps, hold
+                                             +5.0 ps                  +5.4 ps
+============================================ ======================== ========================
+
+The top timed on the partition's views reads hold at FF within 0.1 ps of
+flat timing at both grades, so the views, written one corner a session
+from constraints without a driving cell, do not hide hold at the top.
+
+Record against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+runs/signoff.csv is now the record of this run (``8bee869``). Against
+release 1.1's record:
+
+=================== ===================== ===================== =====================
+Level, figure       Release 1.1           Release 1.2           Release 1.2, 850 MHz
+=================== ===================== ===================== =====================
+Partition setup     +38.35 ps             +38.56 ps             +18.22 ps
+Partition hold      +3.88 ps              +4.78 ps              +7.81 ps
+Partition area      4,927.46 um2          4,927.53 um2          4,954.43 um2
+Partition power     26.25 mW              26.25 mW              27.72 mW
+Top setup           +7.78 ps              +5.26 ps              +5.59 ps
+Top hold            +5.10 ps              +5.12 ps              +5.37 ps
+Top area            8,069.07 um2          8,058.25 um2          8,072.89 um2
+Top power           131.53 mW             131.52 mW             not recorded (about
+                                                                138.7 mW, estimate)
+Top wire length     535,378 um            532,795 um            537,950 um
+=================== ===================== ===================== =====================
+
+The 800 MHz partition is channel-route-v's, as the repeatability study
+expects for a clone at another path than release 1.1's. The 800 MHz top has
+2.5 ps less setup slack than release 1.1's (+5.26 against +7.78 ps): its
+flow has changed since (the offset step with an empty schedule, the ECO's
+legalization and routes, the Vt-swap stage) and its clone's path differs,
+and these runs do not separate the two. The two earlier runs in another
+clone, whose flows differ from this one only in the ECO's routes, gave
++5.3 and +8.7 ps.
 
 First make signoff (26c7418)
 ----------------------------
@@ -218,6 +418,6 @@ OFFSET_HOLD      the 800 MHz schedule lists no offset: no row to time       pass
 (``63a8fb9`` with the record that the second run wrote, not committed, into
 ``build/release/cme_top``): **SIGNOFF PASS**, 30 checks passing, in 1,743 s.
 
-What was not run for release 1.2: ``signoff run --release`` of the 850 MHz
-top, the hand-off views of either grade, and a whole run of one commit
-since df0b758 changed the ECO again.
+What that run left for release 1.2 (``signoff run --release`` of the 850
+MHz top, the hand-off views of either grade, and a whole run of one commit
+since df0b758 changed the ECO again) was made in the release run above.

@@ -17,65 +17,105 @@ the south edge and the top's logic in the strip above them.
 
 ## Status
 
-**Release 1.2 (both grades from one commit): not made yet.** A clean clone
-of `26c7418`, beside the locked limits and with an empty `build/`, ran
-`make signoff` of both grades side by side; its 850 MHz top stopped in the
-ECO's routes (a router stop, DRT-1231, counted against the routes). The same
-clone, brought to `63a8fb9` (the ECO's routes only), ran `make signoff` of
-both grades again: the partitions' ECO databases came out byte for byte
-equal, so only the tops' ECOs and what follows them ran again
-(runs/release_1_2.rst). In that clone `signoff run --release` gave SIGNOFF
-PASS for `cme_channel` (29 checks) and `cme_top` (30 checks), and SIGNOFF
-FAIL for `cme_channel_850` (coverage, the bench race, and record).
-`--release` of the 850 MHz top, the
-hand-off views of either grade and the run record against release 1.1 have
-not been made for release 1.2, and the committed record (runs/signoff.csv)
-is still release 1.1's. The flow has changed once more since (`df0b758`:
-the ECO's in-session route of every signal net, which cleared nothing, is
-dropped), so release 1.2 needs a whole run of one commit again.
+**Release 1.2 is built from commit `b607577`, with its record in `8bee869`.
+The 800 MHz grade is signed off at this release; the 850 MHz grade meets
+every timing, clock and physical target but is not signed off, because the
+locked testbench cannot give it SIGNOFF PASS.** A clean clone of `b607577`,
+beside the checkout that holds the locked limits and with an empty
+`build/`, ran `make -k -j3 signoff SIGNOFF_FLAGS=--record NUM_THREADS=4
+SIGNOFF_JOBS=6` for each grade side by side (the 850 MHz one with
+`GRADE=850`). The three commits from there to `8bee869` add only the
+record that those runs wrote, the pending list without the grade's record
+rows and the power estimate of the 850 MHz top, none of them an input of a
+flow stage; the `--release` runs are of `8bee869` in the same clone
+(runs/release_1_2.rst):
 
-**Speed grade 850 MHz: open; it cannot give SIGNOFF PASS with the locked
-testbench.** The grade (`core_clk` at 1.176 ns, sign-off configurations
-`cme_channel_850` and `cme_top_850`, `make GRADE=850`) meets every timing,
-clock and physical target at both levels and flat, but sign-off fails on
-what the locked bench cannot give at 1.176 ns: its coverage build meets a
-race of a reset with a `grp_clk3` edge at both levels, and the top's
-workload passes only at 1.25 ns, so sign-off computes no power or IR drop
-for the grade's top (signoff/pending, rows `cme_channel_850:*` and
-`cme_top_850:*`). Figures from release 1.2's second `make signoff
-GRADE=850` (commit `63a8fb9`; partition `channel-1.2-850`, top
-`top-1.2-850-b`), one clone, not a release:
+- `cme_channel`: SIGNOFF PASS, 28 checks; with `--release` SIGNOFF PASS, 29 checks (release-channel-1.2);
+- `cme_top`: SIGNOFF PASS, 29 checks; with `--release` SIGNOFF PASS, 30 checks (release-top-1.2);
+- `cme_channel_850`: 27 checks passing in the make run (`record` failing on
+  its unneeded row); SIGNOFF OPEN, 28 checks, run again without `--record`
+  once the pending list lost that row, `coverage` open; with `--release`
+  SIGNOFF FAIL, 28 checks passing, `coverage` failing
+  (release-channel-850-1.2);
+- `cme_top_850`: 25 checks passing, `coverage`, `power` and `ir` open,
+  `record` and `levels` failing on the grade's record rows that the run
+  made unneeded; with `--release` SIGNOFF FAIL, 26 checks passing
+  (`record` among them), failing `coverage`, `power` and `ir` (the bench)
+  and `levels` (the partition's run is OPEN) (release-top-850-1.2);
+- the 800 MHz make run ended with status 0 (scan shift, four-state check,
+  every own check); the 850 MHz one with status 2, as its sign-off runs and
+  the summed IR check (no top IR figure) fail, and every other own check
+  passed;
+- `make handoff-check` passed at both grades (views, SDCs, and the top timed on the partition's views within 0.1 ps of flat hold at FF).
+
+What blocks SIGNOFF PASS at 850 MHz is in the locked testbench, not in the
+design (signoff/pending, rows starting "bench:"): its coverage build meets a
+race of a reset with a `grp_clk3` edge at 1.176 ns at both levels, and the
+top's workload reaches the bench's 1.86 descriptors a cycle only at 1.25 ns
+(design review G1), so sign-off computes no power or IR drop for the
+grade's top. Three attempts at the grade (runs/grade_850.rst, section
+Attempts) closed everything else.
+
+### Release 1.2, 800 MHz
+
+All figures from the release run of `b607577` (runs channel-1.2-800-c and
+top-1.2-800-c, runs/runs.rst), unless the row names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | FAIL: 27 pass; `coverage` (bench race) and `record` (no row of the grade in the committed record) | `channel-1.2-850` |
-| Sign-off, top | SIGNOFF PASS | FAIL: 25 pass; `coverage` (bench race), `power` and `ir` (workload at 1.25 ns), `levels` (the partition's FAIL) | `top-1.2-850-b` |
-| Setup at SS | slack >= 0 | partition +18.2 ps, top +4.6 ps (sign-off) | both |
-| Hold at FF, function and shift | slack >= 0 | partition +7.8 ps, top +5.9 ps (sign-off) | both |
-| Flat timing (own check) | slack >= 0 | function setup at SS +4.2 ps, hold +18.1 ps at SS and +6.0 ps at FF; shift hold +18.1 and +6.0 ps | own checks of the run |
-| core_clk insertion and skew, flat (own check) | 600 ps; 100 ps apart from listed offsets of at most 150 ps | SS 487.8 to 595.0 ps, skew 70.9 ps with the offsets taken out, 4,242 offset sinks all listed; TT 372.1 to 451.1 ps | own checks of the run |
+| Sign-off | SIGNOFF PASS | partition PASS (28 checks; 29 with `--release`), top PASS (29; 30 with `--release`) | both, and release-channel-1.2, release-top-1.2 |
+| Setup at SS | slack >= 0 | partition +38.6 ps, top +5.3 ps | both |
+| Hold at FF, function and shift | slack >= 0 | partition +5.0 and +4.8 ps, top +5.1 and +5.1 ps | both |
+| Flat timing (own check) | slack >= 0 | function setup at SS +5.1 ps, hold +22.4 ps at SS and +5.0 ps at FF; shift hold +29.0 and +5.0 ps | own checks of the run |
+| core_clk insertion and skew, flat (own check) | 600 ps, 100 ps | SS 468.0 to 544.6 ps (skew 76.6 ps), TT skew 69.1 ps, FF skew 73.9 ps | own checks of the run |
+| grp_clk insertion and skew (own check) | 350 ps, 80 ps | 194.6 ps, 22.5 ps at SS | own checks of the run |
+| Hold buffers (own check) | < 8% partition, < 10% top | 3.85%, 2.88% | own checks of the run |
+| SLVT cells (own check) | <= 25% | 0.49%, 0.95% | own checks of the run |
+| Clock slew at TT | <= 60 ps | partition 54.0 ps, top 50.7 ps | both |
+| Static IR drop | <= 1% partition, <= 2% top, <= 3% summed | 0.784%, 1.080%; summed VDD 1.864%, VSS 1.766% | both, own check |
+| Channels between partitions | <= 12 um | 11.988 um, all three | own checks of the run |
+| Size | about 26,000 and 16,000 instances | partition 32,297 standard cells, top 51,316 (41,603 counted by sign-off) | both |
+| Throughput | >= 1.86 | 1.884 descriptors a cycle | bench of `cme_top` |
+| Mutants | 85% all, 70% control | partition 90% / 100%, top 90% / 95% | both |
+| Power at TT, workload | report | partition 26.25 mW, top with four partitions 131.52 mW (leakage of the top's own cells 0.57 mW) | both |
+| Scan shift, four-state check | pass | all 4 and all 20 chains; 2,790 samples | the run |
+
+### Release 1.2, 850 MHz (not signed off)
+
+All figures from the release run of `b607577` with `GRADE=850` (runs
+channel-1.2-850-c and top-1.2-850-c), unless the row names another.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Sign-off, partition | SIGNOFF PASS | OPEN, 28 checks; `coverage` open (bench race); with `--release` SIGNOFF FAIL, 28 checks passing, `coverage` failing | `channel-1.2-850-c`, release-channel-850-1.2 |
+| Sign-off, top | SIGNOFF PASS | 25 checks passing; `coverage`, `power`, `ir` open (bench); with `--release` SIGNOFF FAIL, 26 checks passing, failing `coverage`, `power`, `ir` (bench) and `levels` (the partition's run is OPEN) | `top-1.2-850-c`, release-top-850-1.2 |
+| Setup at SS | slack >= 0 | partition +18.2 ps, top +5.6 ps | both |
+| Hold at FF, function and shift | slack >= 0 | partition +7.8 ps, top +5.4 ps | both |
+| Flat timing (own check) | slack >= 0 | function setup at SS +5.5 ps, hold +18.6 ps at SS and +5.4 ps at FF; shift hold +18.6 and +5.4 ps | own checks of the run |
+| core_clk insertion and skew, flat (own check) | 600 ps; 100 ps apart from listed offsets of at most 150 ps | SS 479.3 to 592.5 ps, skew 77.0 ps with the offsets taken out, 4,242 offset sinks all listed; TT 368.3 to 445.2 ps | own checks of the run |
 | grp_clk insertion and skew (own check) | 350 ps, 80 ps | 194.2 ps, 22.5 ps at SS | own checks of the run |
 | Scheduled offsets | listed, within reach | +35 ps at the partition's 1,024 `free_map` registers; +45 ps at the top's 114 `merge_data` registers and +35 ps at its 32 `count[16]` registers (doc/skew_schedule_850.rst) | both |
-| Hold into offset sinks (own check) | slack >= 0 | `free_map` +34.8 / +10.3 ps, `merge_data` +34.9 / +11.2 ps, `count[16]` +27.7 / +16.2 ps at SS / FF, both modes | own checks of the run |
+| Hold into offset sinks (own check) | slack >= 0 | `free_map` +34.8 / +10.3 ps, `merge_data` +34.1 / +7.2 ps, `count[16]` +26.4 / +16.3 ps at SS / FF, both modes | own checks of the run |
 | Hold buffers (own check) | < 8% partition, < 10% top | 3.85%, 2.86% | own checks of the run |
-| SLVT cells (own check) | <= 25% | partition 0.46%, top 1.26% | own checks of the run |
-| Clock slew at TT | <= 60 ps | partition 48.6 ps, top 49.6 ps | both |
-| Static IR drop | <= 1% partition, <= 2% top, <= 3% summed | partition 0.826%; the top's not computed (`power`), so the summed check fails | `channel-1.2-850` |
+| SLVT cells (own check) | <= 25% | partition 0.46%, top 1.20% | own checks of the run |
+| Clock slew at TT | <= 60 ps | partition 48.6 ps, top 48.0 ps | both |
+| Static IR drop | <= 1% partition, <= 2% top, <= 3% summed | partition 0.826%; the top's not computed (`power` open), so the summed check fails | `channel-1.2-850-c` |
 | Channels between partitions | <= 12 um | 11.988 um | own checks of the run |
-| Throughput | >= 1.86 | 1.884 (top's workload run at 1.25 ns, as the plan sets for the grade) | bench of `cme_top_850` |
+| Size | as at 800 MHz | partition 32,611 standard cells, top 51,575 | both |
+| Throughput | >= 1.86 | 1.884 (top's workload at 1.25 ns, as the plan sets for the grade) | bench of `cme_top_850` |
 | Mutants | 85% all, 70% control | partition 90% / 95%, top 90% / 95% | both |
-| Power at TT, workload | report | partition 27.72 mW at 1.176 ns (26.25 mW at 800 MHz), leakage 0.67 mW; top with four partitions about 139.0 mW, an estimate (the 800 MHz top's own power with its switching and internal power scaled by 1.25 / 1.176, and four partitions at 27.72 mW), against 131.5 mW | `channel-1.2-850`, `top-1.2-800-a` |
-| Scan shift, four-state check | pass | pass | the run |
+| Power at TT, workload | report | partition 27.72 mW at 1.176 ns (leakage 0.67 mW), against 26.25 mW; top with four partitions about 138.7 mW, an estimate (`make grade-power`: sign-off's 137.5 mW for the top's workload at 1.25 ns, its own cells' dynamic power scaled by 1.25 / 1.176), against 131.5 mW | both |
+| Scan shift, four-state check | pass | all 4 and all 20 chains; 2,790 samples | the run |
 
 Closed for the grade: the repeatability study, the estimate on release 1.1's
 databases, the plan by class, the offset step and the clock check that takes
 exactly the listed offsets (and fails on an unlisted one), the offsets'
-hold check (`make offset-hold`, among the own checks), the scan ports over
-their partitions, the top's offsets ahead of SLVT (the top then met the
-merge loop by sizing, with no Vt swap), the thin partition hold raised by a
-slower Vt on routed wires, and design review rows G1 to G6
-(doc/design_review.rst). Open: SIGNOFF PASS (blocked by the locked bench, as
-above), `--release`, the hand-off views and release 1.2.
+hold check, the scan ports over their partitions, the top's offsets ahead
+of SLVT, the partition's thin hold raised by a slower Vt on routed wires,
+design review rows G1 to G6 (doc/design_review.rst), and release 1.2 with
+both grades from one commit. Open: SIGNOFF PASS at 850 MHz, blocked by the
+locked bench as above; the latest `core_clk` sink at SS is 592.5 ps, 7.5 ps
+under the limit, because of the top's `merge_data` offset.
 
 **Repeatability.** One checkout at one path, with one environment, gives
 the same database at every stage at a fixed thread count. OpenROAD's
@@ -84,27 +124,16 @@ checkout's path (two flops mirrored otherwise), so two checkouts of one
 commit, on one machine or on two, may differ after placement: the
 partition by one standard cell, 0.07 um2, 0.2 ps of setup and 0.9 ps of
 hold, and the top by 0.7 ps of setup and 0.3 ps of hold (runs/grade_850.rst,
-section Repeatability). A release is built and signed off from one clone.
-In release 1.2's clone the partitions' ECO databases of two make runs of
-two commits were byte for byte equal.
+section Repeatability). With the grade's flow the 800 MHz top moved more:
+its three whole runs in two clones (two with the same partition and placed
+top, differing only in the ECO's routes) gave setup +5.3, +8.7 and +5.3 ps
+and hold +5.1, +5.4 and +5.1 ps at sign-off, so its margins are above that
+spread. A release is built and signed off from one clone.
+In one clone the partitions' ECO databases of two make runs of two
+commits were byte for byte equal, and release 1.2's clone, at another
+path, gave the same partitions again.
 
-**The 800 MHz grade** is signed off at release 1.1 (below). On the changed
-flow (the period from `CLOCK_PERIOD_PS`, the scan ports over their
-partitions, the offset step, the ECO's legalization, the Vt-swap stage),
-the first make signoff of release 1.2 (`26c7418`) gave SIGNOFF PASS at both
-levels: partition 28 checks, setup +38.6 ps, hold +4.8 ps; top 29 checks,
-setup +5.3 ps, hold +5.1 ps, 51,316 cells, 131.5 mW (runs/release_1_2.rst).
-Its own checks were stopped for the second run and did not finish. The
-second run (`63a8fb9`) gave SIGNOFF PASS at both levels again: partition
-28 checks (29 with `--release`), top 29 checks (top-1.2-800-b: setup
-+8.7 ps, hold +5.4 ps, 51,317 cells, 131.5 mW, IR drop 1.080%), and the
-run ended with status 0: scan shift, the four-state check and every own
-check passed (flat setup +8.5 ps, flat hold +5.0 ps at FF, `core_clk` 467.6
-to 545.2 ps at SS), and `signoff run --release` of that top in the same
-clone gave SIGNOFF PASS, 30 checks. These are runs of `63a8fb9` with an
-uncommitted record, not release 1.2.
-
-### Release 1.1 (800 MHz)
+### Release 1.1 (800 MHz), the previous release
 
 **Release 1.1 is commit `514c933`, and the design is signed off at that
 release:** `signoff run --release` gives SIGNOFF PASS for both levels. A
@@ -225,6 +254,7 @@ Other targets:
 | `make skew-paths` | The measured paths behind the skew schedule, at SS and FF, on the sign-off runs |
 | `make GRADE=850 ...` | Any target at the 850 MHz grade, in `build/850`, with the grade's sign-off configurations and skew schedule; `make signoff GRADE=850` signs the grade off |
 | `make offset-hold` | The worst hold into each skew schedule row's sinks, at its level, in both modes at SS and FF, on the sign-off runs (also among the own checks) |
+| `make grade-power GRADE=850` | The 850 MHz top's power at 1.176 ns estimated from the per-instance power that sign-off writes for the top's workload at 1.25 ns (internal and switching power of the top's own cells scaled by the periods, the partitions at their own sign-off power) |
 | `make grade-estimate` | Failing endpoints of the sign-off runs sorted by class at the grade's period (or `ESTIMATE_PERIOD_PS`), each level and flat, both modes, SS and FF, with the reach of an offset |
 | `python3 flow/grade.py` | Writes the 850 MHz grade's design descriptions and sign-off configurations from the 800 MHz ones (`--check` compares, and runs in CI) |
 | `python3 tests/repeat/compare_builds.py A B` | Compares two builds of a level stage by stage, for the repeatability study |
