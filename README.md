@@ -4,16 +4,19 @@ Bazaruto-CME is the calendar merge engine of a 100-port capture aggregator.
 It takes timestamped packet descriptors from four MAC groups of 25 ports each,
 keeps them in a calendar of 64 ns slots, and hands them to the host DMA engine
 as one time-ordered stream of up to two descriptors per cycle. It is built in
-ASAP7 at 800 MHz, with a second speed grade at 850 MHz in progress, on two levels: the channel partition `cme_channel`, hardened
-once and placed four times, and the top `cme_top` with the slot sequencer, the
-four-way merge, a 1,024-word output FIFO and the command decoder. There are 24
-SRAMs in all.
+ASAP7 on two levels: the channel partition `cme_channel`, hardened once and
+placed four times, and the top `cme_top` with the slot sequencer, the
+four-way merge, a 1,024-word output FIFO and the command decoder. There are
+24 SRAMs in all. It is signed off at 800 MHz; a second speed grade of
+850 MHz meets its timing, clock and physical targets but is not signed off
+(Status, below).
 
 ![cme_top after routing](runs/cme_top_route_small.png)
 
-The picture is the routed top of run `top-route-w` (runs/runs.rst): the
-output FIFO's four SRAMs on the west edge, the four routed partitions along
-the south edge and the top's logic in the strip above them.
+The picture is the routed 800 MHz top of release 1.2, run `top-1.2-800-c`
+(runs/runs.rst): the output FIFO's four SRAMs on the west edge, the four
+routed partitions along the south edge and the top's logic in the strip
+above them.
 
 ## Status
 
@@ -47,6 +50,8 @@ flow stage; the `--release` runs are of `8bee869` in the same clone
   the summed IR check (no top IR figure) fail, and every other own check
   passed;
 - `make handoff-check` passed at both grades (views, SDCs, and the top timed on the partition's views within 0.1 ps of flat hold at FF).
+- CI (`make ci`, from a fresh clone with an empty HOME) passed on
+  `ca2e0d6`, the commit of these records, in 440 s.
 
 What blocks SIGNOFF PASS at 850 MHz is in the locked testbench, not in the
 design (signoff/pending, rows starting "bench:"): its coverage build meets a
