@@ -58,9 +58,10 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# Line rate of 100 ports of minimum-size frames, 1.488 descriptors per ns: 1.86 a cycle at 1.25 ns, 1.75 at 1.176 ns
 [[goal]]
 figure = "bench_descriptors_per_cycle"
-min = 1.86
+min = 1.75
 
 # Outline set at RTL freeze: four partitions in a row with 12 um channels and the FIFO band, 441.18 x 216.54 um
 [[goal]]
