@@ -97,7 +97,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +period_ns=1.25",
+      "+test=workload +period_ns=1.176",
       "+test=random +seed=1 +period_ns=1.176",
       "+test=backpressure +seed=2 +period_ns=1.176",
       "+test=drops +period_ns=1.176",

@@ -14,11 +14,10 @@ that they include, so they are generated here and never edited by hand:
     python3 flow/grade.py           writes them
     python3 flow/grade.py --check   fails if a committed one differs
 
-Bench runs (Bazaruto-CME plan, section Speed grade 850 MHz): the partition's
-runs and the top's runs other than its workload take +period_ns of the grade.
-The top's workload run stays at 1.25 ns, because its offered load is fixed in
-ns per slot and measures the capacity per cycle, which the cycle-based RTL
-gives alike at either grade.
+Bench runs (Bazaruto-CME plan, section Speed grade 850 MHz): every run of
+both benches takes +period_ns of the grade, the top's workload too, so that
+sign-off's power and IR checks take their activity at the grade's period and
+the bench holds the line rate at that period.
 """
 import argparse
 import json
@@ -32,20 +31,10 @@ GRADES = {
     "850": {"period_ns": 1.176, "period_ps": 1176, "build": "build/850"},
 }
 BASE_PERIOD_PS = 1250
-# The bench run that keeps the 800 MHz period at every grade.
-FIXED_PERIOD_RUNS = {"+test=workload"}
 
 
-def bench_plusargs(plusargs, period_ns, keep_fixed):
-    runs = []
-    for run in plusargs:
-        if keep_fixed and run in FIXED_PERIOD_RUNS:
-            # Sign-off adds the period of design.json after the run's own
-            # plusargs, and the bench reads the first +period_ns.
-            runs.append(f"{run} +period_ns={BASE_PERIOD_PS / 1000}")
-        else:
-            runs.append(f"{run} +period_ns={period_ns}")
-    return runs
+def bench_plusargs(plusargs, period_ns):
+    return [f"{run} +period_ns={period_ns}" for run in plusargs]
 
 
 def design_json(source, grade):
@@ -59,8 +48,7 @@ def design_json(source, grade):
             found = True
     if not found:
         sys.exit(f"{source}: no core_clk clock")
-    design["bench"]["plusargs"] = bench_plusargs(
-        design["bench"]["plusargs"], period, keep_fixed=design["top"] == "cme_top")
+    design["bench"]["plusargs"] = bench_plusargs(design["bench"]["plusargs"], period)
     return json.dumps(design, indent=2) + "\n"
 
 
@@ -94,7 +82,7 @@ def signoff_toml(source, grade, level):
         # at the grade as the top's own bench.
         def extra(match):
             runs = json.loads(match.group(1))
-            return "plusargs = " + json.dumps(bench_plusargs(runs, spec["period_ns"], keep_fixed=True))
+            return "plusargs = " + json.dumps(bench_plusargs(runs, spec["period_ns"]))
         text, count = re.subn(r'plusargs = (\[[^\]]*\])', extra, text)
         if count != 1:
             sys.exit(f"{source}: expected one extra bench plusargs, found {count}")

@@ -548,9 +548,14 @@ module cme_top_tb;
              slots, behind, longest);
   endtask
 
+  // Line rate of 100 ports of minimum-size frames, rounded to the cycle's
+  // figure at two decimals: 1.86 at 1.25 ns, 1.75 at 1.176 ns
+  localparam real LINE_RATE_PER_NS = 1.488;
+
   task automatic test_workload();
     longint values [COUNTERS];
     real rate;
+    real line_rate;
     int slots;
     int line_slots;
     int delivered_before;
@@ -584,8 +589,10 @@ module cme_top_tb;
              worst_latency[0], worst_latency[1]);
     $display("FIGURE descriptors_per_cycle %0.3f", rate);
     $display("FIGURE cycles %0d", core_cycles);
-    if (rate < 1.86) begin
-      fail($sformatf("throughput %0.3f descriptors per cycle, goal 1.86", rate));
+    line_rate = real'($rtoi(LINE_RATE_PER_NS * core_period * 100.0 + 0.5)) / 100.0;
+    if (rate < line_rate) begin
+      fail($sformatf("throughput %0.3f descriptors per cycle, line rate %0.2f at %0.3f ns", rate, line_rate,
+                     core_period));
     end
   endtask
 
