@@ -279,7 +279,7 @@ CI_DIR := $(BUILD)/ci
 
 ci:
 	python3 flow/grade.py --check
-	$(MAKE) -k -j3 --output-sync=target ci-top-function ci-channel-function ci-flow fourstate
+	$(MAKE) -k -j3 --output-sync=target ci-top-function ci-channel-function ci-flow fourstate resets-by-build
 
 ci-top-function:
 	signoff run signoff/cme_top.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/top-function
@@ -305,7 +305,7 @@ SKEW_SCHEDULE := doc/skew_schedule$(GRADE_SUFFIX).rst
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-channel signoff-top scan-shift own-checks
 
-signoff: signoff-channel signoff-top scan-shift own-checks fourstate
+signoff: signoff-channel signoff-top scan-shift own-checks fourstate resets-by-build
 
 # The top's run reads the partition's report, so it waits for the partition's
 # run to end, but not for it to pass. signoff-channel fails afterwards if the
@@ -361,6 +361,13 @@ scan-shift: $(CHANNEL)/final.odb $(TOP)/final.odb
 .PHONY: fourstate
 fourstate:
 	FOURSTATE_DIR=$(BUILD)/fourstate tests/fourstate/run.sh
+
+# RESETS IN EACH SIMULATOR BUILD
+# The top bench's resets test over eight seeds at both core periods, in a
+# plain and a coverage build, which must give each seed one verdict.
+.PHONY: resets-by-build
+resets-by-build:
+	RESETS_DIR=$(BUILD)/resets_by_build tests/builds/resets_by_build.sh
 
 # HAND-OFF VIEWS
 include flow/handoff.mk

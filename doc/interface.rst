@@ -145,7 +145,7 @@ need of 390 M/s for 25 ports of minimum-size frames.
 
 ``grpN_ready`` is low while either reset of the group's FIFO is asserted and
 while the FIFO has no room. It falls asynchronously when ``core_rst_n`` or
-``grp_rst_nN`` falls, so no word is taken once a reset has started.
+``grp_rst_nN`` falls, so no word is taken at an edge after a reset has started.
 
 Host port
 ^^^^^^^^^
@@ -319,6 +319,40 @@ In silicon each of the two synchronizers on the path can take one cycle more,
 so the rise can come one ``core_clk`` cycle and one group cycle later.
 
 In shift mode (``scan_en`` high) the resets are held inactive.
+
+Pins at a clock edge
+^^^^^^^^^^^^^^^^^^^^
+
+A pin is taken at a rising edge with its value from before the edge, as a
+flip-flop clocked on that edge takes it. A reset that falls in the time step
+of an edge is therefore first seen at the next edge, and a reset that rises
+there is still seen as asserted. The testbenches read every pin this way, so
+an event at the instant of an edge is judged alike in every simulator build.
+The outcomes at the edges around a reset are these.
+
+================================== ============================================
+Access                             Outcome
+================================== ============================================
+Group word at the edge where       ``grpN_ready`` and ``grpN_valid[0]`` were
+``core_rst_n`` or ``grp_rst_nN``   high before the edge, so the word is
+falls                              transferred. It is then lost uncounted with
+                                   the other words in the FIFO.
+Host word at the edge where        ``host_ready`` and ``host_valid[0]`` were
+``core_rst_n`` falls               high before the edge, so the word is
+                                   delivered.
+Group word in the first cycle      Not taken, because ``grpN_ready`` stays low
+after a reset ends                 until the release count above.
+Command word in the first cycle    Ignored, because it arrives before the
+after a core reset ends            fourth edge at which ``core_rst_n`` is high.
+Host port in the first cycle after ``host_valid`` is low, because the output
+a core reset ends                  FIFO is empty.
+================================== ============================================
+
+A reset that rises at the instant of an edge has no settled value there for
+the reset synchronizer, which can count that edge as the first after the
+release. The command stream then takes the word at the third edge that sees
+``core_rst_n`` high, so a command word may only be relied on from the fourth
+edge after such a release, and one is ignored only up to the second.
 
 Ordering where requests meet
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^

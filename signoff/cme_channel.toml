@@ -61,6 +61,14 @@ from = ["core_rst_n", "grp_rst_n"]
 modes = ["func"]
 reason = "outside reset pins, synchronized in each domain by the reset synchronizers"
 
+# Only the top's bench resets a group in mid-run, so the partition's fault
+# is caught by the resets test of that bench with this partition in place.
+[[fault]]
+name = "grp_ready_late"
+patch = "tests/faults/grp_ready_late.patch"
+command = "make resets-by-build"
+says = "RESETS BY BUILD FAIL"
+
 # PORT BUDGETS
 # Derived in the Bazaruto-CME plan, section Timing budgets: a flop at both
 # ends of every core-clock port and the top's wire between them.

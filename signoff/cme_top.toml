@@ -59,6 +59,12 @@ what = "unread_input"
 names = ["cmd_data[26]"]
 reason = "the decoder ignores header bit 26, and a payload word carries only bits 25 to 0 (Bazaruto-CME interface, section Command stream)"
 
+# A group's ready that outlives its reset by one grp_clk edge must fail the
+# reset checks of the bench.
+[[fault]]
+patch = "tests/faults/grp_ready_late.patch"
+fails = "bench"
+
 # PORT BUDGETS
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]

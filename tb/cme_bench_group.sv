@@ -21,17 +21,20 @@ module cme_bench_group #(
     presented = 0;
   end
 
+  // Pins are read with $sampled, as a flop on grp_clk takes them before the
+  // edge, so a reset that falls in the time step of an edge counts from the
+  // next edge in every simulator build.
   always @(posedge grp_clk) begin
     // TRANSFER
-    if (ready && valid[0]) begin
-      note_sent(GROUP, data[55:0]);
-      if (valid[1]) begin
-        note_sent(GROUP, data[111:56]);
+    if ($sampled(ready) && $sampled(valid[0])) begin
+      note_sent(GROUP, $sampled(data[55:0]));
+      if ($sampled(valid[1])) begin
+        note_sent(GROUP, $sampled(data[111:56]));
       end
       presented = 0;
     end
 
-    if (ready && (!core_rst_n || !grp_rst_n)) begin
+    if ($sampled(ready) && (!$sampled(core_rst_n) || !$sampled(grp_rst_n))) begin
       fail($sformatf("grp%0d_ready high at a clock edge during reset", GROUP));
     end
 

@@ -28,33 +28,47 @@ module cme_bench_host (
     end
   endfunction
 
+  // Pins are read with $sampled, their values before the edge. The
+  // scoreboard learns of a core reset here, at the first edge that sees it,
+  // so a word taken at the edge where the reset falls counts as delivered.
   always @(posedge core_clk) begin
+    logic         rst_n;
+    logic         ready;
+    logic [1:0]   valid;
+    logic [111:0] data;
+    rst_n = $sampled(core_rst_n);
+    ready = $sampled(host_ready);
+    valid = $sampled(host_valid);
+    data = $sampled(host_data);
     core_cycles++;
 
     // The synchronous reset needs a few edges to clear the output register.
-    if (!core_rst_n) begin
+    if (!rst_n) begin
+      if (reset_edges == 0) begin
+        note_core_reset();
+      end
       reset_edges++;
       holding = 0;
-      if (reset_edges > 4 && host_valid != 2'b00) begin
+      if (reset_edges > 4 && valid != 2'b00) begin
         fail("host_valid high during core reset");
       end
     end else begin
       reset_edges = 0;
-      if (host_valid == 2'b10) begin
+      if (valid == 2'b10) begin
         fail("host_valid[1] without host_valid[0]");
       end
-      if (holding && (host_valid != held_valid || host_data != held_data)) begin
+      if (holding && (valid != held_valid || data != held_data)) begin
         fail("host outputs changed while host_ready was low");
       end
-      if (host_ready && host_valid[0]) begin
-        take(host_data[55:0]);
-        if (host_valid[1]) begin
-          take(host_data[111:56]);
+      if (ready && valid[0]) begin
+        take(data[55:0]);
+        if (valid[1]) begin
+          take(data[111:56]);
         end
       end
-      holding = !host_ready && host_valid[0];
-      held_valid = host_valid;
-      held_data = host_data;
+      holding = !ready && valid[0];
+      held_valid = valid;
+      held_data = data;
     end
 
     host_ready <= !host_stall && $urandom_range(99) >= host_random_pct;

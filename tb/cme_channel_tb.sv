@@ -252,7 +252,7 @@ module cme_channel_tb;
     taken_word[index] = word;
     taken_at[index] = $realtime;
     next_report[index] = -1;
-    counted[index] = cfg_enable;
+    counted[index] = $sampled(cfg_enable);
     delivered_once[index] = 0;
     if (cfg_enable) begin
       enabled_taken++;
@@ -262,10 +262,10 @@ module cme_channel_tb;
   endfunction
 
   always @(posedge grp_clk) begin
-    if (grp_ready && grp_valid[0]) begin
-      note_taken(grp_data[55:0]);
-      if (grp_valid[1]) begin
-        note_taken(grp_data[111:56]);
+    if ($sampled(grp_ready) && $sampled(grp_valid[0])) begin
+      note_taken($sampled(grp_data[55:0]));
+      if ($sampled(grp_valid[1])) begin
+        note_taken($sampled(grp_data[111:56]));
       end
     end
   end
@@ -382,8 +382,9 @@ module cme_channel_tb;
   endtask
 
   // CORE SIDE
-  // Every pin is read at a core_clk edge, as the partition's own flops take
-  // it, and every input is driven with nonblocking assignments.
+  // Every pin is read at a core_clk edge with $sampled, as the partition's
+  // own flops take it before the edge, and every input is driven with
+  // nonblocking assignments.
 
   int          hold_length;
   bit          hold_request;
@@ -427,14 +428,14 @@ module cme_channel_tb;
   task automatic check_event_pins();
     int kind;
     int fired;
-    fired = cnt_late + cnt_early + cnt_full + cnt_accept;
+    fired = $sampled(cnt_late) + $sampled(cnt_early) + $sampled(cnt_full) + $sampled(cnt_accept);
     if (fired == 0) begin
       return;
     end
     if (fired > 1) begin
       fail("two event pulses in one cycle");
     end
-    kind = cnt_accept ? ACCEPT : cnt_full ? FULL : cnt_early ? EARLY : LATE;
+    kind = $sampled(cnt_accept) ? ACCEPT : $sampled(cnt_full) ? FULL : $sampled(cnt_early) ? EARLY : LATE;
     events[kind]++;
     events_total++;
     if (events_total > enabled_taken) begin
@@ -479,7 +480,7 @@ module cme_channel_tb;
   task automatic check_hold_rule();
     // A read stays binding until six edges after the hold ends, even when
     // the next hold starts sooner.
-    if (!seq_hold && held_edges > 0) begin
+    if (!$sampled(seq_hold) && held_edges > 0) begin
       resume_edge = live_edges + RESUME_EDGES;
     end
     if (empty_read && resume_edge != 0 && live_edges >= resume_edge) begin
@@ -487,12 +488,12 @@ module cme_channel_tb;
       resume_edge = 0;
       resume_checks++;
     end
-    if (seq_hold) begin
+    if ($sampled(seq_hold)) begin
       held_edges++;
-      if (held_edges > HOLD_VALID && !seq_empty) begin
+      if (held_edges > HOLD_VALID && !$sampled(seq_empty)) begin
         stored_checks++;
       end
-      if (held_edges > HOLD_VALID && seq_empty && live_edges > EMPTY_LEAD + 4) begin
+      if (held_edges > HOLD_VALID && $sampled(seq_empty) && live_edges > EMPTY_LEAD + 4) begin
         if (!empty_read) begin
           hold_reads++;
         end
@@ -506,23 +507,23 @@ module cme_channel_tb;
   endtask
 
   task automatic check_time_pins();
-    if (!seq_time_valid) begin
+    if (!$sampled(seq_time_valid)) begin
       if (time_valid_seen) begin
         fail("seq_time_valid fell without a core reset");
       end
       return;
     end
-    if (!time_valid_seen || seq_time != time_seen) begin
+    if (!time_valid_seen || $sampled(seq_time) != time_seen) begin
       int match;
       match = -1;
       for (int position = report_next; position < report_ts.size(); position++) begin
-        if (report_ts[position] == seq_time) begin
+        if (report_ts[position] == $sampled(seq_time)) begin
           match = position;
           break;
         end
       end
       if (match < 0) begin
-        fail($sformatf("seq_time %08h is no report taken since the last one shown", seq_time));
+        fail($sformatf("seq_time %08h is no report taken since the last one shown", $sampled(seq_time)));
       end else begin
         for (int position = report_next; position <= match; position++) begin
           report_seen_at[position] = $realtime;
@@ -531,32 +532,34 @@ module cme_channel_tb;
         time_checks++;
         if (events_total < report_before[match]) begin
           fail($sformatf("seq_time %08h shown with %0d of the %0d descriptors ahead of it counted",
-                         seq_time, events_total, report_before[match]));
+                         $sampled(seq_time), events_total, report_before[match]));
         end
       end
     end
     time_valid_seen = 1;
-    time_seen = seq_time;
+    time_seen = $sampled(seq_time);
   endtask
 
   task automatic check_progress_pins();
-    if (seq_progress != progress_seen) begin
-      if (seq_progress != progress_seen + 2'd1 || closes_done >= closes_issued) begin
+    if ($sampled(seq_progress) != progress_seen) begin
+      if ($sampled(seq_progress) != progress_seen + 2'd1 || closes_done >= closes_issued) begin
         fail($sformatf("seq_progress moved from %0d to %0d with %0d of %0d closes done",
-                       progress_seen, seq_progress, closes_done, closes_issued));
+                       progress_seen, $sampled(seq_progress), closes_done, closes_issued));
       end
       closes_done++;
-      progress_seen = seq_progress;
+      progress_seen = $sampled(seq_progress);
     end
   endtask
 
   task automatic check_exact_entry();
     if (expected_end.size() == 0) begin
-      fail($sformatf("stream entry beyond the predicted ones: %s", mrg_end ? "end token" : describe(mrg_data)));
+      fail($sformatf("stream entry beyond the predicted ones: %s",
+                     $sampled(mrg_end) ? "end token" : describe($sampled(mrg_data))));
       return;
     end
-    if (mrg_end != expected_end[0] || (!mrg_end && mrg_data != expected_word[0])) begin
-      fail($sformatf("slot %07h: got %s, expected %s", closing[0], mrg_end ? "end token" : describe(mrg_data),
+    if ($sampled(mrg_end) != expected_end[0] || (!$sampled(mrg_end) && $sampled(mrg_data) != expected_word[0])) begin
+      fail($sformatf("slot %07h: got %s, expected %s", closing[0],
+                     $sampled(mrg_end) ? "end token" : describe($sampled(mrg_data)),
                      expected_end[0] ? "end token" : describe(expected_word[0])));
     end
     exact_checks++;
@@ -565,19 +568,19 @@ module cme_channel_tb;
   endtask
 
   task automatic check_stream_pins();
-    if (mrg_credit) begin
+    if ($sampled(mrg_credit)) begin
       credits_returned++;
     end
-    if (!mrg_valid) begin
+    if (!$sampled(mrg_valid)) begin
       return;
     end
 
     // Credits
     entries_received++;
     credit_checks++;
-    if (entries_received > CREDITS + credits_returned - mrg_credit) begin
+    if (entries_received > CREDITS + credits_returned - $sampled(mrg_credit)) begin
       fail($sformatf("stream entry %0d with only %0d credits returned", entries_received,
-                     credits_returned - mrg_credit));
+                     credits_returned - $sampled(mrg_credit)));
     end
     credit_due.push_back(int'(core_edges) + $urandom_range(credit_delay_max, 1));
 
@@ -589,7 +592,7 @@ module cme_channel_tb;
     if (exact_order) begin
       check_exact_entry();
     end
-    if (mrg_end) begin
+    if ($sampled(mrg_end)) begin
       end_checks++;
       void'(closing.pop_front());
       stream_length = 0;
@@ -599,25 +602,25 @@ module cme_channel_tb;
     stream_checks++;
     begin
       int index;
-      index = mrg_data[14:0];
-      if (mrg_data[16:15] != 2'b00 || !counted[index] || taken_word[index] != mrg_data) begin
-        fail($sformatf("streamed a descriptor that was never taken: %s", describe(mrg_data)));
+      index = $sampled(mrg_data[14:0]);
+      if ($sampled(mrg_data[16:15]) != 2'b00 || !counted[index] || taken_word[index] != $sampled(mrg_data)) begin
+        fail($sformatf("streamed a descriptor that was never taken: %s", describe($sampled(mrg_data))));
       end else if (delivered_once[index]) begin
-        fail($sformatf("streamed twice: %s", describe(mrg_data)));
+        fail($sformatf("streamed twice: %s", describe($sampled(mrg_data))));
       end else begin
         delivered_once[index] = 1;
         delivered_total_here++;
       end
     end
-    if (mrg_data[55:30] != closing[0]) begin
-      fail($sformatf("slot %07h streamed for the close of slot %07h: %s", mrg_data[55:30], closing[0],
-                     describe(mrg_data)));
+    if ($sampled(mrg_data[55:30]) != closing[0]) begin
+      fail($sformatf("slot %07h streamed for the close of slot %07h: %s", $sampled(mrg_data[55:30]), closing[0],
+                     describe($sampled(mrg_data))));
     end
-    if (key_valid && mrg_data[29:17] < last_key) begin
-      fail($sformatf("key order broken in slot %07h: %s", closing[0], describe(mrg_data)));
+    if (key_valid && $sampled(mrg_data[29:17]) < last_key) begin
+      fail($sformatf("key order broken in slot %07h: %s", closing[0], describe($sampled(mrg_data))));
     end
     key_valid = 1;
-    last_key = mrg_data[29:17];
+    last_key = $sampled(mrg_data[29:17]);
     stream_length++;
     if (stream_length > SLOT_LIMIT) begin
       fail($sformatf("slot %07h streamed more than %0d descriptors", closing[0], SLOT_LIMIT));
@@ -636,14 +639,14 @@ module cme_channel_tb;
 
   always @(posedge core_clk) begin
     core_edges++;
-    if (!core_rst_n) begin
+    if (!$sampled(core_rst_n)) begin
       live_edges = 0;
     end else begin
       live_edges++;
       for (int k = EMPTY_LEAD; k > 0; k--) begin
         empty_history[k] = empty_history[k - 1];
       end
-      empty_history[0] = seq_empty;
+      empty_history[0] = $sampled(seq_empty);
 
       // PIN CHECKS
       check_hold_rule();
@@ -672,8 +675,8 @@ module cme_channel_tb;
             seq_hold <= 1'b1;
             hold_begin.push_back($realtime);
             hold_finish.push_back(NEVER);
-          end else if (base_set && seq_time_valid && seq_progress == closes_issued[1:0]
-                       && $signed(seq_time - {base, 6'd0}) >= SLOT_NS + GUARD_NS) begin
+          end else if (base_set && $sampled(seq_time_valid) && $sampled(seq_progress) == closes_issued[1:0]
+                       && $signed($sampled(seq_time) - {base, 6'd0}) >= SLOT_NS + GUARD_NS) begin
             seq_close <= 1'b1;
             closing.push_back(base);
             base = base + 26'd1;
@@ -682,10 +685,10 @@ module cme_channel_tb;
           end
         end
         1: begin
-          if (seq_hold) begin
+          if ($sampled(seq_hold)) begin
             hold_count++;
           end
-          if (hold_load && hold_count > HOLD_VALID && seq_empty) begin
+          if (hold_load && hold_count > HOLD_VALID && $sampled(seq_empty)) begin
             seq_base_load <= 1'b1;
             seq_base <= hold_value;
             base = hold_value;

@@ -124,7 +124,7 @@ module cme_top_tb;
   end
 
   always @(posedge core_clk) begin
-    if (command_queue.size() > 0 && core_rst_n) begin
+    if (command_queue.size() > 0 && $sampled(core_rst_n)) begin
       cmd_valid <= 1'b1;
       cmd_data <= command_queue.pop_front();
     end else begin
@@ -168,9 +168,10 @@ module cme_top_tb;
     end
   endtask
 
+  // The host monitor tells the scoreboard of the reset at the first core_clk
+  // edge that sees it.
   task automatic assert_core_reset();
     core_rst_n = 1'b0;
-    note_core_reset();
     if (replay_mode == 0) begin
       for (int g = 0; g < 4; g++) begin
         producing[g] = 0;
@@ -954,13 +955,29 @@ module cme_top_tb;
     finish_live(1, values);
   endtask
 
+  function automatic bit on_core_edge(realtime at);
+    longint at_ps;
+    longint half_ps;
+    at_ps = longint'(at * 1000.0);
+    half_ps = longint'(core_period * 500.0);
+    return at_ps % (2 * half_ps) == half_ps;
+  endfunction
+
   task automatic check_command_after_reset();
     // The word at the third edge after release must be ignored and the
-    // word at the fourth taken, so counter 16 reads back as zero.
-    @(posedge core_clk);
-    #0.1;
-    command_queue.push_back(32'h0000_0016);
-    @(posedge core_clk);
+    // word at the fourth taken, so counter 16 reads back as zero. A release
+    // at the instant of an edge may be counted from that edge, so the
+    // ignored word then goes to the second edge, which both counts ignore.
+    if (on_core_edge($realtime)) begin
+      #0.1;
+      command_queue.push_back(32'h0000_0016);
+      repeat (2) @(posedge core_clk);
+    end else begin
+      @(posedge core_clk);
+      #0.1;
+      command_queue.push_back(32'h0000_0016);
+      @(posedge core_clk);
+    end
     #0.1;
     command_queue.push_back(header(4, 16));
   endtask
@@ -1328,15 +1345,16 @@ module cme_bench_release #(
     count_from = $realtime;
     #0.001;
     clean &= last_group_edge != count_from;
+    // grp_ready is read before each edge, so the edge that raised it is the
+    // one before the first edge that sees it high.
     risen = 0;
-    for (int count = 1; count <= RELEASE_GROUP_EDGES + 2; count++) begin
+    for (int count = 1; count <= RELEASE_GROUP_EDGES + 3; count++) begin
       @(posedge grp_clk);
-      #0.05;
-      if (grp_ready && risen == 0) begin
-        risen = count;
+      if ($sampled(grp_ready) && risen == 0) begin
+        risen = count - 1;
       end
     end
-    clean &= core_rst_n && grp_rst_n;
+    clean &= $sampled(core_rst_n) && $sampled(grp_rst_n);
     if (clean) begin
       release_checks++;
       if (risen != RELEASE_GROUP_EDGES) begin
