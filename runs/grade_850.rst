@@ -22,15 +22,17 @@ byte and, where they differ, as DEF and Verilog written by OpenROAD:
 =============== ====================== ================== ===================================
 Run             Checkout               Build folder       Result
 =============== ====================== ================== ===================================
-channel-rep-a   a clone at /work/rep11 /var/cache/...a    32,297 cells, 4,927.5 um2
-channel-rep-b   the same clone, at the /var/cache/...b    every stage byte for byte equal to
+channel-rep-a   the repeatability      cache folder a     32,297 cells, 4,927.5 um2
+                clone
+channel-rep-b   the same clone, at the cache folder b     every stage byte for byte equal to
                 same time as rep-a                        channel-rep-a
 channel-rep-a2  the same clone,        build (a link)     every stage equal to channel-rep-a
                 ``make`` with its                         (the stamps hold the folder's
                 default folder                            spelling, so this rebuilt it)
-channel-rep-c   a clone at             build (a link)     32,296 cells: channel-route-w
-                /work/release11, the                      again, first different at the
-                release run's path                        placement stage
+channel-rep-c   a clone at release     build (a link)     32,296 cells: channel-route-w
+                1.1's clone path,                         again, first different at the
+                four characters                           placement stage
+                longer
 =============== ====================== ================== ===================================
 
 Sign-off's timing of channel-rep-a (``--only parasitics,slack``) gave setup
@@ -57,10 +59,10 @@ four threads, from 514c933's flow scripts:
 ========== ======================= ================================ ==========================
 Run        Working directory       Environment                      Placed database
 ========== ======================= ================================ ==========================
-env-t1     /work/rep11             the flow's variables             equal to channel-rep-b's
-env-t2     /work/rep11             the same and 13 more characters  equal to channel-rep-c's
+env-t1     repeatability clone     the flow's variables             equal to channel-rep-b's
+env-t2     repeatability clone     the same and 13 more characters  equal to channel-rep-c's
                                    in one unread variable
-env-t3     /work/release11         the flow's variables             equal to channel-rep-c's
+env-t3     release 1.1's path      the flow's variables             equal to channel-rep-c's
 ========== ======================= ================================ ==========================
 
 The stage reads the same files in all three, so its result depends on the
@@ -79,7 +81,7 @@ cell area, 0.2 ps of setup slack and 0.9 ps of hold slack. The grade's
 releases keep their hold margins above 1 ps at both levels for that reason,
 and each release is built and signed off from one clone.
 
-The top moves with its partition: release 1.1's top rebuilt at /work/rep11 on
+The top moves with its partition: release 1.1's top rebuilt in the repeatability clone on
 channel-rep-a (run top-rep-a, 51,317 cells) gives setup +8.5 ps and hold
 +5.4 ps in sign-off's timing (``--only parasitics,slack``), where
 full-top-7 gave +7.8 and +5.1 ps.

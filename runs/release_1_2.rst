@@ -14,7 +14,7 @@ the two earlier runs towards it.
 Release run (b607577)
 ---------------------
 
-A clean clone of ``b607577`` at /work/release12c, beside the checkout that
+A clean clone of ``b607577`` (the release clone), beside the checkout that
 holds the locked limits, with an empty ``build/`` (a link to an empty cache
 folder), ran both grades side by side from 16:51::
 
