@@ -48,17 +48,18 @@ cme_top,setup_slack_ns,0.005257
 cme_top,synth_cells,45291
 cme_top,timed_endpoints,45556
 cme_top,wire_length_um,532795
-cme_top_850,bench_cycles,10188
-cme_top_850,bench_descriptors_per_cycle,1.884
-cme_top_850,cell_area_um2,8072.89
+cme_top_850,bench_cycles,10625
+cme_top_850,bench_descriptors_per_cycle,1.84
+cme_top_850,cell_area_um2,8075.22
 cme_top_850,core_area_um2,94117.1
 cme_top_850,die_area_um2,95533.1
 cme_top_850,excepted_endpoints,20
 cme_top_850,exceptions,5
-cme_top_850,hold_slack_ns,0.00537
+cme_top_850,hold_slack_ns,0.005156
 cme_top_850,max_delays_ns,1.176
 cme_top_850,period_ns,1.176
-cme_top_850,setup_slack_ns,0.005591
+cme_top_850,power_mw,138.505
+cme_top_850,setup_slack_ns,0.006455
 cme_top_850,synth_cells,45291
 cme_top_850,timed_endpoints,45556
-cme_top_850,wire_length_um,537950
+cme_top_850,wire_length_um,537748
