@@ -53,15 +53,3 @@ offset-hold:
 	  grep -E "^OFFSET_(ROW|HOLD)|rows timed" $(OFFSET_HOLD_DIR)/$${level}_$${mode}_$$corner.log; \
 	done; done; done; \
 	exit $$status
-
-# GRADE POWER
-# The grade's top at its own period, estimated from the power that sign-off
-# wrote for the top's workload run (at 1.25 ns at every grade) and the
-# partition's own sign-off power; the sign-off folders are read as they are.
-# Only a grade whose top's workload runs at another period has a use for it.
-GRADE_POWER_OUT ?= $(SIGNOFF_DIR)/grade_power.rst
-.PHONY: grade-power
-grade-power:
-	@TOP_REPORT=$(SIGNOFF_DIR)/$(TOP_SIGNOFF)/report.json TOP_INSTANCES=$(SIGNOFF_DIR)/$(TOP_SIGNOFF)/power/instances.tsv \
-	  TOP_LIMITS=signoff/$(TOP_SIGNOFF).limits.toml CHANNEL_REPORT=$(SIGNOFF_DIR)/$(CHANNEL_SIGNOFF)/report.json \
-	  PARTITION_CELL=cme_channel POWER_OUT=$(GRADE_POWER_OUT) $(PYTHON_EXE) flow/checks/grade_power.py
