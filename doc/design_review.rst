@@ -3,7 +3,8 @@ Bazaruto-CME design review
 
 The plan was reviewed by working concrete cases through it and recomputing
 its budgets. Rows R1 to R12 come from the first review, S1 to S6 from the
-second, and G1 to G6 from a third, on the plan's section Speed grade 850 MHz.
+second, G1 to G6 from a third, on the plan's section Speed grade 850 MHz,
+and G7 and G8 from release 1.2's records of the grade.
 Every fix listed is in the plan. Where a row's cover names a run that has not
 passed yet, it says so.
 
@@ -182,7 +183,7 @@ passed yet, it says so.
        cme_top_850, runs/grade_850.rst). Sign-off adds the period of the
        design description after a run's own plusargs, and the bench reads
        the first, so the workload run names 1.25 ns itself; without it the
-       run failed at 1.840.
+       run failed at 1.840. From release 1.3 the fix is G7's.
    * - G2
      - The merge head path (``odd_index`` to ``head``, +7.8 ps at 1.25 ns) is
        at -66 ps at 1.176 ns. The plan keeps the loops free of offsets, and
@@ -202,7 +203,8 @@ passed yet, it says so.
        release 1.2's second make signoff the top met it by sizing alone:
        sign-off setup +4.6 ps, flat setup +4.2 ps (top-1.2-850-b,
        runs/release_1_2.rst), and in release 1.2's release run +5.6 ps at
-       sign-off and +5.5 ps flat (top-1.2-850-c).
+       sign-off and +5.5 ps flat (top-1.2-850-c). Release 1.3's release run
+       met it at +6.5 ps at sign-off and flat (top-1.3-850).
    * - G3
      - The latest flat sink arrives at 563.3 ps, so an early offset made by
        delaying the rest of the tree reaches 36.7 ps, and a late one in
@@ -254,7 +256,10 @@ passed yet, it says so.
        1.2's release run (channel-1.2-850-c, top-1.2-850-c): ``free_map``
        +34.8 / +10.3 ps, ``merge_data`` +34.1 / +7.2 ps, ``count[16]``
        +26.4 / +16.3 ps, hold buffers 3.85% and 2.86% (doc/
-       skew_schedule_850.rst).
+       skew_schedule_850.rst). In release 1.3's release run
+       (channel-1.3-850, top-1.3-850): ``free_map`` +34.8 / +10.3 ps,
+       ``merge_data`` +35.4 / +10.2 ps, ``count[16]`` +28.4 / +16.2 ps,
+       hold buffers 3.85% and 2.86%.
    * - G6
      - The ``set_max_delay`` of 1,250 ps on the crossings and resets is a
        fixed number, so at 850 MHz it stays 74 ps longer than a core period.
@@ -263,3 +268,45 @@ passed yet, it says so.
        crossings and resets are that period.
      - Sign-off's ``sdc`` check of cme_channel_850 on channel-850-b (passes,
        ``max_delays_ns=1.176``).
+   * - G7
+     - Sign-off's power check takes the workload only at the signed-off
+       period, and at 1.176 ns the top's workload cannot reach 1.86
+       descriptors a cycle, since each partition takes at most 25
+       descriptors per 64 ns slot (1.84 a cycle at most). So cme_top_850
+       had no power and no IR figure in release 1.2, and its power was an
+       estimate. The 1.86 was the line rate per 1.25 ns cycle, not a need
+       of its own.
+     - serious
+     - The bar is the line rate of 100 ports of minimum-size frames, 1.488
+       descriptors per ns. The grade's locked goal is 1.75 a cycle at
+       1.176 ns, and the bench's bar follows its run's period (1.86 at
+       1.25 ns, as before). The top's workload, and with it power and IR,
+       runs at 1.176 ns in the grade.
+     - ``bench_descriptors_per_cycle``, ``power`` and ``ir`` of cme_top_850,
+       from its workload run ``test=workload,period_ns=1.176``, which gives
+       1.840 descriptors a cycle on the RTL (runs/release_1_3.rst).
+   * - G8
+     - Under the coverage build, the top bench's run ``+test=resets
+       +seed=3`` at 1.176 ns asserts every reset at 7414.400 ns, the time
+       step of a ``grp_clk3`` edge. The group driver reads ``grp3_ready``
+       before the RTL's asynchronous reset drops it in the same time step
+       and fails "grp3_ready high at a clock edge during reset". The plain
+       build orders the events the other way and passes, so the verdict
+       depends on the simulator build, at both levels of the grade.
+     - serious
+     - Every check and monitor in the benches reads the pins as a register
+       clocked on that edge would, with the values from before the edge
+       (``$sampled``), and the scoreboard learns of a core reset at the
+       first core edge that sees it. The interface specification gives the
+       outcome of a transfer at the edge where a reset asserts and of an
+       access in the first cycle after it ends. The run stays, with its
+       seed and its event at the coincident edge.
+     - ``make resets-by-build`` (tests/builds/resets_by_build.sh): the
+       resets run over seeds 3 to 10 at 1.25 and 1.176 ns in a plain and a
+       coverage build, every run passing with one verdict per seed, and
+       seed 3's event still at 7414.400 ns in the coverage build at
+       1.176 ns. On release 1.2's bench the same script fails that run.
+       The deliberate fault tests/faults/grp_ready_late.patch, which keeps
+       a group's ready high up to the first edge after its reset asserts,
+       is sign-off's ``faults`` check at all four configurations
+       (runs/release_1_3.rst).

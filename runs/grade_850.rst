@@ -236,7 +236,8 @@ Checks of the project, seen to fail
 * The clock check on top-850-c with the 800 MHz grade's empty schedule:
   ``CLOCK_TREE FAIL SS: 4096 sinks behind offset buffers are not in the skew
   schedule``.
-* ``flow/checks/grade_power.py`` (``make grade-power``), given /dev/null as
+* ``flow/checks/grade_power.py`` (``make grade-power``, retired in release
+  1.3, release_1_3.rst), given /dev/null as
   the top's instance table: ``GRADE_POWER FAIL /dev/null lacks the columns
   instance, cell, internal_w, switching_w, leakage_w, total_w``, status 1;
   given the 800 MHz top's report, whose power item names no workload

@@ -107,6 +107,10 @@ channel-1.2-800-c   channel final        +38.6      0        +4.8   0        0  
 top-1.2-800-c       top     final        +5.3       0        +5.1   0        0     8,058      release_1_2.rst
 channel-1.2-850-c   channel final        +18.2      0        +7.8   0        0     4,954      release_1_2.rst
 top-1.2-850-c       top     final        +5.6       0        +5.4   0        0     8,073      release_1_2.rst
+channel-1.3-800     channel final        +38.6      0        +4.8   0        0     4,928      release_1_3.rst
+top-1.3-800         top     final        +5.3       0        +5.1   0        0     8,058      release_1_3.rst
+channel-1.3-850     channel final        +18.2      0        +7.8   0        0     4,954      release_1_3.rst
+top-1.3-850         top     final        +6.5       0        +5.2   0        0     8,075      release_1_3.rst
 =================== ======= ============ ========== ======== ====== ======== ===== ========== ===============================
 
 From the clock tree on, hold is the worst of SS and FF. The runs from
@@ -126,7 +130,10 @@ and top-1.2-800-b are the second make signoff's tops, with sign-off's
 figures. The -c runs are release 1.2's release run, the make signoff of
 b607577 in a clone of its own, with sign-off's figures; its release runs
 are release-channel-1.2, release-top-1.2, release-channel-850-1.2 and
-release-top-850-1.2. Run
+release-top-850-1.2. The 1.3 runs are release 1.3's release run, the make
+signoff of 3c83520 in a clone of its own, with sign-off's figures; its
+release runs are release-channel-1.3, release-top-1.3,
+release-channel-850-1.3 and release-top-850-1.3. Run
 channel-route-b16a gives setup and hold on the global routes and the markers
 left by the detailed router, and kept no database. Run channel-place-b16b
 placed the partition again with one row between the stacked banks, and run
