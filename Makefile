@@ -275,17 +275,22 @@ clean-top:
 # The bench, mutants and the partition's flow run side by side. The early
 # sign-off runs judge the placed partition and the synthesized top.
 CI_DIR := $(BUILD)/ci
-.PHONY: ci ci-top-function ci-channel-function ci-flow
+.PHONY: ci ci-top-function ci-channel-function ci-flow ci-top-eco-function
 
 ci:
 	python3 flow/grade.py --check
-	$(MAKE) -k -j3 --output-sync=target ci-top-function ci-channel-function ci-flow fourstate resets-by-build
+	$(MAKE) -k -j3 --output-sync=target ci-top-function ci-channel-function ci-flow fourstate resets-by-build \
+	  ci-top-eco-function eco-buckets-check fourstate-eco
 
 ci-top-function:
 	signoff run signoff/cme_top.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/top-function
 
 ci-channel-function:
 	signoff run signoff/cme_channel.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/channel-function
+
+# The guard-limit ECO's patched sources (eco/eco.mk).
+ci-top-eco-function: eco-src
+	signoff run signoff/cme_top_eco.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/top-eco-function
 
 ci-flow: channel-place top-synth
 	$(MAKE) check-floorplan
@@ -305,7 +310,7 @@ SKEW_SCHEDULE := doc/skew_schedule$(GRADE_SUFFIX).rst
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-channel signoff-top scan-shift own-checks
 
-signoff: signoff-channel signoff-top scan-shift own-checks fourstate resets-by-build
+signoff: signoff-channel signoff-top scan-shift own-checks fourstate resets-by-build signoff-eco
 
 # The top's run reads the partition's report, so it waits for the partition's
 # run to end, but not for it to pass. signoff-channel fails afterwards if the
@@ -329,12 +334,20 @@ signoff-top: $(SIGNOFF_DIR)/$(TOP_SIGNOFF).status
 # Flat timing and clock trees through both levels, hold-buffer area, SLVT
 # share, utilization, channel widths, the summed IR drop and the hold into the
 # skew schedule's offset sinks, on the sign-off runs' netlists, parasitics and
-# reports.
+# reports. OWN_TOP_SIGNOFF and OWN_TOP_DIR point them at another top, the
+# ECO's (eco/eco.mk).
 CHECK = flow/checks/run_check.sh
+OWN_TOP_SIGNOFF ?= $(TOP_SIGNOFF)
+OWN_TOP_DIR ?= $(TOP)
+OWN_OFFSET_HOLD_DIR ?= $(SIGNOFF_DIR)/offset_hold
 # The own checks read the grade's sign-off runs and skew schedule.
-OWN_CHECK_ENV = SIGNOFF_TOP=$(SIGNOFF_DIR)/$(TOP_SIGNOFF) SIGNOFF_CHANNEL=$(SIGNOFF_DIR)/$(CHANNEL_SIGNOFF) \
+OWN_CHECK_ENV = SIGNOFF_TOP=$(SIGNOFF_DIR)/$(OWN_TOP_SIGNOFF) SIGNOFF_CHANNEL=$(SIGNOFF_DIR)/$(CHANNEL_SIGNOFF) \
   SKEW_SCHEDULE=$(SKEW_SCHEDULE)
+.PHONY: own-checks-run
 own-checks: $(SIGNOFF_DIR)/$(CHANNEL_SIGNOFF).status $(SIGNOFF_DIR)/$(TOP_SIGNOFF).status
+	@$(MAKE) --no-print-directory own-checks-run
+
+own-checks-run:
 	@status=0; \
 	for mode in func shift; do for corner in SS FF; do \
 	  CORNER=$$corner MODE=$$mode $(OWN_CHECK_ENV) $(CHECK) FLAT_TIMING 1800 sta -no_init -no_splash -exit flow/checks/flat_timing.tcl || status=1; \
@@ -342,12 +355,11 @@ own-checks: $(SIGNOFF_DIR)/$(CHANNEL_SIGNOFF).status $(SIGNOFF_DIR)/$(TOP_SIGNOF
 	for corner in SS TT FF; do \
 	  CORNER=$$corner $(OWN_CHECK_ENV) $(CHECK) CLOCK_TREE 1800 sta -no_init -no_splash -exit flow/checks/clock_tree.tcl || status=1; \
 	done; \
-	for level in cme_channel cme_top; do \
-	  LEVEL=$$level ODB=$(BUILD)/$$level/final.odb $(CHECK) DESIGN_FIGURES 600 openroad -no_init -no_splash -exit flow/checks/design_figures.tcl || status=1; \
-	done; \
+	LEVEL=cme_channel ODB=$(CHANNEL)/final.odb $(CHECK) DESIGN_FIGURES 600 openroad -no_init -no_splash -exit flow/checks/design_figures.tcl || status=1; \
+	LEVEL=cme_top ODB=$(OWN_TOP_DIR)/final.odb $(CHECK) DESIGN_FIGURES 600 openroad -no_init -no_splash -exit flow/checks/design_figures.tcl || status=1; \
 	$(CHECK) IR_SUM 60 python3 flow/checks/ir_sum.py --channel $(SIGNOFF_DIR)/$(CHANNEL_SIGNOFF)/report.json \
-	  --top $(SIGNOFF_DIR)/$(TOP_SIGNOFF)/report.json || status=1; \
-	$(MAKE) --no-print-directory offset-hold OFFSET_HOLD_DIR=$(SIGNOFF_DIR)/offset_hold || status=1; \
+	  --top $(SIGNOFF_DIR)/$(OWN_TOP_SIGNOFF)/report.json || status=1; \
+	$(MAKE) --no-print-directory offset-hold OFFSET_HOLD_DIR=$(OWN_OFFSET_HOLD_DIR) || status=1; \
 	exit $$status
 
 # SCAN SHIFT SIMULATION
@@ -374,3 +386,6 @@ include flow/handoff.mk
 
 # SKEW SCHEDULE PATHS
 include flow/skew.mk
+
+# FUNCTIONAL ECO
+include eco/eco.mk

@@ -827,3 +827,81 @@ slack on the routed wires, the next slower Vt of its cells, the launching
 register first, as long as the worst setup does not fall. The partition's
 register file write data, which the ECO's hold repair meets only on the
 estimated wires of nets that it routes again, is held so.
+
+Functional ECO: guard limit
+---------------------------
+
+From release 1.4 the guard in use never exceeds ``G_MAX = 64 * BUCKETS - 448``
+ns, 576 ns at 16 buckets. With the tolerance of section Closing and lateness
+tolerance, ``64 * BUCKETS - guard - 384`` ns, that keeps one slot (64 ns) of
+tolerance. A ``SET_GUARD`` above ``G_MAX`` acts as ``G_MAX``, and values at or
+below it, and the reset value of 128 ns, act as before. Before the limit a
+guard of 640 ns or more left no tolerance, so one mistyped command could drop
+every descriptor of a group ahead of the slowest as early, with no counter
+to say why. No port, register width, opcode or counter changes.
+
+The change is made as a functional ECO on the signed-off tops of both speed
+grades, so release 1.3's RTL, bench, constraints and stage scripts stay as
+they are, and make still rebuilds its databases. The RTL and test changes are
+patches in ``eco/``, which ``make eco-src`` applies to a copy of the sources in
+``build/eco/src``.
+
+RTL change
+^^^^^^^^^^
+
+The limit is combinational, with no new register, so the scan chains, clock
+gates and clock tree stay as released. The decoder's ``word`` register feeds
+``guard`` through a compare with ``G_MAX`` and a select, qualified by the
+``SET_GUARD`` opcode as before. The ``cmd_data`` pin path into ``word`` stays
+as released, because ``word`` also loads ``enable``, ``mask``, the base and the
+counter index. The other candidate was ``guard`` to the sequencer's
+``threshold`` register. On the released databases both have far more room
+than the compare needs:
+
+============================= ========== ========== ========== ==========
+Worst path                    Setup 800  Hold 800   Setup 850  Hold 850
+============================= ========== ========== ========== ==========
+``word`` to ``guard``         +484.1 ps  +62.5 ps   +486.5 ps  +92.6 ps
+``guard`` to ``threshold``    +906.9 ps  +23.3 ps   +900.7 ps  +22.3 ps
+============================= ========== ========== ========== ==========
+
+Setup is at SS and hold the worse of SS and FF, on release 1.3's routed tops
+and their extracted wires. We take ``word`` to ``guard``: the compare costs
+about three gates, its cone is the smaller (the guard's ten registers and
+their decode, against the threshold's adder), and its hold room leaves the
+new gates no hold buffer to need, where ``guard`` to ``threshold`` already
+holds by a hold buffer. The partition's RTL
+stays byte for byte as signed off, so the top carries its own ``BUCKETS``
+parameter for ``G_MAX``, and the patched bench checks at time zero that it
+equals every partition's.
+
+ECO stages
+^^^^^^^^^^
+
+The ECO starts from release 1.3's top database of each grade and runs these
+stages, each saving a database in ``build/cme_top_eco`` (``build/850/...``):
+
+#. ``synth``: the patched RTL through the released synthesis script.
+#. ``patch``: eco/eco_cones.py simulates the start's and the patched
+   netlists on random patterns at every register, macro and port, and lists
+   the register inputs whose functions differ. Their cones are copied from
+   the patched netlist into the start's database with new names, the
+   registers' inputs are moved to them, and start gates that no longer reach
+   a load are removed.
+#. ``place``: each new cell is legalized into free sites near the mean of
+   the cells on its nets, with every start cell locked.
+#. Repair, route and check (eco/round.sh): repair by Vt swap and
+   footprint-keeping sizing of any cell and new buffers in free sites; an
+   incremental global route of the changed and touched nets, antenna repair
+   with start cells locked, and a detailed route; then extraction in a
+   session of its own and a timing check in both modes. A repair at the
+   check sends the round through route and antenna repair again, up to
+   three times.
+#. ``finish``: the start's fillers go back under their names wherever no new
+   cell covers them, the gaps get new fillers, and the final database, DEF,
+   netlist, SPEF and GDS are written.
+
+The ECO's sign-off configurations ``cme_top_eco`` and ``cme_top_850_eco``
+include the grade's locked limits and hold the ECO'd top to the start with a
+``[frozen]`` table (ports, pins, pin order, outline, clock tree and
+placement). Their own goals bound the cells added and the nets routed again.

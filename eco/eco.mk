@@ -1,0 +1,120 @@
+# FUNCTIONAL ECO: GUARD LIMIT
+# The released RTL, bench and stages stay as they are, so make still rebuilds
+# release 1.3's databases. The patches in eco/ are applied to a copy of the
+# sources in build/eco/src, which both speed grades share, and the ECO's
+# stages work on the released top's database in $(BUILD)/cme_top_eco.
+ECO_SRC := build/eco/src
+.PHONY: eco-src
+eco-src:
+	@mkdir -p $(dir $(ECO_SRC))
+	flock $(ECO_SRC).lock eco/apply_patches.sh $(ECO_SRC)
+
+TOP_ECO := $(BUILD)/cme_top_eco
+ECO_RTL = $(sort $(wildcard $(ECO_SRC)/rtl/common/*.sv)) $(sort $(wildcard $(ECO_SRC)/rtl/channel/*.sv)) \
+  $(sort $(wildcard $(ECO_SRC)/rtl/top/*.sv))
+
+$(TOP_ECO)/%: export DESIGN := cme_top
+$(TOP_ECO)/%: export LEVEL_DIR := $(TOP_ECO)
+$(TOP_ECO)/%: export LEVEL_CONFIG := flow/top/config.tcl
+$(TOP_ECO)/%: export SDC := constraints/cme_top.func.sdc
+$(TOP_ECO)/%: export SHIFT_SDC := constraints/cme_top.shift.sdc
+$(TOP_ECO)/%: export RTL_FILES = $(ECO_RTL)
+$(TOP_ECO)/%: export BLACKBOXES := cme_channel
+$(TOP_ECO)/%: export SYNTH_LIBS := $(call sram_libs,$(TOP_SRAMS) $(CHANNEL_SRAMS))
+$(TOP_ECO)/%: export MACRO_LEFS := $(call sram_lefs,$(TOP_SRAMS)) $(CHANNEL)/final/cme_channel.lef
+$(TOP_ECO)/%: export MACRO_LIBS := $(call sram_libs,$(TOP_SRAMS)) $(CHANNEL)/final/cme_channel_SS.lib
+$(TOP_ECO)/%: export FAST_MACRO_LIBS := $(CHANNEL)/final/cme_channel_FF.lib
+$(TOP_ECO)/%: export START_DIR := $(TOP)
+
+# The copy of the sources exists only once eco-src has run, so the stamp of
+# the synthesis reads their list when its recipe runs.
+define eco_stamp
+	@mkdir -p $(@D)/reports $(@D)/logs
+	@{ echo "$(DONT_USE_CELLS) $(PLATFORM_DIR) $(MACRO_LEFS) $(MACRO_LIBS) $(CLOCK_PERIOD_PS)"; \
+	  sha256sum $(filter-out FORCE eco-src,$^) $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS OF THE PATCHED RTL
+$(TOP_ECO)/synth.stamp: eco-src flow/scripts/synth.tcl FORCE
+	$(call eco_stamp,$(ECO_RTL))
+$(TOP_ECO)/synth.v: $(TOP_ECO)/synth.stamp
+	$(call run,synth,$(YOSYS) -c flow/scripts/synth.tcl)
+
+.PHONY: eco-synth
+eco-synth: $(TOP_ECO)/synth.v
+
+# CONES AND PATCH
+# eco/eco_cones.py compares the start's and the patched netlists and writes
+# the changed registers' cones, which the patch stage copies into the
+# released top's database, sweeping the gates that no longer reach a load.
+ECO_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+  $(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))))) \
+  $(call sram_libs,$(TOP_SRAMS) $(CHANNEL_SRAMS)) $(CHANNEL)/final/cme_channel_SS.lib
+
+$(TOP_ECO)/patch.stamp: $(TOP_ECO)/synth.v $(TOP)/synth.v $(TOP)/final.odb eco/eco_cones.py eco/patch.tcl \
+  $(COMMON_TCL) $(TOP_CONFIGS) $(CHANNEL_VIEWS) FORCE
+	$(stamp)
+$(TOP_ECO)/patch.odb: $(TOP_ECO)/patch.stamp
+	$(call run,cones,python3 eco/eco_cones.py --start $(TOP)/synth.v --patched $(TOP_ECO)/synth.v \
+	  --libs "$(ECO_LIBS)" --tcl $(TOP_ECO)/cones.tcl --report $(TOP_ECO)/reports/cones.txt)
+	$(call openroad_run,patch,eco/patch.tcl)
+
+# PLACEMENT OF THE NEW CELLS
+$(TOP_ECO)/place.stamp: $(TOP_ECO)/patch.odb eco/place.tcl eco/eco_procs.tcl FORCE
+	$(stamp)
+$(TOP_ECO)/place.odb: $(TOP_ECO)/place.stamp
+	$(call openroad_run,place,eco/place.tcl)
+
+# REPAIR, ROUTE AND CHECK
+# The first repair reads the start's parasitics, which its finish stage wrote.
+$(TOP)/final.spef: $(TOP)/final.odb ;
+ECO_BACK_END := $(BACK_END_TCL) $(TOP_CONFIGS) constraints/cme_top.func.sdc constraints/cme_top.shift.sdc $(CHANNEL_VIEWS)
+$(TOP_ECO)/round.stamp: $(TOP_ECO)/place.odb $(TOP)/final.spef eco/round.sh eco/repair.tcl eco/route.tcl \
+  eco/eco_procs.tcl flow/scripts/eco_extract.tcl $(ECO_BACK_END) FORCE
+	$(stamp)
+$(TOP_ECO)/routed.odb: $(TOP_ECO)/round.stamp
+	eco/round.sh
+
+# FILL, VIEWS AND GDS
+$(TOP_ECO)/finish.stamp: $(TOP_ECO)/routed.odb eco/finish.tcl eco/eco_procs.tcl $(ECO_BACK_END) FORCE
+	$(stamp)
+$(TOP_ECO)/final.odb: $(TOP_ECO)/finish.stamp
+	$(call openroad_run,finish,eco/finish.tcl)
+$(TOP_ECO)/final.gds: export MACRO_GDS := $(CHANNEL)/final.gds
+$(TOP_ECO)/final.gds: $(CHANNEL)/final.gds
+
+.PHONY: eco-patch eco-place eco-route eco-final eco-gds
+eco-patch: $(TOP_ECO)/patch.odb
+eco-place: $(TOP_ECO)/place.odb
+eco-route: $(TOP_ECO)/routed.odb
+eco-final: $(TOP_ECO)/final.odb
+eco-gds: $(TOP_ECO)/final.gds
+
+# SIGN-OFF OF THE ECO
+# The ECO'd top's own configuration, after the partition's run of the same
+# make run, as for the start. The own checks then run on the ECO'd top, with
+# the partition's run, and the scan shift and four-state simulations on its
+# netlist and the patched RTL.
+TOP_ECO_SIGNOFF := cme_top$(GRADE_SUFFIX)_eco
+.PHONY: signoff-eco signoff-top-eco own-checks-eco scan-shift-eco fourstate-eco
+
+signoff-eco: signoff-top-eco own-checks-eco scan-shift-eco fourstate-eco eco-buckets-check
+
+$(SIGNOFF_DIR)/$(TOP_ECO_SIGNOFF).status: eco-gds | $(SIGNOFF_DIR)/$(CHANNEL_SIGNOFF).status
+	@mkdir -p $(@D)
+	status=0; signoff run signoff/$(TOP_ECO_SIGNOFF).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(TOP_ECO_SIGNOFF) \
+	  || status=$$?; echo $$status > $@
+
+signoff-top-eco: $(SIGNOFF_DIR)/$(TOP_ECO_SIGNOFF).status
+	@exit $$(cat $<)
+
+own-checks-eco: $(SIGNOFF_DIR)/$(CHANNEL_SIGNOFF).status $(SIGNOFF_DIR)/$(TOP_ECO_SIGNOFF).status
+	@$(MAKE) --no-print-directory own-checks-run OWN_TOP_SIGNOFF=$(TOP_ECO_SIGNOFF) OWN_TOP_DIR=$(TOP_ECO) \
+	  OWN_OFFSET_HOLD_DIR=$(SIGNOFF_DIR)/offset_hold_eco
+
+scan-shift-eco: $(CHANNEL)/final.odb $(TOP_ECO)/final.odb
+	CHANNEL_DIR=$(CHANNEL) TOP_DIR=$(TOP_ECO) tests/scan/run.sh cme_top $(BUILD)/scan_shift/cme_top_eco
+
+fourstate-eco: eco-src
+	FOURSTATE_DIR=$(BUILD)/fourstate_eco FOURSTATE_SOURCES=$(ECO_SRC) tests/fourstate/run.sh

@@ -1,0 +1,67 @@
+source $::env(LEVEL_CONFIG)
+source flow/scripts/load.tcl
+source flow/scripts/corners.tcl
+source flow/scripts/util.tcl
+source flow/scripts/reports.tcl
+source eco/eco_procs.tcl
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+read_db $::env(LEVEL_DIR)/$input.odb
+set ::clock_tree_built 1
+set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+read_constraints [expr {$mode eq "shift" ? $::env(SHIFT_SDC) : $::env(SDC)}]
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set reports $::env(LEVEL_DIR)/reports
+
+# PARASITICS
+# Before the first route these are the start's extracted wires, and the new
+# cells' nets have none yet. After a route they are that route's, extracted
+# in a session of its own.
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+report_timing_summary ${output}_${mode}_before
+
+# REPAIR
+# Only in place and in free sites: a Vt swap or a size of the same footprint
+# for any cell, and new buffers, which are then legalized with every start
+# cell locked. No start cell is moved, removed or cloned.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+set repair_options {-match_cell_footprint -skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
+if {$mode eq "func"} {
+  repair_timing -setup -setup_margin 0 {*}$repair_options
+}
+if {[info exists hold_delay_cells]} {
+  unset_dont_use [get_lib_cells $hold_delay_cells]
+}
+repair_timing -hold -hold_margin 0 {*}$repair_options
+
+set changes [open $::env(LEVEL_DIR)/${output}_changes.txt w]
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $before $name]} {
+    puts $changes "added $name $master"
+    incr added
+  } elseif {[dict get $before $name] ne $master} {
+    puts $changes "resized $name [dict get $before $name] $master"
+  }
+}
+close $changes
+if {$added} {
+  eco_lock_start_cells
+  detailed_placement
+  eco_unlock_start_cells
+  check_placement -verbose
+}
+report_timing_summary ${output}_${mode}_after
+write_db $::env(LEVEL_DIR)/$output.odb
