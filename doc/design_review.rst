@@ -4,7 +4,9 @@ Bazaruto-CME design review
 The plan was reviewed by working concrete cases through it and recomputing
 its budgets. Rows R1 to R12 come from the first review, S1 to S6 from the
 second, G1 to G6 from a third, on the plan's section Speed grade 850 MHz,
-and G7 and G8 from release 1.2's records of the grade.
+G7 and G8 from release 1.2's records of the grade, and E1 to E5 from a
+review of the plan's section Functional ECO: guard limit with the released
+top RTL.
 Every fix listed is in the plan. Where a row's cover names a run that has not
 passed yet, it says so.
 
@@ -310,3 +312,61 @@ passed yet, it says so.
        a group's ready high up to the first edge after its reset asserts,
        is sign-off's ``faults`` check at all four configurations
        (runs/release_1_3.rst).
+   * - E1
+     - ``BUCKETS`` exists only as the default of ``cme_channel``, which the
+       top instantiates with no override. A constant expression at the top
+       cannot name ``u_channel0.BUCKETS``, and a package that the partition
+       reads would change its RTL, so the partitions' sign-off (``levels``,
+       same GDS and RTL) would no longer stand for the ECO'd tops.
+     - serious
+     - The top carries its own ``BUCKETS`` parameter for ``G_MAX``, and a
+       bench of the patched tree fails at time zero unless it equals every
+       ``u_channelN.BUCKETS``. The partition's RTL stays as signed off.
+     - ``make eco-buckets-check``, seen to fail once with an unequal value
+       (tests/faults/guard_limit_buckets.patch, a ``[[fault]]`` of both ECO
+       configurations), and ``levels`` of ``cme_top_eco`` and
+       ``cme_top_850_eco`` (runs/eco_guard_limit.rst).
+   * - E2
+     - Layouts are not committed, and placement follows the checkout's path
+       and the process's environment, so an ECO on a rebuild elsewhere is
+       checked by ``frozen`` only against that rebuild, and integration
+       would receive a new layout described as a small change.
+     - serious
+     - The start is release 1.3's top, signed off with the released
+       configuration in the same make run, and its figures are compared one
+       by one with release 1.3's record; any difference is stated.
+     - Sign-off of ``cme_top`` and ``cme_top_850`` on the start databases in
+       the release run, and the comparison table in runs/eco_guard_limit.rst.
+   * - E3
+     - The tops hold about +5 ps of setup and hold. An ECO route can reroute
+       untouched nets and move slack by several ps, a repair after fill
+       finds no free site, and one after GDS leaves the GDS older than the
+       database.
+     - serious
+     - One round in order: patch, placement of new cells with start cells
+       locked, repair by Vt swap, footprint-keeping sizing and new buffers
+       in free sites, route, antenna repair, fill and GDS. A repair after
+       routing sends the round through route and antenna repair again
+       (eco/round.sh).
+     - ``slack``, ``frozen``, ``routing`` and ``drc`` of both ECO
+       configurations, and the own flat timing on the ECO'd tops.
+   * - E4
+     - ``cmd_data`` lands in the decoder's ``word`` register, which also
+       loads ``enable``, ``mask``, the base and the counter index. A limit
+       ahead of ``word`` turns a ``SET_ENABLE`` header 0x9000_03FF into
+       0x240 in bits 9 to 0, and a ``SET_BASE`` payload of 0x3FF into 0x240.
+     - minor
+     - The limit sits on ``word`` to ``guard``, qualified by the
+       ``SET_GUARD`` opcode, register to register; the ``cmd_data`` pin path
+       stays as released.
+     - Directed cases of ``SET_ENABLE`` and ``SET_BASE`` with ones in bits 9
+       to 0, and ``equiv`` and ``rtl`` of both ECO configurations.
+   * - E5
+     - Two tolerance formulas: ``64 * BUCKETS - guard - 64`` ns gives 384 ns
+       at a guard of 576 ns, where the interface specification's ``64 *
+       BUCKETS - guard - 384`` ns gives 64 ns, so a case written from the
+       first fails against the RTL.
+     - minor
+     - The plan and the interface specification give one formula, the
+       specification's, and derive ``G_MAX`` from it.
+     - Directed cases at guards of 575, 576, 577 and 1,023 ns.

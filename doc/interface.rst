@@ -89,10 +89,20 @@ descriptors are then never dropped as early while the group is less than
 ahead of the slowest enabled group. The terms are the window, the guard, the
 partly elapsed base slot, the longest interval between time reports and the
 time from a report to the close that it allows. With 16 buckets and the
-default guard of 128 ns the tolerance is 512 ns. The guard register takes
-values up to 1,023 ns, but a guard of ``64 * BUCKETS - 384`` ns (640 ns at 16 buckets)
-or more leaves no tolerance at all, so it must be kept below that. A descriptor older than the
+default guard of 128 ns the tolerance is 512 ns. A descriptor older than the
 end of its group's latest report less the guard can be late.
+
+The tolerance is ``64 * BUCKETS - guard - 384`` ns, so a guard of
+``64 * BUCKETS - 384`` ns (640 ns at 16 buckets) or more would leave none.
+From release 1.4 the guard in use is limited to keep one slot (64 ns) of
+tolerance, which gives ``guard <= 64 * BUCKETS - 448``:
+
+``G_MAX = 64 * BUCKETS - 448`` ns (576 ns at 16 buckets)
+
+The guard register is still 10 bits wide. A SET_GUARD above ``G_MAX`` acts
+as a SET_GUARD of ``G_MAX``. Values at or below ``G_MAX`` are taken as they
+are, and the reset value stays 128 ns. The top has a ``BUCKETS`` parameter of
+its own for ``G_MAX``, which must equal the partition's.
 
 Base
 ^^^^
@@ -198,7 +208,7 @@ words of its opcode, with bit 31 clear.
 Opcode Name        Payload Action
 ====== =========== ======= ===========================================
 0      NOP         0       None
-1      SET_GUARD   0       ``guard = hdr[9:0]`` (ns)
+1      SET_GUARD   0       ``guard = min(hdr[9:0], G_MAX)`` (ns)
 2      SET_ENABLE  0       ``enable = hdr[4]``, ``mask = hdr[3:0]``
 3      SET_BASE    1       Base write of ``payload[25:0]``
 4      READ_COUNT  0       Request a status record of counter
@@ -207,7 +217,9 @@ Opcode Name        Payload Action
 ====== =========== ======= ===========================================
 
 The opcode is ``hdr[30:27]``. Other header bits are ignored. A READ_COUNT of
-an index from 17 to 31 has no effect.
+an index from 17 to 31 has no effect. From release 1.4 a SET_GUARD above
+``G_MAX`` sets the guard to ``G_MAX`` (see Lateness tolerance). The other
+opcodes take bits 9 to 0 of their words unchanged.
 
 * A payload word (bit 31 clear) that no open packet expects is discarded and
   counts in the command error counter.
@@ -226,7 +238,8 @@ Registers
 ======== ======= ======= =====================================================
 Name     Bits    Reset   Function
 ======== ======= ======= =====================================================
-guard    10      128     Margin in ns between a slot's end and its close
+guard    10      128     Margin in ns between a slot's end and its close, at
+                         most ``G_MAX``
 enable   1       1       Slot sequencer runs
 mask     4       0xF     Bit N enables group N
 base     26      unset   Oldest open slot, written by SET_BASE only when empty

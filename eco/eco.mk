@@ -118,3 +118,6 @@ scan-shift-eco: $(CHANNEL)/final.odb $(TOP_ECO)/final.odb
 
 fourstate-eco: eco-src
 	FOURSTATE_DIR=$(BUILD)/fourstate_eco FOURSTATE_SOURCES=$(ECO_SRC) tests/fourstate/run.sh
+
+# BUCKETS CHECK
+include eco/tests.mk

@@ -9,7 +9,20 @@ set output $::env(ECO_OUTPUT)
 read_db $::env(LEVEL_DIR)/$input.odb
 set ::clock_tree_built 1
 set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
-read_constraints [expr {$mode eq "shift" ? $::env(SHIFT_SDC) : $::env(SDC)}]
+
+# OpenSTA passes no edge through a clock gate whose SE is held at 1, so in
+# shift mode scan_en is freed and timed as an input of the scan clock, as in
+# the flow's shift hold stage, without that stage's extra margins.
+if {$mode eq "shift"} {
+  read_constraints $::env(SHIFT_SDC) {
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay -max $scan_enable_delay -clock scan_clk [get_ports scan_en]
+    set_input_delay -min 0 -clock scan_clk [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
+  }
+} else {
+  read_constraints $::env(SDC)
+}
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -17,15 +30,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set reports $::env(LEVEL_DIR)/reports
-
-# PARASITICS
-# Before the first route these are the start's extracted wires, and the new
-# cells' nets have none yet. After a route they are that route's, extracted
-# in a session of its own.
-foreach corner [sta::scenes] {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
-report_timing_summary ${output}_${mode}_before
 
 # REPAIR
 # Only in place and in free sites: a Vt swap or a size of the same footprint
@@ -36,6 +40,33 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 set repair_options {-match_cell_footprint -skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
+
+# SLEW AND CAPACITANCE
+# Before the first route the new nets have no wires, so slew and load are
+# repaired on placement estimates of every net. The start's nets met their
+# limits on routed wires with margin, and placement estimates read lower,
+# so only nets that the patch lengthened are expected to be repaired here.
+# After a route the repair reads that route's extracted wires.
+set first [expr {$input eq "place"}]
+if {$first} {
+  estimate_parasitics -placement
+} else {
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
+}
+if {$mode eq "func"} {
+  repair_design -slew_margin 0 -cap_margin 0 -match_cell_footprint
+}
+
+# TIMING
+# Before the first route these are the start's extracted wires, and the new
+# cells' nets have none yet. After a route they are that route's, extracted
+# in a session of its own.
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+report_timing_summary ${output}_${mode}_before
 if {$mode eq "func"} {
   repair_timing -setup -setup_margin 0 {*}$repair_options
 }

@@ -50,9 +50,16 @@ if {$reference eq ""} {
 # GLOBAL ROUTE
 # Antenna diodes are placed with every start cell locked, as the new cells
 # were.
+# The incremental router takes only nets whose connections change between
+# its start and end, so each net's first pin is connected again there. A new
+# net has no guides from the released route, and a start net that lost or
+# gained pins has stale ones.
 global_route -start_incremental
 dict for {name net} $nets {
   eco_destroy_wire $net
+  set iterm [lindex [$net getITerms] 0]
+  $iterm disconnect
+  $iterm connect $net
 }
 global_route -end_incremental -congestion_report_file $reports/${output}_congestion.rpt
 eco_lock_start_cells
