@@ -84,7 +84,15 @@ $(TOP_ECO)/final.odb: $(TOP_ECO)/finish.stamp
 $(TOP_ECO)/final.gds: export MACRO_GDS := $(CHANNEL)/final.gds
 $(TOP_ECO)/final.gds: $(CHANNEL)/final.gds
 
-.PHONY: eco-patch eco-place eco-route eco-final eco-gds
+# LAYERS CHANGED
+# The start's and the ECO'd top's GDS, compared layer by layer.
+$(TOP_ECO)/reports/gds_layers.txt: $(TOP)/final.gds $(TOP_ECO)/final.gds eco/gds_layers.py
+	$(PYTHON_EXE) eco/gds_layers.py $(TOP)/final.gds $(TOP_ECO)/final.gds cme_top > $@.new
+	mv $@.new $@
+	tail -n 1 $@
+
+.PHONY: eco-patch eco-place eco-route eco-final eco-gds eco-layers
+eco-layers: $(TOP_ECO)/reports/gds_layers.txt
 eco-patch: $(TOP_ECO)/patch.odb
 eco-place: $(TOP_ECO)/place.odb
 eco-route: $(TOP_ECO)/routed.odb
@@ -99,7 +107,7 @@ eco-gds: $(TOP_ECO)/final.gds
 TOP_ECO_SIGNOFF := cme_top$(GRADE_SUFFIX)_eco
 .PHONY: signoff-eco signoff-top-eco own-checks-eco scan-shift-eco fourstate-eco
 
-signoff-eco: signoff-top-eco own-checks-eco scan-shift-eco fourstate-eco eco-buckets-check
+signoff-eco: signoff-top-eco own-checks-eco scan-shift-eco fourstate-eco eco-buckets-check eco-layers
 
 $(SIGNOFF_DIR)/$(TOP_ECO_SIGNOFF).status: eco-gds | $(SIGNOFF_DIR)/$(CHANNEL_SIGNOFF).status
 	@mkdir -p $(@D)

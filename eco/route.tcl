@@ -50,16 +50,26 @@ if {$reference eq ""} {
 # GLOBAL ROUTE
 # Antenna diodes are placed with every start cell locked, as the new cells
 # were.
-# The incremental router takes only nets whose connections change between
-# its start and end, so each net's first pin is connected again there. A new
-# net has no guides from the released route, and a start net that lost or
-# gained pins has stale ones.
+# The incremental router routes only nets that are made between its start
+# and end. Reconnecting a pin there was not enough: the patch's nets stayed
+# without guides and the detailed router left them open. So each net to route
+# is made again under its own name, with all its pins. A start net that lost
+# or gained pins gets new guides the same way.
 global_route -start_incremental
 dict for {name net} $nets {
   eco_destroy_wire $net
-  set iterm [lindex [$net getITerms] 0]
-  $iterm disconnect
-  $iterm connect $net
+  set fresh [odb::dbNet_create $block ${name}_eco_route]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $fresh
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $fresh
+  }
+  odb::dbNet_destroy $net
+  $fresh rename $name
+  dict set nets $name $fresh
 }
 global_route -end_incremental -congestion_report_file $reports/${output}_congestion.rpt
 eco_lock_start_cells
