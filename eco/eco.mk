@@ -91,6 +91,18 @@ $(TOP_ECO)/reports/gds_layers.txt: $(TOP)/final.gds $(TOP_ECO)/final.gds eco/gds
 	mv $@.new $@
 	tail -n 1 $@
 
+# THE START AGAINST RELEASE 1.3
+# The start's sign-off figures, this run's, against release 1.3's record rows
+# (commit 970bc21). The start is release 1.3's top only if they are equal; a
+# rebuild that differs is reported here, not failed, and the ECO then applies
+# to that rebuild.
+RELEASE_1_3_RECORD := 970bc21
+.PHONY: eco-start-record
+eco-start-record: $(SIGNOFF_DIR)/$(TOP_SIGNOFF).status
+	@mkdir -p $(TOP_ECO)/reports
+	python3 eco/compare_record.py $(SIGNOFF_DIR)/$(TOP_SIGNOFF)/report.json $(TOP_SIGNOFF) $(RELEASE_1_3_RECORD) \
+	  | tee $(TOP_ECO)/reports/start_record.txt
+
 .PHONY: eco-patch eco-place eco-route eco-final eco-gds eco-layers
 eco-layers: $(TOP_ECO)/reports/gds_layers.txt
 eco-patch: $(TOP_ECO)/patch.odb
@@ -107,7 +119,8 @@ eco-gds: $(TOP_ECO)/final.gds
 TOP_ECO_SIGNOFF := cme_top$(GRADE_SUFFIX)_eco
 .PHONY: signoff-eco signoff-top-eco own-checks-eco scan-shift-eco fourstate-eco
 
-signoff-eco: signoff-top-eco own-checks-eco scan-shift-eco fourstate-eco eco-buckets-check eco-layers
+signoff-eco: signoff-top-eco own-checks-eco scan-shift-eco fourstate-eco eco-buckets-check eco-layers \
+  eco-start-record
 
 $(SIGNOFF_DIR)/$(TOP_ECO_SIGNOFF).status: eco-gds | $(SIGNOFF_DIR)/$(CHANNEL_SIGNOFF).status
 	@mkdir -p $(@D)
