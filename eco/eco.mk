@@ -134,8 +134,14 @@ own-checks-eco: $(SIGNOFF_DIR)/$(CHANNEL_SIGNOFF).status $(SIGNOFF_DIR)/$(TOP_EC
 	@$(MAKE) --no-print-directory own-checks-run OWN_TOP_SIGNOFF=$(TOP_ECO_SIGNOFF) OWN_TOP_DIR=$(TOP_ECO) \
 	  OWN_OFFSET_HOLD_DIR=$(SIGNOFF_DIR)/offset_hold_eco
 
+# The ECO adds no flop, so its chains are the start's, with its own netlist.
+ECO_SCAN_VIEWS := $(TOP_ECO)/scan_views
 scan-shift-eco: $(CHANNEL)/final.odb $(TOP_ECO)/final.odb
-	CHANNEL_DIR=$(CHANNEL) TOP_DIR=$(TOP_ECO) tests/scan/run.sh cme_top $(BUILD)/scan_shift/cme_top_eco
+	@mkdir -p $(ECO_SCAN_VIEWS)/reports
+	cp $(TOP)/scan_chains.list $(ECO_SCAN_VIEWS)/scan_chains.list
+	cp $(TOP)/reports/scan_chains.txt $(ECO_SCAN_VIEWS)/reports/scan_chains.txt
+	cp $(TOP_ECO)/final.v $(ECO_SCAN_VIEWS)/final.v
+	CHANNEL_DIR=$(CHANNEL) TOP_DIR=$(ECO_SCAN_VIEWS) tests/scan/run.sh cme_top $(BUILD)/scan_shift/cme_top_eco
 
 fourstate-eco: eco-src
 	FOURSTATE_DIR=$(BUILD)/fourstate_eco FOURSTATE_SOURCES=$(ECO_SRC) tests/fourstate/run.sh

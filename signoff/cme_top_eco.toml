@@ -19,14 +19,15 @@ except = ["_65863_", "_65864_", "_65868_", "_65873_", "_65874_", "_65875_", "_65
   "_65896_"]
 reason = "the gates of the guard registers' old input cones, which reach no load once the patch has moved those inputs to the new cones, and are removed (the same 20 names at both grades, from the released synthesis)"
 
-# The patch copies 41 or 42 gates and routes about 80 nets again.
+# The patch copies 41 or 42 gates, slew repair buffers a few of their
+# longest nets, and about 100 nets are routed again.
 [[goal]]
 figure = "cells_added"
-max = 60
+max = 80
 
 [[goal]]
 figure = "nets_rerouted"
-max = 150
+max = 200
 
 [[mode]]
 # The speed grade sets the core period that the SDC reads, in ps.
