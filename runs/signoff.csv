@@ -63,3 +63,33 @@ cme_top_850,setup_slack_ns,0.006455
 cme_top_850,synth_cells,45291
 cme_top_850,timed_endpoints,45556
 cme_top_850,wire_length_um,537748
+cme_top_850_eco,bench_cycles,10625
+cme_top_850_eco,bench_descriptors_per_cycle,1.84
+cme_top_850_eco,cell_area_um2,8078.63
+cme_top_850_eco,core_area_um2,94117.1
+cme_top_850_eco,die_area_um2,95533.1
+cme_top_850_eco,excepted_endpoints,20
+cme_top_850_eco,exceptions,5
+cme_top_850_eco,hold_slack_ns,0.005156
+cme_top_850_eco,max_delays_ns,1.176
+cme_top_850_eco,period_ns,1.176
+cme_top_850_eco,power_mw,138.531
+cme_top_850_eco,setup_slack_ns,0.006324
+cme_top_850_eco,synth_cells,46463
+cme_top_850_eco,timed_endpoints,45556
+cme_top_850_eco,wire_length_um,540959
+cme_top_eco,bench_cycles,10188
+cme_top_eco,bench_descriptors_per_cycle,1.884
+cme_top_eco,cell_area_um2,8061.33
+cme_top_eco,core_area_um2,94117.1
+cme_top_eco,die_area_um2,95533.1
+cme_top_eco,excepted_endpoints,20
+cme_top_eco,exceptions,5
+cme_top_eco,hold_slack_ns,0.005116
+cme_top_eco,max_delays_ns,1.25
+cme_top_eco,period_ns,1.25
+cme_top_eco,power_mw,131.546
+cme_top_eco,setup_slack_ns,0.007924
+cme_top_eco,synth_cells,46463
+cme_top_eco,timed_endpoints,45556
+cme_top_eco,wire_length_um,535774
