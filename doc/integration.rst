@@ -13,6 +13,14 @@ which signed off both levels: runs top-route-w and channel-route-w, with
 sign-off runs full-top-7 and full-channel-12. ``signoff run --release``
 passed at both levels on the same databases.
 
+From release 1.4 the top's views (GDS, netlists, SPEF and SDC) are those of
+the top after the guard-limit ECO, sign-off configuration ``cme_top_eco``
+(``cme_top_850_eco`` at 850 MHz), and the partition's views are release
+1.3's, unchanged. The ECO keeps the top's ports, pins, outline, clock tree
+and every placed cell but the 20 gates that it removes, so the outline,
+pins, clocks, resets, scan chains and port budgets below hold as before.
+The ECO's record is runs/eco_guard_limit.rst.
+
 Views
 -----
 

@@ -111,6 +111,15 @@ channel-1.3-800     channel final        +38.6      0        +4.8   0        0  
 top-1.3-800         top     final        +5.3       0        +5.1   0        0     8,058      release_1_3.rst
 channel-1.3-850     channel final        +18.2      0        +7.8   0        0     4,954      release_1_3.rst
 top-1.3-850         top     final        +6.5       0        +5.2   0        0     8,075      release_1_3.rst
+rebuild-1.3-800     channel final        +38.3      0        +5.1   0        n/a   4,928      eco_guard_limit.rst
+rebuild-1.3-850     channel final        +18.2      0        +7.8   0        n/a   4,954      eco_guard_limit.rst
+eco-800-a           top     ECO final    +5.5       0        +5.1   n/a      0     8,060      eco_guard_limit.rst
+eco-800-b           top     ECO route 1  +7.6       0        +5.1   n/a      0     8,061      eco_guard_limit.rst
+eco-850-b           top     ECO route 1  +6.4       0        +5.2   n/a      0     8,078      eco_guard_limit.rst
+channel-1.4-800     channel final        +38.6      0        +4.8   0        0     4,928      eco_guard_limit.rst
+eco-1.4-800         top     ECO final    +7.9       0        +5.1   0        0     8,061      eco_guard_limit.rst
+channel-1.4-850     channel final        +18.2      0        +7.8   0        0     4,954      eco_guard_limit.rst
+eco-1.4-850         top     ECO final    +6.3       0        +5.2   0        0     8,079      eco_guard_limit.rst
 =================== ======= ============ ========== ======== ====== ======== ===== ========== ===============================
 
 From the clock tree on, hold is the worst of SS and FF. The runs from
@@ -133,7 +142,18 @@ are release-channel-1.2, release-top-1.2, release-channel-850-1.2 and
 release-top-850-1.2. The 1.3 runs are release 1.3's release run, the make
 signoff of 3c83520 in a clone of its own, with sign-off's figures; its
 release runs are release-channel-1.3, release-top-1.3,
-release-channel-850-1.3 and release-top-850-1.3. Run
+release-channel-850-1.3 and release-top-850-1.3. The rebuild runs are a
+fresh make of 3c83520's partition in the release clone's path with the
+release's command, for the ECO's start (flow reports; the 850 MHz one is
+release 1.3's database byte for byte). The eco runs are the guard-limit
+ECO's development runs on release 1.3's tops: eco-800-a left the patch's
+nets unrouted, and eco-800-b and eco-850-b give the check after their first
+route and stopped in the second (eco_guard_limit.rst). The 1.4 runs are
+release 1.4's release run of 0ef8b60 on release 1.3's databases, with
+sign-off's figures; the partitions are release 1.3's and measure as they
+did, and the eco runs are the ECO'd tops. Its release runs are
+release-channel-1.4, release-eco-1.4, release-channel-850-1.4 and
+release-eco-850-1.4. Run
 channel-route-b16a gives setup and hold on the global routes and the markers
 left by the detailed router, and kept no database. Run channel-place-b16b
 placed the partition again with one row between the stacked banks, and run
