@@ -254,7 +254,7 @@ At 800 MHz::
 So the ECO changed the base layers (well to M1, the Vt layers and the cell
 boundary) where cells were placed and removed, the routing on M2 to M7
 (20/0 to 70/0) and the vias V1 to V6 that the GDS places as cells, and left
-M8, M9, V7 and V8, the top's power grid, as they were. The 850 MHz comparison had not ended when this record was written.
+M8, M9, V7 and V8, the top's power grid, as they were. At 850 MHz the same layers changed (M2 to M6 by 18.2, 11.2, 49.5, 6.3 and 50.8 um2, M7 by 0.16 um2, M8 and M9 not at all).
 There were no spare cells in the released layout, so a metal-only ECO was
 not possible.
 

@@ -131,7 +131,7 @@ channel-1.4-850 and eco-1.4-850), unless the row names another.
 | Coverage, lines and branches | 90% | partition 100% and 96.7%, top 99.8% and 98.2% | both |
 | Power at TT, workload at 1.176 ns | report | partition 27.72 mW, top with four partitions 138.53 mW (start 138.50 mW) | both |
 | Deliberate faults (`faults`) | fail their checks | caught at both levels, as at 800 MHz | both |
-| Scan shift, four-state checks, resets in both builds, BUCKETS check | pass | all 4 and all 20 chains of the start, and of the ECO'd top at 800 MHz (850 MHz running); 2,790 samples on the released and the patched RTL; 8 seeds at both periods, one verdict each; 16 everywhere | the run |
+| Scan shift, four-state checks, resets in both builds, BUCKETS check | pass | all 4 and all 20 chains of the start and of the ECO'd top; 2,790 samples on the released and the patched RTL; 8 seeds at both periods, one verdict each; 16 everywhere | the run |
 
 ### The guard-limit ECO
 
@@ -154,7 +154,7 @@ start) and its stage reports (runs/eco_guard_limit.rst).
 | Standard cells, area (start, ECO) | 51,316, 8,058.2 um2; 51,349, 8,061.3 um2 | 51,585, 8,075.2 um2; 51,622, 8,078.6 um2 |
 | Wire length (start, ECO) | 532,795 um, 535,774 um | 537,748 um, 540,959 um |
 | Power at TT (start, ECO) | 131.52, 131.55 mW | 138.50, 138.53 mW |
-| Layers changed in the GDS | base layers from well to M1, the Vt layers and the cell boundary (cells placed and removed); M2 to M7 and V1 to V6 (routing); M8, M9, V7 and V8 (the power grid) unchanged | measured at 800 MHz only (the 850 MHz comparison was still running) |
+| Layers changed in the GDS | base layers from well to M1, the Vt layers and the cell boundary (cells placed and removed); M2 to M7 and V1 to V6 (routing); M8, M9, V7 and V8 (the power grid) unchanged | the same layers |
 
 ### Closed and open
 
