@@ -195,9 +195,13 @@ Sign-off of the ECO'd tops (``--record``)::
 
 and with ``--release``::
 
-    not ended for either top when this record was written: the 800 MHz top's
-    first release run lost its output when the disk filled, and both were
-    running again
+    SIGNOFF PASS cme_top_850_eco: 32 passed; not applicable: antenna, rebuilt
+    PASS  faults       3 of 3 items passed, 263 s
+    PASS  record       17 of 17 items passed, 0 s
+
+The 800 MHz top's release run had not ended when this record was written:
+its first run lost its output when the disk filled, and the second was
+running.
 
 Before and after, from sign-off's figures (start: the same database's run
 in release 1.3 and in this run, equal):

@@ -25,7 +25,7 @@ decoder's and the guard registers' cells.
 `70a6b98`. It is release 1.3's design with the guard limit added to the tops
 of both speed grades as a functional ECO (plan, section Functional ECO:
 guard limit): a `SET_GUARD` above 64 x `BUCKETS` - 448 ns (576 ns) acts as
-that limit. Both grades' ECO'd tops give SIGNOFF PASS in the release run, and `signoff run --release` gives SIGNOFF PASS on both partitions. The release runs of the ECO'd tops and the 850 MHz start's sign-off run had not ended when this status was written, so the release is not yet signed off with `--release` at the tops (open list, below).**
+that limit. Both grades' ECO'd tops give SIGNOFF PASS in the release run, and `signoff run --release` gives SIGNOFF PASS on both partitions. `cme_top_850_eco` gives SIGNOFF PASS with `--release`. The 800 MHz top's release run and the 850 MHz start's sign-off run had not ended when this status was written (open list, below).**
 
 What the product is at release 1.4:
 
@@ -60,7 +60,8 @@ run without a verdict and failed the 850 MHz start's third sign-off run.
 - `cme_channel_850`: SIGNOFF PASS, 29 checks; with `--release` SIGNOFF
   PASS, 30 checks (release-channel-850-1.4);
 - `cme_top_eco`: SIGNOFF PASS, 31 checks (frozen, equiv, rtl and the faults among them); with `--release` not yet ended (a first run stopped without a verdict when the disk filled, and a second was running);
-- `cme_top_850_eco`: SIGNOFF PASS, 31 checks; with `--release` not yet ended (running);
+- `cme_top_850_eco`: SIGNOFF PASS, 31 checks; with `--release` SIGNOFF PASS, 32
+  checks (release-eco-850-1.4);
 - the 800 MHz start, release 1.3's top: `cme_top` SIGNOFF PASS, 30
   checks, with every recorded figure equal to release 1.3's record (`make
   eco-start-record`: RECORD EQUAL in 15 figures);
@@ -112,7 +113,7 @@ channel-1.4-850 and eco-1.4-850), unless the row names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | partition PASS (29 checks; 30 with `--release`), ECO'd top PASS (31; not ended with `--release`), start not yet PASS (see Status) | channel-1.4-850, eco-1.4-850, release-channel-850-1.4, release-eco-850-1.4 |
+| Sign-off | SIGNOFF PASS | partition PASS (29 checks; 30 with `--release`), ECO'd top PASS (31; 32 with `--release`), start not yet PASS (see Status) | channel-1.4-850, eco-1.4-850, release-channel-850-1.4, release-eco-850-1.4 |
 | Setup at SS | slack >= 0 | partition +18.2 ps, top +6.3 ps (start +6.5 ps) | both |
 | Hold at FF, function and shift | slack >= 0 | partition +7.8 ps, top +5.2 ps | both |
 | Flat timing (own check) | slack >= 0 | function setup at SS +6.3 ps, hold +17.5 ps at SS and +5.3 ps at FF; shift hold +18.2 and +6.8 ps | own checks of the ECO'd top |
@@ -173,9 +174,9 @@ Open, each listed with its reason:
   started from release 1.3's own build folder, which the project does not
   keep; on another machine make would rebuild another start, and the ECO
   would apply to that.
-- Not signed off with `--release` at the tops, and the 850 MHz start not
-  signed off, at this status: the release runs of `cme_top_eco` and
-  `cme_top_850_eco` and the 850 MHz start's sign-off run had not ended.
+- Not signed off with `--release` at the 800 MHz top, and the 850 MHz
+  start not signed off, at this status: the release run of `cme_top_eco`
+  and the 850 MHz start's sign-off run had not ended.
 - The release run did not go through as one make run: the kernel's OOM
   killer stopped both ECO routes and the 850 MHz start's sign-off run
   (twice), and a full disk stopped a release run and failed a sign-off run.
