@@ -199,9 +199,10 @@ and with ``--release``::
     PASS  faults       3 of 3 items passed, 263 s
     PASS  record       17 of 17 items passed, 0 s
 
-The 800 MHz top's release run had not ended when this record was written:
-its first run lost its output when the disk filled, and the second was
-running.
+    SIGNOFF PASS cme_top_eco: 32 passed; not applicable: antenna, rebuilt
+
+The 800 MHz top's first release run lost its output when the disk filled;
+the lines are the second's.
 
 Before and after, from sign-off's figures (start: the same database's run
 in release 1.3 and in this run, equal):
@@ -266,7 +267,9 @@ What failed or went unchecked
 -----------------------------
 
 * The release run needed more than one make run, because of the OOM
-  killer (section Release run).
+  killer and a full disk (section Release run).
+* The 850 MHz start's fourth sign-off run had not ended when this record
+  was written, so the start is not signed off in this run.
 * A fresh rebuild of release 1.3 is not release 1.3 at 800 MHz (section
   Start); the ECO applies to release 1.3's own build folder.
 * The 850 MHz ECO needed a second route.

@@ -25,7 +25,7 @@ decoder's and the guard registers' cells.
 `70a6b98`. It is release 1.3's design with the guard limit added to the tops
 of both speed grades as a functional ECO (plan, section Functional ECO:
 guard limit): a `SET_GUARD` above 64 x `BUCKETS` - 448 ns (576 ns) acts as
-that limit. Both grades' ECO'd tops give SIGNOFF PASS in the release run, and `signoff run --release` gives SIGNOFF PASS on both partitions. `cme_top_850_eco` gives SIGNOFF PASS with `--release`. The 800 MHz top's release run and the 850 MHz start's sign-off run had not ended when this status was written (open list, below).**
+that limit. `signoff run --release` gives SIGNOFF PASS for `cme_channel`, `cme_channel_850`, `cme_top_eco` and `cme_top_850_eco`, and the 800 MHz start passes on release 1.3's database. The 850 MHz start's sign-off run had not ended when this status was written (open list, below), so the 850 MHz grade's start is not signed off in this run.**
 
 What the product is at release 1.4:
 
@@ -59,7 +59,9 @@ run without a verdict and failed the 850 MHz start's third sign-off run.
   30 checks (release-channel-1.4);
 - `cme_channel_850`: SIGNOFF PASS, 29 checks; with `--release` SIGNOFF
   PASS, 30 checks (release-channel-850-1.4);
-- `cme_top_eco`: SIGNOFF PASS, 31 checks (frozen, equiv, rtl and the faults among them); with `--release` not yet ended (a first run stopped without a verdict when the disk filled, and a second was running);
+- `cme_top_eco`: SIGNOFF PASS, 31 checks (frozen, equiv, rtl and the faults among them);
+  with `--release` SIGNOFF PASS, 32 checks (release-eco-1.4; a first release run had
+  stopped without a verdict when the disk filled);
 - `cme_top_850_eco`: SIGNOFF PASS, 31 checks; with `--release` SIGNOFF PASS, 32
   checks (release-eco-850-1.4);
 - the 800 MHz start, release 1.3's top: `cme_top` SIGNOFF PASS, 30
@@ -87,7 +89,7 @@ the row names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | partition PASS (29 checks; 30 with `--release`), ECO'd top PASS (31; not ended with `--release`), start PASS (30) | channel-1.4-800, eco-1.4-800, release-channel-1.4, release-eco-1.4 |
+| Sign-off | SIGNOFF PASS | partition PASS (29 checks; 30 with `--release`), ECO'd top PASS (31; 32 with `--release`), start PASS (30) | channel-1.4-800, eco-1.4-800, release-channel-1.4, release-eco-1.4 |
 | Setup at SS | slack >= 0 | partition +38.6 ps, top +7.9 ps (start +5.3 ps) | both |
 | Hold at FF, function and shift | slack >= 0 | partition +5.0 and +4.8 ps, top +5.1 and +5.1 ps | both |
 | Flat timing (own check) | slack >= 0 | function setup at SS +7.7 ps, hold +22.4 ps at SS and +5.0 ps at FF; shift hold +29.0 and +5.0 ps | own checks of the ECO'd top |
@@ -174,9 +176,9 @@ Open, each listed with its reason:
   started from release 1.3's own build folder, which the project does not
   keep; on another machine make would rebuild another start, and the ECO
   would apply to that.
-- Not signed off with `--release` at the 800 MHz top, and the 850 MHz
-  start not signed off, at this status: the release run of `cme_top_eco`
-  and the 850 MHz start's sign-off run had not ended.
+- The 850 MHz start (`cme_top_850` on release 1.3's database) is not
+  signed off in this run: its sign-off run had not ended at this status.
+  Release 1.3 signed off the same database.
 - The release run did not go through as one make run: the kernel's OOM
   killer stopped both ECO routes and the 850 MHz start's sign-off run
   (twice), and a full disk stopped a release run and failed a sign-off run.
