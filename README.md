@@ -25,7 +25,7 @@ decoder's and the guard registers' cells.
 `70a6b98`. It is release 1.3's design with the guard limit added to the tops
 of both speed grades as a functional ECO (plan, section Functional ECO:
 guard limit): a `SET_GUARD` above 64 x `BUCKETS` - 448 ns (576 ns) acts as
-that limit. `signoff run --release` gives SIGNOFF PASS for `cme_channel`, `cme_channel_850`, `cme_top_eco` and `cme_top_850_eco`, and the 800 MHz start passes on release 1.3's database. The 850 MHz start's sign-off run had not ended when this status was written (open list, below), so the 850 MHz grade's start is not signed off in this run.**
+that limit. `signoff run --release` gives SIGNOFF PASS for `cme_channel`, `cme_channel_850`, `cme_top_eco` and `cme_top_850_eco`, and both starts, `cme_top` and `cme_top_850` on release 1.3's databases, give SIGNOFF PASS with every recorded figure equal to release 1.3's record. Release 1.4 is signed off at both grades.**
 
 What the product is at release 1.4:
 
@@ -67,13 +67,11 @@ run without a verdict and failed the 850 MHz start's third sign-off run.
 - the 800 MHz start, release 1.3's top: `cme_top` SIGNOFF PASS, 30
   checks, with every recorded figure equal to release 1.3's record (`make
   eco-start-record`: RECORD EQUAL in 15 figures);
-- the 850 MHz start, `cme_top_850`: not yet signed off in this run. Its
-  sign-off run was killed twice by the OOM killer and then failed on a
-  full disk (`drc` and `faults` could not write their files, with every
-  other check passing and the figures equal to release 1.3's), and a
-  fourth run was going;
+- the 850 MHz start, `cme_top_850`: SIGNOFF PASS, 30 checks, in its fourth
+  run (the OOM killer stopped two and a full disk failed one), with every
+  recorded figure equal to release 1.3's record (RECORD EQUAL in 15);
 - the own checks passed on the 800 MHz start and on the ECO'd tops at both
-  grades (the 850 MHz start's wait for its sign-off run), and the scan
+  grades (the 850 MHz start's own checks were still running at this status), and the scan
   shift simulation, the four-state checks of the released and the patched
   RTL, the BUCKETS check and the resets test in both simulator builds
   passed;
@@ -115,7 +113,7 @@ channel-1.4-850 and eco-1.4-850), unless the row names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | partition PASS (29 checks; 30 with `--release`), ECO'd top PASS (31; 32 with `--release`), start not yet PASS (see Status) | channel-1.4-850, eco-1.4-850, release-channel-850-1.4, release-eco-850-1.4 |
+| Sign-off | SIGNOFF PASS | partition PASS (29 checks; 30 with `--release`), ECO'd top PASS (31; 32 with `--release`), start PASS (30) | channel-1.4-850, eco-1.4-850, release-channel-850-1.4, release-eco-850-1.4 |
 | Setup at SS | slack >= 0 | partition +18.2 ps, top +6.3 ps (start +6.5 ps) | both |
 | Hold at FF, function and shift | slack >= 0 | partition +7.8 ps, top +5.2 ps | both |
 | Flat timing (own check) | slack >= 0 | function setup at SS +6.3 ps, hold +17.5 ps at SS and +5.3 ps at FF; shift hold +18.2 and +6.8 ps | own checks of the ECO'd top |
@@ -176,9 +174,9 @@ Open, each listed with its reason:
   started from release 1.3's own build folder, which the project does not
   keep; on another machine make would rebuild another start, and the ECO
   would apply to that.
-- The 850 MHz start (`cme_top_850` on release 1.3's database) is not
-  signed off in this run: its sign-off run had not ended at this status.
-  Release 1.3 signed off the same database.
+- The 850 MHz start's own checks (flat timing and the rest on release 1.3's
+  database) had not ended at this status; release 1.3 passed them on the
+  same database, and they pass on the ECO'd top.
 - The release run did not go through as one make run: the kernel's OOM
   killer stopped both ECO routes and the 850 MHz start's sign-off run
   (twice), and a full disk stopped a release run and failed a sign-off run.
