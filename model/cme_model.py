@@ -11,6 +11,7 @@ RECORD_PORT = 126
 REFUSED_CODE = 31
 COUNTERS = 17
 SLOT_MASK = (1 << 26) - 1
+GUARD_MAX = SLOT_NS * BUCKETS - 448     # keeps one slot of lateness tolerance
 TIME_MASK = (1 << 32) - 1
 
 OP_NOP = 0
@@ -154,7 +155,7 @@ class Engine:
             opcode = (word >> 27) & 0xF
             self.payload_expected = opcode == OP_SET_BASE
             if opcode == OP_SET_GUARD:
-                self.guard = word & 0x3FF
+                self.guard = min(word & 0x3FF, GUARD_MAX)
             elif opcode == OP_SET_ENABLE:
                 self.enable = (word >> 4) & 1
                 self.mask = word & 0xF

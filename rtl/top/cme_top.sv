@@ -1,5 +1,7 @@
 // Top of the calendar merge engine: four channel partitions, sequencer, merge, output FIFO and command decoder.
-module cme_top (
+module cme_top #(
+  parameter int BUCKETS = 16   // the partitions' calendar size, for the guard limit
+) (
   input  logic         core_clk,
   input  logic         core_rst_n,
   input  logic         grp_clk0,
@@ -221,7 +223,9 @@ module cme_top (
   logic [4:0]  count_request_index;
   logic        orphan_payload;
 
-  cme_command_decoder u_command_decoder (
+  cme_command_decoder #(
+    .BUCKETS (BUCKETS)
+  ) u_command_decoder (
     .clk                 (core_clk),
     .reset               (reset),
     .cmd_valid           (cmd_valid),

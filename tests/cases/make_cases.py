@@ -59,14 +59,14 @@ class Stimulus:
     def set_guard(self, guard, junk=0):
         self.cmd(header(model.OP_SET_GUARD, (junk << 10) | guard))
 
-    def set_enable(self, enable, mask):
-        self.cmd(header(model.OP_SET_ENABLE, (enable << 4) | mask))
+    def set_enable(self, enable, mask, junk=0):
+        self.cmd(header(model.OP_SET_ENABLE, (junk << 5) | (enable << 4) | mask))
 
     def set_base(self, base):
         self.cmd(header(model.OP_SET_BASE), base & model.SLOT_MASK)
 
-    def read_count(self, index):
-        self.cmd(header(model.OP_READ_COUNT, index))
+    def read_count(self, index, junk=0):
+        self.cmd(header(model.OP_READ_COUNT, (junk << 5) | index))
 
     def read_all(self):
         for index in range(model.COUNTERS):
@@ -160,6 +160,26 @@ class Stimulus:
 
 def slot_ts(slot, offset=0):
     return slot * model.SLOT_NS + offset
+
+
+# The slowest group stops 1 ns short of the base slot's close threshold and
+# then reaches it. A descriptor of the next group tests the base after each,
+# in a step of its own, so that no close races it.
+def probe_guard(stim, slowest, guard):
+    other = (slowest + 1) % 4
+    first = stim.engine.base
+    threshold = first * model.SLOT_NS + model.SLOT_NS + guard
+    stim.report(slowest, threshold - 1)
+    stim.wait(80)
+    stim.reports(threshold + 700, [group for group in range(4) if group != slowest])
+    stim.wait(80)
+    stim.desc(other, slot_ts(first, 50), 25 * other + slowest)
+    stim.wait(80)
+    stim.report(slowest, threshold)
+    stim.wait(80)
+    stim.desc(other, slot_ts(first, 51), 25 * other + slowest)
+    stim.desc(other, slot_ts(first + 1, 51), 25 * other + slowest)
+    stim.wait(80)
 
 
 # MERGE AND APPENDS
@@ -466,6 +486,29 @@ def commands():
     stim.wait(200)
     stim.finish(slot_ts(base + 12, 192))
 
+    # Ones in bits 9 to 0 of other commands
+    # These words carry values above the guard limit where SET_GUARD keeps its
+    # guard, and only SET_GUARD may be limited.
+    base = 0x3C00_0000 >> 6
+    stim.start(slot_ts(base))
+    stim.set_enable(1, 0xF, junk=0x1F)
+    stim.wait(40)
+    jump = base + 0x3FF
+    stim.set_base(jump)
+    stim.wait(100)
+    for group in range(4):
+        stim.desc(group, slot_ts(jump - 1, 9), 25 * group + 16)
+        stim.desc(group, slot_ts(jump, 9), 25 * group + 17)
+        stim.desc(group, slot_ts(jump + 15, 9), 25 * group + 18)
+        stim.desc(group, slot_ts(jump + 16, 9), 25 * group + 19)
+    stim.wait()
+    stim.cmd(0x0000_03FF)
+    stim.read_count(16, junk=0x1F)
+    stim.wait(40)
+    stim.advance(slot_ts(jump + 2, 192))
+    stim.check()
+    stim.finish(slot_ts(jump + 20, 192))
+
     stim.write()
 
 
@@ -574,6 +617,25 @@ def general():
             stim.wait(20)
     stim.wait(300)
     stim.finish(slot_ts(base + 30, 192))
+
+    # Guards around the limit
+    # A setting of 576 + 2^k is the only one above the limit that falls to
+    # 576 or below when bit k is lost, so 578 to 608 cover bits 1 to 5 of the
+    # comparison.
+    base = 0x5800_0000 >> 6
+    stim.start(slot_ts(base))
+    for number, guard in enumerate((575, 576, 577, 1023, 578, 580, 584, 592, 608)):
+        stim.set_guard(guard)
+        stim.wait(40)
+        probe_guard(stim, number % 4, min(guard, model.GUARD_MAX))
+    stim.finish(slot_ts(stim.engine.base + 20, 192))
+
+    # Default guard after a core reset
+    base = 0x6000_0000 >> 6
+    stim.start(slot_ts(base))
+    for slowest in range(4):
+        probe_guard(stim, slowest, 128)
+    stim.finish(slot_ts(stim.engine.base + 20, 192))
 
     stim.write()
 
