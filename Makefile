@@ -169,13 +169,17 @@ $(TOP)/cts.stamp: flow/scripts/clock_trunk.tcl flow/scripts/clock_balance.tcl fl
 # The ECO stage repairs what is left on the extracted wires of the routed
 # database, and routes the changed nets again, first in function and then
 # for hold in shift mode.
-%/eco.stamp: %/route.odb flow/scripts/eco.tcl flow/scripts/eco_extract.tcl $(BACK_END_TCL) $$(BACK_END_INPUTS) FORCE
+# A pass whose route leaves violations is routed again in a session of its own.
+%/eco.stamp: %/route.odb flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_route.tcl \
+  flow/scripts/eco_reroute.tcl $(BACK_END_TCL) $$(BACK_END_INPUTS) FORCE
 	$(stamp)
 %/eco.odb: %/eco.stamp
 	$(call openroad_run,eco_extract,flow/scripts/eco_extract.tcl)
 	$(call openroad_run,eco,flow/scripts/eco.tcl)
+	$(call openroad_run,eco_reroute,flow/scripts/eco_reroute.tcl)
 	$(call run,eco_shift_extract,ECO_INPUT=eco_func $(OPENROAD) -no_init -exit flow/scripts/eco_extract.tcl)
 	$(call run,eco_shift,ECO_MODE=shift $(OPENROAD) -no_init -exit flow/scripts/eco.tcl)
+	$(call run,eco_shift_reroute,ECO_MODE=shift $(OPENROAD) -no_init -exit flow/scripts/eco_reroute.tcl)
 
 # The Vt-swap stage closes the last setup misses on the routed database
 # without moving or routing anything, on wires extracted in a session of

@@ -120,6 +120,7 @@ channel-1.4-800     channel final        +38.6      0        +4.8   0        0  
 eco-1.4-800         top     ECO final    +7.9       0        +5.1   0        0     8,061      eco_guard_limit.rst
 channel-1.4-850     channel final        +18.2      0        +7.8   0        0     4,954      eco_guard_limit.rst
 eco-1.4-850         top     ECO final    +6.3       0        +5.2   0        0     8,079      eco_guard_limit.rst
+eco-reroute-850     top     ECO reroute  n/a        n/a      n/a    n/a      0     n/a        eco_reroute.rst
 =================== ======= ============ ========== ======== ====== ======== ===== ========== ===============================
 
 From the clock tree on, hold is the worst of SS and FF. The runs from

@@ -41,6 +41,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $::env(DONT_USE_CELLS)
 set reports $::env(LEVEL_DIR)/reports
 set block [ord::get_db_block]
+# A pass that does not route must leave no route report of an earlier run.
+file delete -force $reports/${eco_mode}_eco_drc.rpt
 
 # ROUTED PARASITICS
 # Setup is judged on the extracted wires, which read 10 to 20 ps worse than
@@ -169,107 +171,13 @@ puts "eco: $changed_cells cells changed, [dict size $changed_nets] nets routed a
 global_route -end_incremental -congestion_report_file $reports/${eco_mode}_eco_congestion.rpt
 
 # DETAILED ROUTE AND FILL
-# The router can stop on a pin that it finds no access point for (DRT-1231),
-# on a cell that was not touched, whose old wires block the pin. That cell's
-# nets lose their wires too, and the router starts again. Its error carries
-# only the message number, so the pin is read from the router's log.
-# A route that ends with violations is followed by up to two more, in which
-# the signal nets named in the report lose their wires first, together with
-# every signal net of the cells within 1 um of a marker, because five routes
-# of the named nets alone did not clear one M2 short in the partition. A
-# restart after DRT-1231 does not count as such a route, and up to five such
-# restarts are made in all (release 1.2's first 850 MHz top stopped on its
-# third DRT-1231 when restarts and routes were counted together).
-# Markers that these routes leave at the top have so far been cleared by the
-# shift pass's route, in a session of its own: 121 to 0 at 850 MHz and 10 to
-# 0 at 800 MHz in release 1.2's runs, where a route of every signal net in
-# the ECO's own session had left the same 121 and 10.
-proc violations {report} {
-  set names {}
-  set boxes {}
-  if {[file readable $report]} {
-    set file [open $report]
-    foreach line [split [read $file] "\n"] {
-      if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-        foreach source $sources {
-          if {[regexp {^net:(.+)$} $source -> name]} {
-            dict set names $name 1
-          }
-        }
-      } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-        lappend boxes [list $x0 $y0 $x1 $y1]
-      }
-    }
-    close $file
-  }
-  return [list [dict keys $names] $boxes]
-}
-
-proc destroy_signal_wire {net} {
-  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
-    return 0
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return 0
-  }
-  odb::dbWire_destroy $wire
-  return 1
-}
-
-set route_log $reports/${eco_mode}_eco_route.log
-set drc_report $reports/${eco_mode}_eco_drc.rpt
-set violation_routes 0
-set restarts 0
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {tee -file $route_log [list detailed_route -output_drc $drc_report -verbose 1]} message]} {
-    lassign [violations $drc_report] nets boxes
-    if {![llength $nets]} break
-    # What is left after the third route is left to sign-off's checks.
-    if {[incr violation_routes] > 2} {
-      puts "eco: [llength $nets] nets still break the rules after $violation_routes routes with violations"
-      break
-    }
-    set destroyed 0
-    foreach name $nets {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ ""} $name]]
-      }
-      incr destroyed [destroy_signal_wire $net]
-    }
-    set margin [ord::microns_to_dbu 1.0]
-    foreach inst [$block getInsts] {
-      set box [$inst getBBox]
-      foreach marker $boxes {
-        lassign [lmap value $marker { ord::microns_to_dbu $value }] x0 y0 x1 y1
-        if {[$box xMax] < $x0 - $margin || [$box xMin] > $x1 + $margin ||
-            [$box yMax] < $y0 - $margin || [$box yMin] > $y1 + $margin} continue
-        foreach iterm [$inst getITerms] {
-          incr destroyed [destroy_signal_wire [$iterm getNet]]
-        }
-        break
-      }
-    }
-    if {!$destroyed} {
-      puts "eco: the violations name no signal net that can be routed again"
-      break
-    }
-    puts "eco: [llength $boxes] violations, $destroyed nets routed again"
-    continue
-  }
-  set file [open $route_log]
-  set text [read $file]
-  close $file
-  if {[incr restarts] > 5 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
-    error $message
-  }
-  set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]]
-  foreach iterm [$inst getITerms] {
-    destroy_signal_wire [$iterm getNet]
-  }
-  puts "eco: the nets of [$inst getName] routed again for $pin_name"
-}
+# A route that ends with violations is not repeated here. In this session the
+# router's later iterations took no time and left the same markers (121 in the
+# 850 MHz top, 10 in the 800 MHz top of release 1.3), while a route of the
+# same database in a new session cleared them in its first iteration, so the
+# markers go to flow/scripts/eco_reroute.tcl.
+source flow/scripts/eco_route.tcl
+route_eco $block $reports/${eco_mode}_eco_route.log $reports/${eco_mode}_eco_drc.rpt 0
 check_antennas -report_file $reports/${eco_mode}_eco_antennas.txt
 set fillers {}
 foreach vt {R L SL} {
