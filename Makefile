@@ -280,7 +280,7 @@ CI_DIR := $(BUILD)/ci
 ci:
 	python3 flow/grade.py --check
 	$(MAKE) -k -j3 --output-sync=target ci-top-function ci-channel-function ci-flow fourstate resets-by-build \
-	  ci-top-eco-function eco-buckets-check fourstate-eco
+	  ci-top-eco-function buckets-check fourstate-eco
 
 ci-top-function:
 	signoff run signoff/cme_top.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/top-function
@@ -296,6 +296,8 @@ ci-flow: channel-place top-synth
 	$(MAKE) check-floorplan
 	signoff run signoff/cme_channel.toml --early $(CHANNEL)/place.odb --out $(CI_DIR)/channel-early
 	signoff run signoff/cme_top.toml --early $(TOP)/synth.v --out $(CI_DIR)/top-early
+
+include tests/buckets.mk
 
 # SIGN-OFF
 # Both levels from their sources to GDS, the whole sign-off run of each, the

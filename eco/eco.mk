@@ -119,7 +119,7 @@ eco-gds: $(TOP_ECO)/final.gds
 TOP_ECO_SIGNOFF := cme_top$(GRADE_SUFFIX)_eco
 .PHONY: signoff-eco signoff-top-eco own-checks-eco scan-shift-eco fourstate-eco
 
-signoff-eco: signoff-top-eco own-checks-eco scan-shift-eco fourstate-eco eco-buckets-check eco-layers \
+signoff-eco: signoff-top-eco own-checks-eco scan-shift-eco fourstate-eco buckets-check eco-layers \
   eco-start-record
 
 $(SIGNOFF_DIR)/$(TOP_ECO_SIGNOFF).status: eco-gds | $(SIGNOFF_DIR)/$(CHANNEL_SIGNOFF).status
@@ -145,6 +145,3 @@ scan-shift-eco: $(CHANNEL)/final.odb $(TOP_ECO)/final.odb
 
 fourstate-eco: eco-src
 	FOURSTATE_DIR=$(BUILD)/fourstate_eco FOURSTATE_SOURCES=$(ECO_SRC) tests/fourstate/run.sh
-
-# BUCKETS CHECK
-include eco/tests.mk

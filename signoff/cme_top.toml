@@ -65,6 +65,29 @@ reason = "the decoder ignores header bit 26, and a payload word carries only bit
 patch = "tests/faults/grp_ready_late.patch"
 fails = "bench"
 
+# BUCKETS CHECK
+# The top's BUCKETS, which sets the guard limit, must equal every partition's.
+# This bench binds probes inside the design to read them, which the main bench
+# must not do because gatesim runs it on netlists. Sign-off's coverage and
+# mutants builds flatten the top, so no probe is bound there and the bench
+# compares nothing and passes. make buckets-check runs it on the RTL with +rtl,
+# where a missing probe fails.
+[[extra_bench]]
+top = "cme_top_buckets_tb"
+files = ["tb/cme_top_buckets_tb.sv"]
+
+# A guard limit one ns high must fail the guard cases of the bench.
+[[fault]]
+patch = "tests/faults/guard_limit_off_by_one.patch"
+fails = "bench"
+
+# A top BUCKETS unequal to the partitions' must fail the strict check.
+[[fault]]
+name = "guard_limit_buckets"
+patch = "tests/faults/guard_limit_buckets.patch"
+command = "make buckets-check"
+says = "BUCKETS CHECK FAIL"
+
 # PORT BUDGETS
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]

@@ -1,13 +1,12 @@
-# GUARD LIMIT ECO: BUCKETS CHECK
+# BUCKETS CHECK
 # The top's own BUCKETS sets the guard limit and must equal the partitions'.
 # The check binds probes inside the design, which the main bench must not do
 # because gatesim runs it on netlists, so it has a bench of its own. Here the
 # design is always the RTL, and +rtl makes a missing probe fail the check.
-BUCKETS_CHECK := $(BUILD)/eco/buckets_check
-BUCKETS_CHECK_SOURCES = $(ECO_SRC)/tb/models/*.sv $(ECO_SRC)/rtl/common/*.sv $(ECO_SRC)/rtl/channel/*.sv \
-  $(ECO_SRC)/rtl/top/*.sv $(ECO_SRC)/tb/cme_top_buckets_tb.sv
-.PHONY: eco-buckets-check
-eco-buckets-check: eco-src
+BUCKETS_CHECK := $(BUILD)/buckets_check
+BUCKETS_CHECK_SOURCES := $(sort $(wildcard tb/models/*.sv)) $(TOP_RTL) tb/cme_top_buckets_tb.sv
+.PHONY: buckets-check
+buckets-check:
 	@rm -rf $(BUCKETS_CHECK)
 	@mkdir -p $(BUCKETS_CHECK)
 	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
