@@ -275,22 +275,18 @@ clean-top:
 # The bench, mutants and the partition's flow run side by side. The early
 # sign-off runs judge the placed partition and the synthesized top.
 CI_DIR := $(BUILD)/ci
-.PHONY: ci ci-top-function ci-channel-function ci-flow ci-top-eco-function
+.PHONY: ci ci-top-function ci-channel-function ci-flow
 
 ci:
 	python3 flow/grade.py --check
 	$(MAKE) -k -j3 --output-sync=target ci-top-function ci-channel-function ci-flow fourstate resets-by-build \
-	  ci-top-eco-function buckets-check fourstate-eco
+	  buckets-check
 
 ci-top-function:
 	signoff run signoff/cme_top.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/top-function
 
 ci-channel-function:
 	signoff run signoff/cme_channel.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/channel-function
-
-# The guard-limit ECO's patched sources (eco/eco.mk).
-ci-top-eco-function: eco-src
-	signoff run signoff/cme_top_eco.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/top-eco-function
 
 ci-flow: channel-place top-synth
 	$(MAKE) check-floorplan
@@ -312,7 +308,7 @@ SKEW_SCHEDULE := doc/skew_schedule$(GRADE_SUFFIX).rst
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-channel signoff-top scan-shift own-checks
 
-signoff: signoff-channel signoff-top scan-shift own-checks fourstate resets-by-build signoff-eco
+signoff: signoff-channel signoff-top scan-shift own-checks fourstate resets-by-build buckets-check
 
 # The top's run reads the partition's report, so it waits for the partition's
 # run to end, but not for it to pass. signoff-channel fails afterwards if the

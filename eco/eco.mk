@@ -1,13 +1,21 @@
-# FUNCTIONAL ECO: GUARD LIMIT
-# The released RTL, bench and stages stay as they are, so make still rebuilds
-# release 1.3's databases. The patches in eco/ are applied to a copy of the
-# sources in build/eco/src, which both speed grades share, and the ECO's
-# stages work on the released top's database in $(BUILD)/cme_top_eco.
+# FUNCTIONAL ECO
+# The guard-limit ECO of release 1.4 is in the RTL from release 2.0 (release
+# 1.4 builds from commit 0ef8b60). Its stages stay for a later ECO that may
+# change base layers, which puts its patches in eco/ and brings its own
+# sign-off configurations. eco-src applies ECO_PATCHES, every eco/*.patch
+# unless given, to a copy of rtl/, tb/, model/ and tests/cases/ in
+# build/eco/src, which both speed grades share. The stages work on the
+# released top's database in $(BUILD)/cme_top_eco.
+# With no patch eco-src fails, and so does every stage after it, rather than
+# run on the released sources.
 ECO_SRC := build/eco/src
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
 .PHONY: eco-src
 eco-src:
+	@if [ -z "$(strip $(ECO_PATCHES))" ]; then \
+	  echo "eco-src: no patch in eco/ and ECO_PATCHES is empty, so there are no patched sources" >&2; exit 1; fi
 	@mkdir -p $(dir $(ECO_SRC))
-	flock $(ECO_SRC).lock eco/apply_patches.sh $(ECO_SRC)
+	flock $(ECO_SRC).lock eco/apply_patches.sh $(ECO_SRC) $(ECO_PATCHES)
 
 TOP_ECO := $(BUILD)/cme_top_eco
 ECO_RTL = $(sort $(wildcard $(ECO_SRC)/rtl/common/*.sv)) $(sort $(wildcard $(ECO_SRC)/rtl/channel/*.sv)) \
@@ -91,16 +99,19 @@ $(TOP_ECO)/reports/gds_layers.txt: $(TOP)/final.gds $(TOP_ECO)/final.gds eco/gds
 	mv $@.new $@
 	tail -n 1 $@
 
-# THE START AGAINST RELEASE 1.3
-# The start's sign-off figures, this run's, against release 1.3's record rows
-# (commit 970bc21). The start is release 1.3's top only if they are equal; a
-# rebuild that differs is reported here, not failed, and the ECO then applies
-# to that rebuild.
-RELEASE_1_3_RECORD := 970bc21
+# THE START AGAINST ITS RELEASE
+# The start's sign-off figures, this run's, against the record rows of the
+# release that the ECO starts from, at the record commit ECO_START_RECORD
+# (release 1.4 started from release 1.3's, 970bc21). The start is that
+# release's top only if they are equal. A rebuild that differs is reported
+# here, not failed, and the ECO then applies to that rebuild.
+ECO_START_RECORD ?=
 .PHONY: eco-start-record
 eco-start-record: $(SIGNOFF_DIR)/$(TOP_SIGNOFF).status
+	@if [ -z "$(ECO_START_RECORD)" ]; then \
+	  echo "eco-start-record: ECO_START_RECORD names no record commit to compare the start with" >&2; exit 1; fi
 	@mkdir -p $(TOP_ECO)/reports
-	python3 eco/compare_record.py $(SIGNOFF_DIR)/$(TOP_SIGNOFF)/report.json $(TOP_SIGNOFF) $(RELEASE_1_3_RECORD) \
+	python3 eco/compare_record.py $(SIGNOFF_DIR)/$(TOP_SIGNOFF)/report.json $(TOP_SIGNOFF) $(ECO_START_RECORD) \
 	  | tee $(TOP_ECO)/reports/start_record.txt
 
 .PHONY: eco-patch eco-place eco-route eco-final eco-gds eco-layers
@@ -111,30 +122,9 @@ eco-route: $(TOP_ECO)/routed.odb
 eco-final: $(TOP_ECO)/final.odb
 eco-gds: $(TOP_ECO)/final.gds
 
-# SIGN-OFF OF THE ECO
-# The ECO'd top's own configuration, after the partition's run of the same
-# make run, as for the start. The own checks then run on the ECO'd top, with
-# the partition's run, and the scan shift and four-state simulations on its
-# netlist and the patched RTL.
-TOP_ECO_SIGNOFF := cme_top$(GRADE_SUFFIX)_eco
-.PHONY: signoff-eco signoff-top-eco own-checks-eco scan-shift-eco fourstate-eco
-
-signoff-eco: signoff-top-eco own-checks-eco scan-shift-eco fourstate-eco buckets-check eco-layers \
-  eco-start-record
-
-$(SIGNOFF_DIR)/$(TOP_ECO_SIGNOFF).status: eco-gds | $(SIGNOFF_DIR)/$(CHANNEL_SIGNOFF).status
-	@mkdir -p $(@D)
-	status=0; signoff run signoff/$(TOP_ECO_SIGNOFF).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(TOP_ECO_SIGNOFF) \
-	  || status=$$?; echo $$status > $@
-
-signoff-top-eco: $(SIGNOFF_DIR)/$(TOP_ECO_SIGNOFF).status
-	@exit $$(cat $<)
-
-own-checks-eco: $(SIGNOFF_DIR)/$(CHANNEL_SIGNOFF).status $(SIGNOFF_DIR)/$(TOP_ECO_SIGNOFF).status
-	@$(MAKE) --no-print-directory own-checks-run OWN_TOP_SIGNOFF=$(TOP_ECO_SIGNOFF) OWN_TOP_DIR=$(TOP_ECO) \
-	  OWN_OFFSET_HOLD_DIR=$(SIGNOFF_DIR)/offset_hold_eco
-
-# The ECO adds no flop, so its chains are the start's, with its own netlist.
+# SCAN SHIFT OF THE ECO'D TOP
+# An ECO that adds no flop keeps the start's chains, with its own netlist.
+.PHONY: scan-shift-eco
 ECO_SCAN_VIEWS := $(TOP_ECO)/scan_views
 scan-shift-eco: $(CHANNEL)/final.odb $(TOP_ECO)/final.odb
 	@mkdir -p $(ECO_SCAN_VIEWS)/reports
@@ -142,6 +132,3 @@ scan-shift-eco: $(CHANNEL)/final.odb $(TOP_ECO)/final.odb
 	cp $(TOP)/reports/scan_chains.txt $(ECO_SCAN_VIEWS)/reports/scan_chains.txt
 	cp $(TOP_ECO)/final.v $(ECO_SCAN_VIEWS)/final.v
 	CHANNEL_DIR=$(CHANNEL) TOP_DIR=$(ECO_SCAN_VIEWS) tests/scan/run.sh cme_top $(BUILD)/scan_shift/cme_top_eco
-
-fourstate-eco: eco-src
-	FOURSTATE_DIR=$(BUILD)/fourstate_eco FOURSTATE_SOURCES=$(ECO_SRC) tests/fourstate/run.sh

@@ -6,10 +6,6 @@ HANDOFF := $(BUILD)/handoff
 STA ?= sta
 PYTHON_EXE ?= python3
 HANDOFF_LEVELS := cme_channel cme_top
-# The top is handed off as the guard-limit ECO left it (eco/eco.mk), on the
-# released partition.
-HANDOFF_TOP_DIR := $(BUILD)/cme_top_eco
-HANDOFF_SIGNOFF_RUN = $(SIGNOFF_DIR)/$(1)$(GRADE_SUFFIX)$(if $(filter cme_top,$(1)),_eco)
 
 # The partition's GDS, abstract and per-corner timing views are the ones
 # that the top was built on. The netlists and SPEF come from the sign-off
@@ -24,12 +20,12 @@ $(eval $(call handoff_copy,$(HANDOFF)/cme_channel/cme_channel.gds,$(CHANNEL)/fin
 $(eval $(call handoff_copy,$(HANDOFF)/cme_channel/cme_channel.lef,$(CHANNEL)/final/cme_channel.lef))
 $(foreach corner,$(CORNERS),$(eval $(call handoff_copy,$(HANDOFF)/cme_channel/cme_channel_$(corner).lib,\
   $(CHANNEL)/final/cme_channel_$(corner).lib)))
-$(eval $(call handoff_copy,$(HANDOFF)/cme_top/cme_top.gds,$(HANDOFF_TOP_DIR)/final.gds))
+$(eval $(call handoff_copy,$(HANDOFF)/cme_top/cme_top.gds,$(TOP)/final.gds))
 $(foreach level,$(HANDOFF_LEVELS),\
-  $(eval $(call handoff_copy,$(HANDOFF)/$(level)/$(level).v,$(call HANDOFF_SIGNOFF_RUN,$(level))/layout/final.v))\
-  $(eval $(call handoff_copy,$(HANDOFF)/$(level)/$(level).pg.v,$(call HANDOFF_SIGNOFF_RUN,$(level))/layout/final.pg.v))\
+  $(eval $(call handoff_copy,$(HANDOFF)/$(level)/$(level).v,$(SIGNOFF_DIR)/$(level)$(GRADE_SUFFIX)/layout/final.v))\
+  $(eval $(call handoff_copy,$(HANDOFF)/$(level)/$(level).pg.v,$(SIGNOFF_DIR)/$(level)$(GRADE_SUFFIX)/layout/final.pg.v))\
   $(foreach corner,$(CORNERS),$(eval $(call handoff_copy,$(HANDOFF)/$(level)/$(level)_$(corner).spef,\
-    $(call HANDOFF_SIGNOFF_RUN,$(level))/parasitics/$(corner).spef))))
+    $(SIGNOFF_DIR)/$(level)$(GRADE_SUFFIX)/parasitics/$(corner).spef))))
 $(eval $(call handoff_copy,$(HANDOFF)/skew_schedule.rst,$(SKEW_SCHEDULE)))
 
 # CONSTRAINTS
@@ -41,11 +37,11 @@ $(HANDOFF)/cme_top/cme_top.%.sdc: HANDOFF_MACRO_LIBS = $(call sram_libs,$(TOP_SR
 
 define handoff_sdc
 $(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc $(HANDOFF_SDC_TCL) \
-  $(call HANDOFF_SIGNOFF_RUN,$(1))/layout/final.odb $(call HANDOFF_SIGNOFF_RUN,$(1))/parasitics/SS.spef $(2)
+  $(SIGNOFF_DIR)/$(1)$(GRADE_SUFFIX)/layout/final.odb $(SIGNOFF_DIR)/$(1)$(GRADE_SUFFIX)/parasitics/SS.spef $(2)
 	@mkdir -p $$(@D) $(HANDOFF)/logs
 	@echo "handoff sdc: $(1) $$*"
-	@DESIGN=$(1) MACRO_LIBS="$$(HANDOFF_MACRO_LIBS)" LAYOUT_DB=$(call HANDOFF_SIGNOFF_RUN,$(1))/layout/final.odb \
-	  SPEF=$(call HANDOFF_SIGNOFF_RUN,$(1))/parasitics/SS.spef SDC=$$< SDC_OUT=$$@ \
+	@DESIGN=$(1) MACRO_LIBS="$$(HANDOFF_MACRO_LIBS)" LAYOUT_DB=$(SIGNOFF_DIR)/$(1)$(GRADE_SUFFIX)/layout/final.odb \
+	  SPEF=$(SIGNOFF_DIR)/$(1)$(GRADE_SUFFIX)/parasitics/SS.spef SDC=$$< SDC_OUT=$$@ \
 	  $(OPENROAD) -no_init -no_splash -exit $(HANDOFF_SDC_TCL) > $(HANDOFF)/logs/sdc_$(1)_$$*.log 2>&1 \
 	  || { tail -30 $(HANDOFF)/logs/sdc_$(1)_$$*.log; exit 1; }
 endef
@@ -58,15 +54,15 @@ $(eval $(call handoff_sdc,cme_top,$(CHANNEL)/final/cme_channel_SS.lib))
 # alone from its own clock pins.
 HANDOFF_CLOCK_TCL := flow/scripts/handoff_clock_report.tcl
 HANDOFF_CLOCK_FILES := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(CORNERS),$(HANDOFF)/clocks/$(level)_$(corner).tsv))
-HANDOFF_SIGNOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(call HANDOFF_SIGNOFF_RUN,$(level))/layout/final.v \
-  $(foreach corner,$(CORNERS),$(call HANDOFF_SIGNOFF_RUN,$(level))/parasitics/$(corner).spef))
+HANDOFF_SIGNOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(SIGNOFF_DIR)/$(level)$(GRADE_SUFFIX)/layout/final.v \
+  $(foreach corner,$(CORNERS),$(SIGNOFF_DIR)/$(level)$(GRADE_SUFFIX)/parasitics/$(corner).spef))
 
 $(HANDOFF)/clocks/%.tsv: $(HANDOFF_CLOCK_TCL) flow/checks/flat_load.tcl constraints/cme_top.func.sdc \
   constraints/cme_channel.func.sdc $(HANDOFF_SIGNOFF_VIEWS)
 	@mkdir -p $(@D) $(HANDOFF)/logs
 	@echo "handoff clocks: $*"
 	@LEVEL=$(patsubst %_$(lastword $(subst _, ,$*)),%,$*) CORNER=$(lastword $(subst _, ,$*)) \
-	  SIGNOFF_TOP=$(call HANDOFF_SIGNOFF_RUN,cme_top) SIGNOFF_CHANNEL=$(SIGNOFF_DIR)/$(CHANNEL_SIGNOFF) CLOCK_REPORT=$@ \
+	  SIGNOFF_TOP=$(SIGNOFF_DIR)/$(TOP_SIGNOFF) SIGNOFF_CHANNEL=$(SIGNOFF_DIR)/$(CHANNEL_SIGNOFF) CLOCK_REPORT=$@ \
 	  $(STA) -no_init -no_splash -exit $(HANDOFF_CLOCK_TCL) > $(HANDOFF)/logs/clocks_$*.log 2>&1 \
 	  || { tail -30 $(HANDOFF)/logs/clocks_$*.log; exit 1; }
 
@@ -95,7 +91,7 @@ handoff-check: handoff
 	  --netlist $(HANDOFF)/cme_channel/cme_channel.v --power-netlist $(HANDOFF)/cme_channel/cme_channel.pg.v \
 	  | tee $(HANDOFF_CHECKS)/views_cme_channel.log || status=1; \
 	$(PYTHON_EXE) flow/scripts/handoff_check_views.py --cell cme_top --gds $(HANDOFF)/cme_top/cme_top.gds \
-	  --def $(HANDOFF_TOP_DIR)/final.def --partition cme_channel | tee $(HANDOFF_CHECKS)/views_cme_top.log || status=1; \
+	  --def $(TOP)/final.def --partition cme_channel | tee $(HANDOFF_CHECKS)/views_cme_top.log || status=1; \
 	for level in $(HANDOFF_LEVELS); do for mode in func shift; do \
 	  DESIGN=$$level MODE=$$mode HANDOFF_DIR=$(HANDOFF) $(STA) -no_init -no_splash -exit flow/scripts/handoff_check_sdc.tcl \
 	    > $(HANDOFF_CHECKS)/sdc_$${level}_$$mode.log 2>&1 || status=1; \
@@ -105,7 +101,7 @@ handoff-check: handoff
 	  CORNER=$$corner HANDOFF_DIR=$(HANDOFF) $(OPENROAD) -no_init -no_splash -exit flow/scripts/handoff_check_timing.tcl \
 	    > $(HANDOFF_CHECKS)/views_timing_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(setup|hold) func' $(HANDOFF_CHECKS)/views_timing_$$corner.log || status=1; \
-	  CORNER=$$corner MODE=func SIGNOFF_TOP=$(call HANDOFF_SIGNOFF_RUN,cme_top) SIGNOFF_CHANNEL=$(SIGNOFF_DIR)/$(CHANNEL_SIGNOFF) \
+	  CORNER=$$corner MODE=func SIGNOFF_TOP=$(SIGNOFF_DIR)/$(TOP_SIGNOFF) SIGNOFF_CHANNEL=$(SIGNOFF_DIR)/$(CHANNEL_SIGNOFF) \
 	    $(STA) -no_init -no_splash -exit flow/checks/flat_timing.tcl > $(HANDOFF_CHECKS)/flat_timing_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(setup|hold) func|^FLAT_TIMING' $(HANDOFF_CHECKS)/flat_timing_$$corner.log || status=1; \
 	done; \

@@ -3,15 +3,14 @@ set -euo pipefail
 
 cd "$(dirname "$0")/../.."
 out=${FOURSTATE_DIR:-build/fourstate}
-sources=${FOURSTATE_SOURCES:-.}
 mkdir -p "$out"
 
 # The testbench goes first so that its timescale covers the RTL files.
 iverilog -g2012 -gsupported-assertions -s cme_fourstate_tb -o "$out/cme_fourstate.vvp" \
   tests/fourstate/cme_fourstate_tb.sv \
-  "$sources"/tb/models/fakeram_256x64.sv "$sources"/tb/models/fakeram_256x128.sv \
-  "$sources"/tb/models/fakeregfile_64x64.sv "$sources"/tb/models/ICGx1_ASAP7_75t_R.sv \
-  "$sources"/rtl/common/*.sv "$sources"/rtl/channel/*.sv "$sources"/rtl/top/*.sv \
+  tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv tb/models/fakeregfile_64x64.sv \
+  tb/models/ICGx1_ASAP7_75t_R.sv \
+  rtl/common/*.sv rtl/channel/*.sv rtl/top/*.sv \
   > "$out/compile.log" 2>&1 || { cat "$out/compile.log"; echo "FOURSTATE FAIL  compile"; exit 1; }
 
 vvp -n "$out/cme_fourstate.vvp" "$@" | tee "$out/run.log"

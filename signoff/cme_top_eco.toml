@@ -1,117 +1,0 @@
-include = "signoff/cme_top.limits.toml"
-design = "designs/cme_top_eco.json"
-patience = 6
-
-[files]
-synth = "build/cme_top_eco/synth.v"
-odb = "build/cme_top_eco/final.odb"
-gds = "build/cme_top_eco/final.gds"
-
-# GUARD LIMIT ECO
-# The released top's database is the start, and the ECO may add cells and
-# reroute nets, but moves and removes none of the start's cells and keeps its
-# ports, pins, outline and clock tree.
-[frozen]
-start = "build/cme_top/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_65863_", "_65864_", "_65868_", "_65873_", "_65874_", "_65875_", "_65876_", "_65877_", "_65879_",
-  "_65880_", "_65882_", "_65884_", "_65886_", "_65887_", "_65889_", "_65890_", "_65892_", "_65893_", "_65895_",
-  "_65896_"]
-reason = "the gates of the guard registers' old input cones, which reach no load once the patch has moved those inputs to the new cones, and are removed (the same 20 names at both grades, from the released synthesis)"
-
-# The patch copies 41 or 42 gates, slew repair buffers a few of their
-# longest nets, and about 100 nets are routed again.
-[[goal]]
-figure = "cells_added"
-max = 80
-
-[[goal]]
-figure = "nets_rerouted"
-max = 200
-
-[[mode]]
-# The speed grade sets the core period that the SDC reads, in ps.
-name = "func"
-sdc = ["constraints/cme_top.func.sdc"]
-vars = { CLOCK_PERIOD_PS = "1250" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/cme_top.shift.sdc"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["tb/models/fakeregfile_64x64.sv"]
-
-[[macro]]
-name = "cme_channel"
-lef = "build/cme_channel/final/cme_channel.lef"
-gds = "build/cme_channel/final.gds"
-lib = { slow = "build/cme_channel/final/cme_channel_SS.lib", typical = "build/cme_channel/final/cme_channel_TT.lib", fast = "build/cme_channel/final/cme_channel_FF.lib" }
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the top's own chains are stitched by the flow after placement; the RTL ties scan_out[19:16] low"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "grp_rst_n*"]
-to = ["u_channel*.core_rst_n", "u_channel*.grp_rst_n"]
-modes = ["func"]
-reason = "outside reset pins, taken straight to the partitions' reset pins and synchronized inside each partition, whose own sign-off run checks those synchronizers"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-modes = ["func"]
-reason = "outside reset pin, synchronized by the top's reset synchronizer"
-
-[[allow]]
-what = "unread_input"
-names = ["cmd_data[26]"]
-reason = "the decoder ignores header bit 26, and a payload word carries only bits 25 to 0 (Bazaruto-CME interface, section Command stream)"
-
-# A group's ready that outlives its reset by one grp_clk edge must fail the
-# reset checks of the bench.
-[[fault]]
-patch = "tests/faults/grp_ready_late.patch"
-build = "make eco-src"
-fails = "bench"
-
-# BUCKETS CHECK
-# The top's BUCKETS, which sets the guard limit, must equal every partition's.
-# This bench binds probes inside the design to read them, which the main bench
-# must not do because gatesim runs it on netlists. On the flattened top of the
-# mutants check it finds no parameters and passes.
-[[extra_bench]]
-top = "cme_top_buckets_tb"
-files = ["build/eco/src/tb/cme_top_buckets_tb.sv"]
-
-# A guard limit one ns high must fail the guard cases of the bench.
-[[fault]]
-patch = "tests/faults/guard_limit_off_by_one.patch"
-build = "make eco-src"
-fails = "bench"
-
-[[fault]]
-name = "guard_limit_buckets"
-patch = "tests/faults/guard_limit_buckets.patch"
-command = "make eco-buckets-check"
-says = "BUCKETS CHECK FAIL"
-
-# PORT BUDGETS
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 0.6]
-output_ns = [0.0, 0.6]
