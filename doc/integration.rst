@@ -19,7 +19,9 @@ the top after the guard-limit ECO, sign-off configuration ``cme_top_eco``
 1.3's, unchanged. The ECO keeps the top's ports, pins, outline, clock tree
 and every placed cell but the 20 gates that it removes, so the outline,
 pins, clocks, resets, scan chains and port budgets below hold as before.
-The ECO's record is runs/eco_guard_limit.rst.
+The ECO's record is runs/eco_guard_limit.rst. From release 2.0 the guard
+limit is in the RTL, and the top's views are again those of ``cme_top``
+(``cme_top_850`` at 850 MHz), built from its sources.
 
 Views
 -----

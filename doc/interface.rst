@@ -102,7 +102,9 @@ tolerance, which gives ``guard <= 64 * BUCKETS - 448``:
 The guard register is still 10 bits wide. A SET_GUARD above ``G_MAX`` acts
 as a SET_GUARD of ``G_MAX``. Values at or below ``G_MAX`` are taken as they
 are, and the reset value stays 128 ns. The top has a ``BUCKETS`` parameter of
-its own for ``G_MAX``, which must equal the partition's.
+its own for ``G_MAX``, which must equal the partition's. The limit was added
+to the signed-off tops by a functional ECO in release 1.4, and it is in the
+RTL from release 2.0.
 
 Base
 ^^^^

@@ -905,3 +905,10 @@ The ECO's sign-off configurations ``cme_top_eco`` and ``cme_top_850_eco``
 include the grade's locked limits and hold the ECO'd top to the start with a
 ``[frozen]`` table (ports, pins, pin order, outline, clock tree and
 placement). Their own goals bound the cells added and the nets routed again.
+
+From release 2.0 the guard limit is in the RTL, and the bench, model and
+directed cases are the patched ones. The guard-limit patches and the
+configurations ``cme_top_eco`` and ``cme_top_850_eco`` are gone, and release
+1.4 builds from its own commit, 0ef8b60. The ECO stages and ``make eco-src``
+stay for a later ECO, which brings its own patches in ``eco/`` and its own
+configurations.
