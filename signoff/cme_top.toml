@@ -68,10 +68,10 @@ fails = "bench"
 # BUCKETS CHECK
 # The top's BUCKETS, which sets the guard limit, must equal every partition's.
 # This bench binds probes inside the design to read them, which the main bench
-# must not do because gatesim runs it on netlists. Sign-off's coverage and
-# mutants builds flatten the top, so no probe is bound there and the bench
-# compares nothing and passes. make buckets-check runs it on the RTL with +rtl,
-# where a missing probe fails.
+# must not do because gatesim runs it on netlists. The coverage check builds
+# it on the RTL, where it compares. The mutants check gives it a flattened top
+# with no probe bound, where it compares nothing and passes. Neither passes
+# +rtl, so the strict form is make buckets-check, where a missing probe fails.
 [[extra_bench]]
 top = "cme_top_buckets_tb"
 files = ["tb/cme_top_buckets_tb.sv"]
