@@ -336,8 +336,8 @@ signoff-top: $(SIGNOFF_DIR)/$(TOP_SIGNOFF).status
 # Flat timing and clock trees through both levels, hold-buffer area, SLVT
 # share, utilization, channel widths, the summed IR drop and the hold into the
 # skew schedule's offset sinks, on the sign-off runs' netlists, parasitics and
-# reports. OWN_TOP_SIGNOFF and OWN_TOP_DIR point them at another top, the
-# ECO's (eco/eco.mk).
+# reports. OWN_TOP_SIGNOFF and OWN_TOP_DIR point them at another top, such as
+# a later ECO's.
 CHECK = flow/checks/run_check.sh
 OWN_TOP_SIGNOFF ?= $(TOP_SIGNOFF)
 OWN_TOP_DIR ?= $(TOP)
