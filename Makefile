@@ -37,6 +37,20 @@ QT_QPA_PLATFORM := offscreen
 
 export NUM_THREADS FLOW_HOME PLATFORM_DIR DONT_USE_CELLS CLOCK_PERIOD_PS GRADE QT_QPA_PLATFORM
 
+# STAGE ENVIRONMENT
+# Each tool stage runs through flow/scripts/stage.sh, from STAGE_ROOT in a
+# mount namespace of its own, with PATH=STAGE_PATH, HOME=/tmp, TMPDIR=/tmp,
+# LANG=C, LC_ALL=C, TZ=UTC, the variables below where they are set, and those
+# given on its command line. Nothing else of make's environment reaches the
+# tool. It needs root, for the mounts.
+STAGE := flow/scripts/stage.sh
+STAGE_ROOT := /var/cache/cme-root
+STAGE_PATH := /usr/local/bin:/usr/bin:/bin
+STAGE_VARS := NUM_THREADS FLOW_HOME PLATFORM_DIR DONT_USE_CELLS CLOCK_PERIOD_PS GRADE QT_QPA_PLATFORM \
+  DESIGN LEVEL_DIR LEVEL_CONFIG SDC SHIFT_SDC RTL_FILES BLACKBOXES SYNTH_LIBS MACRO_LEFS MACRO_LIBS \
+  FAST_MACRO_LIBS MACRO_GDS START_DIR CORNER
+export STAGE_ROOT STAGE_PATH STAGE_VARS
+
 CHANNEL := $(BUILD)/cme_channel
 TOP := $(BUILD)/cme_top
 CHANNEL_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/channel/*.sv))
@@ -89,12 +103,13 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Each stage logs to logs/STAGE.log and adds its run time to reports/runtime.txt.
+# Each stage logs to logs/STAGE.log and adds its run time and peak resident
+# memory to reports/runtime.txt.
 define run
 	@echo "$(1): $(DESIGN)"
 	@start=$$(date +%s); \
-	$(2) > $(@D)/logs/$(1).log 2>&1 || { tail -30 $(@D)/logs/$(1).log; exit 1; }; \
-	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(@D)/reports/runtime.txt
+	$(STAGE) --peak $(@D)/logs/$(1).peak $(2) > $(@D)/logs/$(1).log 2>&1 || { tail -30 $(@D)/logs/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s $$(( $$(tail -n 1 $(@D)/logs/$(1).peak) / 1024 )) MB" >> $(@D)/reports/runtime.txt
 endef
 openroad_run = $(call run,$(1),$(OPENROAD) -no_init -exit $(2))
 

@@ -8,9 +8,10 @@ openroad_run() {
   local script=$2
   echo "$name: $DESIGN"
   local start=$(date +%s)
-  env "${@:3}" ${OPENROAD:-openroad} -no_init -exit "$script" > "$LEVEL_DIR/logs/$name.log" 2>&1 \
-    || { tail -30 "$LEVEL_DIR/logs/$name.log"; exit 1; }
-  echo "$name $(( $(date +%s) - start )) s" >> "$LEVEL_DIR/reports/runtime.txt"
+  flow/scripts/stage.sh --peak "$LEVEL_DIR/logs/$name.peak" "${@:3}" ${OPENROAD:-openroad} -no_init -exit "$script" \
+    > "$LEVEL_DIR/logs/$name.log" 2>&1 || { tail -30 "$LEVEL_DIR/logs/$name.log"; exit 1; }
+  echo "$name $(( $(date +%s) - start )) s $(( $(tail -n 1 "$LEVEL_DIR/logs/$name.peak") / 1024 )) MB" \
+    >> "$LEVEL_DIR/reports/runtime.txt"
 }
 
 # REPAIR BEFORE THE FIRST ROUTE

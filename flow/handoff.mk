@@ -44,7 +44,7 @@ $(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc $(HANDOFF_SDC_TCL) \
   $(call HANDOFF_SIGNOFF_RUN,$(1))/layout/final.odb $(call HANDOFF_SIGNOFF_RUN,$(1))/parasitics/SS.spef $(2)
 	@mkdir -p $$(@D) $(HANDOFF)/logs
 	@echo "handoff sdc: $(1) $$*"
-	@DESIGN=$(1) MACRO_LIBS="$$(HANDOFF_MACRO_LIBS)" LAYOUT_DB=$(call HANDOFF_SIGNOFF_RUN,$(1))/layout/final.odb \
+	@$(STAGE) DESIGN=$(1) MACRO_LIBS="$$(HANDOFF_MACRO_LIBS)" LAYOUT_DB=$(call HANDOFF_SIGNOFF_RUN,$(1))/layout/final.odb \
 	  SPEF=$(call HANDOFF_SIGNOFF_RUN,$(1))/parasitics/SS.spef SDC=$$< SDC_OUT=$$@ \
 	  $(OPENROAD) -no_init -no_splash -exit $(HANDOFF_SDC_TCL) > $(HANDOFF)/logs/sdc_$(1)_$$*.log 2>&1 \
 	  || { tail -30 $(HANDOFF)/logs/sdc_$(1)_$$*.log; exit 1; }
@@ -65,7 +65,7 @@ $(HANDOFF)/clocks/%.tsv: $(HANDOFF_CLOCK_TCL) flow/checks/flat_load.tcl constrai
   constraints/cme_channel.func.sdc $(HANDOFF_SIGNOFF_VIEWS)
 	@mkdir -p $(@D) $(HANDOFF)/logs
 	@echo "handoff clocks: $*"
-	@LEVEL=$(patsubst %_$(lastword $(subst _, ,$*)),%,$*) CORNER=$(lastword $(subst _, ,$*)) \
+	@$(STAGE) LEVEL=$(patsubst %_$(lastword $(subst _, ,$*)),%,$*) CORNER=$(lastword $(subst _, ,$*)) \
 	  SIGNOFF_TOP=$(call HANDOFF_SIGNOFF_RUN,cme_top) SIGNOFF_CHANNEL=$(SIGNOFF_DIR)/$(CHANNEL_SIGNOFF) CLOCK_REPORT=$@ \
 	  $(STA) -no_init -no_splash -exit $(HANDOFF_CLOCK_TCL) > $(HANDOFF)/logs/clocks_$*.log 2>&1 \
 	  || { tail -30 $(HANDOFF)/logs/clocks_$*.log; exit 1; }

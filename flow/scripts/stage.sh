@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# flow/scripts/stage.sh [--peak FILE] [NAME=VALUE ...] TOOL [ARGUMENT ...]
+#
+# OpenROAD's placement changes with the size of its environment and with the
+# path of its working directory (runs/grade_850.rst, section Repeatability).
+# Every tool stage therefore runs here in a mount namespace of its own, from
+# STAGE_ROOT, with the environment made of STAGE_VARS and the NAME=VALUE
+# arguments only.
+set -euo pipefail
+
+root=${STAGE_ROOT:-/var/cache/cme-root}
+
+# INSIDE THE NAMESPACE
+# The checkout's entries are mounted one by one on a tmpfs at the fixed root,
+# and build/ at the folder that it resolves to, so that neither the
+# checkout's path nor that of a linked build folder reaches the tool.
+if [[ ${1:-} == --inside ]]; then
+  checkout=$2
+  shift 2
+  mount -t tmpfs -o size=1m,mode=0755 stage-root "$root"
+  for entry in "$checkout"/* "$checkout"/.[!.]*; do
+    [[ -e $entry ]] || continue
+    target=$(realpath "$entry")
+    if [[ -d $target ]]; then
+      mkdir "$root/${entry##*/}"
+    else
+      touch "$root/${entry##*/}"
+    fi
+    mount --bind "$target" "$root/${entry##*/}"
+  done
+  cd "$root"
+  exec "$@"
+fi
+
+# FIXED ENVIRONMENT
+vars=${STAGE_VARS:?STAGE_VARS is not set}
+path=${STAGE_PATH:-/usr/local/bin:/usr/bin:/bin}
+peak=/dev/null
+if [[ ${1:-} == --peak ]]; then
+  peak=$(realpath -m "$2")
+  shift 2
+fi
+environment=(PATH="$path" HOME=/tmp TMPDIR=/tmp LANG=C LC_ALL=C TZ=UTC)
+for name in $vars; do
+  [[ -v $name ]] && environment+=("$name=${!name}")
+done
+while [[ $# -gt 0 && $1 == [A-Za-z_]*=* ]]; do
+  environment+=("$1")
+  shift
+done
+[[ $# -gt 0 ]] || { echo "stage.sh: no command" >&2; exit 2; }
+[[ -d $root ]] || mkdir -p "$root"
+
+# The peak resident memory (kB) goes to the last line of the peak file.
+exec unshare --mount --propagation private "$0" --inside "$PWD" \
+  /usr/bin/time -f %M -o "$peak" env -i "${environment[@]}" "$@"
