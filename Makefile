@@ -51,6 +51,30 @@ STAGE_VARS := NUM_THREADS FLOW_HOME PLATFORM_DIR DONT_USE_CELLS CLOCK_PERIOD_PS 
   FAST_MACRO_LIBS MACRO_GDS START_DIR CORNER
 export STAGE_ROOT STAGE_PATH STAGE_VARS
 
+# MEMORY SLOTS
+# Both grades are built side by side, each with -j, on a machine of 48 GiB.
+# The heavy stages therefore share SLOT_COUNT slots of 2 GiB, which are lock
+# files in SLOT_DIR, and each takes as many as its weight before it starts.
+# The 20 slots hold 40 GiB, and the other 8 GiB are left to the light stages
+# and the system (no light stage measured above 3 GB at four threads).
+#
+#   Stage                        Peak, four threads        Slots
+#   partition route, ECO         7.0 and 7.4 GB, measured  4
+#   partition sign-off run       7 GB, estimated           4
+#   top route, ECO, ECO round    11.2, 11.5, 10.2 GB       6
+#   top sign-off run             10 GB, estimated          6
+#
+# The measured peaks are the largest that detailed routing reported in the
+# release 1.4 builds of both grades.
+SLOTS_RUN := flow/scripts/slots.sh
+SLOT_DIR := /var/lock/cme-slots
+SLOT_COUNT := 20
+CHANNEL_ROUTE_SLOTS := 4
+CHANNEL_SIGNOFF_SLOTS := 4
+TOP_ROUTE_SLOTS := 6
+TOP_SIGNOFF_SLOTS := 6
+export SLOT_DIR SLOT_COUNT
+
 CHANNEL := $(BUILD)/cme_channel
 TOP := $(BUILD)/cme_top
 CHANNEL_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/channel/*.sv))
@@ -104,12 +128,11 @@ define stamp
 endef
 
 # Each stage logs to logs/STAGE.log and adds its run time and peak resident
-# memory to reports/runtime.txt.
+# memory to reports/runtime.txt. A heavy stage first takes its memory slots.
 define run
 	@echo "$(1): $(DESIGN)"
-	@start=$$(date +%s); \
-	$(STAGE) --peak $(@D)/logs/$(1).peak $(2) > $(@D)/logs/$(1).log 2>&1 || { tail -30 $(@D)/logs/$(1).log; exit 1; }; \
-	echo "$(1) $$(( $$(date +%s) - start )) s $$(( $$(tail -n 1 $(@D)/logs/$(1).peak) / 1024 )) MB" >> $(@D)/reports/runtime.txt
+	@$(if $(SLOTS),$(SLOTS_RUN) $(SLOTS) )$(STAGE) --runtime $(1) $(@D)/reports/runtime.txt $(2) \
+	  > $(@D)/logs/$(1).log 2>&1 || { tail -30 $(@D)/logs/$(1).log; exit 1; }
 endef
 openroad_run = $(call run,$(1),$(OPENROAD) -no_init -exit $(2))
 
@@ -178,6 +201,8 @@ $(TOP)/cts.stamp: flow/scripts/clock_trunk.tcl flow/scripts/clock_balance.tcl fl
 
 %/route.stamp: %/shift_hold.odb flow/scripts/route.tcl $(BACK_END_TCL) $$(BACK_END_INPUTS) FORCE
 	$(stamp)
+$(CHANNEL)/route.odb $(CHANNEL)/eco.odb: private SLOTS := $(CHANNEL_ROUTE_SLOTS)
+$(TOP)/route.odb $(TOP)/eco.odb: private SLOTS := $(TOP_ROUTE_SLOTS)
 %/route.odb: %/route.stamp
 	$(call openroad_run,route,flow/scripts/route.tcl)
 
@@ -332,14 +357,14 @@ signoff: signoff-channel signoff-top scan-shift own-checks fourstate resets-by-b
 # partition's run did. The own checks wait in the same way.
 $(SIGNOFF_DIR)/$(CHANNEL_SIGNOFF).status: channel-gds channel-final-views
 	@mkdir -p $(@D)
-	status=0; signoff run signoff/$(CHANNEL_SIGNOFF).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(CHANNEL_SIGNOFF) \
+	status=0; $(SLOTS_RUN) $(CHANNEL_SIGNOFF_SLOTS) signoff run signoff/$(CHANNEL_SIGNOFF).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(CHANNEL_SIGNOFF) \
 	  || status=$$?; echo $$status > $@
 
 signoff-channel: $(SIGNOFF_DIR)/$(CHANNEL_SIGNOFF).status
 	@exit $$(cat $<)
 
 $(SIGNOFF_DIR)/$(TOP_SIGNOFF).status: top-gds | $(SIGNOFF_DIR)/$(CHANNEL_SIGNOFF).status
-	status=0; signoff run signoff/$(TOP_SIGNOFF).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(TOP_SIGNOFF) \
+	status=0; $(SLOTS_RUN) $(TOP_SIGNOFF_SLOTS) signoff run signoff/$(TOP_SIGNOFF).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(TOP_SIGNOFF) \
 	  || status=$$?; echo $$status > $@
 
 signoff-top: $(SIGNOFF_DIR)/$(TOP_SIGNOFF).status

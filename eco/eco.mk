@@ -74,7 +74,7 @@ $(TOP_ECO)/round.stamp: $(TOP_ECO)/place.odb $(TOP)/final.spef eco/round.sh eco/
   eco/eco_procs.tcl flow/scripts/eco_extract.tcl $(ECO_BACK_END) FORCE
 	$(stamp)
 $(TOP_ECO)/routed.odb: $(TOP_ECO)/round.stamp
-	eco/round.sh
+	$(SLOTS_RUN) $(TOP_ROUTE_SLOTS) eco/round.sh
 
 # FILL, VIEWS AND GDS
 $(TOP_ECO)/finish.stamp: $(TOP_ECO)/routed.odb eco/finish.tcl eco/eco_procs.tcl $(ECO_BACK_END) FORCE
@@ -124,7 +124,7 @@ signoff-eco: signoff-top-eco own-checks-eco scan-shift-eco fourstate-eco eco-buc
 
 $(SIGNOFF_DIR)/$(TOP_ECO_SIGNOFF).status: eco-gds | $(SIGNOFF_DIR)/$(CHANNEL_SIGNOFF).status
 	@mkdir -p $(@D)
-	status=0; signoff run signoff/$(TOP_ECO_SIGNOFF).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(TOP_ECO_SIGNOFF) \
+	status=0; $(SLOTS_RUN) $(TOP_SIGNOFF_SLOTS) signoff run signoff/$(TOP_ECO_SIGNOFF).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(TOP_ECO_SIGNOFF) \
 	  || status=$$?; echo $$status > $@
 
 signoff-top-eco: $(SIGNOFF_DIR)/$(TOP_ECO_SIGNOFF).status

@@ -7,11 +7,8 @@ openroad_run() {
   local name=$1
   local script=$2
   echo "$name: $DESIGN"
-  local start=$(date +%s)
-  flow/scripts/stage.sh --peak "$LEVEL_DIR/logs/$name.peak" "${@:3}" ${OPENROAD:-openroad} -no_init -exit "$script" \
-    > "$LEVEL_DIR/logs/$name.log" 2>&1 || { tail -30 "$LEVEL_DIR/logs/$name.log"; exit 1; }
-  echo "$name $(( $(date +%s) - start )) s $(( $(tail -n 1 "$LEVEL_DIR/logs/$name.peak") / 1024 )) MB" \
-    >> "$LEVEL_DIR/reports/runtime.txt"
+  flow/scripts/stage.sh --runtime "$name" "$LEVEL_DIR/reports/runtime.txt" "${@:3}" ${OPENROAD:-openroad} \
+    -no_init -exit "$script" > "$LEVEL_DIR/logs/$name.log" 2>&1 || { tail -30 "$LEVEL_DIR/logs/$name.log"; exit 1; }
 }
 
 # REPAIR BEFORE THE FIRST ROUTE

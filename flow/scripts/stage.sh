@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# flow/scripts/stage.sh [--peak FILE] [NAME=VALUE ...] TOOL [ARGUMENT ...]
+# flow/scripts/stage.sh [--runtime NAME FILE] [NAME=VALUE ...] TOOL [ARGUMENT ...]
 #
 # OpenROAD's placement changes with the size of its environment and with the
 # path of its working directory (runs/grade_850.rst, section Repeatability).
@@ -35,14 +35,16 @@ fi
 # FIXED ENVIRONMENT
 vars=${STAGE_VARS:?STAGE_VARS is not set}
 path=${STAGE_PATH:-/usr/local/bin:/usr/bin:/bin}
-peak=/dev/null
-if [[ ${1:-} == --peak ]]; then
-  peak=$(realpath -m "$2")
-  shift 2
+name=
+record=
+if [[ ${1:-} == --runtime ]]; then
+  name=$2
+  record=$3
+  shift 3
 fi
 environment=(PATH="$path" HOME=/tmp TMPDIR=/tmp LANG=C LC_ALL=C TZ=UTC)
-for name in $vars; do
-  [[ -v $name ]] && environment+=("$name=${!name}")
+for variable in $vars; do
+  [[ -v $variable ]] && environment+=("$variable=${!variable}")
 done
 while [[ $# -gt 0 && $1 == [A-Za-z_]*=* ]]; do
   environment+=("$1")
@@ -51,6 +53,21 @@ done
 [[ $# -gt 0 ]] || { echo "stage.sh: no command" >&2; exit 2; }
 [[ -d $root ]] || mkdir -p "$root"
 
-# The peak resident memory (kB) goes to the last line of the peak file.
-exec unshare --mount --propagation private "$0" --inside "$PWD" \
-  /usr/bin/time -f %M -o "$peak" env -i "${environment[@]}" "$@"
+# RUN
+usage=$(mktemp)
+trap 'rm -f "$usage"' EXIT
+status=0
+unshare --mount --propagation private "$0" --inside "$PWD" \
+  /usr/bin/time -f '%e %M' -o "$usage" env -i "${environment[@]}" "$@" || status=$?
+
+# RUN TIME AND PEAK MEMORY
+# GNU time writes its figures on the last line, after any note of a failure.
+if [[ -n $record && $status -eq 0 ]]; then
+  read -r seconds kilobytes < <(tail -n 1 "$usage") || true
+  if [[ ! ${seconds:-} =~ ^[0-9]+\.[0-9]+$ || ! ${kilobytes:-} =~ ^[0-9]+$ ]]; then
+    echo "stage.sh: no run time and peak memory from /usr/bin/time in: $(tail -n 1 "$usage")" >&2
+    exit 1
+  fi
+  echo "$name ${seconds%.*} s $(( kilobytes / 1024 )) MB" >> "$record"
+fi
+exit $status
