@@ -41,9 +41,8 @@ export NUM_THREADS FLOW_HOME PLATFORM_DIR DONT_USE_CELLS CLOCK_PERIOD_PS GRADE Q
 # Each tool stage runs through flow/scripts/stage.sh, from STAGE_ROOT in a
 # mount namespace of its own, with PATH=STAGE_PATH, HOME=/tmp, TMPDIR=/tmp,
 # LANG=C, LC_ALL=C, TZ=UTC, the variables below where they are set, and those
-# given on its command line, an 8 MB stack limit and address randomization
-# off. Nothing else of make's environment reaches the tool. It needs root,
-# for the mounts.
+# given on its command line. Nothing else of make's environment reaches the
+# tool. It needs root, for the mounts.
 STAGE := flow/scripts/stage.sh
 STAGE_ROOT := /var/cache/cme-root
 STAGE_PATH := /usr/local/bin:/usr/bin:/bin

@@ -1,12 +1,11 @@
 #!/usr/bin/env bash
 # flow/scripts/stage.sh [--runtime NAME FILE] [NAME=VALUE ...] TOOL [ARGUMENT ...]
 #
-# OpenROAD's placement changes with where its memory lies, which the size of
-# its environment, the path of its working directory and the kernel's
-# address randomization all move (runs/stage_environment.rst). Every tool
-# stage therefore runs here in a mount namespace of its own, from STAGE_ROOT,
-# with the environment made of STAGE_VARS and the NAME=VALUE arguments only,
-# a fixed stack limit and no address randomization.
+# OpenROAD's placement changes with the size of its environment and with the
+# path of its working directory (runs/grade_850.rst, section Repeatability).
+# Every tool stage therefore runs here in a mount namespace of its own, from
+# STAGE_ROOT, with the environment made of STAGE_VARS and the NAME=VALUE
+# arguments only.
 set -euo pipefail
 
 root=${STAGE_ROOT:-/var/cache/cme-root}
@@ -30,7 +29,6 @@ if [[ ${1:-} == --inside ]]; then
     mount --bind "$target" "$root/${entry##*/}"
   done
   cd "$root"
-  ulimit -s 8192
   exec "$@"
 fi
 
@@ -60,8 +58,7 @@ usage=$(mktemp)
 trap 'rm -f "$usage"' EXIT
 status=0
 unshare --mount --propagation private "$0" --inside "$PWD" \
-  /usr/bin/time -f '%e %M' -o "$usage" setarch "$(uname -m)" --addr-no-randomize env -i "${environment[@]}" "$@" \
-  || status=$?
+  /usr/bin/time -f '%e %M' -o "$usage" env -i "${environment[@]}" "$@" || status=$?
 
 # RUN TIME AND PEAK MEMORY
 # GNU time writes its figures on the last line, after any note of a failure.
