@@ -7,10 +7,14 @@ each differing stage the count of instances whose master, placement or
 orientation differs, and of nets whose routing differs, is printed.
 
     python3 tests/repeat/compare_builds.py BUILD_A/cme_channel BUILD_B/cme_channel
+    python3 tests/repeat/compare_builds.py --through place.odb BUILD_A/cme_top BUILD_B/cme_top
 
-The verdict line is REPEAT SAME or REPEAT DIFFERS (first stage); a stage that
-is missing in either build fails the run (REPEAT FAIL).
+--through ends the comparison at the given stage, for builds that stopped
+there. The verdict line is REPEAT SAME or REPEAT DIFFERS (first stage); a
+stage up to the last one asked for that is missing in either build fails the
+run (REPEAT FAIL). The status is 0 only with REPEAT SAME.
 """
+import argparse
 import hashlib
 import os
 import re
@@ -62,10 +66,16 @@ def def_sections(path):
 
 
 def main():
-    a, b = Path(sys.argv[1]), Path(sys.argv[2])
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--through", choices=STAGES, default=STAGES[-1])
+    parser.add_argument("a", type=Path)
+    parser.add_argument("b", type=Path)
+    args = parser.parse_args()
+    a, b = args.a, args.b
+    stages = STAGES[:STAGES.index(args.through) + 1]
     first = None
     with tempfile.TemporaryDirectory() as work:
-        for stage in STAGES:
+        for stage in stages:
             pa, pb = a / stage, b / stage
             if not pa.is_file() or not pb.is_file():
                 print(f"REPEAT FAIL {stage} is missing in {pa if not pa.is_file() else pb}")
@@ -98,11 +108,13 @@ def main():
             print(f"{stage:16s} differs: instances {len(ca)} and {len(cb)}, {only} in one build only, "
                   f"{moved} with another master or place; nets {len(na)} and {len(nb)}, {net_only} in one "
                   f"build only, {rerouted} connected or routed otherwise; netlist {'same' if v_same else 'differs'}")
+            for instance in sorted(k for k in set(ca) & set(cb) if ca[k] != cb[k])[:10]:
+                print(f"  {ca[instance]}\n  {cb[instance]}")
     if first is None:
         print("REPEAT SAME")
-    else:
-        print(f"REPEAT DIFFERS first at {first}")
-    return 0
+        return 0
+    print(f"REPEAT DIFFERS first at {first}")
+    return 1
 
 
 if __name__ == "__main__":
