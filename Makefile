@@ -56,16 +56,17 @@ export STAGE_ROOT STAGE_PATH STAGE_VARS
 # The heavy stages therefore share SLOT_COUNT slots of 2 GiB, which are lock
 # files in SLOT_DIR, and each takes as many as its weight before it starts.
 # The 20 slots hold 40 GiB, and the other 8 GiB are left to the light stages
-# and the system (no light stage measured above 3 GB at four threads).
+# and the system. The light stages measured so far peak below 2 GB.
 #
-#   Stage                        Peak, four threads        Slots
-#   partition route, ECO         7.0 and 7.4 GB, measured  4
-#   partition sign-off run       7 GB, estimated           4
-#   top route, ECO, ECO round    11.2, 11.5, 10.2 GB       6
-#   top sign-off run             10 GB, estimated          6
+#   Stage                        Peak at four threads            Slots
+#   partition route, ECO         7.0 and 7.5 GB                  4
+#   partition sign-off run       7 GB, estimated                 4
+#   top route, ECO, ECO round    11.2, 11.5 and 10.2 GB          6
+#   top sign-off run             10 GB, estimated                6
 #
-# The measured peaks are the largest that detailed routing reported in the
-# release 1.4 builds of both grades.
+# The partition's peaks are runtime.txt's. The top's are the largest that
+# detailed routing reported in the release 1.4 builds of both grades, and
+# were not measured through stage.sh.
 SLOTS_RUN := flow/scripts/slots.sh
 SLOT_DIR := /var/lock/cme-slots
 SLOT_COUNT := 20

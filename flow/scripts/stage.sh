@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
 # flow/scripts/stage.sh [--runtime NAME FILE] [NAME=VALUE ...] TOOL [ARGUMENT ...]
 #
-# OpenROAD's placement changes with the size of its environment and with the
-# path of its working directory (runs/grade_850.rst, section Repeatability).
-# Every tool stage therefore runs here in a mount namespace of its own, from
+# Every tool stage runs here in a mount namespace of its own, from
 # STAGE_ROOT, with the environment made of STAGE_VARS and the NAME=VALUE
-# arguments only.
+# arguments only, so that neither the checkout's path nor make's environment
+# reaches the tool. Note that the partition's placement still comes out one
+# of two ways from run to run (run record Stage environment, section
+# Placement).
 set -euo pipefail
 
 root=${STAGE_ROOT:-/var/cache/cme-root}

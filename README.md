@@ -216,18 +216,20 @@ Open, each listed with its reason:
   48 to 60 cycles are measured (row R1, `r1-slot-time` in signoff/pending).
 - The sign-off limits plan 52,000 and 32,000 cells, twice the requirements'
   estimates (`limits-cells`).
-- OpenROAD's placement changes with the checkout's path and the process's
-  environment (Repeatability, below); it cannot be fixed in the project.
+- OpenROAD's placement of the partition comes out one of two ways from run
+  to run, even with a fixed environment and working directory
+  (Repeatability, below). It cannot be fixed in the project.
 
-**Repeatability.** One checkout at one path, with one environment, gives
-the same database at every stage at a fixed thread count. OpenROAD's
-placement stage changes with the size of the process's environment and the
-checkout's path (two flops mirrored otherwise), so two checkouts of one
-commit, on one machine or on two, may differ after placement: the
-partition by one standard cell, 0.07 um2, 0.2 ps of setup and 0.9 ps of
-hold, and the top by 0.7 ps of setup and 0.3 ps of hold (runs/grade_850.rst,
-section Repeatability). With the grade's flow the 800 MHz top moved more:
-its three whole runs in two clones of release 1.2 gave setup +5.3, +8.7 and
+**Repeatability.** Every tool stage now runs from one working directory
+with a listed environment, so the checkout's path and make's environment no
+longer reach the tools. The partition's placement still comes out one of
+two ways from run to run (two flops mirrored otherwise), even between runs
+with the same inputs, environment and working directory, so two builds of one commit may differ from placement on: the
+partition by one standard cell, 0.07 um2, 0.3 ps of setup and 0.9 ps of
+hold, and the top, whose placement reads the partition's timing views, by
+more (Stage environment record, section Placement, and Speed grade 850 MHz
+record, section Repeatability). With the grade's flow the 800 MHz top's
+three whole runs in two clones of release 1.2 gave setup +5.3, +8.7 and
 +5.3 ps and hold +5.1, +5.4 and +5.1 ps at sign-off, so its margins are
 above that spread. A release is built and signed off from one clone.
 
@@ -286,16 +288,31 @@ Other targets:
 | `make eco-buckets-check` | Fails unless the top's `BUCKETS` equals every partition's, on the patched RTL |
 | `make grade-estimate` | Failing endpoints of the sign-off runs sorted by class at the grade's period (or `ESTIMATE_PERIOD_PS`), each level and flat, both modes, SS and FF, with the reach of an offset |
 | `python3 flow/grade.py` | Writes the 850 MHz grade's design descriptions and sign-off configurations from the 800 MHz ones, and the ECO's design descriptions (`--check` compares, and runs in CI) |
-| `python3 tests/repeat/compare_builds.py A B` | Compares two builds of a level stage by stage, for the repeatability study |
+| `python3 tests/repeat/compare_builds.py A B` | Compares two builds of a level stage by stage, for the repeatability study (`--through place.odb` for builds that stop at placement) |
 | `python3 tests/cases/make_cases.py` | Regenerates the directed cases from the reference model |
 
 `build/` holds every output and can be a link to a cache folder. Stages rerun
 when the content of their inputs changes.
 
+Every tool stage runs through `flow/scripts/stage.sh`, in a mount namespace
+of its own. There the checkout's entries, and the folder that `build/`
+resolves to, are mounted on a tmpfs at `/var/cache/cme-root`, which is the
+tool's working directory, and the tool gets only the environment listed in
+the Makefile (section Stage environment). Make must therefore run as root.
+Each stage adds its run time and peak resident memory to
+`reports/runtime.txt`.
+
+The routing and ECO stages of both levels and the sign-off runs take memory
+slots before they start (Makefile, section Memory slots). The slots are lock
+files in `/var/lock/cme-slots`, shared by every make on the machine, so that
+`make signoff GRADE=800` and `make signoff GRADE=850` can run side by side
+in one clone within 48 GiB.
+
 Tools that the project needs: `signoff` (the sign-off command of this
 machine), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, the
 ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`),
-ImageMagick for the README picture, GNU make and Python 3.
+ImageMagick for the README picture, GNU make, GNU time (`/usr/bin/time`),
+`unshare`, `mount` and `flock` of util-linux, and Python 3.
 
 ## Contents
 
