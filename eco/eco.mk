@@ -82,7 +82,7 @@ $(TOP_ECO)/round.stamp: $(TOP_ECO)/place.odb $(TOP)/final.spef eco/round.sh eco/
   eco/eco_procs.tcl flow/scripts/eco_extract.tcl $(ECO_BACK_END) FORCE
 	$(stamp)
 $(TOP_ECO)/routed.odb: $(TOP_ECO)/round.stamp
-	eco/round.sh
+	$(SLOTS_RUN) $(TOP_ROUTE_SLOTS) eco/round.sh
 
 # FILL, VIEWS AND GDS
 $(TOP_ECO)/finish.stamp: $(TOP_ECO)/routed.odb eco/finish.tcl eco/eco_procs.tcl $(ECO_BACK_END) FORCE

@@ -7,10 +7,8 @@ openroad_run() {
   local name=$1
   local script=$2
   echo "$name: $DESIGN"
-  local start=$(date +%s)
-  env "${@:3}" ${OPENROAD:-openroad} -no_init -exit "$script" > "$LEVEL_DIR/logs/$name.log" 2>&1 \
-    || { tail -30 "$LEVEL_DIR/logs/$name.log"; exit 1; }
-  echo "$name $(( $(date +%s) - start )) s" >> "$LEVEL_DIR/reports/runtime.txt"
+  flow/scripts/stage.sh --runtime "$name" "$LEVEL_DIR/reports/runtime.txt" "${@:3}" ${OPENROAD:-openroad} \
+    -no_init -exit "$script" > "$LEVEL_DIR/logs/$name.log" 2>&1 || { tail -30 "$LEVEL_DIR/logs/$name.log"; exit 1; }
 }
 
 # REPAIR BEFORE THE FIRST ROUTE
