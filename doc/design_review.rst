@@ -6,7 +6,9 @@ its budgets. Rows R1 to R12 come from the first review, S1 to S6 from the
 second, G1 to G6 from a third, on the plan's section Speed grade 850 MHz,
 G7 and G8 from release 1.2's records of the grade, and E1 to E5 from a
 review of the plan's section Functional ECO: guard limit with the released
-top RTL.
+top RTL. The review of the plan's section Base revision 2.0: spare cells has
+a table of its own below, whose rows S1 to S5 are cited with the section's
+name.
 Every fix listed is in the plan. Where a row's cover names a run that has not
 passed yet, it says so.
 
@@ -370,3 +372,87 @@ passed yet, it says so.
      - The plan and the interface specification give one formula, the
        specification's, and derive ``G_MAX`` from it.
      - Directed cases at guards of 575, 576, 577 and 1,023 ns.
+
+Base revision 2.0: spare cells
+------------------------------
+
+The plan's section Base revision 2.0: spare cells was reviewed with the whole
+plan, the earlier findings and release 1.4's project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The partition's placement, run from one power-grid database under
+       ``env -i`` with the flow's variables and the same relative script
+       paths, and changed only in the working directory to another clone's
+       path, still differed (two flops mirrored), and every later stage with
+       it. Fixing the environment and the paths alone rebuilds release 2.0
+       no better than release 1.3 (6 bytes of placement, 0.3 ps of setup).
+     - serious
+     - Every tool stage runs with a listed environment and from one fixed
+       working directory, in a private mount namespace that binds the
+       checkout there (flow/scripts/stage.sh), and two clones at paths of
+       different lengths must rebuild every stage byte for byte before the
+       claim is made.
+     - The comparison of two clones through the partition's routing and the
+       top's placement, and a partition rebuilt after the release run in a
+       second clone, compared stage by stage by tests/repeat/compare_builds.py
+       (the release run has not been made yet).
+   * - S2
+     - The placement stage stitches the chains right after global placement,
+       so a spare flop with its clock on a tie net is taken as a scan flop on
+       a clock with no chains, and the stage stops. Placed after the stitch,
+       each spare clock pin is an unclocked register pin, which the
+       constraint loader treats as an error, and the floorplan check fails
+       its scan-enable and chain rows.
+     - serious
+     - Spare flops are ordinary sinks and scan cells, made before the stitch:
+       clock pin on the clock of the logic around the cluster, SE on
+       ``scan_en``, SI and Q in the chains, only D tied low.
+     - CI's placement of the partition with the floorplan check and
+       ``make spare-check``, the scan shift simulation through every chain,
+       and ``make spare-check`` on both levels' final databases.
+   * - S3
+     - With its clock tied off, using a spare flop means connecting it to a
+       clock leaf net. A route that holds the clock wires leaves that pin
+       open, and one that releases the leaf lets the router move clock wires,
+       as in release 1.4, where flat insertion at 850 MHz rose 4 ps to
+       596.8 ps, and the new sink slows the other flops of that leaf against
+       about +5 ps of hold at FF.
+     - serious
+     - The clocked spare flops of S2, so a metal-only ECO changes only a
+       spare flop's D and Q nets.
+     - Release 2.1's ``[frozen]`` ``clock_tree`` and ``base_layers``, and the
+       flat clock and offset-hold checks on its tops (not yet run).
+   * - S4
+     - In release 1.4 the router changed 72 nets at 800 MHz and 36 at
+       850 MHz that the ECO had not touched, one on the worst setup path. In
+       a metal-only round a Vt swap, a resize or a new buffer each fails
+       ``base_layers``, so a start path pushed negative has no repair beyond
+       spare buffers and inverters.
+     - moderate
+     - Release 2.1's route holds every net that the patch does not change
+       as special nets and routes only the patch's nets, with a goal on
+       ``nets_rerouted`` equal to the patch's own count.
+     - Release 2.1's goals and ``[frozen]`` table (not yet written).
+   * - S5
+     - Release 1.4's stages copy the cones in as new cells, legalize them,
+       repair by Vt swap, sizing and new buffers, and fill gaps, and every
+       one of those fails ``base_layers``. The spare gates are
+       ``dont_touch``, so rewiring their inputs off the tie nets is refused
+       (ODB-0370).
+     - moderate
+     - The 1.4 stages stay only for an ECO that may change base layers
+       (eco/eco.mk says so). Release 2.1 gets a stage that maps the changed
+       cones onto the spare cell types, binds them to the nearest free
+       spares, lifts ``dont_touch`` on the used spares alone, and repairs
+       with spare cells and wires only.
+     - Release 2.1's ``[frozen]`` table with ``base_layers`` (not yet
+       written).

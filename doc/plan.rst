@@ -912,3 +912,88 @@ configurations ``cme_top_eco`` and ``cme_top_850_eco`` are gone, and release
 1.4 builds from its own commit, 0ef8b60. The ECO stages and ``make eco-src``
 stay for a later ECO, which brings its own patches in ``eco/`` and its own
 configurations.
+
+Base revision 2.0: spare cells
+------------------------------
+
+Release 1.4 put the guard limit into both tops as a functional ECO. The
+released layouts held no spare cells, so that change moved base layers, and
+its start could not be rebuilt from committed files: a fresh rebuild of
+release 1.3 at 800 MHz differed by six bytes of partition placement and
+0.3 ps of setup. Release 2.0 is the next revision of the base layers. It
+holds the guard limit in the RTL, carries spare cells at both levels, and is
+rebuilt from its commit.
+
+Spare cells
+^^^^^^^^^^^
+
+A cluster holds about 20 cells of the level's main Vt: two-input NAND and NOR
+gates, inverters, AOI22, OAI22, XOR2, a buffer, two flops of the level's scan
+flop type, and a tie-high and a tie-low cell of its own. The flow counts the
+Vt and the scan flop type from the netlist at placement. The clusters stand
+on a square grid over the core, one in every grid cell that has standard-cell
+rows, and the pitch is set so that every logic cell lies within 30 um of a
+cluster: a pitch ``p`` leaves at most ``p / sqrt(2)`` from a cell to the
+centre of its grid cell, so ``p`` is at most 42 um, and we keep some margin
+for the cluster's own spread. The spares then come to 1% to 2% of the
+level's standard cells. In the partition the grid covers the centre channel
+and the bands between the SRAM columns; at the top it covers the logic strip,
+the port-buffer strip, the channels between partitions and the FIFO band.
+
+- A cluster stands at the mean place of its grid cell's logic after global
+  placement, or at the centre of the cell's rows where the placer left them
+  empty. Its cells go into the nearest free sites and are fixed.
+- A spare gate has every input tied (NAND, NOR, INV, AOI22 and OAI22 high,
+  XOR2 and the buffer low, so every output rests low) and its output open.
+  The gates, tie cells and tie nets are ``dont_touch``.
+- A spare flop is an ordinary sink and scan cell. Its clock pin is on the
+  clock port that most scan flops of its grid cell use (``core_clk``, or the
+  group's ``grp_clk`` in the partition's intake band), SE is on ``scan_en``,
+  and only D is tied low. The spares are made before the scan stitch, so
+  the stitch, the tree, the constraint checks and the floorplan check treat
+  the flops as they treat the rest. A metal-only ECO that uses one changes
+  only its D and Q nets. The flops are not ``dont_touch``, because such a
+  flop stops the tree builder (ODB-0370).
+- Repair, hold fixing, scan reordering, the ECO stage, the Vt swap and fill
+  never move, size or remove a spare.
+
+``make spare-check`` holds each level's final database to this: the count by
+type and the share of standard cells, the largest distance from a logic cell
+to its nearest cluster, tied inputs and open outputs, clocked, chained and
+tied flops, and every spare of the placement stage in place by name, cell
+and location. The hand-off lists every spare with its cell, place and, for
+flops, its clock.
+
+Rebuilt from the commit
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The placement stage's result follows the size of the process's environment
+and its working directory, not only its inputs (record Speed grade 850 MHz,
+section Repeatability), so every tool stage runs through flow/scripts/stage.sh,
+with a listed environment and from one fixed working directory, in a private
+mount namespace that binds the checkout there. Two clones at paths of
+different lengths must rebuild every stage byte for byte at one thread count
+before the claim is made.
+
+The heavy stages (the routes, the ECO stages and the top's sign-off runs)
+take a weight from a shared count of memory slots, sized from each stage's
+measured peak, so that both grades built side by side stay within the
+machine's memory. A make run that stops is continued by the same command in
+the same build.
+
+Closure
+^^^^^^^
+
+Both grades close on the same locked limits, budgets, offsets and own checks
+as release 1.3. The skew schedules are measured again on the new trees.
+
+The next ECO (release 2.1) is metal-only. It uses spares alone, and its
+``[frozen]`` table keeps ``base_layers``. The release 1.4 stages copy new
+cells in, legalize them, size cells and fill gaps, which all change base
+layers, so they stay only for an ECO that may change base layers. The
+metal-only stage maps the changed cones onto the spare cell types, binds
+them to the nearest free spares, lifts ``dont_touch`` on the spares that it
+uses alone, and repairs with spare buffers, spare inverters and wires only.
+It holds every net that the patch does not change (the clock and power nets
+among them) as special nets and routes only the patch's nets, and its goal
+on ``nets_rerouted`` is the patch's own count.
