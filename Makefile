@@ -174,10 +174,12 @@ $(TOP)/pdn.odb: $(TOP)/pdn.stamp
 
 $(CHANNEL)/place.stamp: constraints/cme_channel.func.sdc $(CHANNEL_CONFIGS)
 $(TOP)/place.stamp: constraints/cme_top.func.sdc $(TOP_CONFIGS) $(CHANNEL_VIEWS)
-%/place.stamp: %/pdn.odb flow/scripts/place.tcl flow/scripts/scan_stitch.tcl $(COMMON_TCL) FORCE
+%/place.stamp: %/pdn.odb flow/scripts/place.tcl flow/scripts/place_mirror.tcl flow/scripts/scan_stitch.tcl \
+  $(COMMON_TCL) FORCE
 	$(stamp)
 %/place.odb: %/place.stamp
 	$(call openroad_run,place,flow/scripts/place.tcl)
+	$(call openroad_run,place_mirror,flow/scripts/place_mirror.tcl)
 
 # CLOCK TREE, SHIFT-MODE HOLD, ROUTING AND FINISH
 BACK_END_TCL := $(COMMON_TCL) flow/scripts/corners.tcl flow/scripts/reports.tcl

@@ -23,7 +23,7 @@ import sys
 import tempfile
 from pathlib import Path
 
-STAGES = ["synth.v", "floorplan.odb", "scan.odb", "pdn.odb", "place.odb", "cts.odb",
+STAGES = ["synth.v", "floorplan.odb", "scan.odb", "pdn.odb", "place_legal.odb", "place.odb", "cts.odb",
           "shift_hold.odb", "route.odb", "eco.odb", "final.odb"]
 HERE = Path(__file__).resolve().parent
 
