@@ -135,7 +135,7 @@ $(TOP)/pdn.odb: $(TOP)/pdn.stamp
 
 $(CHANNEL)/place.stamp: constraints/cme_channel.func.sdc $(CHANNEL_CONFIGS)
 $(TOP)/place.stamp: constraints/cme_top.func.sdc $(TOP_CONFIGS) $(CHANNEL_VIEWS)
-%/place.stamp: %/pdn.odb flow/scripts/place.tcl flow/scripts/scan_stitch.tcl $(COMMON_TCL) FORCE
+%/place.stamp: %/pdn.odb flow/scripts/place.tcl flow/scripts/spares.tcl flow/scripts/scan_stitch.tcl $(COMMON_TCL) FORCE
 	$(stamp)
 %/place.odb: %/place.stamp
 	$(call openroad_run,place,flow/scripts/place.tcl)

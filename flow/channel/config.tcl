@@ -28,6 +28,15 @@ set place_density 0.62
 set signal_layers M2-M6
 set clock_layers M2-M6
 
+# SPARE CELLS
+# A 3 by 6 grid over the 84.8 by 169.6 um core gives cells of 28.3 um, whose
+# corners lie 20 um from their centre, which leaves 10 um for a cluster that
+# stands at a bank's edge. 18 clusters of 21 cells make 378 spares, 1.3% of
+# about 28,400 standard cells.
+set spare_pitch 28.3                       ;# grid cell side, um
+set spare_gates {NAND2x1 3 NOR2x1 3 INVx1 4 AOI22x1 2 OAI22x1 2 XOR2x1 2 BUFx2 1}   ;# of a cluster
+set spare_flops 2                          ;# of a cluster, and a tie-high and a tie-low cell
+
 # REPAIR
 # A scan enable buffer driving 33 loads over 79 um reached 0.324 ns of slew
 # at FF once routed, after the 15% repair on global routes had passed it.

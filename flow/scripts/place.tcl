@@ -55,6 +55,11 @@ foreach net $placement_nets {
 set_case_analysis 0 [get_ports scan_en]
 puts "scan enable: [llength $placement_buffers] placement buffers removed"
 
+# SPARE CELLS
+# Spare flops are made ahead of the stitch, clocked and on scan_en, so that
+# the stitch, the tree and the checks take them as they take the others.
+source flow/scripts/spares.tcl
+
 # SCAN CHAINS
 source flow/scripts/scan_stitch.tcl
 

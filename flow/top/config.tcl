@@ -52,6 +52,15 @@ set signal_layers M2-M7
 # M6 and M7, at about 12 ohm/um against 20 on M4, where the trunk ran before.
 set clock_layers M6-M7
 
+# SPARE CELLS
+# An 11 by 6 grid over the 439 by 214 um core gives cells of 39.9 by 35.7 um,
+# whose corners lie 27 um from their centre. Only cells over the logic strip,
+# the port-buffer strip and the FIFO band hold logic, which makes about 35
+# clusters of 21 cells, 1.6% of about 46,000 standard cells.
+set spare_pitch 40.0                       ;# grid cell side, um
+set spare_gates {NAND2x1 3 NOR2x1 3 INVx1 4 AOI22x1 2 OAI22x1 2 XOR2x1 2 BUFx2 1}   ;# of a cluster
+set spare_flops 2                          ;# of a cluster, and a tie-high and a tie-low cell
+
 # REPAIR
 # The partition's views time its inputs with scalar arcs, for a sharp edge,
 # and flat timing read a scan input of partition 3 105 ps worse than the top
