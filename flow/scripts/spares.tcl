@@ -1,5 +1,4 @@
 set block [ord::get_db_block]
-set db [ord::get_db]
 
 proc is_tap {master} {
   return [expr {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}}]
@@ -157,6 +156,7 @@ set scan_enable_net [[$block findBTerm scan_en] getNet]
 set flop_master [spare_master $spare_flop]
 set cluster 0
 set spare_counts {}
+set kept {}
 foreach key [lsort -dictionary [dict keys $grid]] {
   lassign [dict get $grid $key] count sum_x sum_y ports
   if {![dict size $ports]} {
@@ -191,7 +191,7 @@ foreach key [lsort -dictionary [dict keys $grid]] {
         $iterm connect $net
       }
     }
-    $gate setDoNotTouch 1
+    lappend kept $gate
   }
 
   set port [most_common $ports]
@@ -201,17 +201,20 @@ foreach key [lsort -dictionary [dict keys $grid]] {
     [$flop findITerm CLK] connect [[$block findBTerm $port] getNet]
   }
 
-  # Tie nets and cells are kept from repair_tie_fanout and the resizer.
-  foreach inst [list $tie_high $tie_low] {
-    $inst setDoNotTouch 1
-  }
-  $one setDoNotTouch 1
-  $zero setDoNotTouch 1
+  lappend kept $tie_high $tie_low $one $zero
 
   foreach inst [concat $flops $gates [list $tie_high $tie_low]] {
     dict incr spare_counts [[$inst getMaster] getName]
   }
   incr cluster
+}
+
+# DONT TOUCH
+# The gates, the tie cells and the tie nets are kept from repair_tie_fanout
+# and the resizer. global_connect skips dont_touch cells, so it runs first.
+global_connect
+foreach object $kept {
+  $object setDoNotTouch 1
 }
 
 # REPORT
