@@ -266,6 +266,24 @@ CHECK_CONFIG ?= flow/channel/config.tcl
 check-floorplan: $(CHECK_DB)
 	CHECK_DB=$(CHECK_DB) CHECK_CONFIG=$(CHECK_CONFIG) $(OPENROAD) -no_init -exit flow/scripts/check_floorplan.tcl
 
+# SPARE CELLS
+# The spares of a level's placed database are checked in a later database of
+# that level, the partition's final one unless LEVEL, PLACE_DB or DB say
+# otherwise. The fault test checks a copy of the placed partition with one
+# spare moved, one input untied and one flop off its chain, and passes only
+# when the check fails on each of them.
+LEVEL ?= cme_channel
+PLACE_DB ?= $(BUILD)/$(LEVEL)/place.odb
+DB ?= $(BUILD)/$(LEVEL)/final.odb
+SPARE_FAULT_DIR := $(BUILD)/spare_fault
+.PHONY: spare-check spare-check-fault
+spare-check:
+	@LEVEL=$(LEVEL) PLACE_DB=$(PLACE_DB) DB=$(DB) \
+	  $(CHECK) "SPARE CHECK" 600 $(OPENROAD) -no_init -no_splash -exit flow/checks/spare_check.tcl
+
+spare-check-fault:
+	tests/faults/spare_check.sh $(LEVEL) $(PLACE_DB) $(SPARE_FAULT_DIR)
+
 clean-channel:
 	rm -rf $(CHANNEL)
 clean-top:
@@ -294,6 +312,7 @@ ci-top-eco-function: eco-src
 
 ci-flow: channel-place top-synth
 	$(MAKE) check-floorplan
+	$(MAKE) spare-check LEVEL=cme_channel DB=$(CHANNEL)/place.odb
 	signoff run signoff/cme_channel.toml --early $(CHANNEL)/place.odb --out $(CI_DIR)/channel-early
 	signoff run signoff/cme_top.toml --early $(TOP)/synth.v --out $(CI_DIR)/top-early
 
