@@ -133,17 +133,20 @@ repair_around_route_faults $reports/${eco_mode}_eco_hold.log -hold -hold_margin 
 # Cells that the repair left as they were stay where they are. A resized
 # cell is free to move, because locked at its old place a wider master
 # overlapped its neighbour (two overlaps in the 850 MHz top, top-850-a).
+# Only placed cells are locked and freed again, so that fixed ones, the
+# spare cells among them, stay fixed.
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+      [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 
 set changed_nets {}

@@ -3,10 +3,10 @@
 # same cell on their paths: R to L, L to SL. The kit's three Vt flavours of a
 # cell share its footprint and its pin shapes (their LEF differs only in the
 # Vt layer), so the routed wires stay as they are, and nothing is placed or
-# routed again. Registers and clock cells keep their Vt. Reads eco.odb and
-# the SPEF that a session of its own extracted from it, and writes
-# eco_vt.odb; reports/eco_vt.txt lists every swap. A level's settings may set
-# eco_vt_margin (ps of setup slack to reach, 3 by default).
+# routed again. Registers, clock cells and spare cells keep their Vt. Reads
+# eco.odb and the SPEF that a session of its own extracted from it, and
+# writes eco_vt.odb; reports/eco_vt.txt lists every swap. A level's settings
+# may set eco_vt_margin (ps of setup slack to reach, 3 by default).
 #
 # Hold is then raised the other way where it is thin: on each path under
 # eco_vt_hold_margin (5 ps by default) of hold slack, the cells from its
@@ -56,6 +56,7 @@ for {set round 1} {$round <= 20} {incr round} {
       set pin [get_property $point pin]
       if {[$pin is_top_level_port] || [sta::is_clock $pin]} continue
       set cell [get_cells -of_objects $pin]
+      if {[regexp {^spare_[0-9]+_} [get_full_name $cell]]} continue
       set target [faster_vt [get_property $cell ref_name]]
       if {$target ne ""} {
         dict set candidates [get_full_name $cell] $target
@@ -118,7 +119,7 @@ for {set round 1} {$round <= 5} {incr round} {
     lassign $path endpoint cells
     foreach name $cells {
       if {[get_property [get_pins $endpoint] slack_min] >= $hold_margin} break
-      if {[dict exists $tried $name]} continue
+      if {[dict exists $tried $name] || [regexp {^spare_[0-9]+_} $name]} continue
       dict set tried $name 1
       set cell [get_cells $name]
       set old [get_property $cell ref_name]
