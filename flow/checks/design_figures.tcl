@@ -41,6 +41,8 @@ if {[catch {
   set delay_count 0
   set delay_area 0.0
   set hold_masters {}
+  set spare_count 0
+  set spare_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -56,6 +58,11 @@ if {[catch {
     }
     incr cell_count
     set cell_area [expr {$cell_area + $area}]
+    if {[regexp {^spare_[0-9]+_} [$inst getName]]} {
+      incr spare_count
+      set spare_area [expr {$spare_area + $area}]
+      continue
+    }
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
       incr slvt_count
     }
@@ -76,22 +83,30 @@ if {[catch {
   puts [format "standard cells: %d, %.1f um2 (taps %.1f um2, macros %.1f um2 apart)" \
     $cell_count $cell_area $tap_area $macro_area]
 
+  # SPARE CELLS
+  # Spares count in the utilization, but not in the hold and SLVT shares,
+  # whose figures are taken over the logic alone.
+  set logic_count [expr {$cell_count - $spare_count}]
+  set logic_area [expr {$cell_area - $spare_area}]
+  puts [format "spare cells: %d, %.1f um2 (in the standard cells and utilization, not in the hold and SLVT shares)" \
+    $spare_count $spare_area]
+
   # HOLD BUFFERS
-  set hold_share [expr {100 * $hold_area / $cell_area}]
-  puts [format "hold buffers: %d, %.1f um2, %.2f%% of standard-cell area (limit %.1f%%)" \
+  set hold_share [expr {100 * $hold_area / $logic_area}]
+  puts [format "hold buffers: %d, %.1f um2, %.2f%% of standard-cell area without spares (limit %.1f%%)" \
     $hold_count $hold_area $hold_share $hold_limit]
   if {[dict size $hold_masters]} {
     puts "  masters: [lsort -stride 2 -index 1 -integer -decreasing $hold_masters]"
   }
   puts [format "clock_delay buffers: %d, %.1f um2, %.2f%% (balancing, not counted as hold)" \
-    $delay_count $delay_area [expr {100 * $delay_area / $cell_area}]]
+    $delay_count $delay_area [expr {100 * $delay_area / $logic_area}]]
   if {$hold_share > $hold_limit} {
     lappend failures [format "hold buffers %.2f%% over %.1f%%" $hold_share $hold_limit]
   }
 
   # SLVT SHARE
-  set slvt_share [expr {100.0 * $slvt_count / $cell_count}]
-  puts [format "SLVT cells: %d, %.2f%% of standard cells (limit %.1f%%)" $slvt_count $slvt_share $slvt_limit]
+  set slvt_share [expr {100.0 * $slvt_count / $logic_count}]
+  puts [format "SLVT cells: %d, %.2f%% of standard cells without spares (limit %.1f%%)" $slvt_count $slvt_share $slvt_limit]
   if {$slvt_share > $slvt_limit} {
     lappend failures [format "SLVT %.2f%% over %.1f%%" $slvt_share $slvt_limit]
   }
