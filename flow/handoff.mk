@@ -79,6 +79,19 @@ HANDOFF_FILES := $(HANDOFF)/skew_schedule.rst $(HANDOFF)/clock_insertion.rst \
     $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef)) \
   $(addprefix $(HANDOFF)/cme_top/cme_top,.gds .v .pg.v .func.sdc .shift.sdc $(foreach corner,$(CORNERS),_$(corner).spef))
 
+# SPARE CELLS
+# Each level's spare cells, with their place and the clock of each flop, from
+# the database that the level's GDS was written from.
+HANDOFF_SPARES_TCL := flow/scripts/handoff_spares.tcl
+$(HANDOFF)/cme_channel/cme_channel_spares.csv: $(CHANNEL)/final.odb
+$(HANDOFF)/cme_top/cme_top_spares.csv: $(HANDOFF_TOP_DIR)/final.odb
+$(HANDOFF)/%_spares.csv: $(HANDOFF_SPARES_TCL) flow/scripts/util.tcl
+	@mkdir -p $(@D) $(HANDOFF)/logs
+	@echo "handoff spares: $(notdir $*)"
+	@SPARE_DB=$(filter %.odb,$^) SPARE_TABLE=$@ $(OPENROAD) -no_init -no_splash -exit $(HANDOFF_SPARES_TCL) \
+	  > $(HANDOFF)/logs/spares_$(notdir $*).log 2>&1 || { tail -30 $(HANDOFF)/logs/spares_$(notdir $*).log; exit 1; }
+HANDOFF_FILES += $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(level)_spares.csv)
+
 .PHONY: handoff handoff-check
 handoff: $(HANDOFF_FILES)
 
