@@ -33,14 +33,41 @@ proc spare_master {base} {
 }
 
 # GRID
-# A grid cell gets a cluster where global placement put logic in it, at the
-# mean place of that logic, and its flops take the clock port that most of
-# the scan flops of the cell have.
+# Every grid cell with standard-cell rows gets a cluster. It stands at the
+# mean place of the cell's logic from global placement, or at the centre of
+# its rows where the placer left it empty (the channels between partitions),
+# and its flops take the clock port that most of the cell's scan flops have.
 set core [$block getCoreArea]
 set columns [expr {int(ceil([microns [$core dx]] / $spare_pitch - 1e-6))}]
 set grid_rows [expr {int(ceil([microns [$core dy]] / $spare_pitch - 1e-6))}]
 set cell_width [expr {double([$core dx]) / $columns}]
 set cell_height [expr {double([$core dy]) / $grid_rows}]
+
+proc grid_cell {x y} {
+  global core columns grid_rows cell_width cell_height
+  set column [expr {min($columns - 1, max(0, int(($x - [$core xMin]) / $cell_width)))}]
+  set row [expr {min($grid_rows - 1, max(0, int(($y - [$core yMin]) / $cell_height)))}]
+  return [list $row $column]
+}
+
+set row_area {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  for {set column 0} {$column < $columns} {incr column} {
+    set left [expr {max([$box xMin], [$core xMin] + $column * $cell_width)}]
+    set right [expr {min([$box xMax], [$core xMin] + ($column + 1) * $cell_width)}]
+    if {$right <= $left} continue
+    set key [grid_cell [expr {($left + $right) / 2.0}] $y]
+    if {![dict exists $row_area $key]} {
+      dict set row_area $key {0.0 0.0 0.0}
+    }
+    lassign [dict get $row_area $key] width sum_x sum_y
+    set length [expr {$right - $left}]
+    dict set row_area $key [list [expr {$width + $length}] [expr {$sum_x + $length * ($left + $right) / 2.0}] \
+      [expr {$sum_y + $length * $y}]]
+  }
+}
 
 set grid {}
 foreach inst [$block getInsts] {
@@ -49,9 +76,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-  set column [expr {min($columns - 1, max(0, int(($x - [$core xMin]) / $cell_width)))}]
-  set row [expr {min($grid_rows - 1, max(0, int(($y - [$core yMin]) / $cell_height)))}]
-  set key [list $row $column]
+  set key [grid_cell $x $y]
   if {![dict exists $grid $key]} {
     dict set grid $key {0 0.0 0.0 {}}
   }
@@ -91,8 +116,12 @@ proc take {box} {
 foreach inst [$block getInsts] {
   take [$inst getBBox]
 }
+# Soft blockages keep the placer's logic out of the top's channels and group
+# strip, but the spares of those regions belong there.
 foreach blockage [$block getBlockages] {
-  take [$blockage getBBox]
+  if {![$blockage isSoft]} {
+    take [$blockage getBBox]
+  }
 }
 
 # The free place nearest to (x, y) for a cell of the given width, as
@@ -157,8 +186,13 @@ set flop_master [spare_master $spare_flop]
 set cluster 0
 set spare_counts {}
 set kept {}
-foreach key [lsort -dictionary [dict keys $grid]] {
-  lassign [dict get $grid $key] count sum_x sum_y ports
+foreach key [lsort -dictionary [dict keys $row_area]] {
+  if {[dict exists $grid $key]} {
+    lassign [dict get $grid $key] count sum_x sum_y ports
+  } else {
+    lassign [dict get $row_area $key] count sum_x sum_y
+    set ports {}
+  }
   if {![dict size $ports]} {
     set ports [list [lindex $scan_chains 0] 1]
   }
