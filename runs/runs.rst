@@ -120,6 +120,10 @@ channel-1.4-800     channel final        +38.6      0        +4.8   0        0  
 eco-1.4-800         top     ECO final    +7.9       0        +5.1   0        0     8,061      eco_guard_limit.rst
 channel-1.4-850     channel final        +18.2      0        +7.8   0        0     4,954      eco_guard_limit.rst
 eco-1.4-850         top     ECO final    +6.3       0        +5.2   0        0     8,079      eco_guard_limit.rst
+channel-place-sp    channel placement    +77.0      0        n/a    n/a      n/a   4,527      spare_cells.rst
+channel-cts-sp      channel clock tree   +32.1      0        +8.0   n/a      n/a   4,876      spare_cells.rst
+channel-route-sp    channel final        +27.9      0        +5.2   0        0     4,969      spare_cells.rst
+top-place-sp        top     placement    +15.0      0        n/a    n/a      n/a   7,817      spare_cells.rst
 =================== ======= ============ ========== ======== ====== ======== ===== ========== ===============================
 
 From the clock tree on, hold is the worst of SS and FF. The runs from

@@ -11,7 +11,8 @@ later database against those of its placed one.
 
 We built the partition at 800 MHz from its sources through routing and the
 finish stage, and the top through placement on the partition views of
-release 1.3.
+release 1.3. The partition's placement was made a second time, in a build of
+its own, and came out equal instance by instance.
 
 Clusters
 --------
@@ -95,9 +96,11 @@ The worst setup path after the tree runs from ``group_any`` to ``free_map``
 in bank 1, the bank free-list path that the 850 MHz grade already lends
 time to, and no spare lies on it. The setup after the tree fell by 14 ps,
 that on repaired global routes by 19 ps and the final one by 11 ps. The Vt
-swap found nothing to do. We did not run the same
-commit without spares, so how much of that is the spares' displacement of
-the placement and how much is run-to-run spread is not known.
+swap found nothing to do. Repeated runs of one commit without spares ended
+between +38.3 and +38.6 ps (``channel-rep-a`` to ``channel-rep-c``), so the
+loss comes with the spares, through the cells that the clusters push aside
+and the tree's extra sinks. We did not run this commit without spares, so
+the two are not told apart.
 
 Checks
 ------
