@@ -37,6 +37,10 @@ proc spare_master {base} {
 # mean place of the cell's logic from global placement, or at the centre of
 # its rows where the placer left it empty (the channels between partitions),
 # and its flops take the clock port that most of the cell's scan flops have.
+# A cell without scan flops (the top's channels and port-buffer strip) gets
+# no spare flops, because at the top a spare flop there took a leaf of the
+# tap over its partition down across the partition, and the tree stage found
+# it on no tap.
 set core [$block getCoreArea]
 set columns [expr {int(ceil([microns [$core dx]] / $spare_pitch - 1e-6))}]
 set grid_rows [expr {int(ceil([microns [$core dy]] / $spare_pitch - 1e-6))}]
@@ -193,15 +197,12 @@ foreach key [lsort -dictionary [dict keys $row_area]] {
     lassign [dict get $row_area $key] count sum_x sum_y
     set ports {}
   }
-  if {![dict size $ports]} {
-    set ports [list [lindex $scan_chains 0] 1]
-  }
   set x [expr {$sum_x / $count}]
   set y [expr {$sum_y / $count}]
   set prefix spare_$cluster
 
   set flops {}
-  for {set index 0} {$index < $spare_flops} {incr index} {
+  for {set index 0} {[dict size $ports] && $index < $spare_flops} {incr index} {
     lappend flops [place_spare $flop_master ${prefix}_${spare_flop}_$index $x $y]
   }
   set gates {}
@@ -228,11 +229,10 @@ foreach key [lsort -dictionary [dict keys $row_area]] {
     lappend kept $gate
   }
 
-  set port [most_common $ports]
   foreach flop $flops {
     [$flop findITerm D] connect $zero
     [$flop findITerm SE] connect $scan_enable_net
-    [$flop findITerm CLK] connect [[$block findBTerm $port] getNet]
+    [$flop findITerm CLK] connect [[$block findBTerm [most_common $ports]] getNet]
   }
 
   lappend kept $tie_high $tie_low $one $zero
