@@ -56,8 +56,9 @@ set clock_layers M6-M7
 # An 11 by 6 grid over the 439 by 214 um core gives cells of 39.9 by 35.7 um,
 # whose corners lie 27 um from their centre. 42 of them hold rows: 11 over the
 # logic strip, 11 over the port-buffer strip and 20 over the FIFO band and the
-# channels between the partitions. 42 clusters of 20 cells make 840 spares,
-# 1.8% of about 46,000 standard cells.
+# channels between the partitions. The 21 clusters of the strip and the band
+# hold 20 cells, and the 21 of the port-buffer strip and the channels, with
+# no flops, 18. That makes 798 spares, 1.7% of about 47,600 standard cells.
 set spare_pitch 40.0                       ;# grid cell side, um
 set spare_gates {NAND2x1 3 NOR2x1 3 INVx1 3 AOI22x1 2 OAI22x1 2 XOR2x1 2 BUFx2 1}   ;# of a cluster
 set spare_flops 2                          ;# of a cluster, and a tie-high and a tie-low cell
