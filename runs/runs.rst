@@ -123,7 +123,8 @@ eco-1.4-850         top     ECO final    +6.3       0        +5.2   0        0  
 channel-place-sp    channel placement    +77.0      0        n/a    n/a      n/a   4,527      spare_cells.rst
 channel-cts-sp      channel clock tree   +32.1      0        +8.0   n/a      n/a   4,876      spare_cells.rst
 channel-route-sp    channel final        +27.9      0        +5.2   0        0     4,969      spare_cells.rst
-top-place-sp        top     placement    +15.0      0        n/a    n/a      n/a   7,817      spare_cells.rst
+top-place-sp        top     placement    +16.0      0        n/a    n/a      n/a   7,800      spare_cells.rst
+top-hold-sp         top     shift hold   +5.0       0        +10.0  n/a      n/a   8,253      spare_cells.rst
 =================== ======= ============ ========== ======== ====== ======== ===== ========== ===============================
 
 From the clock tree on, hold is the worst of SS and FF. The runs from

@@ -10,42 +10,63 @@ like every other scan flop. ``make spare-check`` checks a level's spares in a
 later database against those of its placed one.
 
 We built the partition at 800 MHz from its sources through routing and the
-finish stage, and the top through placement on the partition views of
-release 1.3. The partition's placement was made a second time, in a build of
-its own, and came out equal instance by instance.
+finish stage, and the top through the shift-mode hold stage on the partition
+views of release 1.3. The partition's routed and final databases come from the
+script as it was before its last two changes, which do not touch the
+partition. We placed the partition twice more, in a build of its own, with
+the later scripts. The spares came out equal, and so did every other
+instance but two flops that the mirroring step turned the other way in one
+of the two runs.
 
 Clusters
 --------
 
 A cluster holds two ``SDFHx1`` flops, three ``NAND2x1`` and three ``NOR2x1``,
-inverters, two each of ``AOI22x1``, ``OAI22x1`` and ``XOR2x1``, one ``BUFx2``
-and its own tie-high and tie-low cells, all in RVT. The scan flop and the Vt
-are the most common ones of the level's netlist (RVT holds 21,179 of the
-partition's cells and 31,989 of the top's).
+inverters (four in the partition, three at the top), two each of
+``AOI22x1``, ``OAI22x1`` and ``XOR2x1``, one ``BUFx2`` and its own tie-high
+and tie-low cells, all in RVT. Clusters in grid cells without scan flops
+have no flops (see below). The scan flop and the Vt are the most common ones
+of the level's netlist (RVT holds 21,179 of the partition's cells and
+31,989 of the top's).
 
 ======================= ============== ==============
 Figure                  Partition      Top
 ======================= ============== ==============
 Grid                    3 x 6, 28.3 um 11 x 6, 40 um
 Clusters                18             42
-Cells a cluster         21             20
-Spare cells             378            840
-Share at placement      1.31%          1.73%
-Share, final            1.16%          not built
+Cells a cluster         21             20 or 18
+Spare cells             378            798
+Share at placement      1.31%          1.65%
+Share, last stage built 1.16% (final)  1.50% (shift hold)
 Farthest logic cell     19.1 um        25.0 um
-Spare flops on core_clk 30             84
+Spare flops on core_clk 30             42
 Spare flops on grp_clk  6              none
 ======================= ============== ==============
 
 The farthest logic cell is measured from its centre to the centre of the
 nearest cluster, with taps, fillers, clock tree repeaters and spares left
-out. In the final partition it is 22.7 um (a hold buffer).
+out. In the final partition it is 22.7 um (a hold buffer), and at the
+top after the shift-mode hold stage 25.0 um.
 
 The top's grid cells with rows are the 11 over the logic strip, the 11 over
 the port-buffer strip and 20 over the FIFO band and the three channels
 between the partitions. The channels and the port-buffer strip lie under
 soft blockages, which keep the placer's logic out. Spares are placed there
 all the same, because repair buffers go there.
+
+The first top run gave every cluster two flops, on ``core_clk``. Its tree
+stage stopped in the trunk balance::
+
+  Error: cts.tcl, 154 spare_9_SDFHx1_0/CLK is on no tap of the clock tree
+
+The trunk hands each of the top's sinks to the tap over its partition, so a
+spare flop in the port-buffer strip or a channel took a leaf of that tap
+down across the partition. The balance then found this flop under no tap
+(we did not trace where the tree builder had left its clock pin). The top has no registers in those regions, so there is no clock of the
+logic around such a cluster either. A grid cell without scan flops now gets
+a cluster of gates only. All 18 of the partition's grid cells hold scan
+flops (84 to 719 each), so the partition is not changed by this. The
+second top run passed the tree and the shift-mode hold stage.
 
 Spare flops in the flow
 -----------------------
@@ -90,7 +111,15 @@ Hold FF, final                  +5.0 ps       +5.2 ps
 Hold buffers, final             3.85%         3.66%
 =============================== ============= =============
 
-The top at placement gave +15.0 ps against +23.4 ps in release 1.3.
+=============================== ============= =============
+Top at SS (FF for hold)         Release 1.3   With spares
+=============================== ============= =============
+Setup, placement                +23.4 ps      +16.0 ps
+Setup, clock tree               +6.3 ps       +5.0 ps
+Hold SS, clock tree             +24.7 ps      +14.9 ps
+Hold FF, clock tree             -0.1 ps       +3.9 ps
+Hold FF, shift-mode hold        +10.0 ps      +10.0 ps
+=============================== ============= =============
 
 The worst setup path after the tree runs from ``group_any`` to ``free_map``
 in bank 1, the bank free-list path that the 850 MHz grade already lends
@@ -114,12 +143,17 @@ On the final partition against its placed database::
   placement stage: 378 spares, 378 with the same name, cell and location
   SPARE CHECK PASS
 
-On the placed top::
+On the top after the shift-mode hold stage against its placed database::
 
-  spare cells: 840 in 42 clusters, 1.73% of 48421 standard cells (macros, taps, end caps and fillers not counted)
-  farthest of 47581 logic cells from a cluster centre: 25.0 um (u_merge.g_queue\[2\].u_queue.g_entry\[14\].odd_value\[41\]_reg, cluster 37), limit 30 um
-  spare flops: 84, clocked 84 (core_clk 84), SE on scan_en 84, on chains 84, D tied 84
+  spare cells: 798 in 42 clusters, 1.50% of 53288 standard cells (macros, taps, end caps and fillers not counted)
+  farthest of 50075 logic cells from a cluster centre: 25.0 um (hold21991, cluster 33), limit 30 um
+  spare gates: 672, inputs on tie nets 1512 of 1512, outputs open 672 of 672
+  spare flops: 42, clocked 42 (core_clk 42), SE on scan_en 42, on chains 42, D tied 42
+  placement stage: 798 spares, 798 with the same name, cell and location
   SPARE CHECK PASS
+
+Every spare flop of the top is on a leaf of the tree after the tap of its
+region, and the scan reorder of the tree stage took them in with the rest.
 
 The routed database passes as well. The design figures count the spares
 apart (378 cells, 45.4 um2), so the final partition's hold buffers are 3.66%
@@ -142,6 +176,6 @@ missing database. On the partition::
 Not checked
 -----------
 
-The top was not taken past placement, so its tree, routing and ECO stages
-have not yet run with spares, and its hand-off table has not been written.
+The top was not routed, so its routing, ECO, Vt swap and fill stages have
+not yet run with spares, and its hand-off table has not been written.
 Sign-off was not run on either level, nor the whole of ``make ci-flow``.
