@@ -165,12 +165,13 @@ four chains and none with SE off ``scan_en``.
 ``make spare-check-fault`` damages a copy of the placed database (one spare
 moved by ten sites, one gate input untied, one spare flop's SI
 disconnected) and passes only when the check fails on each fault and on a
-missing database. On the partition::
+missing database. It passes on the placed top as well. On the partition::
 
-  fault: spare gate input spare_1_NAND2x1_0/A is on no tie net
-  fault: spare flop spare_2_SDFHx1_0 is off its chain (SI from a scan cell or scan_in: 0, QN to SI or scan_out: 1)
+  fault: spare flop spare_0_SDFHx1_0 is off its chain (SI from a scan cell or scan_in: 0, QN to SI or scan_out: 1)
+  fault: spare gate input spare_0_NAND2x1_0/A is on no tie net
   fault: spare spare_0_INVx1_0 was at placement {INVx1_ASAP7_75t_R 20.844 17.82 R0} and is {INVx1_ASAP7_75t_R 21.384 17.82 R0} (cell, x and y in um, orientation)
   SPARE CHECK FAIL 3 faults
+  fault test: SPARE CHECK FAIL build/spare_fault/missing.odb is missing
   SPARE CHECK FAULT TEST PASS
 
 Not checked

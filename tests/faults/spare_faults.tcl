@@ -17,7 +17,7 @@ set expected [open $::env(FAULT_LIST) w]
 
 # MOVED SPARE
 # odb moves no FIRM instance, so the spare is freed and fixed again.
-set moved [first_spare {^spare_0_INV}]
+set moved [first_spare {^spare_[0-9]+_INV}]
 lassign [$moved getLocation] x y
 $moved setPlacementStatus PLACED
 $moved setLocation [expr {$x + 10 * [[[lindex [$block getRows] 0] getSite] getWidth]}] $y
@@ -26,7 +26,7 @@ puts $expected "spare [$moved getName] was at placement"
 
 # UNTIED INPUT
 # odb disconnects no pin of a dont_touch instance or net, so both are freed.
-set gate [first_spare {^spare_1_NAND2}]
+set gate [first_spare {^spare_[0-9]+_NAND2}]
 set input [$gate findITerm A]
 $gate setDoNotTouch 0
 [$input getNet] setDoNotTouch 0
@@ -34,7 +34,7 @@ $input disconnect
 puts $expected "spare gate input [$gate getName]/A is on no tie net"
 
 # FLOP OFF ITS CHAIN
-set flop [first_spare {^spare_2_SDF}]
+set flop [first_spare {^spare_[0-9]+_SDF}]
 [$flop findITerm SI] disconnect
 puts $expected "spare flop [$flop getName] is off its chain"
 
