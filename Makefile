@@ -396,9 +396,9 @@ signoff-top: $(SIGNOFF_DIR)/$(TOP_SIGNOFF).status
 
 # OWN CHECKS
 # Flat timing and clock trees through both levels, hold-buffer area, SLVT
-# share, utilization, channel widths, the summed IR drop and the hold into the
-# skew schedule's offset sinks, on the sign-off runs' netlists, parasitics and
-# reports. OWN_TOP_SIGNOFF and OWN_TOP_DIR point them at another top, such as
+# share, utilization, channel widths, the summed IR drop, the hold into the
+# skew schedule's offset sinks and the spare cells of both levels, on the
+# sign-off runs' netlists, parasitics and reports and the final databases. OWN_TOP_SIGNOFF and OWN_TOP_DIR point them at another top, such as
 # a later ECO's.
 CHECK = flow/checks/run_check.sh
 OWN_TOP_SIGNOFF ?= $(TOP_SIGNOFF)
@@ -424,6 +424,10 @@ own-checks-run:
 	$(CHECK) IR_SUM 60 python3 flow/checks/ir_sum.py --channel $(SIGNOFF_DIR)/$(CHANNEL_SIGNOFF)/report.json \
 	  --top $(SIGNOFF_DIR)/$(OWN_TOP_SIGNOFF)/report.json || status=1; \
 	$(MAKE) --no-print-directory offset-hold OFFSET_HOLD_DIR=$(OWN_OFFSET_HOLD_DIR) || status=1; \
+	$(MAKE) --no-print-directory spare-check LEVEL=cme_channel PLACE_DB=$(CHANNEL)/place.odb DB=$(CHANNEL)/final.odb \
+	  || status=1; \
+	$(MAKE) --no-print-directory spare-check LEVEL=cme_top PLACE_DB=$(TOP)/place.odb DB=$(OWN_TOP_DIR)/final.odb \
+	  || status=1; \
 	exit $$status
 
 # SCAN SHIFT SIMULATION

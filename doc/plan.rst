@@ -946,8 +946,11 @@ the port-buffer strip, the channels between partitions and the FIFO band.
 - A spare gate has every input tied (NAND, NOR, INV, AOI22 and OAI22 high,
   XOR2 and the buffer low, so every output rests low) and its output open.
   The gates, tie cells and tie nets are ``dont_touch``.
-- A spare flop is an ordinary sink and scan cell. Its clock pin is on the
-  clock port that most scan flops of its grid cell use (``core_clk``, or the
+- A spare flop is an ordinary sink and scan cell. A grid cell that holds no
+  scan flop (the top's port-buffer strip and channels) gets a cluster of
+  gates only, because the top's clock trunk has no tap there, and a spare
+  flop under partition 3 stopped the tree stage. A spare flop's clock pin
+  is on the clock port that most scan flops of its grid cell use (``core_clk``, or the
   group's ``grp_clk`` in the partition's intake band), SE is on ``scan_en``,
   and only D is tied low. The spares are made before the scan stitch, so
   the stitch, the tree, the constraint checks and the floorplan check treat
