@@ -117,9 +117,31 @@ takes nets of equal wire length in the order of a hash table keyed by the
 net's address, so a tie is broken by where the nets lie in memory. With four
 threads that layout can change with the threads' timing. This fits what we
 see, but we have not shown it, and a series of placements at one thread
-would test it. The project cannot change the order inside the tool. The
-wrapper stays, because a stage's inputs are now exactly its files and listed
-variables.
+would test it. The wrapper stays, because a stage's inputs are now exactly
+its files and listed variables.
+
+Mirroring in a session of its own
+---------------------------------
+
+We then ran the placement stage without ``optimize_mirroring``, four
+clones of equal path at a time from one power-grid database, twice. All
+eight placed databases were equal byte for byte, where the stage with the
+step had given two outcomes in five pairs. Four sessions that each read
+that database, ran ``optimize_mirroring`` alone and wrote it out, side by
+side at four threads, gave one database, with the step's own figures as in
+the placement session::
+
+    [INFO DPL-0020] Mirrored 9579 instances
+    [INFO DPL-0023] HPWL delta               -1.4 %
+
+The order of the nets is therefore set by what the placement session's
+threads leave in memory, and a session that starts from the written
+database sees one order. The stage now writes ``place_legal.odb`` before
+the step, and ``flow/scripts/place_mirror.tcl`` mirrors, checks and reports
+in a new session (408ef78). Four placements with it, side by side from one
+power-grid database, gave one ``place_legal.odb`` and one ``place.odb``.
+The release run's second clone, at another path and from a larger
+environment, is the test across clones.
 
 Memory
 ------
