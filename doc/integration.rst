@@ -41,6 +41,8 @@ File                               Contents
 ``cme_channel.{func,shift}.sdc``   Flat SDC of each mode
 ``skew_schedule.rst``              The skew schedule (no offsets)
 ``clock_insertion.rst``            Generated clock insertion table (below)
+``cme_top_spares.csv``             Spare cells of the top (section Spare cells)
+``cme_channel_spares.csv``         Spare cells of the partition
 ================================== ==================================================
 
 The SDC files are written flat by the timer and need no project script. Times
@@ -206,6 +208,30 @@ Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The top has 33,343
 scan flops on its 20 chains. The flops of the reset synchronizers are not on
 a chain. In shift mode the scan ports are budgeted at 4 ns in and out against
 ``scan_clk``.
+
+Spare cells
+-----------
+
+From base revision 2.0 both levels carry spare cells for metal-only ECOs.
+Each spare table lists one row per cell with its instance name, cell, the
+lower left corner of its place in um, its orientation, and for a flop the
+clock port that it is clocked from. A partition's instance names are the
+same in all four placements, under ``u_channel0`` to ``u_channel3``.
+
+- The gates (NAND2, NOR2, INV, AOI22, OAI22, XOR2, BUF) have their inputs on
+  their cluster's tie cells, with every output resting low, and their
+  outputs open. They are ``dont_touch``, which an ECO lifts on the spares
+  that it uses.
+- The flops are scan flops in the chains, clocked by the tree, with SE on
+  ``scan_en`` and D on their cluster's tie-low net, so using one changes only
+  its D and QN nets. Its QN drives the next flop's SI, and must still do so
+  after an ECO, because the chain passes through it. With D tied low, QN
+  rests high in function mode.
+- The top's clusters in the port-buffer strip and in the channels between
+  the partitions hold gates only.
+
+An ECO should take the nearest free spares of the needed types and route
+only their nets, so that the base layers stay as released.
 
 Power
 -----
