@@ -29,9 +29,32 @@ Repeatability
 -------------
 
 The second clone's stages are compared with the release run's by
-``tests/repeat/compare_builds.py``. Through placement they are equal byte
-for byte (synthesis, floorplan, scan, power grid, the legal placement and
-the mirrored one).
+``tests/repeat/compare_builds.py``, which now also compares the final SPEF
+and GDS, as the same when they differ only in the write time that their
+writer puts in (the SPEF's ``*DATE`` line and the GDS's BGNLIB and BGNSTR
+records). The 800 MHz partition came out equal at every stage::
+
+    synth.v          same
+    floorplan.odb    same, byte for byte
+    scan.odb         same, byte for byte
+    pdn.odb          same, byte for byte
+    place_legal.odb  same, byte for byte
+    place.odb        same, byte for byte
+    cts.odb          same, byte for byte
+    shift_hold.odb   same, byte for byte
+    route.odb        same, byte for byte
+    eco.odb          same, byte for byte
+    final.odb        same, byte for byte
+    final.spef       same but for the write time
+    final.gds        same but for the write time
+    REPEAT SAME
+
+Its LEF, the Liberty view of each corner, the netlist and the DEF are equal
+byte for byte as well. The comparison was seen to fail on a copy of the
+second clone's partition with one GDS coordinate changed by one unit
+(``REPEAT DIFFERS first at final.gds``, status 1), and on one with the
+first net's capacitance changed in the SPEF (``REPEAT DIFFERS first at
+final.spef``). The top's comparison through placement follows.
 
 What was not run
 ----------------

@@ -10,7 +10,8 @@ orientation differs, and of nets whose routing differs, is printed.
     python3 tests/repeat/compare_builds.py --through place.odb BUILD_A/cme_top BUILD_B/cme_top
 
 --through ends the comparison at the given stage, for builds that stopped
-there. The verdict line is REPEAT SAME or REPEAT DIFFERS (first stage); a
+there. SPEF and GDS files count as the same when they differ only in the
+time that their writer put in. The verdict line is REPEAT SAME or REPEAT DIFFERS (first stage); a
 stage up to the last one asked for that is missing in either build fails the
 run (REPEAT FAIL). The status is 0 only with REPEAT SAME.
 """
@@ -24,12 +25,33 @@ import tempfile
 from pathlib import Path
 
 STAGES = ["synth.v", "floorplan.odb", "scan.odb", "pdn.odb", "place_legal.odb", "place.odb", "cts.odb",
-          "shift_hold.odb", "route.odb", "eco.odb", "final.odb"]
+          "shift_hold.odb", "route.odb", "eco.odb", "final.odb", "final.spef", "final.gds"]
 HERE = Path(__file__).resolve().parent
 
 
 def digest(path):
     return hashlib.sha256(Path(path).read_bytes()).hexdigest()
+
+
+def content_digest(path):
+    """Digest of a SPEF or GDS file without the time that the writer put in."""
+    data = Path(path).read_bytes()
+    if path.suffix == ".spef":
+        return hashlib.sha256(re.sub(rb'\*DATE "[^"]*"', b"", data, count=1)).hexdigest()
+    # GDS records: 2 bytes of length, 1 of type, 1 of data type. BGNLIB (1)
+    # and BGNSTR (5) carry the write time.
+    out = hashlib.sha256()
+    at = 0
+    while at + 4 <= len(data):
+        length = int.from_bytes(data[at:at + 2], "big")
+        if length < 4 or at + length > len(data):
+            raise ValueError(f"{path}: GDS record at byte {at} is cut off")
+        record = data[at:at + length]
+        out.update(record[:4] if record[2] in (1, 5) else record)
+        at += length
+    if data[at:].strip(b"\0"):
+        raise ValueError(f"{path}: bytes after the last GDS record")
+    return out.hexdigest()
 
 
 def dump(odb, out):
@@ -80,6 +102,15 @@ def main():
             if not pa.is_file() or not pb.is_file():
                 print(f"REPEAT FAIL {stage} is missing in {pa if not pa.is_file() else pb}")
                 return 1
+            if stage.endswith((".spef", ".gds")):
+                if digest(pa) == digest(pb):
+                    print(f"{stage:16s} same, byte for byte")
+                    continue
+                same = content_digest(pa) == content_digest(pb)
+                print(f"{stage:16s} {'same but for the write time' if same else 'differs'}")
+                if not same and first is None:
+                    first = stage
+                continue
             if stage.endswith(".v"):
                 same = digest(pa) == digest(pb)
                 print(f"{stage:16s} {'same' if same else 'differs'}")
