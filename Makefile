@@ -241,7 +241,9 @@ $(TOP)/route.odb $(TOP)/eco.odb: private SLOTS := $(TOP_ROUTE_SLOTS)
 
 # GDS
 # KLayout reads the LEF files from the folder of the DEF, so the run-time copy
-# of the technology file names them from there. The kit has no layout for the
+# of the technology file names them from there. It is written inside the
+# stage's namespace too, because relative paths from the build folder's real
+# place miss the LEF files at the stage's working directory. The kit has no layout for the
 # fakeram and fakeregfile macros, so they stay empty cells. The top takes the
 # partition's layout from its GDS.
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -251,7 +253,7 @@ $(TOP)/final.gds: export MACRO_GDS := $(CHANNEL)/final.gds
 $(TOP)/final.gds: $(CHANNEL)/final.gds
 %/final.gds: %/final.odb
 	@mkdir -p $(@D)/klayout
-	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	@$(STAGE) python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(@D)/klayout/asap7.lyt --reference-dir $(@D) \
 	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)
 	@cp $(PLATFORM_DIR)/KLayout/asap7.lyp $(@D)/klayout/asap7.lyp
