@@ -11,17 +11,36 @@ empty ``build/`` and ``--record``, both grades side by side.
 Release run
 -----------
 
-The release clone is ``/work/release20`` at ``cf0af06``, with ``build/`` a
-link to an empty cache folder. Both grades were started at 15:01 UTC with::
+The first release run, of ``cf0af06`` in the clone ``/work/release20``,
+started at 15:01 UTC and was stopped after the partitions' sign-off runs
+had begun, because the 800 MHz partition's ``drc`` check failed on its GDS::
+
+    FAIL  drc          1 of 43 items passed, 522 s
+            fail gds/wires: 767915 wires, vias or pins of the database are missing from the GDS
+            fail gds/cells: 234384 cells differ between the GDS and the database
+
+The GDS stage's log named every cell as missing from the LEF files
+(``Macro not found in LEF file: FILLER_ASAP7_75t_R - creating dummy
+macro``). The stage writes a copy of KLayout's technology file whose LEF
+paths are relative to the build folder, and it wrote them from the build
+folder's real place (``../../../../opt/...``), while KLayout now runs from
+the stage's fixed working directory, one folder deeper. The copy is now
+written inside the stage's namespace too (``7969d0e``), and a GDS of that
+run's partition written this way reported no missing macro. No stage before
+the GDS changed.
+
+The second release run is a new clone of ``7969d0e`` at ``/work/release20``,
+with ``build/`` a link to an empty cache folder. Both grades were started at
+15:57 UTC with::
 
     make -k -j3 signoff GRADE=800 SIGNOFF_FLAGS=--record NUM_THREADS=4 SIGNOFF_JOBS=6
     make -k -j3 signoff GRADE=850 SIGNOFF_FLAGS=--record NUM_THREADS=4 SIGNOFF_JOBS=6
 
-At the same time a second clone of ``cf0af06``, at a path 31 characters
-longer and with its own linked build folder, was started from ``env -i``
-with a 6,000-character unread variable added, to rebuild the 800 MHz
-partition to its final database, GDS and views and the top through
-placement::
+At the same time a second clone of the same commit, at a path 31
+characters longer, with its own linked build folder and started from
+``env -i`` with a 6,000-character unread variable added, rebuilds the
+800 MHz partition to its final database, GDS and views, and the top
+through placement::
 
     make -j1 channel-gds channel-final-views top-place NUM_THREADS=4
 
@@ -32,7 +51,8 @@ The second clone's stages are compared with the release run's by
 ``tests/repeat/compare_builds.py``, which now also compares the final SPEF
 and GDS, as the same when they differ only in the write time that their
 writer puts in (the SPEF's ``*DATE`` line and the GDS's BGNLIB and BGNSTR
-records). The 800 MHz partition came out equal at every stage::
+records). In the first release run, of ``cf0af06``, the 800 MHz partition
+came out equal at every stage, its GDS with the path fault of both clones::
 
     synth.v          same
     floorplan.odb    same, byte for byte
@@ -54,10 +74,21 @@ byte for byte as well. The comparison was seen to fail on a copy of the
 second clone's partition with one GDS coordinate changed by one unit
 (``REPEAT DIFFERS first at final.gds``, status 1), and on one with the
 first net's capacitance changed in the SPEF (``REPEAT DIFFERS first at
-final.spef``). The top's comparison through placement follows.
+final.spef``). The top was equal through placement::
+
+    synth.v          same
+    floorplan.odb    same, byte for byte
+    scan.odb         same, byte for byte
+    pdn.odb          same, byte for byte
+    place_legal.odb  same, byte for byte
+    place.odb        same, byte for byte
+    REPEAT SAME
+
+The comparison of the second release run's clones follows.
 
 What was not run
 ----------------
 
-At this record's commit the release run had not ended, so no stage after
-the partition's placement has a figure here.
+At this record's commit the second release run had not ended, so no
+sign-off verdict, own check or hand-off of base revision 2.0 is recorded
+here.

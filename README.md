@@ -26,7 +26,7 @@ been routed at this status.
 **Release 1.4 (`0ef8b60`, record `70a6b98`) is the last signed-off
 release, at both grades; it builds from its own commit. Base revision 2.0
 is not signed off at this status: its release run, one `make signoff` per
-grade from a clean clone of `cf0af06` with an empty `build/` and
+grade from a clean clone of `7969d0e` with an empty `build/` and
 `--record`, had started and not ended (runs/release_2_0.rst).**
 
 What changes in base revision 2.0 (plan, section Base revision 2.0: spare
