@@ -162,18 +162,23 @@ Open, each listed with its reason:
 
 - Base revision 2.0 is not signed off: its release run had not ended at
   this status, so no 2.0 database has a sign-off verdict, own checks, scan
-  shift, hand-off or skew-schedule measurement yet, and the repeatability
-  across two clones of one commit (design review S1) is not shown.
+  shift, hand-off or skew-schedule measurement yet. A first release run, of
+  `cf0af06`, was stopped because its GDS stage missed every LEF file from
+  the stage's working directory (fixed in `7969d0e`). In that run a second
+  clone at a longer path and from a larger environment rebuilt the 800 MHz
+  partition equal at every stage to its final database, SPEF and GDS, and
+  the top equal through placement (REPEAT SAME, runs/release_2_0.rst); the
+  same comparison of the second release run had not ended.
 - The spare cells cost the partition 10.7 ps of final setup in their first
   build (+27.9 against +38.6 ps); which part comes from the cells pushed
   aside and which from the extra clock sinks was not measured.
 - Grid cells with no scan flop (the top's port-buffer strip and channels)
   get clusters of gates only, because a spare flop there stopped the top's
   tree stage; an ECO there takes its flops from the nearest cluster above.
-- The placement's mirroring was seen to give one result from one database
-  in four sessions side by side; two outcomes were seen before the step was
-  moved. That it holds across clones and for every later stage rests on the
-  release run's second clone, which had not ended.
+- The placement's mirroring gave one result from one database in four
+  sessions side by side and in the two clones of the first release run;
+  two outcomes were seen before the step was moved to a session of its own.
+  The 850 MHz grade and the top past placement were not built twice.
 - The ECO route in a new session was run on release 1.3's 850 MHz database
   alone; the release run is its first use in a whole ECO stage.
 - The memory slots' weights for the top's routes and sign-off runs rest on
