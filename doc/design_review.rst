@@ -401,10 +401,14 @@ plan, the earlier findings and release 1.4's project.
        checkout there (flow/scripts/stage.sh), and two clones at paths of
        different lengths must rebuild every stage byte for byte before the
        claim is made.
-     - The comparison of two clones through the partition's routing and the
-       top's placement, and a partition rebuilt after the release run in a
-       second clone, compared stage by stage by tests/repeat/compare_builds.py
-       (the release run has not been made yet).
+     - tests/repeat/compare_builds.py on two clones of one commit at paths
+       of 15 and 46 characters, from environments of different sizes: the
+       800 MHz partition equal at every stage to its final database, SPEF
+       and GDS, and the top through placement, in the first release run of
+       cf0af06; the same comparison in the second release run had not ended
+       (runs/release_2_0.rst). The placement's mirroring step runs in a
+       session of its own, since in the placement session it gave one of
+       two results.
    * - S2
      - The placement stage stitches the chains right after global placement,
        so a spare flop with its clock on a tie net is taken as a scan flop on
