@@ -44,6 +44,51 @@ through placement::
 
     make -j1 channel-gds channel-final-views top-place NUM_THREADS=4
 
+Flow
+----
+
+Both grades' flows ran to their GDS without a stop. The figures are the
+flow's own reports (setup at SS, hold at FF), run time and peak memory from
+``reports/runtime.txt``:
+
+============================ =========== =========== =========== ===========
+Stage                        Partition   Partition   Top 800     Top 850
+                             800         850
+============================ =========== =========== =========== ===========
+Setup after the tree         +32.1 ps    +36.5 ps    +6.5 ps     -67.5 ps
+Setup, global routes         +11.9 ps    +9.7 ps     +10.4 ps    +10.3 ps
+repaired
+Setup, final                 +27.9 ps    +6.4 ps     +6.5 ps     +6.0 ps
+Hold at FF, final            +5.2 ps     +7.6 ps     +5.8 ps     +5.3 ps
+Standard cells, final        32,593      33,004      53,554      53,972
+Spare cells (clusters)       378 (18)    378 (18)    798 (42)    798 (42)
+Route stage                  1,112 s,    1,068 s,    2,303 s,    2,349 s,
+                             6.8 GB      7.0 GB      10.4 GB     10.4 GB
+ECO stage, function pass     462 s,      477 s,      886 s,      1,202 s,
+                             7.3 GB      7.4 GB      11.4 GB     11.7 GB
+ECO route in a new session   not needed  not needed  not needed  537 s,
+                                                                 9.1 GB
+Whole flow                   39.5 min    35.8 min    86.9 min    102.9 min
+============================ =========== =========== =========== ===========
+
+The 850 MHz top came out of its tree stage 67.5 ps short, on the merge
+queue's ``head_valid`` to ``merge_data[35]``, where the hold repair had put a
+142.7 ps delay cell on the D pin of a register that carries the grade's
++45 ps offset; release 1.3's tree stage had +8.2 ps. The repair on global
+routes took it to +10.3 ps, and the last stages kept it positive.
+
+The 850 MHz top's ECO function pass left markers in its own session, as in
+release 1.3, and the new session cleared them in its first iteration::
+
+    eco: 57 violations left after 1 routes
+    eco: 57 violations after the func pass, routed in a new session
+    [INFO DRT-0199]   Number of violations = 0.
+    eco: 0 violations after the route in a new session
+
+The top's ECO stage took 886 s and 1,739 s with that route (release 1.3:
+4,417 s and 7,053 s), and the 800 MHz top's whole flow 86.9 minutes
+(release 1.3: 167.2).
+
 Repeatability
 -------------
 

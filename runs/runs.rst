@@ -126,6 +126,10 @@ channel-cts-sp      channel clock tree   +32.1      0        +8.0   n/a      n/a
 channel-route-sp    channel final        +27.9      0        +5.2   0        0     4,969      spare_cells.rst
 top-place-sp        top     placement    +16.0      0        n/a    n/a      n/a   7,800      spare_cells.rst
 top-hold-sp         top     shift hold   +5.0       0        +10.0  n/a      n/a   8,253      spare_cells.rst
+channel-2.0-800     channel final        +27.9      0        +5.2   0        0     4,969      release_2_0.rst
+channel-2.0-850     channel final        +6.4       0        +7.6   0        0     5,003      release_2_0.rst
+top-2.0-800         top     final        +6.5       0        +5.8   0        0     8,285      release_2_0.rst
+top-2.0-850         top     final        +6.0       0        +5.3   0        0     8,326      release_2_0.rst
 =================== ======= ============ ========== ======== ====== ======== ===== ========== ===============================
 
 From the clock tree on, hold is the worst of SS and FF. The runs from

@@ -12,14 +12,14 @@ four-way merge, a 1,024-word output FIFO and the command decoder. There are
 carries spare cells at both levels for metal-only ECOs, and is to be rebuilt
 from its commit in one make run per grade (Status, below).
 
-![cme_top after the ECO](runs/cme_top_eco_route_small.png)
+![cme_top of base revision 2.0](runs/cme_top_route_2_0_small.png)
 
-The picture is the 800 MHz top of release 1.4 after the guard-limit ECO,
-run `eco-1.4-800` (runs/runs.rst): the output FIFO's four SRAMs on the west
-edge, the four routed partitions along the south edge and the top's logic in
-the strip above them, where the ECO's 53 cells sit among the command
-decoder's and the guard registers' cells. No top of base revision 2.0 has
-been routed at this status.
+The picture is the 800 MHz top of base revision 2.0 after its final stage,
+from the release run of `7969d0e` (runs/release_2_0.rst): the output FIFO's
+four SRAMs on the west edge, the four routed partitions along the south edge
+and the top's logic in the strip above them. Its 42 spare clusters stand in
+that strip, the FIFO band, the channels and the port-buffer strip, too small
+to pick out at this scale.
 
 ## Status
 
