@@ -23,11 +23,15 @@ to pick out at this scale.
 
 ## Status
 
-**Release 1.4 (`0ef8b60`, record `70a6b98`) is the last signed-off
-release, at both grades; it builds from its own commit. Base revision 2.0
-is not signed off at this status: its release run, one `make signoff` per
-grade from a clean clone of `7969d0e` with an empty `build/` and
-`--record`, had started and not ended (runs/release_2_0.rst).**
+**Release 1.4 (`0ef8b60`, record `70a6b98`) is the last release signed off
+at both grades; it builds from its own commit. Base revision 2.0 is being
+released from `7969d0e`, one `make signoff` per grade from a clean clone
+with an empty `build/` and `--record`, both grades side by side
+(runs/release_2_0.rst). At this status, in that run, `cme_channel`,
+`cme_channel_850` and `cme_top` give SIGNOFF PASS, the partitions also with
+`--release`; the 850 MHz top's sign-off run, the 800 MHz top's release run,
+the own checks, the scan shift simulation and the hand-off had not ended, so
+base revision 2.0 is not signed off.**
 
 What changes in base revision 2.0 (plan, section Base revision 2.0: spare
 cells):
@@ -52,23 +56,32 @@ cells):
   directory (`flow/scripts/stage.sh`), the mirroring step of placement runs
   in a session of its own, and the heavy stages share memory slots.
 - An ECO pass whose route leaves violations is routed again in a new
-  session, which cleared release 1.3's 121 stuck markers of the 850 MHz top
-  in one iteration (runs/eco_reroute.rst).
+  session. In the release run that cleared the 850 MHz top's 57 stuck
+  markers in one iteration, and the top's ECO stage took 886 s and
+  1,739 s, against 4,417 s and 7,053 s in release 1.3.
 
-Figures of base revision 2.0 measured so far (the release run's figures
-will replace them):
+### Base revision 2.0, release run so far
 
-| Figure | Partition | Top | Run |
+All figures from the release run of `7969d0e` (runs channel-2.0-800,
+channel-2.0-850, top-2.0-800 and top-2.0-850, runs/runs.rst); sign-off
+figures are sign-off's, the rest the flow's own reports. Release 1.4's
+figures are in the tables below.
+
+| Target | Specification | 800 MHz | 850 MHz |
 |---|---|---|---|
-| Lock, design and bench, 800 and 850 MHz | pass | pass; 1.884 and 1.840 descriptors a cycle | `--only lock,design,bench` of all four configurations |
-| Mutants, all / control | 90% / 100% | 90% / 95% | `--only mutants,coverage` at 800 MHz |
-| Coverage, lines and branches | 100% and 96.7% | 99.8% and 98.2% | the same |
-| Deliberate faults | not run | 3 of 3 caught (group ready, guard limit one high, unequal `BUCKETS`) | `--only faults` of `cme_top` |
-| Spare clusters, cells | 18, 378 (1.16% of standard cells) | 42, 798 (1.50% at the shift-mode hold stage) | channel-route-sp, top-hold-sp (runs/spare_cells.rst) |
-| Farthest logic cell from a cluster | 22.7 um | 25.0 um | the same |
-| Setup at SS, flow report | +27.9 ps final (release 1.3 +38.6 ps) | +5.0 ps after the tree | the same |
-| Hold at FF, flow report | +5.2 ps final | +3.9 ps after the tree | the same |
-| Placement, four runs from one database | one result, byte for byte | not run | placement reruns (runs/stage_environment.rst) |
+| Sign-off (`make signoff`) | SIGNOFF PASS | partition PASS (29 checks), top PASS (30) | partition PASS (29), top not ended |
+| Sign-off (`--release`) | SIGNOFF PASS | partition PASS (30), top not ended | partition PASS (30), top not ended |
+| Setup at SS | slack >= 0 | partition +27.9 ps, top +7.6 ps | partition +6.4 ps, top +6.0 ps (flow) |
+| Hold at FF, function and shift | slack >= 0 | partition +5.2 ps, top +5.8 ps | partition +5.1 ps, top +5.3 ps (flow) |
+| Standard cells, with the spares among them | about 26,000 and 16,000 instances | partition 32,593 (378 spares), top 53,554 (798 spares) | partition 33,004 (378), top 53,972 (798) |
+| Spare cells (own check) | 1% to 2%, every logic cell within 30 um | partition 1.16%, 22.7 um | partition 1.15%, 22.6 um |
+| Cell area | report | partition 4,968.7 um2, top 8,285.1 um2 | partition 5,003.4 um2, top 8,326.3 um2 |
+| Power at TT, workload | report | partition 26.36 mW, top with four partitions 132.39 mW | partition 27.80 mW |
+| Throughput | >= 1.86 and >= 1.75 | 1.884 descriptors a cycle | 1.840 (`--only bench`) |
+| Mutants, all / control | 85% / 70% | partition 90% / 100%, top 90% / 95% | partition 90% / 95% |
+| Coverage, lines and branches | 90% | partition 100% and 96.7%, top 99.8% and 98.2% | partition 100% and 96.7% |
+| Deliberate faults | fail their checks | caught: group ready, guard limit one high, unequal `BUCKETS` (top, 3 of 3) | partition caught |
+| Repeatability (design review S1) | equal stages | first release run's second clone: partition equal at every stage, top through placement | not built twice |
 
 ### Release 1.4, 800 MHz (last signed off)
 
@@ -160,18 +173,23 @@ S1 to S5 of that section.
 
 Open, each listed with its reason:
 
-- Base revision 2.0 is not signed off: its release run had not ended at
-  this status, so no 2.0 database has a sign-off verdict, own checks, scan
-  shift, hand-off or skew-schedule measurement yet. A first release run, of
-  `cf0af06`, was stopped because its GDS stage missed every LEF file from
-  the stage's working directory (fixed in `7969d0e`). In that run a second
-  clone at a longer path and from a larger environment rebuilt the 800 MHz
-  partition equal at every stage to its final database, SPEF and GDS, and
-  the top equal through placement (REPEAT SAME, runs/release_2_0.rst); the
-  same comparison of the second release run had not ended.
-- The spare cells cost the partition 10.7 ps of final setup in their first
-  build (+27.9 against +38.6 ps); which part comes from the cells pushed
-  aside and which from the extra clock sinks was not measured.
+- Base revision 2.0 is not signed off: at this status the release run of
+  `7969d0e` had given SIGNOFF PASS for both partitions (also with
+  `--release`) and the 800 MHz top, and the 850 MHz top's sign-off run,
+  the tops' release runs, the own checks (flat timing, clocks, offset hold,
+  hold buffers, SLVT, summed IR drop, spares), the scan shift simulation,
+  the hand-off and the skew-schedule measurement on the new trees had not
+  ended. A first release run, of `cf0af06`, was stopped because its GDS
+  stage missed every LEF file from the stage's working directory (fixed in
+  `7969d0e`). In that run a second clone at a longer path and from a larger
+  environment rebuilt the 800 MHz partition equal at every stage to its
+  final database, SPEF and GDS, and the top equal through placement
+  (REPEAT SAME); the same comparison of the second release run had not
+  ended.
+- The spare cells cost the partitions final setup: +27.9 against +38.6 ps
+  at 800 MHz and +6.4 against +18.2 ps at 850 MHz (release 1.3). Which part
+  comes from the cells pushed aside and which from the extra clock sinks was
+  not measured.
 - Grid cells with no scan flop (the top's port-buffer strip and channels)
   get clusters of gates only, because a spare flop there stopped the top's
   tree stage; an ECO there takes its flops from the nearest cluster above.
@@ -179,8 +197,6 @@ Open, each listed with its reason:
   sessions side by side and in the two clones of the first release run;
   two outcomes were seen before the step was moved to a session of its own.
   The 850 MHz grade and the top past placement were not built twice.
-- The ECO route in a new session was run on release 1.3's 850 MHz database
-  alone; the release run is its first use in a whole ECO stage.
 - The memory slots' weights for the top's routes and sign-off runs rest on
   release 1.4's logs and an estimate, not on measurements through the
   wrapper.
