@@ -129,11 +129,58 @@ final.spef``). The top was equal through placement::
     place.odb        same, byte for byte
     REPEAT SAME
 
-The comparison of the second release run's clones follows.
+In the second release run, of ``7969d0e``, the second clone's 800 MHz
+partition was again equal at every stage, from ``synth.v`` to
+``final.gds`` (``REPEAT SAME``, its GDS now with the cells' views), with
+equal LEF, Liberty views, netlist and DEF, and its top was equal through
+placement (``REPEAT SAME``). Both clones ran side by side, so this is the
+rebuild in a second clone that the release asks for, made at the same time
+as the release run rather than after it.
+
+Sign-off
+--------
+
+``make signoff``'s sign-off runs, with ``--record``:
+
+.. code-block:: text
+
+    SIGNOFF PASS cme_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS cme_channel_850: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS cme_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+and ``signoff run --release``, each into a folder of its own:
+
+.. code-block:: text
+
+    SIGNOFF PASS cme_channel: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS cme_channel_850: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+================================ ============= ============= ============= =============
+Figure (sign-off)                cme_channel   cme_channel   cme_top       cme_top
+                                 release 1.4   2.0           release 1.4   2.0
+================================ ============= ============= ============= =============
+Setup at SS                      +38.6 ps      +27.9 ps      +5.3 ps       +7.6 ps
+                                                             (start),
+                                                             +7.9 ps (ECO)
+Hold                             +4.8 ps       +5.2 ps       +5.1 ps       +5.8 ps
+Cell area                        4,927.5 um2   4,968.7 um2   8,061.3 um2   8,285.1 um2
+Wire length                      216,035 um    216,001 um    535,774 um    548,180 um
+Power at TT, workload            26.25 mW      26.36 mW      131.55 mW     132.39 mW
+Mutants, all / control           90% / 100%    90% / 100%    90% / 95%     90% / 95%
+Lines and branches               100%, 96.7%   100%, 96.7%   99.8%, 98.2%  99.8%, 98.2%
+================================ ============= ============= ============= =============
+
+At 850 MHz the partition has +6.4 ps of setup (release 1.4: +18.2 ps) and
++5.1 ps of hold (+7.8 ps), 5,003.4 um2 and 27.80 mW. The top's ``faults``
+check caught all three deliberate faults (the group-ready fault, the guard
+limit one ns high and an unequal ``BUCKETS``). The memory sampler read at
+most 28.3 GB in use on the machine while both partitions' sign-off and
+release runs and both tops' routes ran.
 
 What was not run
 ----------------
 
-At this record's commit the second release run had not ended, so no
-sign-off verdict, own check or hand-off of base revision 2.0 is recorded
-here.
+At this record's commit the 850 MHz top's sign-off run, the tops' release
+runs, the own checks, the scan shift simulation, the hand-off, its check
+and the measurement of the skew schedules on the new trees had not ended,
+so base revision 2.0 is not signed off here.
