@@ -81,7 +81,7 @@ figures are in the tables below.
 | Mutants, all / control | 85% / 70% | partition 90% / 100%, top 90% / 95% | partition 90% / 95% |
 | Coverage, lines and branches | 90% | partition 100% and 96.7%, top 99.8% and 98.2% | partition 100% and 96.7% |
 | Deliberate faults | fail their checks | caught: group ready, guard limit one high, unequal `BUCKETS` (top, 3 of 3) | partition caught |
-| Repeatability (design review S1) | equal stages | first release run's second clone: partition equal at every stage, top through placement | not built twice |
+| Repeatability (design review S1) | equal stages | a second clone at a longer path, from a larger environment: partition equal at every stage to its final database, SPEF and GDS, top through placement (REPEAT SAME, in both release runs) | not built twice |
 
 ### Release 1.4, 800 MHz (last signed off)
 
@@ -184,8 +184,7 @@ Open, each listed with its reason:
   `7969d0e`). In that run a second clone at a longer path and from a larger
   environment rebuilt the 800 MHz partition equal at every stage to its
   final database, SPEF and GDS, and the top equal through placement
-  (REPEAT SAME); the same comparison of the second release run had not
-  ended.
+  (REPEAT SAME), and it did so again in the second release run.
 - The spare cells cost the partitions final setup: +27.9 against +38.6 ps
   at 800 MHz and +6.4 against +18.2 ps at 850 MHz (release 1.3). Which part
   comes from the cells pushed aside and which from the extra clock sinks was
