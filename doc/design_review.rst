@@ -404,9 +404,8 @@ plan, the earlier findings and release 1.4's project.
      - tests/repeat/compare_builds.py on two clones of one commit at paths
        of 15 and 46 characters, from environments of different sizes: the
        800 MHz partition equal at every stage to its final database, SPEF
-       and GDS, and the top through placement, in the first release run of
-       cf0af06; the same comparison in the second release run had not ended
-       (runs/release_2_0.rst). The placement's mirroring step runs in a
+       and GDS, and the top through placement, in both release runs of
+       base revision 2.0 (runs/release_2_0.rst). The placement's mirroring step runs in a
        session of its own, since in the placement session it gave one of
        two results.
    * - S2
