@@ -27,11 +27,15 @@ to pick out at this scale.
 at both grades; it builds from its own commit. Base revision 2.0 is being
 released from `7969d0e`, one `make signoff` per grade from a clean clone
 with an empty `build/` and `--record`, both grades side by side
-(runs/release_2_0.rst). At this status, in that run, `cme_channel`,
-`cme_channel_850` and `cme_top` give SIGNOFF PASS, the partitions also with
-`--release`; the 850 MHz top's sign-off run, the 800 MHz top's release run,
-the own checks, the scan shift simulation and the hand-off had not ended, so
-base revision 2.0 is not signed off.**
+(runs/release_2_0.rst). At this status the 800 MHz grade's `make
+signoff` had ended with status 0: SIGNOFF PASS for `cme_channel` (29
+checks) and `cme_top` (30), and every own check, the spare checks, the scan
+shift simulation, the four-state check, the BUCKETS check and the resets
+test passing. At 850 MHz `cme_channel_850` and `cme_top_850` gave SIGNOFF
+PASS (29 and 30) and the own checks were running. `signoff run --release`
+had given SIGNOFF PASS for both partitions (30 checks); the tops' release
+runs and the hand-off had not ended, so base revision 2.0 is not yet
+signed off.**
 
 What changes in base revision 2.0 (plan, section Base revision 2.0: spare
 cells):
@@ -69,12 +73,18 @@ figures are in the tables below.
 
 | Target | Specification | 800 MHz | 850 MHz |
 |---|---|---|---|
-| Sign-off (`make signoff`) | SIGNOFF PASS | partition PASS (29 checks), top PASS (30) | partition PASS (29), top not ended |
+| Sign-off (`make signoff`) | SIGNOFF PASS | partition PASS (29 checks), top PASS (30) | partition PASS (29), top PASS (30) |
 | Sign-off (`--release`) | SIGNOFF PASS | partition PASS (30), top not ended | partition PASS (30), top not ended |
-| Setup at SS | slack >= 0 | partition +27.9 ps, top +7.6 ps | partition +6.4 ps, top +6.0 ps (flow) |
-| Hold at FF, function and shift | slack >= 0 | partition +5.2 ps, top +5.8 ps | partition +5.1 ps, top +5.3 ps (flow) |
+| Setup at SS | slack >= 0 | partition +27.9 ps, top +7.6 ps | partition +6.4 ps, top +6.0 ps (flow's report) |
+| Hold at FF, function and shift | slack >= 0 | partition +5.2 ps, top +5.8 ps | partition +5.1 ps, top +5.3 ps (flow's report) |
 | Standard cells, with the spares among them | about 26,000 and 16,000 instances | partition 32,593 (378 spares), top 53,554 (798 spares) | partition 33,004 (378), top 53,972 (798) |
-| Spare cells (own check) | 1% to 2%, every logic cell within 30 um | partition 1.16%, 22.7 um | partition 1.15%, 22.6 um |
+| Spare cells (own check) | 1% to 2%, every logic cell within 30 um | partition 1.16%, 22.7 um; top 1.49%, 27.1 um | partition 1.15%, 22.6 um |
+| Flat timing (own check) | slack >= 0 | function setup at SS +7.5 ps, hold +20.8 ps at SS and +5.2 ps at FF; shift hold +32.0 and +5.2 ps | not ended |
+| core_clk insertion and skew, flat (own check) | 600 ps, 100 ps | SS 478.4 to 561.4 ps (skew 83.0 ps), TT 358.9 to 444.9 ps (86.0 ps), FF 291.5 to 383.0 ps (91.5 ps) | not ended |
+| grp_clk insertion and skew (own check) | 350 ps, 80 ps | 194.9 ps, 22.5 ps at SS | not ended |
+| Hold buffers, SLVT (own check, spares not counted) | < 8% and < 10%; <= 25% | partition 3.66% and 0.41%, top 2.77% and 0.87% | not ended |
+| Static IR drop, summed (own check) | <= 3% | VDD 0.784 + 1.085 = 1.868%, VSS 1.748% | not ended |
+| Channels between partitions | <= 12 um | 11.988 um | not ended |
 | Cell area | report | partition 4,968.7 um2, top 8,285.1 um2 | partition 5,003.4 um2, top 8,326.3 um2 |
 | Power at TT, workload | report | partition 26.36 mW, top with four partitions 132.39 mW | partition 27.80 mW |
 | Throughput | >= 1.86 and >= 1.75 | 1.884 descriptors a cycle | 1.840 (`--only bench`) |
