@@ -75,8 +75,8 @@ figures are in the tables below.
 |---|---|---|---|
 | Sign-off (`make signoff`) | SIGNOFF PASS | partition PASS (29 checks), top PASS (30) | partition PASS (29), top PASS (30) |
 | Sign-off (`--release`) | SIGNOFF PASS | partition PASS (30), top not ended | partition PASS (30), top not ended |
-| Setup at SS | slack >= 0 | partition +27.9 ps, top +7.6 ps | partition +6.4 ps, top +6.0 ps (flow's report) |
-| Hold at FF, function and shift | slack >= 0 | partition +5.2 ps, top +5.8 ps | partition +5.1 ps, top +5.3 ps (flow's report) |
+| Setup at SS | slack >= 0 | partition +27.9 ps, top +7.6 ps | partition +6.4 ps, top +7.0 ps |
+| Hold at FF, function and shift | slack >= 0 | partition +5.2 ps, top +5.8 ps | partition +5.1 ps, top +5.3 ps |
 | Standard cells, with the spares among them | about 26,000 and 16,000 instances | partition 32,593 (378 spares), top 53,554 (798 spares) | partition 33,004 (378), top 53,972 (798) |
 | Spare cells (own check) | 1% to 2%, every logic cell within 30 um | partition 1.16%, 22.7 um; top 1.49%, 27.1 um | partition 1.15%, 22.6 um |
 | Flat timing (own check) | slack >= 0 | function setup at SS +7.5 ps, hold +20.8 ps at SS and +5.2 ps at FF; shift hold +32.0 and +5.2 ps | not ended |
@@ -86,7 +86,7 @@ figures are in the tables below.
 | Static IR drop, summed (own check) | <= 3% | VDD 0.784 + 1.085 = 1.868%, VSS 1.748% | not ended |
 | Channels between partitions | <= 12 um | 11.988 um | not ended |
 | Cell area | report | partition 4,968.7 um2, top 8,285.1 um2 | partition 5,003.4 um2, top 8,326.3 um2 |
-| Power at TT, workload | report | partition 26.36 mW, top with four partitions 132.39 mW | partition 27.80 mW |
+| Power at TT, workload | report | partition 26.36 mW, top with four partitions 132.39 mW | partition 27.80 mW, top with four partitions 139.50 mW |
 | Throughput | >= 1.86 and >= 1.75 | 1.884 descriptors a cycle | 1.840 (`--only bench`) |
 | Mutants, all / control | 85% / 70% | partition 90% / 100%, top 90% / 95% | partition 90% / 95% |
 | Coverage, lines and branches | 90% | partition 100% and 96.7%, top 99.8% and 98.2% | partition 100% and 96.7% |
