@@ -80,7 +80,7 @@ HANDOFF_FILES := $(HANDOFF)/skew_schedule.rst $(HANDOFF)/clock_insertion.rst \
 # the database that the level's GDS was written from.
 HANDOFF_SPARES_TCL := flow/scripts/handoff_spares.tcl
 $(HANDOFF)/cme_channel/cme_channel_spares.csv: $(CHANNEL)/final.odb
-$(HANDOFF)/cme_top/cme_top_spares.csv: $(HANDOFF_TOP_DIR)/final.odb
+$(HANDOFF)/cme_top/cme_top_spares.csv: $(TOP)/final.odb
 $(HANDOFF)/%_spares.csv: $(HANDOFF_SPARES_TCL) flow/scripts/util.tcl
 	@mkdir -p $(@D) $(HANDOFF)/logs
 	@echo "handoff spares: $(notdir $*)"
