@@ -34,7 +34,7 @@ shift simulation, the four-state check, the BUCKETS check and the resets
 test passing. At 850 MHz `cme_channel_850` and `cme_top_850` gave SIGNOFF
 PASS (29 and 30), but the own clock check fails: flat `core_clk` insertion
 reaches 600.4 ps at SS against the specification's 600 ps, and skew is
-129.8 ps at SS and 112.6 ps at TT against 100 ps (`clock-tree-850` in
+129.8 ps at SS, 112.6 ps at TT and 104.6 ps at FF against 100 ps (`clock-tree-850` in
 signoff/pending), so the 850 MHz grade is not signed off. `signoff run --release`
 had given SIGNOFF PASS for both partitions (30 checks); the tops' release
 runs and the hand-off had not ended, so base revision 2.0 is not yet
@@ -83,7 +83,7 @@ figures are in the tables below.
 | Standard cells, with the spares among them | about 26,000 and 16,000 instances | partition 32,593 (378 spares), top 53,554 (798 spares) | partition 33,004 (378), top 53,972 (798) |
 | Spare cells (own check) | 1% to 2%, every logic cell within 30 um | partition 1.16%, 22.7 um; top 1.49%, 27.1 um | partition 1.15%, 22.6 um |
 | Flat timing (own check) | slack >= 0 | function setup at SS +7.5 ps, hold +20.8 ps at SS and +5.2 ps at FF; shift hold +32.0 and +5.2 ps | not ended |
-| core_clk insertion and skew, flat (own check) | 600 ps; 100 ps apart from listed offsets | SS 478.4 to 561.4 ps (skew 83.0 ps), TT 358.9 to 444.9 ps (86.0 ps), FF 291.5 to 383.0 ps (91.5 ps) | **fails**: SS 470.7 to 600.4 ps, skew 129.8 ps; TT skew 112.6 ps (late sinks under one merge-queue clock gate) |
+| core_clk insertion and skew, flat (own check) | 600 ps; 100 ps apart from listed offsets | SS 478.4 to 561.4 ps (skew 83.0 ps), TT 358.9 to 444.9 ps (86.0 ps), FF 291.5 to 383.0 ps (91.5 ps) | **fails**: SS 470.7 to 600.4 ps, skew 129.8 ps; TT and FF skew 112.6 and 104.6 ps (late sinks under one merge-queue clock gate) |
 | grp_clk insertion and skew (own check) | 350 ps, 80 ps | 194.9 ps, 22.5 ps at SS | not ended |
 | Hold buffers, SLVT (own check, spares not counted) | < 8% and < 10%; <= 25% | partition 3.66% and 0.41%, top 2.77% and 0.87% | not ended |
 | Static IR drop, summed (own check) | <= 3% | VDD 0.784 + 1.085 = 1.868%, VSS 1.748% | not ended |
