@@ -177,6 +177,55 @@ limit one ns high and an unequal ``BUCKETS``). The memory sampler read at
 most 28.3 GB in use on the machine while both partitions' sign-off and
 release runs and both tops' routes ran.
 
+Own checks
+----------
+
+The 800 MHz grade's ``make signoff`` ended with status 0 at 18:52 UTC: both
+sign-off runs, the scan shift simulation of every chain, the four-state
+check, the BUCKETS check, the resets test in both simulator builds and every
+own check passed. The 850 MHz grade's ended with status 2 at 19:09 UTC,
+because the own clock check failed at every corner; everything else passed:
+
+.. code-block:: text
+
+    CLOCK_TREE FAIL SS: core_clk insertion 600.4 ps over 600.0, core_clk skew 129.8 ps over 100.0
+    CLOCK_TREE FAIL TT: core_clk skew 112.6 ps over 100.0
+    CLOCK_TREE FAIL FF: core_clk skew 104.6 ps over 100.0
+
+The late sinks are the even half of ``u_merge.g_queue[0]`` entry 4, behind
+its clock gate, at 600.4 ps, and the earliest the sequencer's ``offset``
+registers at 470.7 ps. On the flow's parasitics the gate's branch has three
+buffer levels below the gate (32.0, 53.3 and 39.1 ps at SS). Release 1.3's
+850 MHz top had 488.1 to 592.9 ps. The miss stands in signoff/pending as
+``clock-tree-850``.
+
+================================== ========================= =========================
+Own check                          800 MHz                   850 MHz
+================================== ========================= =========================
+Flat setup at SS, function         +7.5 ps                   +7.0 ps
+Flat hold at SS and FF, function   +20.8 and +5.2 ps         +25.9 and +5.3 ps
+Flat hold at SS and FF, shift      +32.0 and +5.2 ps         +30.0 and +5.5 ps
+core_clk insertion at SS, flat     478.4 to 561.4 ps         470.7 to 600.4 ps (fails)
+core_clk skew at SS, TT, FF        83.0, 86.0, 91.5 ps       129.8, 112.6, 104.6 ps
+                                                             (fails)
+grp_clk insertion and skew at SS   194.9 ps, 22.5 ps         195.6 ps, 23.2 ps
+Hold into offset sinks, worst      no offset                 +7.1 ps (``count[16]``
+                                                             at FF)
+Hold buffers, spares not counted   3.66% and 2.77%           3.86% and 2.74%
+SLVT, spares not counted           0.41% and 0.87%           0.45% and 1.23%
+Summed IR drop, VDD and VSS        1.868%, 1.748%            1.970%, 1.843%
+Channels between partitions        11.988 um                 11.988 um
+Spare check, both levels           pass                      pass
+================================== ========================= =========================
+
+The skew schedules were measured again with ``make skew-paths`` on the
+release run's sign-off folders. At 800 MHz every level and the flat design
+meet setup without an offset (partition +27.9 ps, top +7.6 ps, flat
++7.5 ps), so that schedule stays empty. At 850 MHz the three listed offsets
+keep their rows and reasons, and the hold into their sinks is positive in
+both modes at SS and FF (table above). The skew schedules' own tables, which
+hold release 1.1's and release 1.3's path figures, were not rewritten.
+
 What was not run
 ----------------
 
