@@ -23,22 +23,19 @@ to pick out at this scale.
 
 ## Status
 
-**Release 1.4 (`0ef8b60`, record `70a6b98`) is the last release signed off
-at both grades; it builds from its own commit. Base revision 2.0 is being
-released from `7969d0e`, one `make signoff` per grade from a clean clone
-with an empty `build/` and `--record`, both grades side by side
-(runs/release_2_0.rst). At this status the 800 MHz grade's `make
-signoff` had ended with status 0: SIGNOFF PASS for `cme_channel` (29
-checks) and `cme_top` (30), and every own check, the spare checks, the scan
-shift simulation, the four-state check, the BUCKETS check and the resets
-test passing. At 850 MHz `cme_channel_850` and `cme_top_850` gave SIGNOFF
-PASS (29 and 30), but the own clock check fails: flat `core_clk` insertion
-reaches 600.4 ps at SS against the specification's 600 ps, and skew is
-129.8 ps at SS, 112.6 ps at TT and 104.6 ps at FF against 100 ps (`clock-tree-850` in
-signoff/pending), so the 850 MHz grade is not signed off. `signoff run --release`
-had given SIGNOFF PASS for both partitions (30 checks); the tops' release
-runs and the hand-off had not ended, so base revision 2.0 is not yet
-signed off.**
+**Base revision 2.0 is signed off at 800 MHz from `7969d0e`, in one `make
+signoff` run from a clean clone with an empty `build/` and `--record`
+(runs/release_2_0.rst): SIGNOFF PASS for `cme_channel` (29 checks) and
+`cme_top` (30), every own check, the spare checks and the scan shift
+simulation passing, and `signoff run --release` giving SIGNOFF PASS for
+`cme_channel` (30) and `cme_top` (31); `make handoff-check` passes. The
+850 MHz grade is not signed off: `cme_channel_850` and `cme_top_850` give
+SIGNOFF PASS (29 and 30, the partition also 30 with `--release`), but the
+own clock check fails, with flat `core_clk` insertion at 600.4 ps at SS
+against the specification's 600 ps and skew of 129.8 ps at SS, 112.6 ps at
+TT and 104.6 ps at FF against 100 ps (`clock-tree-850` in signoff/pending).
+Release 1.4 (`0ef8b60`, record `70a6b98`) stays the last release signed off
+at 850 MHz; it builds from its own commit.**
 
 What changes in base revision 2.0 (plan, section Base revision 2.0: spare
 cells):
@@ -67,7 +64,7 @@ cells):
   markers in one iteration, and the top's ECO stage took 886 s and
   1,739 s, against 4,417 s and 7,053 s in release 1.3.
 
-### Base revision 2.0, release run so far
+### Base revision 2.0
 
 All figures from the release run of `7969d0e` (runs channel-2.0-800,
 channel-2.0-850, top-2.0-800 and top-2.0-850, runs/runs.rst); sign-off
@@ -77,23 +74,26 @@ figures are in the tables below.
 | Target | Specification | 800 MHz | 850 MHz |
 |---|---|---|---|
 | Sign-off (`make signoff`) | SIGNOFF PASS | partition PASS (29 checks), top PASS (30) | partition PASS (29), top PASS (30) |
-| Sign-off (`--release`) | SIGNOFF PASS | partition PASS (30), top not ended | partition PASS (30), top not ended |
+| Sign-off (`--release`) | SIGNOFF PASS | partition PASS (30), top PASS (31) | partition PASS (30), top not ended |
 | Setup at SS | slack >= 0 | partition +27.9 ps, top +7.6 ps | partition +6.4 ps, top +7.0 ps |
 | Hold at FF, function and shift | slack >= 0 | partition +5.2 ps, top +5.8 ps | partition +5.1 ps, top +5.3 ps |
 | Standard cells, with the spares among them | about 26,000 and 16,000 instances | partition 32,593 (378 spares), top 53,554 (798 spares) | partition 33,004 (378), top 53,972 (798) |
 | Spare cells (own check) | 1% to 2%, every logic cell within 30 um | partition 1.16%, 22.7 um; top 1.49%, 27.1 um | partition 1.15%, 22.6 um |
-| Flat timing (own check) | slack >= 0 | function setup at SS +7.5 ps, hold +20.8 ps at SS and +5.2 ps at FF; shift hold +32.0 and +5.2 ps | not ended |
+| Flat timing (own check) | slack >= 0 | function setup at SS +7.5 ps, hold +20.8 ps at SS and +5.2 ps at FF; shift hold +32.0 and +5.2 ps | setup +7.0 ps, hold +25.9 and +5.3 ps; shift hold +30.0 and +5.5 ps |
 | core_clk insertion and skew, flat (own check) | 600 ps; 100 ps apart from listed offsets | SS 478.4 to 561.4 ps (skew 83.0 ps), TT 358.9 to 444.9 ps (86.0 ps), FF 291.5 to 383.0 ps (91.5 ps) | **fails**: SS 470.7 to 600.4 ps, skew 129.8 ps; TT and FF skew 112.6 and 104.6 ps (late sinks under one merge-queue clock gate) |
-| grp_clk insertion and skew (own check) | 350 ps, 80 ps | 194.9 ps, 22.5 ps at SS | not ended |
-| Hold buffers, SLVT (own check, spares not counted) | < 8% and < 10%; <= 25% | partition 3.66% and 0.41%, top 2.77% and 0.87% | not ended |
-| Static IR drop, summed (own check) | <= 3% | VDD 0.784 + 1.085 = 1.868%, VSS 1.748% | not ended |
-| Channels between partitions | <= 12 um | 11.988 um | not ended |
+| grp_clk insertion and skew (own check) | 350 ps, 80 ps | 194.9 ps, 22.5 ps at SS | 195.6 ps, 23.2 ps at SS |
+| Hold buffers, SLVT (own check, spares not counted) | < 8% and < 10%; <= 25% | partition 3.66% and 0.41%, top 2.77% and 0.87% | partition 3.86% and 0.45%, top 2.74% and 1.23% |
+| Static IR drop, summed (own check) | <= 3% | VDD 0.784 + 1.085 = 1.868%, VSS 1.748% | VDD 0.826 + 1.144 = 1.970%, VSS 1.843% |
+| Channels between partitions | <= 12 um | 11.988 um | 11.988 um |
+| Hold into offset sinks (own check) | slack >= 0 | no offset | worst +7.1 ps (`count[16]` at FF), all three rows in both modes |
+| Scan shift, four-state, BUCKETS, resets in both builds | pass | all pass (20 chains at the top) | all pass |
+| Hand-off (`make handoff-check`) | pass | pass; hold at FF +5.8 ps on the partition's views, +5.2 ps flat | not ended |
 | Cell area | report | partition 4,968.7 um2, top 8,285.1 um2 | partition 5,003.4 um2, top 8,326.3 um2 |
 | Power at TT, workload | report | partition 26.36 mW, top with four partitions 132.39 mW | partition 27.80 mW, top with four partitions 139.50 mW |
 | Throughput | >= 1.86 and >= 1.75 | 1.884 descriptors a cycle | 1.840 (`--only bench`) |
-| Mutants, all / control | 85% / 70% | partition 90% / 100%, top 90% / 95% | partition 90% / 95% |
-| Coverage, lines and branches | 90% | partition 100% and 96.7%, top 99.8% and 98.2% | partition 100% and 96.7% |
-| Deliberate faults | fail their checks | caught: group ready, guard limit one high, unequal `BUCKETS` (top, 3 of 3) | partition caught |
+| Mutants, all / control | 85% / 70% | partition 90% / 100%, top 90% / 95% | partition 90% / 95%, top 90% / 95% |
+| Coverage, lines and branches | 90% | partition 100% and 96.7%, top 99.8% and 98.2% | partition 100% and 96.7%, top 99.8% and 98.2% |
+| Deliberate faults | fail their checks | caught: group ready, guard limit one high, unequal `BUCKETS` (top, 3 of 3) | caught at both levels |
 | Repeatability (design review S1) | equal stages | a second clone at a longer path, from a larger environment: partition equal at every stage to its final database, SPEF and GDS, top through placement (REPEAT SAME, in both release runs) | not built twice |
 
 ### Release 1.4, 800 MHz (last signed off)
