@@ -96,6 +96,30 @@ figures are in the tables below.
 | Deliberate faults | fail their checks | caught: group ready, guard limit one high, unequal `BUCKETS` (top, 3 of 3) | caught at both levels |
 | Repeatability (design review S1) | equal stages | a second clone at a longer path, from a larger environment: partition equal at every stage to its final database, SPEF and GDS, top through placement (REPEAT SAME, in both release runs) | not built twice |
 
+### Spare cells
+
+Each level's spare cells, from the release run's final databases and hand-off
+tables (`build/handoff/LEVEL/LEVEL_spares.csv`, one row a cell with its
+place and, for flops, its clock). Both grades have the same spares.
+
+| Cell | Partition (each of four) | Top |
+|---|---|---|
+| NAND2x1 | 54 | 126 |
+| NOR2x1 | 54 | 126 |
+| INVx1 | 72 | 126 |
+| AOI22x1 | 36 | 84 |
+| OAI22x1 | 36 | 84 |
+| XOR2x1 | 36 | 84 |
+| BUFx2 | 18 | 42 |
+| SDFHx1 (scan flops) | 36 (30 on `core_clk`, 6 on `grp_clk`) | 42 (on `core_clk`) |
+| TIEHIx1, TIELOx1 | 18 each | 42 each |
+| All, in clusters | 378 in 18 (3 x 6 grid, 28.3 um) | 798 in 42 (11 x 6 grid, 40 um by 36 um) |
+| Share of standard cells | 1.16% | 1.49% |
+| Farthest logic cell from a cluster | 22.7 um | 27.1 um |
+
+All are RVT, the Vt that both levels use most. The top's 21 clusters in the
+port-buffer strip and the channels hold no flops.
+
 ### Release 1.4, 800 MHz (last signed off)
 
 The partition's figures are release 1.3's, measured again in this run; the
@@ -177,7 +201,9 @@ start) and its stage reports (runs/eco_guard_limit.rst).
 
 ### Closed and open
 
-Done for base revision 2.0: the guard limit in the RTL with its model,
+Done for base revision 2.0: the 800 MHz grade signed off from one make run
+of its commit, with a second clone rebuilding the partition equal at every
+stage and the top through placement; the guard limit in the RTL with its model,
 cases, bench and faults; spare cells at both levels with their own check,
 fault test and hand-off table; the fixed stage environment, memory slots
 and mirroring in a session of its own; the ECO route in a new session; the
@@ -186,18 +212,12 @@ S1 to S5 of that section.
 
 Open, each listed with its reason:
 
-- Base revision 2.0 is not signed off: at this status the release run of
-  `7969d0e` had given SIGNOFF PASS for both partitions (also with
-  `--release`) and the 800 MHz top, and the 850 MHz top's sign-off run,
-  the tops' release runs, the own checks (flat timing, clocks, offset hold,
-  hold buffers, SLVT, summed IR drop, spares), the scan shift simulation,
-  the hand-off and the skew-schedule measurement on the new trees had not
-  ended. A first release run, of `cf0af06`, was stopped because its GDS
-  stage missed every LEF file from the stage's working directory (fixed in
-  `7969d0e`). In that run a second clone at a longer path and from a larger
-  environment rebuilt the 800 MHz partition equal at every stage to its
-  final database, SPEF and GDS, and the top equal through placement
-  (REPEAT SAME), and it did so again in the second release run.
+- The 850 MHz grade of base revision 2.0 is not signed off (next item),
+  and its top's release run and hand-off had not ended at this status.
+- A first release run, of `cf0af06`, was stopped because its GDS stage
+  missed every LEF file from the stage's working directory (fixed in
+  `7969d0e`). The hand-off of the release run was made at `9cf1ee8`, whose
+  only change to the build is the hand-off's spare-table rule.
 - The 850 MHz top's clock tree misses the own clock check: 600.4 ps of flat
   insertion and 129.8 ps of skew at SS, under the clock gate of
   `u_merge.g_queue[0]` entry 4's even half, with three buffer levels below
