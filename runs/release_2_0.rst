@@ -154,6 +154,10 @@ and ``signoff run --release``, each into a folder of its own:
 
     SIGNOFF PASS cme_channel: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     SIGNOFF PASS cme_channel_850: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS cme_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+The 850 MHz top's make sign-off run gave ``SIGNOFF PASS cme_top_850: 30
+passed`` with +7.0 ps of setup, +5.3 ps of hold and 139.50 mW.
 
 ================================ ============= ============= ============= =============
 Figure (sign-off)                cme_channel   cme_channel   cme_top       cme_top
@@ -226,10 +230,26 @@ keep their rows and reasons, and the hold into their sinks is positive in
 both modes at SS and FF (table above). The skew schedules' own tables, which
 hold release 1.1's and release 1.3's path figures, were not rewritten.
 
+Hand-off
+--------
+
+``make handoff-check`` ran in the release clone after the grade's make run
+had ended, at ``9cf1ee8``: at ``7969d0e`` the top's spare-table rule named
+a folder variable that the fold had removed, so make stopped (``No rule to
+make target '/final.odb'``). The fix changes only that rule, and make reran
+no stage. At 800 MHz it passed: the views, the SDC of both modes, and the
+top timed on the partition's views against flat timing (hold at FF +5.8 ps
+on the views, +5.2 ps flat). The spare tables hold 378 and 798 rows.
+
 What was not run
 ----------------
 
-At this record's commit the 850 MHz top's sign-off run, the tops' release
-runs, the own checks, the scan shift simulation, the hand-off, its check
-and the measurement of the skew schedules on the new trees had not ended,
-so base revision 2.0 is not signed off here.
+- The 850 MHz top's release run and the 850 MHz hand-off check had not
+  ended at this record's commit.
+- The 850 MHz grade misses the own clock check (section Own checks), so it
+  is not signed off; the 800 MHz grade is.
+- The 850 MHz grade and the top past placement were not rebuilt in a second
+  clone.
+- The skew schedules' tables were not rewritten with the new paths.
+- The memory slots' weights for the top's sign-off runs are estimates; the
+  machine was at most at 28.3 GB in use during the heaviest part of the run.
