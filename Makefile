@@ -59,21 +59,22 @@ export STAGE_ROOT STAGE_PATH STAGE_VARS
 # and the system. The light stages measured so far peak below 2 GB.
 #
 #   Stage                        Peak at four threads            Slots
-#   partition route, ECO         7.0 and 7.5 GB                  4
+#   partition route, ECO         6.8 to 7.0 and 7.3 to 7.4 GB    4
 #   partition sign-off run       7 GB, estimated                 4
-#   top route, ECO, ECO round    11.2, 11.5 and 10.2 GB          6
-#   top sign-off run             10 GB, estimated                6
+#   top route, ECO               10.4 and 11.4 to 11.7 GB        6
+#   top sign-off run             18.1 GB                         9
 #
-# The partition's peaks are runtime.txt's. The top's are the largest that
-# detailed routing reported in the release 1.4 builds of both grades, and
-# were not measured through stage.sh.
+# The routes' and ECOs' peaks are runtime.txt's in base revision 2.0's
+# release run. The top's sign-off peak is the largest sum of resident memory
+# over the run's process tree in that run, sampled every 15 s, which counts
+# shared pages more than once. The machine then had at most 30.0 GB in use.
 SLOTS_RUN := flow/scripts/slots.sh
 SLOT_DIR := /var/lock/cme-slots
 SLOT_COUNT := 20
 CHANNEL_ROUTE_SLOTS := 4
 CHANNEL_SIGNOFF_SLOTS := 4
 TOP_ROUTE_SLOTS := 6
-TOP_SIGNOFF_SLOTS := 6
+TOP_SIGNOFF_SLOTS := 9
 export SLOT_DIR SLOT_COUNT
 
 CHANNEL := $(BUILD)/cme_channel
