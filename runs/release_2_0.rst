@@ -178,8 +178,7 @@ At 850 MHz the partition has +6.4 ps of setup (release 1.4: +18.2 ps) and
 +5.1 ps of hold (+7.8 ps), 5,003.4 um2 and 27.80 mW. The top's ``faults``
 check caught all three deliberate faults (the group-ready fault, the guard
 limit one ns high and an unequal ``BUCKETS``). The memory sampler read at
-most 28.3 GB in use on the machine while both partitions' sign-off and
-release runs and both tops' routes ran.
+most 30.0 GB in use on the machine over the run.
 
 Own checks
 ----------
@@ -251,5 +250,8 @@ What was not run
 - The 850 MHz grade and the top past placement were not rebuilt in a second
   clone.
 - The skew schedules' tables were not rewritten with the new paths.
-- The memory slots' weights for the top's sign-off runs are estimates; the
-  machine was at most at 28.3 GB in use during the heaviest part of the run.
+- The top's sign-off runs held 6 memory slots (12 GiB) in this run, while
+  their process trees summed up to 18.1 GB of resident memory, sampled
+  every 15 s with shared pages counted more than once. The machine had at
+  most 30.0 GB in use. The weight is 9 from ``2bd0cfb`` on, and the
+  partition's sign-off weight is still an estimate.

@@ -233,9 +233,10 @@ Open, each listed with its reason:
   sessions side by side and in the two clones of the first release run;
   two outcomes were seen before the step was moved to a session of its own.
   The 850 MHz grade and the top past placement were not built twice.
-- The memory slots' weights for the top's routes and sign-off runs rest on
-  release 1.4's logs and an estimate, not on measurements through the
-  wrapper.
+- The release run held the top's sign-off runs to 6 memory slots (12 GiB)
+  while their process trees summed up to 18.1 GB of resident memory (shared
+  pages counted more than once); the machine stayed under 30.0 GB, and the
+  weight is now 9. The partition's sign-off weight is still an estimate.
 - The BUCKETS check is strict in `make buckets-check`. Inside sign-off's
   mutants run, which builds the design flattened, it finds no probe and
   passes without comparing; sign-off's coverage run compares.
