@@ -196,16 +196,16 @@ from one flop to the next. No chain mixes clocks.
 ========== ================== ============= ==========================
 Top chain  Location           Clock         Flops
 ========== ================== ============= ==========================
-4N + 0     Partition N        ``core_clk``  1,537
-4N + 1     Partition N        ``core_clk``  1,537
-4N + 2     Partition N        ``core_clk``  1,537
-4N + 3     Partition N        ``grp_clkN``  1,048
-16         Top                ``core_clk``  2,676
-17 to 19   Top                ``core_clk``  2,677 each
+4N + 0     Partition N        ``core_clk``  1,547
+4N + 1     Partition N        ``core_clk``  1,547
+4N + 2     Partition N        ``core_clk``  1,547
+4N + 3     Partition N        ``grp_clkN``  1,054
+16 to 18   Top                ``core_clk``  2,687 each
+19         Top                ``core_clk``  2,688
 ========== ================== ============= ==========================
 
-Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The top has 33,343
-scan flops on its 20 chains. The flops of the reset synchronizers are not on
+Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The top has 33,529
+scan flops on its 20 chains, the 186 spare flops among them. The flops of the reset synchronizers are not on
 a chain. In shift mode the scan ports are budgeted at 4 ns in and out against
 ``scan_clk``.
 
