@@ -421,7 +421,9 @@ plan, the earlier findings and release 1.4's project.
        ``scan_en``, SI and Q in the chains, only D tied low.
      - CI's placement of the partition with the floorplan check and
        ``make spare-check``, the scan shift simulation through every chain,
-       and ``make spare-check`` on both levels' final databases.
+       and ``make spare-check`` on both levels' final databases, all passing
+       in base revision 2.0's release run at both grades (36 spare flops
+       in each partition and 42 at the top, clocked and chained).
    * - S3
      - With its clock tied off, using a spare flop means connecting it to a
        clock leaf net. A route that holds the clock wires leaves that pin
