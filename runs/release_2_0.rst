@@ -155,6 +155,7 @@ and ``signoff run --release``, each into a folder of its own:
     SIGNOFF PASS cme_channel: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     SIGNOFF PASS cme_channel_850: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     SIGNOFF PASS cme_top: 31 passed; not applicable: frozen, antenna, rebuilt
+    SIGNOFF PASS cme_top_850: 31 passed; not applicable: frozen, antenna, rebuilt
 
 The 850 MHz top's make sign-off run gave ``SIGNOFF PASS cme_top_850: 30
 passed`` with +7.0 ps of setup, +5.3 ps of hold and 139.50 mW.
@@ -238,13 +239,12 @@ a folder variable that the fold had removed, so make stopped (``No rule to
 make target '/final.odb'``). The fix changes only that rule, and make reran
 no stage. At 800 MHz it passed: the views, the SDC of both modes, and the
 top timed on the partition's views against flat timing (hold at FF +5.8 ps
-on the views, +5.2 ps flat). The spare tables hold 378 and 798 rows.
+on the views, +5.2 ps flat). At 850 MHz it passed too, with +5.3 ps of
+hold at FF on the views and flat. The spare tables hold 378 and 798 rows.
 
 What was not run
 ----------------
 
-- The 850 MHz top's release run and the 850 MHz hand-off check had not
-  ended at this record's commit.
 - The 850 MHz grade misses the own clock check (section Own checks), so it
   is not signed off; the 800 MHz grade is.
 - The 850 MHz grade and the top past placement were not rebuilt in a second

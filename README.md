@@ -30,8 +30,8 @@ signoff` run from a clean clone with an empty `build/` and `--record`
 simulation passing, and `signoff run --release` giving SIGNOFF PASS for
 `cme_channel` (30) and `cme_top` (31); `make handoff-check` passes. The
 850 MHz grade is not signed off: `cme_channel_850` and `cme_top_850` give
-SIGNOFF PASS (29 and 30, the partition also 30 with `--release`), but the
-own clock check fails, with flat `core_clk` insertion at 600.4 ps at SS
+SIGNOFF PASS (29 and 30; 30 and 31 with `--release`), and `make
+handoff-check` passes, but the own clock check fails, with flat `core_clk` insertion at 600.4 ps at SS
 against the specification's 600 ps and skew of 129.8 ps at SS, 112.6 ps at
 TT and 104.6 ps at FF against 100 ps (`clock-tree-850` in signoff/pending).
 Release 1.4 (`0ef8b60`, record `70a6b98`) stays the last release signed off
@@ -74,7 +74,7 @@ figures are in the tables below.
 | Target | Specification | 800 MHz | 850 MHz |
 |---|---|---|---|
 | Sign-off (`make signoff`) | SIGNOFF PASS | partition PASS (29 checks), top PASS (30) | partition PASS (29), top PASS (30) |
-| Sign-off (`--release`) | SIGNOFF PASS | partition PASS (30), top PASS (31) | partition PASS (30), top not ended |
+| Sign-off (`--release`) | SIGNOFF PASS | partition PASS (30), top PASS (31) | partition PASS (30), top PASS (31) |
 | Setup at SS | slack >= 0 | partition +27.9 ps, top +7.6 ps | partition +6.4 ps, top +7.0 ps |
 | Hold at FF, function and shift | slack >= 0 | partition +5.2 ps, top +5.8 ps | partition +5.1 ps, top +5.3 ps |
 | Standard cells, with the spares among them | about 26,000 and 16,000 instances | partition 32,593 (378 spares), top 53,554 (798 spares) | partition 33,004 (378), top 53,972 (798) |
@@ -87,7 +87,7 @@ figures are in the tables below.
 | Channels between partitions | <= 12 um | 11.988 um | 11.988 um |
 | Hold into offset sinks (own check) | slack >= 0 | no offset | worst +7.1 ps (`count[16]` at FF), all three rows in both modes |
 | Scan shift, four-state, BUCKETS, resets in both builds | pass | all pass (20 chains at the top) | all pass |
-| Hand-off (`make handoff-check`) | pass | pass; hold at FF +5.8 ps on the partition's views, +5.2 ps flat | not ended |
+| Hand-off (`make handoff-check`) | pass | pass; hold at FF +5.8 ps on the partition's views, +5.2 ps flat | pass; +5.3 ps on the views and flat |
 | Cell area | report | partition 4,968.7 um2, top 8,285.1 um2 | partition 5,003.4 um2, top 8,326.3 um2 |
 | Power at TT, workload | report | partition 26.36 mW, top with four partitions 132.39 mW | partition 27.80 mW, top with four partitions 139.50 mW |
 | Throughput | >= 1.86 and >= 1.75 | 1.884 descriptors a cycle | 1.840 (`--only bench`) |
@@ -212,8 +212,7 @@ S1 to S5 of that section.
 
 Open, each listed with its reason:
 
-- The 850 MHz grade of base revision 2.0 is not signed off (next item),
-  and its top's release run and hand-off had not ended at this status.
+- The 850 MHz grade of base revision 2.0 is not signed off (next item).
 - A first release run, of `cf0af06`, was stopped because its GDS stage
   missed every LEF file from the stage's working directory (fixed in
   `7969d0e`). The hand-off of the release run was made at `9cf1ee8`, whose
