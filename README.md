@@ -61,8 +61,8 @@ cells):
   in a session of its own, and the heavy stages share memory slots.
 - An ECO pass whose route leaves violations is routed again in a new
   session. In the release run that cleared the 850 MHz top's 57 stuck
-  markers in one iteration, and the top's ECO stage took 886 s and
-  1,739 s, against 4,417 s and 7,053 s in release 1.3.
+  markers in one iteration, and the tops' ECO stages took 886 s and
+  1,739 s (800 and 850 MHz), against 4,417 s and 7,053 s in release 1.3.
 
 ### Base revision 2.0
 
@@ -212,15 +212,18 @@ S1 to S5 of that section.
 
 Open, each listed with its reason:
 
-- The 850 MHz grade of base revision 2.0 is not signed off (next item).
+- The 850 MHz grade of base revision 2.0 is not signed off. Its top's clock
+  tree misses the own clock check: 600.4 ps of flat
+  insertion and 129.8 ps of skew at SS, under the clock gate of
+  `u_merge.g_queue[0]` entry 4's even half, with three buffer levels below
+  the gate (`clock-tree-850`). Release 1.3's tree had 488.1 to 592.9 ps.
 - A first release run, of `cf0af06`, was stopped because its GDS stage
   missed every LEF file from the stage's working directory (fixed in
   `7969d0e`). The hand-off of the release run was made at `9cf1ee8`, whose
   only change to the build is the hand-off's spare-table rule.
-- The 850 MHz top's clock tree misses the own clock check: 600.4 ps of flat
-  insertion and 129.8 ps of skew at SS, under the clock gate of
-  `u_merge.g_queue[0]` entry 4's even half, with three buffer levels below
-  the gate (`clock-tree-850`). Release 1.3's tree had 488.1 to 592.9 ps.
+- The skew schedules' tables still hold the path figures of releases 1.1
+  and 1.3; the release run measured the paths again (`make skew-paths`) and
+  the offsets' hold, but the tables were not rewritten.
 - The spare cells cost the partitions final setup: +27.9 against +38.6 ps
   at 800 MHz and +6.4 against +18.2 ps at 850 MHz (release 1.3). Which part
   comes from the cells pushed aside and which from the extra clock sinks was
@@ -229,7 +232,7 @@ Open, each listed with its reason:
   get clusters of gates only, because a spare flop there stopped the top's
   tree stage; an ECO there takes its flops from the nearest cluster above.
 - The placement's mirroring gave one result from one database in four
-  sessions side by side and in the two clones of the first release run;
+  sessions side by side and in the two clones of both release runs;
   two outcomes were seen before the step was moved to a session of its own.
   The 850 MHz grade and the top past placement were not built twice.
 - The release run held the top's sign-off runs to 6 memory slots (12 GiB)
