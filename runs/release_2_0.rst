@@ -179,7 +179,10 @@ At 850 MHz the partition has +6.4 ps of setup (release 1.4: +18.2 ps) and
 +5.1 ps of hold (+7.8 ps), 5,003.4 um2 and 27.80 mW. The top's ``faults``
 check caught all three deliberate faults (the group-ready fault, the guard
 limit one ns high and an unequal ``BUCKETS``). The memory sampler read at
-most 30.0 GB in use on the machine over the run.
+most 30.0 GB in use on the machine over the run. The release build took
+35 GB of disk with both grades, their sign-off folders (6.5 GB at 800 MHz)
+and the four release runs' folders (13 GB), with 48 GB of the disk left
+free.
 
 Own checks
 ----------
