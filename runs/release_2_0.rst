@@ -201,9 +201,25 @@ because the own clock check failed at every corner; everything else passed:
 
 The late sinks are the even half of ``u_merge.g_queue[0]`` entry 4, behind
 its clock gate, at 600.4 ps, and the earliest the sequencer's ``offset``
-registers at 470.7 ps. On the flow's parasitics the gate's branch has three
-buffer levels below the gate (32.0, 53.3 and 39.1 ps at SS). Release 1.3's
-850 MHz top had 488.1 to 592.9 ps. The miss stands in signoff/pending as
+registers at 470.7 ps. Release 1.3's 850 MHz top had 488.1 to 592.9 ps.
+We traced the clock path to ``even_entry[653]`` on the flow's final SPEF at
+SS in both databases:
+
+================================ ===================== =====================
+Clock path stage                 Release 1.3           Release 2.0
+================================ ===================== =====================
+Trunk to ``clock_tap0``          1,438.2 ps            1,436.9 ps
+Leaf ahead of the gate           36.7 ps, 6.5 fF       43.4 ps, 31.5 fF
+                                                       (SLVT)
+Clock gate (``GCLK``)            22.7 ps               61.6 ps
+Buffer levels below the gate     2 (30.0, 36.6 ps)     3 (32.0, 53.3,
+                                                       39.1 ps)
+Arrival at the sink              479.9 ps              561.2 ps
+================================ ===================== =====================
+
+So the sink comes 81 ps later, in the gate's own delay behind a loaded leaf
+and in one more buffer level under the gate. Why the tree built the branch
+so was not found in this session. The miss stands in signoff/pending as
 ``clock-tree-850``.
 
 ================================== ========================= =========================
