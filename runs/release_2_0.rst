@@ -208,7 +208,7 @@ SS in both databases:
 ================================ ===================== =====================
 Clock path stage                 Release 1.3           Release 2.0
 ================================ ===================== =====================
-Trunk to ``clock_tap0``          1,438.2 ps            1,436.9 ps
+Arrival at ``clock_tap0``        262.2 ps              260.9 ps
 Leaf ahead of the gate           36.7 ps, 6.5 fF       43.4 ps, 31.5 fF
                                                        (SLVT)
 Clock gate (``GCLK``)            22.7 ps               61.6 ps
