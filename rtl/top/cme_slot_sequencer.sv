@@ -214,6 +214,16 @@ module cme_slot_sequencer (
     end
   end
 
+  // A refusal reports the first command write that it decides, which a later
+  // write must not overwrite while it waits or is held.
+  logic [25:0] write_first;
+
+  always_ff @(posedge clk) begin
+    if (base_write & ~write_pending) begin
+      write_first <= base_write_value;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= IDLE;
@@ -314,7 +324,9 @@ module cme_slot_sequencer (
   end
 
   always_ff @(posedge clk) begin
-    refuse_base <= target;
+    if (start_write | (absorb & ~command_write)) begin
+      refuse_base <= write_first;
+    end
   end
 
 endmodule
