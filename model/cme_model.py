@@ -173,7 +173,8 @@ class Engine:
             self.base = word & SLOT_MASK
             self.run_sequencer()
         else:
-            self.refused_base = word & SLOT_MASK
+            if REFUSED_CODE not in self.pending:
+                self.refused_base = word & SLOT_MASK
             self.pending.add(REFUSED_CODE)
 
 
