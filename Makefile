@@ -334,6 +334,12 @@ spare-check:
 spare-check-fault:
 	tests/faults/spare_check.sh $(LEVEL) $(PLACE_DB) $(SPARE_FAULT_DIR)
 
+# The count of clocked registers in the own timing checks must fail where a
+# clock gate's SE is held at 1 on the kit's Liberty as shipped.
+.PHONY: register-clocks-fault
+register-clocks-fault:
+	tests/faults/register_clocks.sh
+
 clean-channel:
 	rm -rf $(CHANNEL)
 clean-top:
@@ -348,7 +354,7 @@ CI_DIR := $(BUILD)/ci
 ci:
 	python3 flow/grade.py --check
 	$(MAKE) -k -j3 --output-sync=target ci-top-function ci-channel-function ci-flow fourstate resets-by-build \
-	  buckets-check
+	  buckets-check register-clocks-fault
 
 ci-top-function:
 	signoff run signoff/cme_top.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/top-function

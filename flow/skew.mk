@@ -50,6 +50,6 @@ offset-hold:
 	  LEVEL=$$level MODE=$$mode CORNER=$$corner CHANNEL_VIEW_DIR=$(CHANNEL)/final $(OWN_CHECK_ENV) \
 	    $(CHECK) OFFSET_HOLD 1800 sta -no_init -no_splash -exit flow/checks/offset_hold.tcl \
 	    > $(OFFSET_HOLD_DIR)/$${level}_$${mode}_$$corner.log || status=1; \
-	  grep -E "^OFFSET_(ROW|HOLD)|rows timed" $(OFFSET_HOLD_DIR)/$${level}_$${mode}_$$corner.log; \
+	  grep -E "^OFFSET_(ROW|HOLD)|rows timed|^registers with a clock edge" $(OFFSET_HOLD_DIR)/$${level}_$${mode}_$$corner.log; \
 	done; done; done; \
 	exit $$status

@@ -39,15 +39,7 @@ proc require_file {path what} {
 
 # LIBRARIES
 set library_dir /opt/orfs/flow/platforms/asap7/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    set files [lsort [glob -nocomplain $library_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]]
-    if {![llength $files]} {
-      error "no $group $vt Liberty at $corner in $library_dir"
-    }
-    read_liberty [lindex $files 0]
-  }
-}
+source [file join [file dirname [info script]] kit_liberty.tcl]
 foreach sram {fakeram_256x64 fakeregfile_64x64 fakeram_256x128} {
   read_liberty [require_file $library_dir/$sram.lib "SRAM view"]
 }
@@ -98,3 +90,4 @@ if {[file readable $channel_spef]} {
 if {[llength $spef_faults]} {
   error [join $spef_faults ", "]
 }
+check_register_clocks

@@ -8,13 +8,7 @@ sta::set_thread_count [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREA
 sta::suppress_msg_id 1212
 set level_dir [dict get [list cme_top $top_dir cme_channel $channel_dir] $level]
 set library_dir /opt/orfs/flow/platforms/asap7/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    set files [lsort [glob -nocomplain $library_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]]
-    if {![llength $files]} { error "no $group $vt Liberty at $corner in $library_dir" }
-    read_liberty [lindex $files 0]
-  }
-}
+source [file join [file dirname [info script]] kit_liberty.tcl]
 set view_files [lmap view [dict get {cme_top {fakeram_256x128} cme_channel {fakeram_256x64 fakeregfile_64x64}} $level] {
   string cat $library_dir/$view.lib
 }]
@@ -30,3 +24,4 @@ link_design $level
 set ::clock_tree_built 1
 read_sdc constraints/$level.$mode.sdc
 read_spef $level_dir/parasitics/$corner.spef
+check_register_clocks
