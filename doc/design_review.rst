@@ -31,12 +31,18 @@ passed yet, it says so.
      - ``+test=workload`` of the top's testbench (release run full-top-7):
        ``FIGURE descriptors_per_cycle`` of at least 1.86 (1.884), and at line
        rate every slot leaves the host port by 51.2 (n + 1) cycles after the
-       first slot's last descriptor. Read slot by slot, from a slot's first
-       descriptor to its last, slots take 48 to 60 cycles and about a third
-       exceed 51.2, so the assertion holds on the schedule only, and the
-       per-slot reading is a listed miss. A load of 100 descriptors in every
-       slot (1.953 per cycle) is sustained at about 1.88 per cycle, and early
-       drops begin between 300 and 400 slots (19 to 26 us).
+       first slot's last descriptor. A slot is counted from the cycle of its
+       first descriptor to that of its last, both included. Under the
+       line-rate load over 150 slots, with random clock phases, even or
+       random places inside each quarter and the leader moving either way, a
+       slot takes 48 to 61 cycles (61 in about half of 56 runs at 1.25 and
+       1.176 ns), while the schedule holds with 29 cycles or more to spare.
+       The assertion holds on the schedule only, and the per-slot reading is
+       a listed miss. A load of 100 descriptors in every slot (1.953 per
+       cycle) is sustained at about 1.887 per cycle when the last group of
+       each slot leads the next, with the backlog growing about 1.8 cycles a
+       slot and early drops from about slot 400. When group n mod 4 leads
+       slot n, the engine keeps up with it, with no backlog over 800 slots.
    * - R2
      - With (100, 3) then (101, 4) in queue 0, (200, 30) in queue 1 and 300 at
        the other heads, picking the two smallest heads sends 100, 200, 101.

@@ -209,6 +209,13 @@ scan flops on its 20 chains, the 186 spare flops among them. The flops of the re
 a chain. In shift mode the scan ports are budgeted at 4 ns in and out against
 ``scan_clk``.
 
+The hand-off shift SDC holds ``scan_en`` at 1. With the kit's Liberty as
+shipped, OpenSTA then passes no clock edge through an ``ICGx1_ASAP7_75t_R``,
+whose falling CLK to GCLK arc carries the condition ``(ENA) + (!ENA * SE)``,
+so every register behind a clock gate goes untimed. Shift mode must be timed
+on a copy of that Liberty without the arc's condition, or with ``scan_en``
+free.
+
 Spare cells
 -----------
 

@@ -65,7 +65,8 @@ They leave between slots.
 Closing slots
 ^^^^^^^^^^^^^
 
-The slot sequencer in the top keeps the latest time reported by each group.
+The slot sequencer in the top keeps the time of each group's last report,
+which a report that goes back moves back.
 Let ``d`` be the smallest signed difference ``time - base * 64`` over the
 enabled groups that have reported since the core reset. The base slot is
 closed once ``d >= 64 + guard``, that is, once every enabled group's reported
@@ -73,6 +74,16 @@ time is past the end of the base slot by at least the guard. The close moves
 the base by one slot. At most one close is in progress at a time, and the
 sequencer issues none while ``enable`` is 0, while no group is enabled, or
 while a base write is in progress.
+
+A descriptor is checked against the base within 40 ns of its transfer, or of
+the end of a base-write hold that delays it, and a close is issued within
+64 ns of the report that allows it while no other close or base write is in
+progress.
+
+Group times 2^31 ns or more past the base give a negative ``d``, so after the
+sequencer has been stopped that long (``enable`` 0, or a full output FIFO),
+no slot closes until the times come round the 2^32 ns wrap, and descriptors
+meanwhile are late. A core reset restarts the engine.
 
 A slot's descriptors reach the host in key order once the slot is closed. A
 slot with no descriptors costs about 15 core cycles, mostly the round trip of
@@ -111,8 +122,9 @@ Base
 
 After a core reset the base is not set. Once every enabled group has sent a
 time report, the sequencer loads the base with the slot of the smallest
-reported time (compared as signed differences). A base write command sets the
-base directly. It is accepted only while no descriptor is stored in any
+reported time (compared as signed differences). The first load waits for
+``enable`` = 1. A base write command sets the base directly. A base write
+before the first load sets the base, and no load follows. It is accepted only while no descriptor is stored in any
 partition and none is on its way from the asynchronous FIFO to a bank. Before
 the test the top stops every partition from taking new descriptors, and lets
 those in flight be stored. If the calendar is not empty the write is refused
@@ -163,8 +175,9 @@ Host port
 ^^^^^^^^^
 
 A word is transferred at a rising edge of ``core_clk`` where ``host_ready``
-and ``host_valid[0]`` are high. The outputs are registered and hold while
-``host_ready`` is low. Lane 0 comes before lane 1 in the order of the stream.
+and ``host_valid[0]`` are high. The outputs are registered. ``host_valid`` may
+rise while ``host_ready`` is low, and a word once offered holds until it is
+taken. Lane 0 comes before lane 1 in the order of the stream.
 The engine delivers up to two descriptors per core cycle. The output FIFO
 holds 1,024 words of two lanes. When it is full the merge stops, the
 partitions' streams stop under their credits, their drain walks stop, and
@@ -182,7 +195,7 @@ defined as follows:
   are spread evenly over the ports (95 or 96 descriptors in a slot);
 * inside a slot, each group's descriptors fall in their own 16 ns quarter, so a
   slot reaches the host group after group, and the leading group moves on by
-  one with every slot;
+  one with every slot, in either direction;
 * ``host_ready`` stays high.
 
 The slot time is counted in core cycles at the host port. Slots are numbered
@@ -194,10 +207,12 @@ less than one slot time. A single slot can take longer than 51.2 cycles from
 its first descriptor to its last when it starts before its merge queues have
 filled, and this is allowed.
 
-A load of 100 descriptors in every slot (1.953 per cycle) is above line rate
-and above what the engine sustains, about 1.88 per cycle. The backlog then
-grows by about two core cycles per slot until the calendar's tolerance is used
-up and descriptors are dropped as early.
+A load of 100 descriptors in every slot (1.953 per cycle) is above line rate.
+When the last group of each slot leads the next, the engine sustains about
+1.88 per cycle. The backlog then grows by about 1.8 core cycles per slot until
+the calendar's tolerance is used up, and descriptors are dropped as early from
+about slot 400. When group n mod 4 leads slot n, the engine keeps up with this
+load, with no backlog over 800 slots.
 
 Command stream
 ^^^^^^^^^^^^^^
@@ -247,10 +262,13 @@ mask     4       0xF     Bit N enables group N
 base     26      unset   Oldest open slot, written by SET_BASE only when empty
 ======== ======= ======= =====================================================
 
-A disabled group's time reports do not count for closing or loading the base,
-and its descriptors are discarded without being counted. Descriptors that it
+A disabled group's time reports do not count for closing or loading the base
+while it is disabled. Its last report counts again, for both, once it is
+enabled. Its descriptors are discarded without being counted. Descriptors that it
 stored before it was disabled are delivered normally. Its FIFO keeps
-draining, so ``grpN_ready`` stays high.
+draining, so ``grpN_ready`` stays high. A SET_ENABLE acts on each descriptor
+as it is checked against the window, from the fourth ``core_clk`` edge after
+its header is taken, so descriptors still in a group FIFO take the new mask.
 
 Counters
 ^^^^^^^^
@@ -282,7 +300,8 @@ Field          Value
 ``ts``         Counter value, or the refused base in bits [25:0]
 ``handle``     Bits [16:12] are the code, bits [11:0] are 0
 code 0 to 16   Counter of that index, value when the record is sent
-code 31        The first SET_BASE refused since the last code-31 record
+code 31        The first SET_BASE refused since the last code-31 record,
+               with the refused base in ``ts[25:0]`` and ``ts[31:26]`` 0
 ============== ===============================================================
 
 Each code has one pending flag. A request sets it, and the record clears it
@@ -290,8 +309,10 @@ when it is sent. A request that arrives while its flag is set adds no record,
 so repeated reads of one counter before its record leaves are answered by one
 record, with the value at the time it is sent. Records are sent only between
 slots: after the four end tokens of a slot have been taken and before any
-descriptor of the next slot. Pending records are then sent one per cycle,
-code 31 first and then by ascending counter index. Records are not sent while
+descriptor of the next slot. A record travels alone, in lane 0 of its word.
+Pending records are then sent one per cycle as a batch. Each cycle of a batch
+sends code 31 if it is pending, else the lowest pending counter index, so a
+request that arrives before the batch ends is answered in it. Records are not sent while
 the output FIFO is full, and none leaves before a slot boundary, so with the
 sequencer stopped no record is sent.
 

@@ -256,7 +256,9 @@ Open, each listed with its reason:
 - At the partitions the deliberate fault of release 1.3 is caught through
   `make resets-by-build` as the fault's own command.
 - The design review's slot-time check holds as a schedule, but slot by slot
-  48 to 60 cycles are measured (row R1, `r1-slot-time` in signoff/pending).
+  (from the cycle of a slot's first descriptor to that of its last, both
+  included) 48 to 61 cycles are measured (row R1, `r1-slot-time` in
+  signoff/pending).
 - The sign-off limits plan 52,000 and 32,000 cells, twice the requirements'
   estimates (`limits-cells`).
 
