@@ -102,6 +102,9 @@ $(CHANNEL)/%: export BLACKBOXES :=
 $(CHANNEL)/%: export SYNTH_LIBS := $(call sram_libs,$(CHANNEL_SRAMS))
 $(CHANNEL)/%: export MACRO_LEFS := $(call sram_lefs,$(CHANNEL_SRAMS))
 $(CHANNEL)/%: export MACRO_LIBS := $(call sram_libs,$(CHANNEL_SRAMS))
+# Set empty here, because a partition stage that a top target reaches first
+# would otherwise take the top's setting.
+$(CHANNEL)/%: export FAST_MACRO_LIBS :=
 $(CHANNEL)/%: export SHIFT_SDC := constraints/cme_channel.shift.sdc
 
 $(TOP)/%: export DESIGN := cme_top
