@@ -363,6 +363,7 @@ ci-flow: channel-place top-synth
 	signoff run signoff/cme_top.toml --early $(TOP)/synth.v --out $(CI_DIR)/top-early
 
 include tests/buckets.mk
+include tests/refusal.mk
 
 # SIGN-OFF
 # Both levels from their sources to GDS, the whole sign-off run of each, the
