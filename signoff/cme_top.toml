@@ -88,6 +88,24 @@ patch = "tests/faults/guard_limit_buckets.patch"
 command = "make buckets-check"
 says = "BUCKETS CHECK FAIL"
 
+# BASE WRITE REFUSALS
+# SET_BASE pairs and triples a few cycles apart, against a held descriptor
+# and an empty calendar, where the code-31 record must name the first write
+# refused. The bench reads only the top's ports, so the mutants check runs it
+# on the flattened top too. Each run takes the grade's core period from the
+# +period_ns that sign-off adds.
+[[extra_bench]]
+top = "cme_top_refusal_tb"
+files = ["tests/refusal/cme_top_refusal_tb.sv"]
+
+# A code-31 value that follows the last write absorbed or waiting, not the
+# first refused, must fail the refusal check.
+[[fault]]
+name = "refusal_last_write"
+patch = "tests/faults/refusal_last_write.patch"
+command = "make refusal-check"
+says = "REFUSAL CHECK FAIL"
+
 # PORT BUDGETS
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
