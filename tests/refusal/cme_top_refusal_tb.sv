@@ -282,13 +282,13 @@ module cme_top_refusal_tb;
     problems = (problems.len() == 0) ? text : {problems, "; ", text};
   endfunction
 
-  function automatic bit delivered(logic [55:0] word);
+  function automatic int delivered(logic [55:0] word);
+    int count;
+    count = 0;
     foreach (host_words[index]) begin
-      if (host_words[index] == word) begin
-        return 1;
-      end
+      count += host_words[index] == word;
     end
-    return 0;
+    return count;
   endfunction
 
   // The host stream must hold exactly the expected descriptors and, when
@@ -317,8 +317,11 @@ module cme_top_refusal_tb;
       end
     end
     foreach (expected[position]) begin
-      if (!delivered(expected[position])) begin
+      if (delivered(expected[position]) == 0) begin
         problem($sformatf("descriptor %s not delivered", describe(expected[position])));
+      end else if (delivered(expected[position]) > 1) begin
+        problem($sformatf("descriptor %s delivered %0d times", describe(expected[position]),
+                          delivered(expected[position])));
       end
     end
     found = "";
@@ -430,7 +433,7 @@ module cme_top_refusal_tb;
     send(1, probe);
 
     close_through(v1 + 26'd3);
-    if (delivered(held_word)) begin
+    if (delivered(held_word) != 0) begin
       case_b_refused++;
       case_b_refused_at[second] = 1;
       expected.push_back(held_word);
