@@ -357,7 +357,7 @@ CI_DIR := $(BUILD)/ci
 ci:
 	python3 flow/grade.py --check
 	$(MAKE) -k -j3 --output-sync=target ci-top-function ci-channel-function ci-flow fourstate resets-by-build \
-	  buckets-check register-clocks-fault
+	  buckets-check refusal-check register-clocks-fault
 
 ci-top-function:
 	signoff run signoff/cme_top.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/top-function
@@ -387,7 +387,8 @@ SKEW_SCHEDULE := doc/skew_schedule$(GRADE_SUFFIX).rst
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-channel signoff-top scan-shift own-checks
 
-signoff: signoff-channel signoff-top scan-shift own-checks fourstate resets-by-build buckets-check
+signoff: signoff-channel signoff-top scan-shift own-checks fourstate resets-by-build buckets-check \
+  refusal-check
 
 # The top's run reads the partition's report, so it waits for the partition's
 # run to end, but not for it to pass. signoff-channel fails afterwards if the

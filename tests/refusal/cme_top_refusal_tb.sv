@@ -300,7 +300,7 @@ module cme_top_refusal_tb;
       logic [55:0] word;
       word = host_words[index];
       if (word[23:17] == RECORD_PORT) begin
-        if (word[16:12] != REFUSED_CODE || word[11:0] != 0) begin
+        if (word[16:12] != REFUSED_CODE || word[11:0] != 0 || word[55:50] != 0) begin
           problem($sformatf("unexpected status record %s", describe(word)));
         end else begin
           values.push_back(word[49:24]);
