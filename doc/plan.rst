@@ -175,7 +175,10 @@ Base write. The sequencer raises ``seq_hold`` to all partitions, lets the
 appends in flight finish and waits for ``seq_empty`` to come back. Only then
 does it test the four ``seq_empty`` flags, and it loads the base or refuses the
 write. An earlier test would let a descriptor already past the window check
-land under the new base.
+land under the new base. A write that arrives during the hold joins it, and
+one that arrives during the decision waits for the next hold. The base
+loaded is the last write, while a refusal reports the first write since the
+last code 31 record, which the sequencer keeps in a register of its own.
 
 Merge. Each queue holds a whole slot and its end token, and shows its first two
 entries. The first pick is the smallest head. The second is the smallest of the
@@ -359,7 +362,11 @@ In shift mode one scan clock reaches both trees, so the group-side flops
 clock about 115 ps before the core-side synchronizers that they feed. Those
 crossings and the chain links get hold buffers in a shift-mode step after the
 clock tree. ``scan_en`` is left free in that step, because OpenSTA stops the
-clock at a gate whose ``SE`` is held at 1.
+clock at a gate whose ``SE`` is held at 1. The own flat and per-level timing
+checks hold ``scan_en`` at 1 and read a copy of the kit's sequential Liberty
+without the gate arc's ``(ENA) + (!ENA * SE)`` condition, and each counts
+the registers that see a clock edge, so that a check that loses the gated
+registers fails.
 
 At the top the partitions' ``core_clk`` pins are reached about 290 ps after
 their ``grp_clk`` pins in shift mode, so flat timing sees the first stage of
