@@ -303,7 +303,7 @@ module cme_top_refusal_race_tb;
     return $sformatf("31:%07h", word[49:24]);
   endfunction
 
-  task automatic run_round(int kind, int sweep, output round_t result);
+  task automatic run_round(int kind, int sweep, output round_t result, input int delay = 0);
     logic [25:0] first_base;
     logic [25:0] value_a;
     logic [25:0] value_b;
@@ -334,17 +334,19 @@ module cme_top_refusal_race_tb;
     wait_cycles(SETTLE_CYCLES);
 
     // VA AND COUNTER REQUESTS
+    // Reference rounds wait as long, to meet the group clocks at the same phase
     if (kind == PROBE) begin
       put_base_write(cycle + 3, value_a);
-      wait_cycles(SETTLE_CYCLES);
     end
+    wait_cycles(SETTLE_CYCLES);
     for (int index = 0; index < COUNTS; index++) begin
       put_count_read(cycle + 2 + index, index);
     end
     wait_cycles(COUNTS + 8);
 
     // CLOSE AND VB
-    origin = cycle + LEAD_CYCLES;
+    // A delay of a few cycles moves the reports to another group clock phase
+    origin = cycle + LEAD_CYCLES + delay;
     payload = origin + sweep;
     put_base_write(payload, value_b);
     wait_cycle(origin);
@@ -466,9 +468,9 @@ module cme_top_refusal_race_tb;
   int reference_place [int];    // vB's place in the reference rounds of each key
   int errors;
 
-  task automatic run_reference(int sweep);
+  task automatic run_reference(int sweep, int delay = 0);
     round_t result;
-    run_round(REFERENCE, sweep, result);
+    run_round(REFERENCE, sweep, result, delay);
     if (result.position == -2) begin
       result.problems = {result.problems, " vB refused and never reported;"};
     end
@@ -492,6 +494,8 @@ module cme_top_refusal_race_tb;
     int key_low;
     int key_high;
     int boundary_key;
+    int boundary_sweep;
+    bit boundary_found;
     bit boundary_run;
     errors = 0;
 
@@ -519,17 +523,56 @@ module cme_top_refusal_race_tb;
       probe_rounds.push_back(result);
     end
 
+    // BOUNDARY
+    // An in-batch place p at key k puts the refusal in the cycle in which
+    // the first record leaves at key k + p - 1. The drift can step over that
+    // key, so rounds are run again near it until both kinds have one there.
+    boundary_key = 0;
+    boundary_sweep = 0;
+    boundary_found = 0;
+    foreach (reference_rounds[index]) begin
+      int position;
+      position = reference_rounds[index].position;
+      if (position >= 1 && position < COUNTS) begin
+        if (!boundary_found) begin
+          boundary_key = reference_rounds[index].key + position - 1;
+          boundary_sweep = reference_rounds[index].sweep - position + 1;
+          boundary_found = 1;
+        end else if (reference_rounds[index].key + position - 1 != boundary_key) begin
+          errors++;
+          $display("FAIL reference sweep %0d: vB at %0d at key %0d, which does not follow key %0d",
+                   reference_rounds[index].sweep, position, reference_rounds[index].key, boundary_key);
+        end
+      end
+    end
+    for (int attempt = 0; boundary_found && attempt < 24; attempt++) begin
+      int sweep;
+      bit probe_found;
+      probe_found = 0;
+      foreach (probe_rounds[index]) begin
+        probe_found |= probe_rounds[index].key == boundary_key;
+      end
+      if (reference_place.exists(boundary_key) && probe_found) begin
+        break;
+      end
+      sweep = boundary_sweep + attempt % 3 - 1;
+      if (!reference_place.exists(boundary_key)) begin
+        run_reference(sweep, attempt / 3);
+      end
+      if (!probe_found) begin
+        round_t result;
+        run_round(PROBE, sweep, result, attempt / 3);
+        probe_rounds.push_back(result);
+      end
+    end
+
     // The drift leaves some probe keys without a reference round, so nearby
     // sweeps are tried again until the key comes up.
     foreach (probe_rounds[index]) begin
       int sweep;
       sweep = probe_rounds[index].sweep;
-      for (int attempt = 1; attempt <= 8 && !reference_place.exists(probe_rounds[index].key); attempt++) begin
-        int retry;
-        retry = sweep + ((attempt % 2 == 1) ? (attempt + 1) / 2 : -(attempt / 2));
-        if (retry >= SWEEP_FIRST) begin
-          run_reference(retry);
-        end
+      for (int attempt = 0; attempt < 24 && !reference_place.exists(probe_rounds[index].key); attempt++) begin
+        run_reference(sweep + attempt % 3 - 1, attempt / 3);
       end
     end
 
@@ -558,8 +601,8 @@ module cme_top_refusal_race_tb;
       end
       if (result.problems.len() != 0) begin
         errors++;
-        $display("FAIL probe sweep %0d, vA on the host at cycle %0d, key %0d:%s records%s", result.sweep,
-                 result.first_cycle, result.key, result.problems, result.batch);
+        $display("FAIL probe sweep %0d: vA on the host %0d cycles after the closing reports, key %0d,%s records%s",
+                 result.sweep, result.first_cycle, result.key, result.problems, result.batch);
       end
     end
 
@@ -587,15 +630,14 @@ module cme_top_refusal_race_tb;
 
     // A sweep that never puts vB's refusal in the cycle in which the first
     // record leaves has not tested the race.
-    boundary_key = 0;
-    boundary_run = 0;
-    foreach (reference_place[key]) begin
-      if (reference_place[key] == 1) begin
-        boundary_key = key;
-        foreach (probe_rounds[index]) begin
-          boundary_run |= probe_rounds[index].key == key;
-        end
+    boundary_run = boundary_found && reference_place.exists(boundary_key) && reference_place[boundary_key] == 1;
+    if (boundary_run) begin
+      bit probe_found;
+      probe_found = 0;
+      foreach (probe_rounds[index]) begin
+        probe_found |= probe_rounds[index].key == boundary_key;
       end
+      boundary_run = probe_found;
     end
     $display("core period %0.3f ns", core_period);
     $display("sweep %0d to %0d cycles from the closing reports, keys %0d to %0d", SWEEP_FIRST, SWEEP_LAST,
