@@ -158,3 +158,97 @@ revision 2.0 (top route 5,147 s against 2,303 s, partition 2,441 s against
 1,112 s) at the same thread count. The machine was replaced since then,
 and for the first hour the partitions shared it with a CI run and two
 bench builds; the stage times are not comparable across the two runs.
+
+Sign-off
+--------
+
+.. code-block:: text
+
+    SIGNOFF PASS cme_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS cme_channel_850: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS cme_channel: 30 passed; not applicable: frozen, antenna, rebuilt, levels            (--release)
+    SIGNOFF PASS cme_channel_850: 30 passed; not applicable: frozen, antenna, rebuilt, levels        (--release)
+    SIGNOFF FAIL cme_top (not signed off): 29 passed; failed: clocks, electrical; not applicable: frozen, antenna, rebuilt
+    SIGNOFF FAIL cme_top_850 (not signed off): 28 passed; failed: clocks, electrical, record; not applicable: frozen, antenna, rebuilt
+
+The tops' failing items::
+
+    cme_top      fail slew/func/SS: 1 pins over; worst place18020/A 0.3358 ns (at most 0.32)
+    cme_top      fail slew/func/TT: 64.694 ps (at most 60), u_output_fifo.staged_data[33]_reg/CLK; 3 of 10803 pins over
+    cme_top_850  fail slew/func/SS: 149 pins over; worst _53958_/A 0.3643 ns (at most 0.32), _53959_/A1 0.3642 ns (at most 0.32)
+    cme_top_850  fail slew/func/TT: 60.18 ps (at most 60), host_data[16]_reg/CLK; 2 of 10803 pins over
+    cme_top_850  fail wire_length_um: 5.3901e+05, recorded as 5.575e+05 (within 1.12e+04)
+
+At 800 MHz ``place18020/A`` is the single load of ``net21536``, driven by
+the BUFx16f ``wire21537`` about 190 um away. At 850 MHz ``_53958_/A`` is one
+of the 128 sinks of ``net22188``, driven by ``load_slew22189``, which the
+route stage's repair put in on global-route wires. The flow's final
+electrical report lists the same pins (``place18020/A`` at 335.78 ps,
+``_53958_/A`` at 377.43 ps), but no stage after the detailed route repairs
+data slew on extracted wires, and the ECO's clock leaf fix aims at 75 ps at
+SS. Every timing check passed: setup +5.9 / +7.2 ps and hold +5.0 / +5.9 ps
+at 800 / 850 MHz, power 132.32 / 139.25 mW, 1.884 / 1.840 descriptors a
+cycle.
+
+Own checks
+----------
+
+=============================== ========================== ==========================
+Own check                       800 MHz                    850 MHz
+=============================== ========================== ==========================
+Flat setup at SS, function      +5.6 ps                    +6.9 ps
+Flat hold at SS and FF,         +20.8 and +5.0 ps          +14.9 and +5.4 ps
+function
+Flat hold at SS and FF, shift   -144.0 and -151.0 ps,      -115.1 and -124.8 ps,
+                                456 endpoints (fails)      456 and 473 (fails)
+core_clk insertion at SS, flat  471.1 to 567.7 ps          476.3 to 584.3 ps
+Clock check, SS, TT and FF      pass                       pass (4,242 listed offset
+                                                           sinks)
+Hold buffers                    3.66% and 2.79%            3.86% and 2.75%
+Offset hold, IR sum, scan       pass                       pass
+shift, four-state, refusal
+check, resets in both builds
+=============================== ========================== ==========================
+
+The shift loads now time every register. On the 800 MHz layout at FF:
+
+=============================== ============================ ============================
+Load in shift mode              Liberty as shipped           Shift copy
+=============================== ============================ ============================
+Partition, registers clocked    2,783 of 5,704               5,704 of 5,704
+Partition, worst hold           +5.4 ps                      +5.2 ps
+Top, registers clocked          3,515 of 10,811              10,811 of 10,811
+Top, worst hold                 +5.0 ps                      +5.0 ps
+Flat, registers clocked         14,643 of 33,623             33,623 of 33,623
+Flat, worst hold                +5.0 ps                      -151.0 ps (456 endpoints)
+=============================== ============================ ============================
+
+The "as shipped" column comes from a copy of the loads run by hand with the
+shift copy turned off, not from a committed script. The flat misses are the
+D pins of each partition copy's gated ``fifo_word`` registers, launched from
+the FIFO's ``grp_clk`` words::
+
+    u_channel1/fifo_word[111]_reg/D (SDFHx1_ASAP7_75t_L)  372.1  221.1 -151.0 (VIOLATED)
+    Startpoint: u_channel1/u_fifo.g_word[0].word[111]_reg (rising edge-triggered flip-flop clocked by scan_clk)
+
+In shift mode scan_clk reaches a partition's ``grp_clk`` pin before its
+``core_clk`` pin, as at the synchronizer first stages that carry a hold
+false path in the flat shift constraints. With ``scan_en`` high these D
+pins are never selected, but no false path is written for them until the
+scan shift simulation has held them at X. The miss stands as
+``flat-shift-hold`` in signoff/pending. The 850 MHz top's clock check, which
+failed in base revision 2.0, passes on this layout, so ``clock-tree-850``
+left signoff/pending.
+
+What was not run
+----------------
+
+- No slew repair was made on the routed tops, so neither top is signed off.
+- ``make handoff`` and ``make handoff-check`` were not run on this layout.
+- The tops' rows of ``runs/signoff.csv`` were not renewed. A ``--record``
+  run of each top is needed before the next release run, because the
+  850 MHz top's wire length moved by more than 2%.
+- The spare check and the last offset-hold rows of the own checks were
+  still running when this record was written; the figures above are those
+  that had finished.
+- No second clone rebuilt this layout.

@@ -130,6 +130,10 @@ channel-2.0-800     channel final        +27.9      0        +5.2   0        0  
 channel-2.0-850     channel final        +6.4       0        +7.6   0        0     5,003      release_2_0.rst
 top-2.0-800         top     final        +6.5       0        +5.8   0        0     8,285      release_2_0.rst
 top-2.0-850         top     final        +6.0       0        +5.3   0        0     8,326      release_2_0.rst
+channel-2.1-800     channel final        +27.9      0        +5.2   0        0     4,969      release_2_1.rst
+channel-2.1-850     channel final        +6.4       0        +7.6   0        0     5,003      release_2_1.rst
+top-2.1-800         top     final        +5.9       0        +5.0   0        0     8,226      release_2_1.rst
+top-2.1-850         top     final        +6.2       0        +5.9   0        0     8,255      release_2_1.rst
 =================== ======= ============ ========== ======== ====== ======== ===== ========== ===============================
 
 From the clock tree on, hold is the worst of SS and FF. The runs from
