@@ -248,7 +248,9 @@ What was not run
 - The tops' rows of ``runs/signoff.csv`` were not renewed. A ``--record``
   run of each top is needed before the next release run, because the
   850 MHz top's wire length moved by more than 2%.
-- The spare check and the last offset-hold rows of the own checks were
-  still running when this record was written; the figures above are those
-  that had finished.
+- The 800 MHz grade's ``make signoff`` ended with status 2 at 09:33 UTC,
+  with both spare checks passing and every other own check but the flat
+  shift hold passing. The 850 MHz grade's spare checks and last offset-hold
+  rows were still running when this record was written; the figures above
+  are those that had finished.
 - No second clone rebuilt this layout.
