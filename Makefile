@@ -48,7 +48,7 @@ STAGE_ROOT := /var/cache/cme-root
 STAGE_PATH := /usr/local/bin:/usr/bin:/bin
 STAGE_VARS := NUM_THREADS FLOW_HOME PLATFORM_DIR DONT_USE_CELLS CLOCK_PERIOD_PS GRADE QT_QPA_PLATFORM \
   DESIGN LEVEL_DIR LEVEL_CONFIG SDC SHIFT_SDC RTL_FILES BLACKBOXES SYNTH_LIBS MACRO_LEFS MACRO_LIBS \
-  FAST_MACRO_LIBS MACRO_GDS START_DIR CORNER
+  FAST_MACRO_LIBS MACRO_GDS START_DIR CORNER FINISH_INPUT
 export STAGE_ROOT STAGE_PATH STAGE_VARS
 
 # MEMORY SLOTS
@@ -237,6 +237,23 @@ $(TOP)/route.odb $(TOP)/eco.odb: private SLOTS := $(TOP_ROUTE_SLOTS)
 	$(call run,eco_vt_extract,ECO_INPUT=eco $(OPENROAD) -no_init -exit flow/scripts/eco_extract.tcl)
 	$(call openroad_run,eco_vt,flow/scripts/eco_vt.tcl)
 
+# SLEW ECO (top)
+# The routed top's clock-pin and data slews are repaired on its extracted
+# wires (flow/scripts/eco_slew.tcl), and the top is finished from that
+# database. The partition is finished from its Vt stage: its release layout
+# meets sign-off's slew limits without this stage.
+$(TOP)/eco_slew.stamp: $(TOP)/eco_vt.odb flow/scripts/eco_slew.tcl flow/scripts/eco_extract.tcl \
+  flow/scripts/eco_route.tcl $(BACK_END_TCL) $$(BACK_END_INPUTS) FORCE
+	$(stamp)
+$(TOP)/eco_slew.odb: private SLOTS := $(TOP_ROUTE_SLOTS)
+$(TOP)/eco_slew.odb: $(TOP)/eco_slew.stamp
+	$(call run,eco_slew_extract,ECO_INPUT=eco_vt $(OPENROAD) -no_init -exit flow/scripts/eco_extract.tcl)
+	$(call openroad_run,eco_slew,flow/scripts/eco_slew.tcl)
+	$(call run,eco_slew_reroute,ECO_SLEW_PHASE=route $(OPENROAD) -no_init -exit flow/scripts/eco_slew.tcl)
+$(TOP)/finish.stamp: $(TOP)/eco_slew.odb
+$(TOP)/final.odb: export FINISH_INPUT := eco_slew
+$(CHANNEL)/final.odb: export FINISH_INPUT := eco_vt
+
 # The finish stage also writes final.def, final.v and final.spef.
 %/finish.stamp: %/eco_vt.odb flow/scripts/finish.tcl $(BACK_END_TCL) $$(BACK_END_INPUTS) FORCE
 	$(stamp)
@@ -282,7 +299,7 @@ $(CHANNEL)/final/cme_channel_%.lib: export CORNER = $*
 # TARGETS
 .PHONY: channel-synth channel-floorplan channel-scan channel-pdn channel-place \
   channel-cts channel-shift-hold channel-route channel-eco channel-final channel-gds channel-final-views \
-  top-synth top-floorplan top-scan top-pdn top-place top-cts top-shift-hold top-route top-eco top-final top-gds \
+  top-synth top-floorplan top-scan top-pdn top-place top-cts top-shift-hold top-route top-eco top-eco-slew top-final top-gds \
   place check-floorplan clean-channel clean-top
 
 channel-synth: $(CHANNEL)/synth.v
@@ -307,6 +324,7 @@ top-cts: $(TOP)/cts.odb
 top-shift-hold: $(TOP)/shift_hold.odb
 top-route: $(TOP)/route.odb
 top-eco: $(TOP)/eco.odb
+top-eco-slew: $(TOP)/eco_slew.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 

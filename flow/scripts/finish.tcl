@@ -2,7 +2,8 @@ source $::env(LEVEL_CONFIG)
 source flow/scripts/load.tcl
 source flow/scripts/corners.tcl
 source flow/scripts/util.tcl
-read_db $::env(LEVEL_DIR)/eco_vt.odb
+# The top is finished from its slew ECO, the partition from its Vt stage.
+read_db $::env(LEVEL_DIR)/$::env(FINISH_INPUT).odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set reports $::env(LEVEL_DIR)/reports

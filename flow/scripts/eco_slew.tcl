@@ -1,0 +1,240 @@
+source $::env(LEVEL_CONFIG)
+source flow/scripts/load.tcl
+source flow/scripts/corners.tcl
+source flow/scripts/util.tcl
+source flow/scripts/reports.tcl
+source flow/scripts/eco_route.tcl
+# SLEW ECO (top level)
+# The routed, Vt-tuned top is read with the parasitics extracted from it, and
+# the slews that sign-off limits are repaired on those wires: clock-pin slew
+# at TT (sign-off's 60 ps) and data slew at every corner (the SDC's 320 ps).
+# The ECO stage before it repairs data slew only where the route stage's
+# global routes showed it, and clock slew against 75 ps at SS, which leaves
+# leaves whose slew comes from the wire rather than the buffer.
+# ECO_SLEW_PHASE=route only routes again, in a session of its own, what the
+# first session's detailed route left with violations.
+set phase [expr {[info exists ::env(ECO_SLEW_PHASE)] ? $::env(ECO_SLEW_PHASE) : "repair"}]
+set reports $::env(LEVEL_DIR)/reports
+set drc_report $reports/slew_eco_drc.rpt
+set fillers {}
+foreach vt {R L SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+proc finish_database {block} {
+  check_antennas -report_file $::reports/slew_eco_antennas.txt
+  filler_placement $::fillers
+  check_placement -verbose
+  global_connect
+  stop_on_faults "supply connections" [check_supply_connections]
+  write_db $::env(LEVEL_DIR)/eco_slew.odb
+}
+
+if {$phase eq "route"} {
+  lassign [eco_violations $drc_report] nets boxes
+  if {![llength $boxes]} {
+    puts "slew eco: no violations after the repair session's route"
+    exit 0
+  }
+  puts "slew eco: [llength $boxes] violations after the repair session's route, routed in a new session"
+  read_db $::env(LEVEL_DIR)/eco_slew.odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set block [ord::get_db_block]
+  remove_fillers
+  global_route -start_incremental
+  global_route -end_incremental -congestion_report_file $reports/slew_eco_reroute_congestion.rpt
+  set left [route_eco $block $reports/slew_eco_reroute.log $drc_report 2]
+  puts "slew eco: $left violations after the route in a new session"
+  finish_database $block
+  exit 0
+}
+
+read_db $::env(LEVEL_DIR)/eco_vt.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+
+# TYPICAL CORNER
+# Sign-off judges clock-pin slew at TT, so a third scene reads the kit's TT
+# Liberty and the partition's TT view. The SRAMs' one view serves all three.
+set typical_libraries {}
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    set files [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_2*.lib*]
+    read_liberty [lindex [lsort $files] 0]
+  }
+}
+foreach lib $::env(MACRO_LIBS) {
+  set typical [string map {_SS.lib _TT.lib} $lib]
+  if {$typical ne $lib} {
+    read_liberty $typical
+  }
+}
+foreach library [get_libs *] {
+  set name [get_name $library]
+  if {![regexp {_(SS|FF)(_|$)} $name]} {
+    lappend typical_libraries $name
+  }
+}
+define_scene TT -mode [lindex [sta::get_modes *] 0] -liberty $typical_libraries
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+file delete -force $drc_report
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $::env(LEVEL_DIR)/eco_vt.spef
+}
+report_timing_summary slew_eco_before
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# CLOCK LEAVES
+# A leaf whose worst sink reads more than clock_slew_target at TT takes the
+# first of these drivers, in rising strength, that brings every sink under
+# it. Where none does, the slew comes from a long wire, and a BUFx6f placed
+# at the far sinks drives those over the target, so that the leaf's driver
+# keeps the near ones.
+set clock_slew_target 56.0
+# get_property gives the worst scene's slew, so the TT one is read from
+# report_slews, which prints rise and fall as min:max.
+proc typical_slew {pin} {
+  sta::redirect_string_begin
+  report_slews -scene TT $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+    error "no TT slew read for [get_full_name $pin]: $text"
+  }
+  return [expr {max($rise, $fall)}]
+}
+set clock_sinks [concat [all_registers -clock_pins] \
+  [get_pins -quiet -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == CLK"]]
+set leaves {}
+foreach pin $clock_sinks {
+  if {[typical_slew $pin] <= $clock_slew_target} continue
+  set net [get_nets -of_objects $pin]
+  set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+  dict lappend leaves [get_full_name $driver] $pin
+}
+proc worst_sink_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set worst [expr {max($worst, [typical_slew $pin])}]
+  }
+  return $worst
+}
+set strengths {BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL
+  BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_L BUFx24_ASAP7_75t_SL}
+set split 0
+dict for {name sinks} $leaves {
+  set driver [get_cells $name]
+  set net [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == output"]]
+  set master [get_property $driver ref_name]
+  set start [lsearch -exact $strengths $master]
+  set before_slew [worst_sink_slew $net]
+  set chosen ""
+  if {$start >= 0} {
+    foreach target [lrange $strengths [expr {$start + 1}] end] {
+      replace_cell $driver [lindex [get_lib_cells */$target] 0]
+      if {[worst_sink_slew $net] <= $clock_slew_target} {
+        set chosen $target
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      replace_cell $driver [lindex [get_lib_cells */$master] 0]
+    }
+  }
+  if {$chosen ne ""} {
+    puts [format "clock slew: %s %s to %s, %.1f to %.1f ps at TT" $name $master $chosen $before_slew [worst_sink_slew $net]]
+    continue
+  }
+  # The far sinks' centre, on the row grid through the legalizer below.
+  set x 0.0
+  set y 0.0
+  foreach sink $sinks {
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $sink]] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set x [ord::dbu_to_microns [expr {round($x / [llength $sinks])}]]
+  set y [ord::dbu_to_microns [expr {round($y / [llength $sinks])}]]
+  incr split
+  insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx6f_ASAP7_75t_L] 0] -net [get_full_name $net] \
+    -load_pins $sinks -location [list $x $y] \
+    -buffer_name clock_slew_split$split -net_name clock_slew_split_net$split
+  puts [format "clock slew: %s %s, %.1f ps at TT, %d far sinks moved to clock_slew_split%d at (%.1f, %.1f)" \
+    $name $master $before_slew [llength $sinks] $split $x $y]
+}
+puts "clock slew: [dict size $leaves] leaves over $clock_slew_target ps at TT, $split split"
+
+# REPAIR
+# Data slew and capacitance are repaired on the extracted wires with 5% of
+# margin; the leaves' new latencies and the new buffers then get the ECO
+# stage's setup and hold repair. repair_timing can stop with RSZ-0074 on a
+# net whose global route misses a pin; it then runs again without buffering,
+# as in the ECO stage.
+proc repair_around_route_faults {log args} {
+  if {![catch {tee -file $log [concat repair_timing $args]} message]} {
+    return
+  }
+  set file [open $log]
+  set text [read $file]
+  close $file
+  if {![regexp {RSZ-0074\] [^\n]*} $text fault]} {
+    error $message
+  }
+  puts "slew eco: $fault"
+  puts "slew eco: repair again without buffering, cloning or buffer removal"
+  repair_timing {*}$args -skip_buffering -skip_gate_cloning -skip_buffer_removal
+}
+remove_fillers
+global_route -start_incremental
+tee -file $reports/slew_eco_design.log {repair_design -slew_margin 5 -cap_margin 5 -verbose}
+repair_around_route_faults $reports/slew_eco_setup.log -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap
+set hold_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : 5}]
+repair_around_route_faults $reports/slew_eco_hold.log -hold -hold_margin $hold_margin
+
+# Cells that no repair touched stay where they are; placed cells only, so
+# that fixed ones, the spare cells among them, stay fixed.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+      [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+set changed_nets {}
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && ([$net getSigType] eq "SIGNAL" || [$net getSigType] eq "CLOCK")} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "slew eco: $changed_cells cells changed, [dict size $changed_nets] nets routed again"
+global_route -end_incremental -congestion_report_file $reports/slew_eco_congestion.rpt
+route_eco $block $reports/slew_eco_route.log $drc_report 0
+finish_database $block
