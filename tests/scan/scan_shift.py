@@ -22,6 +22,10 @@ SCAN_FLOP_RE = re.compile(r"^\s*(SDFH\w+)\s+(\\\S+|[A-Za-z_]\w*)\s*\(", re.M)
 SIMPLE_NAME_RE = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*")
 
 SYNC_MODULE = "cme_sync"
+# Registers whose D pins the flat shift-mode constraints free from hold, as
+# the synchronizer first stages: the partition's FIFO head word, loaded from
+# the group clock's FIFO words.
+HELD_REGISTERS = {"cme_channel": [r"fifo_word\[\d+\]_reg"]}
 RTL_MODULE_RE = re.compile(r"^\s*module\s+(\w+)", re.M)
 RTL_INSTANCE_RE = re.compile(r"^\s*(\w+)\s*(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?(\w+)\s*\(", re.M)
 COMMENT_RE = re.compile(r"//[^\n]*|/\*.*?\*/", re.S)
@@ -210,6 +214,11 @@ def first_stages(level, netlists, children):
             if not found:
                 raise ScanError(f"{module} has no scan flop {prefix}.stage1_reg")
             stages.extend(path + [name] for name in found)
+        for held in HELD_REGISTERS.get(module, []):
+            found = sorted((name for name in flops if re.fullmatch(held, name)), key=bit_order)
+            if not found:
+                raise ScanError(f"{module} has no scan flop matching {held}")
+            stages.extend(path + [name] for name in found)
         for master, instance, _ in INSTANCE_RE.findall(body):
             if master in bodies and master != module:
                 visit(master, path + [instance.lstrip("\\")])
@@ -298,7 +307,7 @@ module scan_shift_tb;
 {port_map}
   );
 
-  // SYNCHRONIZER FIRST STAGES
+  // SYNCHRONIZER FIRST STAGES AND FIFO HEAD WORD
   // Their D inputs are held at X through the whole load and unload. With
   // scan_en high no chain may pick the X up, which covers the shift-mode
   // false paths to these pins.
@@ -364,7 +373,7 @@ def prepare(args):
     if args.x_on_si:
         forced[0] = (stages[0], "SI")
     (out_dir / "forced_pins.txt").write_text("".join(f"{sta_path(parts + [pin])}\n" for parts, pin in forced))
-    print(f"{len(forced)} synchronizer first-stage pins forced to X, listed in {out_dir / 'forced_pins.txt'}")
+    print(f"{len(forced)} D pins (synchronizer first stages, FIFO head word) forced to X, listed in {out_dir / 'forced_pins.txt'}")
 
     write_extra_cells(netlists, Path(args.cells), out_dir)
     write_bench_cells(Path(args.cells), out_dir)
@@ -412,11 +421,11 @@ def check(args):
 
     forced = need(out_dir / "forced_pins.txt").read_text().split()
     if not forced:
-        raise ScanError("no synchronizer first-stage pin was forced to X")
+        raise ScanError("no D pin was forced to X")
     held = need(out_dir / "held.txt").read_text().split()
     if held != [str(len(forced))]:
         raise ScanError(f"{' '.join(held) or 'no'} of {len(forced)} forced pins read X through the shift")
-    print(f"{len(forced)} synchronizer first-stage pins held at X")
+    print(f"{len(forced)} D pins (synchronizer first stages, FIFO head word) held at X")
 
     failed = []
     for chain, (clock, length) in sorted(chains.items()):
@@ -438,7 +447,7 @@ def check(args):
     if failed:
         print(f"SCAN SHIFT FAIL chains {' '.join(str(chain) for chain in failed)}")
         return 1
-    print(f"SCAN SHIFT PASS with {len(forced)} synchronizer D pins held at X")
+    print(f"SCAN SHIFT PASS with {len(forced)} D pins (synchronizer first stages, FIFO head word) held at X")
     return 0
 
 
