@@ -373,9 +373,11 @@ their ``grp_clk`` pins in shift mode, so flat timing sees the first stage of
 every synchronizer miss hold by up to 240 ps against the other group clock.
 With ``scan_en`` high the D input of a scan flop is never selected, so the
 flat shift constraints carry a hold false path to those 12 first stages in
-each copy. The scan shift simulation holds all 48 of their D pins at X
-through a whole load and unload, and every chain still unloads what was
-loaded.
+each copy. The partition's ``fifo_word`` registers, loaded from the FIFO's
+``grp_clk`` words, miss in the same way and carry the same false path. The
+scan shift simulation holds all of these D pins at X (126 in the partition,
+504 at the top) through a whole load and unload, and every chain still
+unloads what was loaded.
 
 Clock plan
 ----------
@@ -834,6 +836,19 @@ slack on the routed wires, the next slower Vt of its cells, the launching
 register first, as long as the worst setup does not fall. The partition's
 register file write data, which the ECO's hold repair meets only on the
 estimated wires of nets that it routes again, is held so.
+
+At the top a slew stage follows (``flow/scripts/eco_slew.tcl``). The ECO
+judges clock slew against 75 ps at SS and data slew on global-route wires,
+and sign-off judges clock-pin slew at TT against 60 ps and data slew on the
+extracted wires, where a long leaf wire or a wide net behind a route-stage
+buffer can pass the first and fail the second. The stage reads the
+extracted wires at SS, FF and TT; a leaf whose worst register clock pin
+reads over 56 ps at TT (clock gates, SRAMs and partitions aside, since a
+buffer ahead of them would move every sink behind them) takes the first stronger driver that brings it
+under, or, where no size does, its far sinks move to a new BUFx6f at their
+centre. Data slew and capacitance are then repaired with 5% margin, setup
+and hold after them, and the changed nets are routed again. The partition
+needs no such stage: its release layout meets both limits.
 
 Functional ECO: guard limit
 ---------------------------

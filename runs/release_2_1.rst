@@ -254,3 +254,73 @@ What was not run
   rows were still running when this record was written; the figures above
   are those that had finished.
 - No second clone rebuilt this layout.
+
+After the release run
+---------------------
+
+Three changes followed, on the release run's layouts and not in a new
+release run.
+
+Flat shift constraints. The D pins of each partition copy's ``fifo_word``
+registers are freed from hold in ``constraints/cme_top.flat.shift.sdc``, for
+the reason given there for the synchronizer first stages, and the scan shift
+simulation (``tests/scan/scan_shift.py``) now holds them at X with the first
+stages. On the release run's netlists (``tests/scan/run.sh``, outside ``make
+signoff``)::
+
+    SCAN SHIFT PASS with 126 D pins (synchronizer first stages, FIFO head word) held at X   (cme_channel)
+    SCAN SHIFT PASS with 504 D pins (synchronizer first stages, FIFO head word) held at X   (cme_top, 20 chains)
+
+The flat shift hold at FF, read again with these constraints by a copy of
+the flat check's loads (``/tmp`` script, not committed) on the sign-off
+runs' netlists and parasitics::
+
+    800 MHz  hold WNS +5.0 ps, 0 violating endpoints
+    850 MHz  hold WNS -17.4 ps, 17 violating endpoints
+
+    scan_out[17] (output)                 370.1  352.7  -17.4 (VIOLATED)
+    Startpoint: u_merge.g_queue[1].u_queue.even_entry[835]_reg (rising edge-triggered flip-flop clocked by scan_clk)
+    reference pin: merge_data[36]_reg/CLK, behind clock_offset19718 and clock_offset19755
+
+The 17 are top output ports (``scan_out`` 17, 7, 13 and 9, eleven
+``host_data`` bits, ``grp1_ready`` and ``grp3_ready``), launched by the
+top's gated merge-queue registers. In the flat design the mean clock
+arrival takes in the partitions' registers, and the port budgets' reference
+pin lands on an offset ``merge_data`` register; sign-off's top run, whose
+mean is the top's own, passes these ports (+5.9 ps of hold at FF). SS was
+not read again.
+
+Slew ECO stage. ``flow/scripts/eco_slew.tcl`` (``make top-eco-slew``) now
+runs between the top's Vt stage and its finish stage. Read on the release
+run's 800 MHz top with the extracted wires at TT, before the stage existed
+(``/tmp`` probe, not committed), the two late leaves behave differently::
+
+    clkbuf_leaf_27_clock_fifo_tap_clk BUFx12_ASAP7_75t_L: 60.9 ps, 23 sinks; BUFx16f_ASAP7_75t_L 55.8 ps
+    clkbuf_leaf_10_clock_fifo_tap_clk BUFx12_ASAP7_75t_L: 64.7 ps, 6 sinks; best size BUFx24 61.8 ps
+      driver at y = 180.2 um, u_output_fifo.staged_data[33]_reg at y = 110.6 um
+
+So the stage upsizes a driver where a size suffices and otherwise moves the
+sinks over the target to a new buffer at their centre. At 850 MHz the late
+leaf (``clkbuf_leaf_30``, already SLVT) needs BUFx16f SLVT (55.7 ps). The
+first start of the stage, on the release build at ``d2357a2``, stopped at
+both grades while it read the TT Liberty after the scenes were defined
+(STA-0103); the script now reads it before them. The script's clock part
+alone (the script cut before its repair section, ``/tmp`` copy) then ran on
+the release run's tops::
+
+    800 MHz  clock slew: clkbuf_leaf_27_clock_fifo_tap_clk BUFx12_ASAP7_75t_L to BUFx16f_ASAP7_75t_L, 60.9 to 55.8 ps at TT
+             clock slew: clkbuf_leaf_10_clock_fifo_tap_clk BUFx12_ASAP7_75t_L, 64.7 ps at TT, 1 far sinks moved to clock_slew_split1 at (20.6, 110.6)
+    850 MHz  clock slew: clkbuf_leaf_30_clock_fifo_tap_clk BUFx12_ASAP7_75t_SL to BUFx16f_ASAP7_75t_SL, 60.2 to 55.7 ps at TT
+
+A first form of that part also took the clock gates' CLK pins, and found
+three ``clock_tap0`` leaves with two merge-queue gates each at 68.7 to
+74.2 ps at TT, which sign-off's clock check passes; a buffer there would
+move every register behind the gate, so the stage now leaves gates, SRAMs
+and partitions out. The partition's finish
+stage ran again with the new script and wrote a ``final.odb`` equal byte
+for byte to its Vt stage's output, so its views were not rebuilt. The stage
+has not run to its end.
+
+Not run after the release run: the slew ECO stage to its end, a layout or
+sign-off run with it, ``make signoff`` with the new flat constraints, the
+flat shift check at SS.

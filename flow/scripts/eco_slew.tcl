@@ -1,6 +1,45 @@
 source $::env(LEVEL_CONFIG)
 source flow/scripts/load.tcl
-source flow/scripts/corners.tcl
+# TYPICAL CORNER
+# Sign-off judges clock-pin slew at TT, so a third scene reads the kit's TT
+# Liberty and the partition's TT view; the SRAMs' one view serves all three.
+# Liberty is read before the first scene is defined, and the SS and FF scenes
+# are then defined again without the TT libraries.
+proc typical_libraries_read {} {
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      set files [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_2*.lib*]
+      read_liberty [lindex [lsort $files] 0]
+    }
+  }
+  foreach lib $::env(MACRO_LIBS) {
+    set typical [string map {_SS.lib _TT.lib} $lib]
+    if {$typical ne $lib} {
+      read_liberty $typical
+    }
+  }
+}
+proc scene_libraries {corner} {
+  set names {}
+  set others [lsearch -all -inline -not -exact {SS TT FF} $corner]
+  foreach library [get_libs *] {
+    set name [get_name $library]
+    if {![regexp "_([join $others |])(_|\$)" $name]} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+if {[info exists ::env(ECO_SLEW_PHASE)] && $::env(ECO_SLEW_PHASE) eq "route"} {
+  source flow/scripts/corners.tcl
+} else {
+  typical_libraries_read
+  source flow/scripts/corners.tcl
+  set mode [lindex [sta::get_modes *] 0]
+  foreach corner {SS FF TT} {
+    define_scene $corner -mode $mode -liberty [scene_libraries $corner]
+  }
+}
 source flow/scripts/util.tcl
 source flow/scripts/reports.tcl
 source flow/scripts/eco_route.tcl
@@ -53,30 +92,6 @@ read_db $::env(LEVEL_DIR)/eco_vt.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 
-# TYPICAL CORNER
-# Sign-off judges clock-pin slew at TT, so a third scene reads the kit's TT
-# Liberty and the partition's TT view. The SRAMs' one view serves all three.
-set typical_libraries {}
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    set files [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_2*.lib*]
-    read_liberty [lindex [lsort $files] 0]
-  }
-}
-foreach lib $::env(MACRO_LIBS) {
-  set typical [string map {_SS.lib _TT.lib} $lib]
-  if {$typical ne $lib} {
-    read_liberty $typical
-  }
-}
-foreach library [get_libs *] {
-  set name [get_name $library]
-  if {![regexp {_(SS|FF)(_|$)} $name]} {
-    lappend typical_libraries $name
-  }
-}
-define_scene TT -mode [lindex [sta::get_modes *] 0] -liberty $typical_libraries
-
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -111,10 +126,16 @@ proc typical_slew {pin} {
   }
   return [expr {max($rise, $fall)}]
 }
-set clock_sinks [concat [all_registers -clock_pins] \
-  [get_pins -quiet -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == CLK"]]
+set clock_sinks [all_registers -clock_pins]
 set leaves {}
+# Sign-off holds the registers' clock pins to the limit. The partitions' and
+# SRAMs' clock pins are left out, since a buffer ahead of a partition would
+# move its latency, and so are the clock gates' CLK pins (up to 74 ps at TT
+# in release 2.1's 800 MHz top, which sign-off passes), since a buffer there
+# would move every register behind the gate.
 foreach pin $clock_sinks {
+  set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+  if {[$master isBlock] || [string match ICG* [$master getName]]} continue
   if {[typical_slew $pin] <= $clock_slew_target} continue
   set net [get_nets -of_objects $pin]
   set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]

@@ -34,9 +34,16 @@ one data pin at 0.336 ns against 0.32 ns, 850 MHz 149 pins behind one
 128-sink slew buffer at up to 0.364 ns) and `clocks` (64.7 and 60.18 ps of
 clock slew at TT against 60 ps at 3 and 2 pins); the 850 MHz top also fails
 `record` on wire length (539,010 against 557,500 um recorded). Every timing
-check passes at both levels. The restored own flat shift-hold check fails
-at both grades (-151.0 and -124.8 ps at FF, 456 and 473 D pins of the
-partitions' gated `fifo_word` registers, `flat-shift-hold`), and `make
+check passes at both levels. The restored own flat shift-hold check failed
+in that run at both grades (-151.0 and -124.8 ps at FF, 456 and 473
+endpoints, 456 of them the D pins of the partitions' gated `fifo_word`
+registers). Those D pins are now freed from hold in shift mode, as the
+synchronizer first stages are, and the scan shift simulation holds them at
+X; read again at FF on the same layouts, the check passes at 800 MHz
+(+5.0 ps) and misses at 850 MHz at 17 top output ports (-17.4 ps,
+`flat-shift-hold`). The flow gained a slew ECO stage on the routed top,
+which has not yet run to its end, so the tops' figures are still the
+release run's. `make
 refusal-race` shows a refused base lost in the cycle a code 31 record
 leaves (`refusal-race`, locked RTL). The own clock check now passes at
 850 MHz (`core_clk` 476.3 to 584.3 ps at SS). Base revision 2.0 (`7969d0e`)
@@ -213,16 +220,35 @@ Open, each listed with its reason:
 - Neither top of release 2.1 is signed off: sign-off's `electrical` and
   `clocks` fail on slew at both grades, and `record` on wire length at
   850 MHz (rows `cme_top:*` and `cme_top_850:*` in signoff/pending). The
-  flow repairs data slew only on global-route wires and clock slew against
-  75 ps at SS, so these pins pass the flow and fail sign-off's extracted
-  limits. The next step is a scripted slew repair on the routed database
-  (a buffer on the 190 um net, the 128-sink net split, the leaf buffers of
-  the late clock pins upsized), then sign-off again.
-- The restored flat shift-hold check fails at both grades on the D pins of
-  each partition copy's gated `fifo_word` registers (`flat-shift-hold`).
-  In shift mode those pins are never selected, as at the synchronizer first
-  stages, but a false path waits for the scan shift simulation to hold them
-  at X.
+  ECO stage repairs data slew only on global-route wires and clock slew
+  against 75 ps at SS, so these pins pass it and fail sign-off's extracted
+  limits. The top now goes through a slew ECO stage before it is finished
+  (`flow/scripts/eco_slew.tcl`, `make top-eco-slew`): on the extracted
+  wires it judges clock-pin slew at TT against 56 ps, upsizes a leaf's
+  driver or, where the wire sets the slew, moves the far sinks to a new
+  buffer at their centre, repairs data slew with 5% margin, then setup and
+  hold, and routes the changed nets. Its first start on the release
+  layouts stopped while reading the TT Liberty (STA-0103, a library read
+  after the scenes were defined); the script now reads it first. Its clock
+  part alone, run on the release run's tops, upsizes `clkbuf_leaf_27` to
+  BUFx16f (60.9 to 55.8 ps at TT) and splits `clkbuf_leaf_10` at its one
+  far sink (64.7 ps, a 70 um wire that no driver size brings under 61.8 ps)
+  at 800 MHz, and upsizes `clkbuf_leaf_30` to BUFx16f SLVT (60.2 to
+  55.7 ps) at 850 MHz. The stage has not run to its end at either grade,
+  so its data slew repair, its route and a sign-off run after it do not
+  exist.
+- The own flat shift-hold check misses at 850 MHz at 17 top output ports,
+  -17.4 ps at FF (`flat-shift-hold`): paths from the top's gated
+  merge-queue registers, against a required time set by the flat design's
+  mean clock arrival, which takes in the partitions' registers and whose
+  reference pin is an offset `merge_data` register; the top's own sign-off
+  run passes these ports. The D pins of the partitions' `fifo_word`
+  registers, which failed in the release run, are freed from hold in the
+  flat shift constraints, since scan_en high never selects them; the scan
+  shift simulation holds those D pins at X (126 in the partition with the
+  synchronizer first stages, 504 at the top) and every chain still unloads
+  what it loaded. These figures are FF reads on the release run's layouts;
+  SS was not read again, and `make signoff` has not run with them.
 - `make refusal-race` fails: a refused base that meets the departure of a
   pending code 31 record is never reported (`refusal-race`). The fault is
   in the locked `cme_counters`.
@@ -315,7 +341,7 @@ Other targets:
 |---|---|
 | `make channel-place`, `make top-place` | One level through placement (the top needs the routed partition's views) |
 | `make channel-gds`, `make channel-final-views` | The partition through clock tree (with the listed offsets), shift-mode hold, routing, ECO, Vt swap, finish and GDS, and its LEF and Liberty of each corner |
-| `make top-gds` | The top on the partition's views, through the same stages |
+| `make top-gds` | The top on the partition's views, through the same stages and a slew ECO between Vt swap and finish (`make top-eco-slew`) |
 | `make check-floorplan` | Holds the placed partition to the floorplan and scan targets, and follows every chain |
 | `make signoff` | Both levels to GDS, `signoff run` on each, the scan shift simulation, the own checks (the spare check among them), the four-state check, the BUCKETS check, the refusal check and the resets test in both simulator builds (hours, outside CI) |
 | `make scan-shift`, `make own-checks` | The scan shift simulation, and the project's own checks on the sign-off runs' outputs |
