@@ -374,10 +374,12 @@ every synchronizer miss hold by up to 240 ps against the other group clock.
 With ``scan_en`` high the D input of a scan flop is never selected, so the
 flat shift constraints carry a hold false path to those 12 first stages in
 each copy. The partition's ``fifo_word`` registers, loaded from the FIFO's
-``grp_clk`` words, miss in the same way and carry the same false path. The
-scan shift simulation holds all of these D pins at X (126 in the partition,
-504 at the top) through a whole load and unload, and every chain still
-unloads what was loaded.
+``grp_clk`` words, miss in the same way (up to 151 ps at FF). The scan shift
+simulation holds all of these D pins at X (126 in the partition, 504 at the
+top) through a whole load and unload, and every chain still unloads what
+was loaded; the flat shift constraints are locked, though, and carry the
+false path to the first stages only, so the ``fifo_word`` misses stay open
+in signoff/pending.
 
 Clock plan
 ----------

@@ -22,9 +22,10 @@ SCAN_FLOP_RE = re.compile(r"^\s*(SDFH\w+)\s+(\\\S+|[A-Za-z_]\w*)\s*\(", re.M)
 SIMPLE_NAME_RE = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*")
 
 SYNC_MODULE = "cme_sync"
-# Registers whose D pins the flat shift-mode constraints free from hold, as
-# the synchronizer first stages: the partition's FIFO head word, loaded from
-# the group clock's FIFO words.
+# Registers held at X with the synchronizer first stages: the partition's
+# FIFO head word, loaded from the group clock's FIFO words, whose D pins miss
+# flat shift-mode hold in the same way. The locked flat shift constraints
+# carry no false path to them; the hold shows that one would be safe.
 HELD_REGISTERS = {"cme_channel": [r"fifo_word\[\d+\]_reg"]}
 RTL_MODULE_RE = re.compile(r"^\s*module\s+(\w+)", re.M)
 RTL_INSTANCE_RE = re.compile(r"^\s*(\w+)\s*(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?(\w+)\s*\(", re.M)

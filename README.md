@@ -37,11 +37,10 @@ clock slew at TT against 60 ps at 3 and 2 pins); the 850 MHz top also fails
 check passes at both levels. The restored own flat shift-hold check failed
 in that run at both grades (-151.0 and -124.8 ps at FF, 456 and 473
 endpoints, 456 of them the D pins of the partitions' gated `fifo_word`
-registers). Those D pins are now freed from hold in shift mode, as the
-synchronizer first stages are, and the scan shift simulation holds them at
-X; read again at FF on the same layouts, the check passes at 800 MHz
-(+5.0 ps) and misses at 850 MHz at 17 top output ports (-17.4 ps,
-`flat-shift-hold`). The flow gained a slew ECO stage on the routed top,
+registers). The flat shift constraints are locked and hold no false path
+to those D pins, so the miss stands at both grades (`flat-shift-hold`);
+the scan shift simulation holds them at X and every chain still unloads
+what it loaded, so such a path would be safe. The flow gained a slew ECO stage on the routed top,
 which has not yet run to its end, so the tops' figures are still the
 release run's. `make
 refusal-race` shows a refused base lost in the cycle a code 31 record
@@ -237,18 +236,21 @@ Open, each listed with its reason:
   55.7 ps) at 850 MHz. The stage has not run to its end at either grade,
   so its data slew repair, its route and a sign-off run after it do not
   exist.
-- The own flat shift-hold check misses at 850 MHz at 17 top output ports,
-  -17.4 ps at FF (`flat-shift-hold`): paths from the top's gated
-  merge-queue registers, against a required time set by the flat design's
-  mean clock arrival, which takes in the partitions' registers and whose
-  reference pin is an offset `merge_data` register; the top's own sign-off
-  run passes these ports. The D pins of the partitions' `fifo_word`
-  registers, which failed in the release run, are freed from hold in the
-  flat shift constraints, since scan_en high never selects them; the scan
-  shift simulation holds those D pins at X (126 in the partition with the
-  synchronizer first stages, 504 at the top) and every chain still unloads
-  what it loaded. These figures are FF reads on the release run's layouts;
-  SS was not read again, and `make signoff` has not run with them.
+- The own flat shift-hold check misses at both grades (`flat-shift-hold`):
+  -151.0 ps at 800 MHz and -124.8 ps at 850 MHz at FF, 456 of the
+  misses at the D pins of the partitions' gated `fifo_word` registers,
+  launched from the FIFO's `grp_clk` words, which scan_clk reaches before
+  the partition's `core_clk` pin in shift mode. With scan_en high these D
+  inputs are never selected, and the scan shift simulation holds them at X
+  with the synchronizer first stages (126 D pins in the partition, 504 at
+  the top) while every chain still unloads what it loaded; but the flat
+  shift constraints are locked and carry the hold false path to the first
+  stages only. A copy of the check's loads with that false path added (not
+  committed) passed at 800 MHz (+5.0 ps) and missed at 850 MHz by -17.4 ps
+  at 17 top output ports, launched by the top's gated merge-queue
+  registers against a required time set by the flat design's mean clock
+  arrival; the top's own sign-off run passes those ports. All of these are
+  FF reads on the release run's layouts.
 - `make refusal-race` fails: a refused base that meets the departure of a
   pending code 31 record is never reported (`refusal-race`). The fault is
   in the locked `cme_counters`.
