@@ -30,14 +30,36 @@ proc scene_libraries {corner} {
   }
   return $names
 }
+# The FF Liberty is read as the back-end stages' corner setup reads it, but
+# the three scenes are each defined once here: define_scene with a name in
+# use adds a second scene rather than replacing the first, and a first
+# version of this stage, which sourced that setup and then defined SS and FF
+# again, left its repair_timing two stale scenes whose libraries mixed TT
+# cells into SS and FF (507 hold misses at 800 MHz that no other scene
+# showed, and 463 hold buffers for them).
+proc fast_libraries_read {} {
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      set files [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_2*.lib*]
+      read_liberty [lindex [lsort $files] 0]
+    }
+  }
+  foreach lib [expr {[info exists ::env(FAST_MACRO_LIBS)] ? $::env(FAST_MACRO_LIBS) : ""}] {
+    read_liberty $lib
+  }
+}
 if {[info exists ::env(ECO_SLEW_PHASE)] && $::env(ECO_SLEW_PHASE) eq "route"} {
   source flow/scripts/corners.tcl
 } else {
   typical_libraries_read
-  source flow/scripts/corners.tcl
+  fast_libraries_read
   set mode [lindex [sta::get_modes *] 0]
   foreach corner {SS FF TT} {
     define_scene $corner -mode $mode -liberty [scene_libraries $corner]
+  }
+  set names [sta::scenes]
+  if {[lsort $names] ne {FF SS TT}} {
+    error "slew eco: scenes $names, not SS, FF and TT once each"
   }
 }
 source flow/scripts/util.tcl
