@@ -215,6 +215,51 @@ dict for {name sinks} $leaves {
 }
 puts "clock slew: [dict size $leaves] leaves over $clock_slew_target ps at TT, $split split"
 
+# LONG WIRES
+# A data net of one or two sinks whose driver is already a large buffer, and
+# whose sink reads over the data slew target at any corner on the extracted
+# wires, gets its slew from the wire, as the split clock leaves do. A BUFx6f
+# placed halfway between the driver and its sinks' centre takes the sinks.
+# repair_design cannot be left these nets: it estimates the nets that it
+# makes without wires, and in a first form of this stage it put a BUFx2 next
+# to such a driver at 800 MHz and left it the whole 183 um wire, which took
+# the sink from 0.336 to 0.362 ns at SS.
+set data_slew_target [expr {0.95 * 320.0}]
+set long_wires 0
+foreach driver [get_cells -filter "ref_name =~ BUFx*"] {
+  if {![regexp {^BUFx(12|16|24)} [get_property $driver ref_name]]} continue
+  set output [get_pins -of_objects $driver -filter "direction == output"]
+  set net [get_nets -of_objects $output]
+  if {$net eq ""} continue
+  set sinks [get_pins -of_objects $net -filter "direction == input"]
+  if {[llength $sinks] == 0 || [llength $sinks] > 2} continue
+  if {[llength [lsearch -all -inline [lmap sink $sinks {get_property $sink is_clock}] 1]]} continue
+  set worst 0.0
+  foreach sink $sinks {
+    set worst [expr {max($worst, [get_property $sink slew_max])}]
+  }
+  if {$worst <= $data_slew_target} continue
+  set box [[sta::sta_to_db_inst $driver] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set sx 0.0
+  set sy 0.0
+  foreach sink $sinks {
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $sink]] getBBox]
+    set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set x [ord::dbu_to_microns [expr {round(($x + $sx / [llength $sinks]) / 2.0)}]]
+  set y [ord::dbu_to_microns [expr {round(($y + $sy / [llength $sinks]) / 2.0)}]]
+  incr long_wires
+  insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx6f_ASAP7_75t_L] 0] -net [get_full_name $net] \
+    -load_pins $sinks -location [list $x $y] \
+    -buffer_name data_slew_split$long_wires -net_name data_slew_split_net$long_wires
+  puts [format "data slew: %s %s, %.1f ps, %d sinks moved to data_slew_split%d at (%.1f, %.1f)" \
+    [get_full_name $driver] [get_property $driver ref_name] $worst [llength $sinks] $long_wires $x $y]
+}
+puts "data slew: $long_wires long wires split"
+
 # REPAIR
 # Data slew and capacitance are repaired on the extracted wires with 5% of
 # margin; the leaves' new latencies and the new buffers then get the ECO
