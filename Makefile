@@ -462,6 +462,13 @@ own-checks-run:
 	  || status=1; \
 	exit $$status
 
+# LAYOUT PICTURE
+# make picture PICTURE_DB=build/cme_top/final.odb PICTURE=runs/NAME.png
+.PHONY: picture
+picture:
+	@test -n "$(PICTURE_DB)" -a -n "$(PICTURE)" || { echo "picture: PICTURE_DB and PICTURE are needed"; exit 1; }
+	PICTURE_DB=$(PICTURE_DB) PICTURE=$(PICTURE) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/scripts/picture.tcl
+
 # SCAN SHIFT SIMULATION
 # A pattern is shifted through every chain of each level's final netlist.
 scan-shift: $(CHANNEL)/final.odb $(TOP)/final.odb
