@@ -848,9 +848,17 @@ extracted wires at SS, FF and TT; a leaf whose worst register clock pin
 reads over 56 ps at TT (clock gates, SRAMs and partitions aside, since a
 buffer ahead of them would move every sink behind them) takes the first stronger driver that brings it
 under, or, where no size does, its far sinks move to a new BUFx6f at their
-centre. Data slew and capacitance are then repaired with 5% margin, setup
-and hold after them, and the changed nets are routed again. The partition
-needs no such stage: its release layout meets both limits.
+centre. A data net of one or two sinks whose driver is already a BUFx12 or
+larger, and whose sink reads over 304 ps (the limit less 5%) at any corner,
+gets its slew from the wire in the same way, and a BUFx6f halfway between
+the driver and the sinks takes them. Data slew and capacitance are then
+repaired with 5% margin, setup and hold after them, and the changed nets
+are routed again. The resizer estimates the nets that it makes without
+wires when the wires come from an extraction, which is why the long wires
+are not left to it: it put a BUFx2 beside such a driver and left it the
+whole wire. The three scenes are each defined once, since a second
+definition under a name in use adds a scene rather than replacing it. The
+partition needs no such stage: its release layout meets both limits.
 
 Functional ECO: guard limit
 ---------------------------
