@@ -321,9 +321,84 @@ three ``clock_tap0`` leaves with two merge-queue gates each at 68.7 to
 move every register behind the gate, so the stage now leaves gates, SRAMs
 and partitions out. The partition's finish
 stage ran again with the new script and wrote a ``final.odb`` equal byte
-for byte to its Vt stage's output, so its views were not rebuilt. The stage
-has not run to its end.
+for byte to its Vt stage's output, so its views were not rebuilt. At that
+point the stage had not run to its end (section Slew ECO runs).
 
-Not run after the release run: the slew ECO stage to its end, a layout or
-sign-off run with it, the flat shift check at SS with the false path
-added.
+Slew ECO runs
+-------------
+
+The slew ECO stage then ran to its end on the release run's tops, in the
+release run's build, from the Vt stage's databases (runs top-2.1-800-s and
+top-2.1-850-s, runs/runs.rst). Two faults of its first full start were
+mended before the runs that count:
+
+- The stage sourced the back-end stages' corner setup, which reads the FF
+  Liberty and defines SS and FF, after the TT Liberty was read, and then
+  defined SS and FF again. A second ``define_scene`` under a name in use
+  adds a scene rather than replacing it, so the resizer saw two stale
+  scenes whose library lists mixed TT cells into SS and FF. Its hold repair
+  found 507 endpoints at up to -41.6 ps at 800 MHz, which none of the real
+  scenes showed (SS +26.4, FF +5.0, TT +16.3 ps), and put in 463 hold
+  buffers (612 at 850 MHz). That start was stopped in its route, and the
+  stage now defines each scene once and stops on any other set (703d7fe);
+  its hold repair on the same database then finds none.
+- At 800 MHz the pin that failed ``electrical`` sits at the end of a 183 um
+  wire from a BUFx16f to one load. repair_design, which estimates the nets
+  that it makes without wires when the wires come from an extraction, put
+  a BUFx2 next to the driver and left it the whole wire: the flow's final
+  report read 0.362 ns at ``place18020/A``, worse than before. The stage
+  now splits such a wire itself (d298ae6)::
+
+    data slew: wire21537 BUFx16f_ASAP7_75t_R, 335.8 ps, 1 sinks moved to data_slew_split1 at (87.0, 124.6)
+
+The runs that count, from the stage's log::
+
+    800 MHz  clock slew: clkbuf_leaf_27_clock_fifo_tap_clk BUFx12_ASAP7_75t_L to BUFx16f_ASAP7_75t_L, 60.9 to 55.8 ps at TT
+             clock slew: clkbuf_leaf_10_clock_fifo_tap_clk BUFx12_ASAP7_75t_L, 64.7 ps at TT, 1 far sinks moved to clock_slew_split1 at (20.6, 110.6)
+             data slew: 1 long wires split
+             hold repair: 1 hold buffer
+             slew eco: 4 cells changed, 8 nets routed again
+             detailed route: 107 violations, then 0
+    850 MHz  clock slew: clkbuf_leaf_30_clock_fifo_tap_clk BUFx12_ASAP7_75t_SL to BUFx16f_ASAP7_75t_SL, 60.2 to 55.7 ps at TT
+             data slew: 0 long wires split
+             repair_design: 3 slew violations, 2 buffers in 3 nets; no setup or hold repair
+             slew eco: 3 cells changed, 6 nets routed again
+             detailed route: 118 violations, then 1, then 0
+
+The stage took 46 min at 800 MHz (2,766 s, 12.2 GB peak), most of it the
+detailed route's passes over the whole die. At 850 MHz the stage's database
+at d298ae6 equals byte for byte that of 703d7fe, since no long wire was
+found there, so the finish and GDS stages did not run again. The flow's
+final reports::
+
+                          800 MHz                 850 MHz
+    setup at SS           +5.9 ps                 +6.2 ps
+    hold at SS and FF     +26.4 and +6.2 ps       +14.0 and +5.9 ps
+    standard cells        52,867, 8,226.5 um2     53,181, 8,256.0 um2
+    slew violators        none                    none
+
+Sign-off after the slew ECO
+---------------------------
+
+The 850 MHz top's ``--record`` run (in ``make signoff``, on 703d7fe, with
+the partition's run of the release run kept by ``make -o``) passed 29
+checks, ``electrical`` and ``clocks`` among them, and failed ``levels``
+alone::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail cme_channel: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL cme_top_850 (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, record
+
+    setup +7.2 ps, hold +5.9 ps (FF), clock slew 59.7 ps at TT, 539,021 um of wire
+
+The partition's finish stage ran again in the session that added the slew
+stage, and its GDS stage with it. The database came out equal to the one
+that sign-off had judged, but the GDS did not (its bytes hold the time it
+was written), so no partition run had judged the GDS that the top holds.
+The same failure ended the 800 MHz top's ``--release`` run. Its record rows
+were not kept, because with ``levels`` failing the top's power leaves out
+the partitions (28.06 mW). The partitions' sign-off runs and then the tops'
+runs were started again on these layouts.
+
+Not run after the release run: the flat shift check at SS with the false
+path added.

@@ -134,6 +134,8 @@ channel-2.1-800     channel final        +27.9      0        +5.2   0        0  
 channel-2.1-850     channel final        +6.4       0        +7.6   0        0     5,003      release_2_1.rst
 top-2.1-800         top     final        +5.9       0        +5.0   0        0     8,226      release_2_1.rst
 top-2.1-850         top     final        +6.2       0        +5.9   0        0     8,255      release_2_1.rst
+top-2.1-800-s       top     slew ECO     +5.9       0        +6.2   0        0     8,227      release_2_1.rst
+top-2.1-850-s       top     slew ECO     +6.2       0        +5.9   0        0     8,256      release_2_1.rst
 =================== ======= ============ ========== ======== ====== ======== ===== ========== ===============================
 
 From the clock tree on, hold is the worst of SS and FF. The runs from

@@ -16,12 +16,13 @@ below).
 
 ![cme_top of release 2.1](runs/cme_top_route_2_1_small.png)
 
-The picture is the 800 MHz top of release 2.1 after its final stage, from
-the release run of `ecda79f` (runs/release_2_1.rst): the output FIFO's four
-SRAMs on the west edge, the four routed partitions along the south edge and
-the top's logic in the strip above them. Its 42 spare clusters stand in that
-strip, the FIFO band, the channels and the port-buffer strip, too small to
-pick out at this scale.
+The picture is the 800 MHz top of release 2.1 after its slew ECO and final
+stages (run top-2.1-800-s, layout at `d298ae6`, drawn by `make picture`;
+runs/release_2_1.rst): the output FIFO's four SRAMs on the west edge, the
+four routed partitions along the south edge and the top's logic in the
+strip above them. Its 42 spare clusters stand in that strip, the FIFO band,
+the channels and the port-buffer strip, too small to pick out at this
+scale.
 
 ## Status
 
@@ -29,25 +30,31 @@ pick out at this scale.
 out both grades again from an empty build (layout at `c60d8aa`, sign-off at
 `ecda79f`, runs/release_2_1.rst). Both partitions give SIGNOFF PASS (29
 checks, and 30 with `--release`) and came out as base revision 2.0's. Both
-tops fail sign-off's `--release` run on slew alone: `electrical` (800 MHz
-one data pin at 0.336 ns against 0.32 ns, 850 MHz 149 pins behind one
-128-sink slew buffer at up to 0.364 ns) and `clocks` (64.7 and 60.18 ps of
-clock slew at TT against 60 ps at 3 and 2 pins); the 850 MHz top also fails
-`record` on wire length (539,010 against 557,500 um recorded). Every timing
-check passes at both levels. The restored own flat shift-hold check failed
-in that run at both grades (-151.0 and -124.8 ps at FF, 456 and 473
+tops failed that run's `--release` on slew alone, `electrical` and
+`clocks`, and the 850 MHz top also `record` on wire length. A slew ECO
+stage on the routed top (`flow/scripts/eco_slew.tcl`) now follows the Vt
+stage, and it ran to its end on the release run's tops (runs top-2.1-800-s
+at `d298ae6` and top-2.1-850-s, section Slew ECO runs of the run record):
+4 and 3 cells changed, the late clock leaves upsized or split and one long
+data wire split, with no slew violator left in the flow's final reports.
+The 850 MHz top's `--record` run after it passed 29 checks, `electrical`
+and `clocks` among them (clock slew 59.7 ps at TT), and failed `levels`
+alone: the partition's GDS had been written again after the partition's
+sign-off run, so no partition run had judged it; the 800 MHz top's
+`--release` run failed `levels` in the same way. The partitions' runs and
+then the tops' were started again on these layouts, and their results are
+not in this commit. The restored own flat shift-hold check failed in the
+release run at both grades (-151.0 and -124.8 ps at FF, 456 and 473
 endpoints, 456 of them the D pins of the partitions' gated `fifo_word`
 registers). The flat shift constraints are locked and hold no false path
 to those D pins, so the miss stands at both grades (`flat-shift-hold`);
 the scan shift simulation holds them at X and every chain still unloads
-what it loaded, so such a path would be safe. The flow gained a slew ECO stage on the routed top,
-which has not yet run to its end, so the tops' figures are still the
-release run's. `make
-refusal-race` shows a refused base lost in the cycle a code 31 record
-leaves (`refusal-race`, locked RTL). The own clock check now passes at
-850 MHz (`core_clk` 476.3 to 584.3 ps at SS). Base revision 2.0 (`7969d0e`)
-stays the last build signed off at 800 MHz, and release 1.4 (`0ef8b60`) at
-850 MHz; each builds from its own commit.
+what it loaded, so such a path would be safe. `make refusal-race` shows a
+refused base lost in the cycle a code 31 record leaves (`refusal-race`,
+locked RTL). The own clock check now passes at 850 MHz (`core_clk` 476.3
+to 584.3 ps at SS). Base revision 2.0 (`7969d0e`) stays the last build
+signed off at 800 MHz, and release 1.4 (`0ef8b60`) at 850 MHz; each
+builds from its own commit.
 
 What changes in release 2.1:
 
@@ -216,26 +223,20 @@ and the ECO route in a new session (runs/release_2_0.rst).
 
 Open, each listed with its reason:
 
-- Neither top of release 2.1 is signed off: sign-off's `electrical` and
-  `clocks` fail on slew at both grades, and `record` on wire length at
-  850 MHz (rows `cme_top:*` and `cme_top_850:*` in signoff/pending). The
-  ECO stage repairs data slew only on global-route wires and clock slew
-  against 75 ps at SS, so these pins pass it and fail sign-off's extracted
-  limits. The top now goes through a slew ECO stage before it is finished
-  (`flow/scripts/eco_slew.tcl`, `make top-eco-slew`): on the extracted
-  wires it judges clock-pin slew at TT against 56 ps, upsizes a leaf's
-  driver or, where the wire sets the slew, moves the far sinks to a new
-  buffer at their centre, repairs data slew with 5% margin, then setup and
-  hold, and routes the changed nets. Its first start on the release
-  layouts stopped while reading the TT Liberty (STA-0103, a library read
-  after the scenes were defined); the script now reads it first. Its clock
-  part alone, run on the release run's tops, upsizes `clkbuf_leaf_27` to
-  BUFx16f (60.9 to 55.8 ps at TT) and splits `clkbuf_leaf_10` at its one
-  far sink (64.7 ps, a 70 um wire that no driver size brings under 61.8 ps)
-  at 800 MHz, and upsizes `clkbuf_leaf_30` to BUFx16f SLVT (60.2 to
-  55.7 ps) at 850 MHz. The stage has not run to its end at either grade,
-  so its data slew repair, its route and a sign-off run after it do not
-  exist.
+- Neither top of release 2.1 is signed off. The release run's tops failed
+  `electrical` and `clocks` on slew, which the ECO stage judges only on
+  global-route wires and against 75 ps at SS. The slew ECO stage
+  (`flow/scripts/eco_slew.tcl`, `make top-eco-slew`) judges them on the
+  extracted wires: clock-pin slew at TT against 56 ps (a leaf's driver
+  upsized, or its far sinks moved to a new buffer where the wire sets the
+  slew), long data wires of one or two sinks from a large driver split
+  halfway, then data slew repaired with 5% margin, setup and hold, and the
+  changed nets routed. After it the 850 MHz top's `--record` run failed
+  `levels` alone, and the 800 MHz top's `--release` run failed `levels`
+  too, because the partition's GDS was written again after its sign-off
+  run. The partitions' and tops' sign-off runs on these layouts were
+  running when this was written; `record` at 850 MHz needs that
+  `--record` run, and a `--release` run after it.
 - The own flat shift-hold check misses at both grades (`flat-shift-hold`):
   -151.0 ps at 800 MHz and -124.8 ps at 850 MHz at FF, 456 of the
   misses at the D pins of the partitions' gated `fifo_word` registers,
@@ -256,6 +257,11 @@ Open, each listed with its reason:
   in the locked `cme_counters`.
 - `make handoff` and `make handoff-check` were not run on release 2.1, and
   the tops' record rows were not renewed (a release run may not write them).
+- The resizer estimates the nets that it makes without wires when the wires
+  come from an extraction, so the slew stage's repair_design, setup and hold
+  repair judge their own new nets with no wire; the stage's long-wire split
+  covers the case seen (a BUFx2 left a 183 um wire), and sign-off judges the
+  result on extracted wires.
 - The skew schedules' tables still hold the path figures of releases 1.1
   and 1.3; the release run measured the paths again (`make skew-paths`) and
   the offsets' hold, but the tables were not rewritten.
@@ -349,6 +355,7 @@ Other targets:
 | `make scan-shift`, `make own-checks` | The scan shift simulation, and the project's own checks on the sign-off runs' outputs |
 | `make fourstate` | Four-state reset simulation of `cme_top` in Icarus |
 | `make handoff` | The hand-off views into `build/handoff` from the sign-off runs of the partition and the top: GDS, LEF, Liberty of each corner, netlists, SPEF of each corner, flat SDC of both modes, the skew schedule, the clock insertion table and each level's spare-cell table (doc/integration.rst) |
+| `make picture PICTURE_DB=... PICTURE=runs/NAME.png` | The layout picture of a final database at 1,200 and 600 pixels across |
 | `make skew-paths` | The measured paths behind the skew schedule, at SS and FF, on the sign-off runs |
 | `make GRADE=850 ...` | Any target at the 850 MHz grade, in `build/850`, with the grade's sign-off configurations and skew schedule; `make signoff GRADE=850` signs the grade off |
 | `make offset-hold` | The worst hold into each skew schedule row's sinks, at its level, in both modes at SS and FF, on the sign-off runs (also among the own checks) |
