@@ -400,5 +400,32 @@ were not kept, because with ``levels`` failing the top's power leaves out
 the partitions (28.06 mW). The partitions' sign-off runs and then the tops'
 runs were started again on these layouts.
 
+Second runs. Each partition's sign-off ran again on its unchanged layout
+(a plain run in ``make signoff-channel``), and then each top's in ``make
+signoff`` with that partition run kept (``make -o``): the 800 MHz top with
+``--release`` and the 850 MHz top with ``--record``, all on 57e7ba4, whose
+flow files equal d298ae6's::
+
+    SIGNOFF PASS cme_channel: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS cme_channel_850: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS cme_top: 31 passed; not applicable: frozen, antenna, rebuilt            (--release)
+    SIGNOFF PASS cme_top_850: 30 passed; not applicable: frozen, antenna, rebuilt, record (--record)
+
+                              800 MHz top          850 MHz top
+    setup at SS               +5.9 ps              +7.2 ps
+    hold (FF)                 +6.2 ps              +5.9 ps
+    clock slew at TT          59.4 ps              59.7 ps      (limit 60 ps)
+    standard cells            52,867, 8,226.5 um2  53,181, 8,256.0 um2
+    wire                      540,685 um           539,021 um
+    power at TT, workload     132.33 mW            139.25 mW    (with four partitions)
+
+The 850 MHz ``--record`` run rewrote the top's rows of runs/signoff.csv
+(wire 539,021 um against 557,500 um before). Its ``--release`` run followed
+in its own folder; its result is given below where it ended in time.
+The clock slew at TT sits 0.6 and 0.3 ps under sign-off's limit, though the
+stage read every register clock pin under 56 ps at TT on the flow's
+extraction; which pin sign-off reads and why the two reads differ was not
+traced.
+
 Not run after the release run: the flat shift check at SS with the false
 path added.

@@ -50,19 +50,19 @@ cme_top,timed_endpoints,45640
 cme_top,wire_length_um,548180
 cme_top_850,bench_cycles,10625
 cme_top_850,bench_descriptors_per_cycle,1.84
-cme_top_850,cell_area_um2,8326.33
+cme_top_850,cell_area_um2,8255.98
 cme_top_850,core_area_um2,94117.1
 cme_top_850,die_area_um2,95533.1
 cme_top_850,excepted_endpoints,20
 cme_top_850,exceptions,5
-cme_top_850,hold_slack_ns,0.005339
+cme_top_850,hold_slack_ns,0.005852
 cme_top_850,max_delays_ns,1.176
 cme_top_850,period_ns,1.176
-cme_top_850,power_mw,139.497
-cme_top_850,setup_slack_ns,0.006956
-cme_top_850,synth_cells,46463
-cme_top_850,timed_endpoints,45640
-cme_top_850,wire_length_um,557500
+cme_top_850,power_mw,139.253
+cme_top_850,setup_slack_ns,0.007227
+cme_top_850,synth_cells,45950
+cme_top_850,timed_endpoints,45848
+cme_top_850,wire_length_um,539021
 cme_top_850_eco,bench_cycles,10625
 cme_top_850_eco,bench_descriptors_per_cycle,1.84
 cme_top_850_eco,cell_area_um2,8078.63

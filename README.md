@@ -26,24 +26,22 @@ scale.
 
 ## Status
 
-**Release 2.1 is not signed off at either grade.** Its release run laid
-out both grades again from an empty build (layout at `c60d8aa`, sign-off at
-`ecda79f`, runs/release_2_1.rst). Both partitions give SIGNOFF PASS (29
-checks, and 30 with `--release`) and came out as base revision 2.0's. Both
-tops failed that run's `--release` on slew alone, `electrical` and
-`clocks`, and the 850 MHz top also `record` on wire length. A slew ECO
+**Release 2.1 is signed off at 800 MHz (`--release`), and its 850 MHz
+top gives SIGNOFF PASS with `--record`; the 850 MHz `--release` run had
+not ended when this was written.** Its release run laid out both grades
+again from an empty build (layout at `c60d8aa`, sign-off at `ecda79f`,
+runs/release_2_1.rst), where both tops failed `--release` on slew alone
+(`electrical`, `clocks`) and the 850 MHz top also on `record`. A slew ECO
 stage on the routed top (`flow/scripts/eco_slew.tcl`) now follows the Vt
-stage, and it ran to its end on the release run's tops (runs top-2.1-800-s
-at `d298ae6` and top-2.1-850-s, section Slew ECO runs of the run record):
-4 and 3 cells changed, the late clock leaves upsized or split and one long
-data wire split, with no slew violator left in the flow's final reports.
-The 850 MHz top's `--record` run after it passed 29 checks, `electrical`
-and `clocks` among them (clock slew 59.7 ps at TT), and failed `levels`
-alone: the partition's GDS had been written again after the partition's
-sign-off run, so no partition run had judged it; the 800 MHz top's
-`--release` run failed `levels` in the same way. The partitions' runs and
-then the tops' were started again on these layouts, and their results are
-not in this commit. The restored own flat shift-hold check failed in the
+stage, and it ran on the release run's tops (runs top-2.1-800-s and
+top-2.1-850-s, layout at `d298ae6`, section Slew ECO runs of the run
+record): 4 and 3 cells changed, the late clock leaves upsized or split and
+one long data wire split. Sign-off on 57e7ba4 (flow files as `d298ae6`):
+both partitions SIGNOFF PASS (30 checks), the 800 MHz top SIGNOFF PASS
+with `--release` (31), and the 850 MHz top SIGNOFF PASS with `--record`
+(30), which renewed its record rows. A first pair of top runs had failed
+`levels` alone, because the partition's GDS had been written again after
+its sign-off run; the partitions' runs were made again first. The restored own flat shift-hold check failed in the
 release run at both grades (-151.0 and -124.8 ps at FF, 456 and 473
 endpoints, 456 of them the D pins of the partitions' gated `fifo_word`
 registers). The flat shift constraints are locked and hold no false path
@@ -51,10 +49,10 @@ to those D pins, so the miss stands at both grades (`flat-shift-hold`);
 the scan shift simulation holds them at X and every chain still unloads
 what it loaded, so such a path would be safe. `make refusal-race` shows a
 refused base lost in the cycle a code 31 record leaves (`refusal-race`,
-locked RTL). The own clock check now passes at 850 MHz (`core_clk` 476.3
-to 584.3 ps at SS). Base revision 2.0 (`7969d0e`) stays the last build
-signed off at 800 MHz, and release 1.4 (`0ef8b60`) at 850 MHz; each
-builds from its own commit.
+locked RTL). The own checks of the new sign-off runs, the hand-off and a
+second clone's rebuild had not run when this was written. Release 1.4
+(`0ef8b60`) stays the last release signed off with `--release` at
+850 MHz; each release builds from its own commit.
 
 What changes in release 2.1:
 
@@ -80,19 +78,21 @@ What changes in release 2.1:
 
 ### Release 2.1
 
-All figures from the release run of `ecda79f` (runs channel-2.1-800,
-channel-2.1-850, top-2.1-800 and top-2.1-850, runs/runs.rst); sign-off
+Figures from the release run of `ecda79f` (runs channel-2.1-800,
+channel-2.1-850, top-2.1-800 and top-2.1-850, runs/runs.rst), and where a
+row says so from the sign-off runs on 57e7ba4 after the slew ECO; sign-off
 figures are sign-off's, the rest the flow's own reports. Base revision
 2.0's figures are in runs/release_2_0.rst.
 
 | Target | Specification | 800 MHz | 850 MHz |
 |---|---|---|---|
 | Sign-off, partition (`make signoff`, `--release`) | SIGNOFF PASS | PASS (29), PASS (30) | PASS (29), PASS (30) |
-| Sign-off, top (`--release` in `make signoff`) | SIGNOFF PASS | **FAIL**: 29 passed, `clocks` and `electrical` fail | **FAIL**: 28 passed, `clocks`, `electrical` and `record` fail |
+| Sign-off, top, release run (`--release`) | SIGNOFF PASS | FAIL: 29 passed, `clocks` and `electrical` fail | FAIL: 28 passed, `clocks`, `electrical` and `record` fail |
+| Sign-off, top after the slew ECO (top-2.1-800-s, top-2.1-850-s) | SIGNOFF PASS | PASS (31, `--release`) | PASS (30, `--record`); `--release` not ended |
 | Setup at SS (sign-off) | slack >= 0 | partition +27.9 ps, top +5.9 ps | partition +6.4 ps, top +7.2 ps |
-| Hold (sign-off) | slack >= 0 | partition +5.2 ps, top +5.0 ps | partition +5.1 ps, top +5.9 ps |
-| Data slew (sign-off) | <= 0.32 ns | top 0.336 ns at 1 pin (fails) | top 0.364 ns, 149 pins (fails) |
-| Clock slew at TT (sign-off) | <= 60 ps | top 64.7 ps at 3 pins (fails) | top 60.18 ps at 2 pins (fails) |
+| Hold (sign-off) | slack >= 0 | partition +5.2 ps, top +5.0 ps; after the slew ECO +6.2 ps | partition +5.1 ps, top +5.9 ps; after it +5.9 ps |
+| Data slew (sign-off) | <= 0.32 ns | top 0.336 ns at 1 pin (fails); after the slew ECO passes | top 0.364 ns, 149 pins (fails); after it passes |
+| Clock slew at TT (sign-off) | <= 60 ps | top 64.7 ps at 3 pins (fails); after the slew ECO 59.4 ps | top 60.18 ps at 2 pins (fails); after it 59.7 ps |
 | Flat timing, function (own check) | slack >= 0 | setup +5.6 ps at SS, hold +20.8 ps at SS and +5.0 ps at FF | setup +6.9 ps, hold +14.9 and +5.4 ps |
 | Flat timing, shift (own check, every register clocked) | slack >= 0 | **fails**: hold -144.0 ps at SS, -151.0 ps at FF (456 endpoints) | **fails**: -115.1 and -124.8 ps (456 and 473) |
 | Registers with a clock edge in shift mode (own checks) | all | 33,623 of 33,623 flat (18,980 unclocked on the Liberty as shipped), 5,704 of 5,704 in the partition (2,921), 10,811 of 10,811 at the top (7,296) | the same counts |
@@ -217,26 +217,23 @@ model, `make refusal-check`, its fault and the extra bench at both tops;
 the own shift-mode checks timing every register, with the count that fails
 on an unclocked one and its fault test; both grades laid out again from an
 empty build, both partitions signed off (`--release` PASS), and the
-850 MHz clock tree now within the own clock check. Done for base revision
+850 MHz clock tree now within the own clock check; the slew ECO stage on
+the routed top, after which the 800 MHz top gives SIGNOFF PASS with
+`--release` and the 850 MHz top with `--record`. Done for base revision
 2.0: the guard limit in the RTL, spare cells, the fixed stage environment
 and the ECO route in a new session (runs/release_2_0.rst).
 
 Open, each listed with its reason:
 
-- Neither top of release 2.1 is signed off. The release run's tops failed
-  `electrical` and `clocks` on slew, which the ECO stage judges only on
-  global-route wires and against 75 ps at SS. The slew ECO stage
-  (`flow/scripts/eco_slew.tcl`, `make top-eco-slew`) judges them on the
-  extracted wires: clock-pin slew at TT against 56 ps (a leaf's driver
-  upsized, or its far sinks moved to a new buffer where the wire sets the
-  slew), long data wires of one or two sinks from a large driver split
-  halfway, then data slew repaired with 5% margin, setup and hold, and the
-  changed nets routed. After it the 850 MHz top's `--record` run failed
-  `levels` alone, and the 800 MHz top's `--release` run failed `levels`
-  too, because the partition's GDS was written again after its sign-off
-  run. The partitions' and tops' sign-off runs on these layouts were
-  running when this was written; `record` at 850 MHz needs that
-  `--record` run, and a `--release` run after it.
+- The 850 MHz top's `--release` run on the slew-ECO layout was running
+  when this was written; its `--record` run passed.
+- Sign-off reads the tops' clock slew at TT as 59.4 ps (800 MHz) and
+  59.7 ps (850 MHz) against 60 ps, while the slew stage read every register
+  clock pin under 56 ps at TT on the flow's extraction; which pin sign-off
+  reads and why the reads differ was not traced.
+- The own checks (`make own-checks`) of the new sign-off runs were started
+  by `make signoff` but had not ended when this was written; their figures
+  in the table below are the release run's.
 - The own flat shift-hold check misses at both grades (`flat-shift-hold`):
   -151.0 ps at 800 MHz and -124.8 ps at 850 MHz at FF, 456 of the
   misses at the D pins of the partitions' gated `fifo_word` registers,
