@@ -422,6 +422,13 @@ flow files equal d298ae6's::
 The 850 MHz ``--record`` run rewrote the top's rows of runs/signoff.csv
 (wire 539,021 um against 557,500 um before). Its ``--release`` run followed
 in its own folder; its result is given below where it ended in time.
+The own checks in the same ``make signoff`` runs passed at both grades
+except the flat shift hold (800 MHz -144.0 and -151.0 ps at SS and FF,
+850 MHz -115.1 and -124.8 ps, as in the release run). ``make handoff-check``
+at 800 MHz passed: views of both levels, the four hand-off SDC files, and
+flat function timing on the hand-off views (setup +5.6 ps at SS, hold
++5.2 ps at FF). It was not run at 850 MHz.
+
 The clock slew at TT sits 0.6 and 0.3 ps under sign-off's limit, though the
 stage read every register clock pin under 56 ps at TT on the flow's
 extraction; which pin sign-off reads and why the two reads differ was not

@@ -49,8 +49,13 @@ to those D pins, so the miss stands at both grades (`flat-shift-hold`);
 the scan shift simulation holds them at X and every chain still unloads
 what it loaded, so such a path would be safe. `make refusal-race` shows a
 refused base lost in the cycle a code 31 record leaves (`refusal-race`,
-locked RTL). The own checks of the new sign-off runs, the hand-off and a
-second clone's rebuild had not run when this was written. Release 1.4
+locked RTL). The own checks of the new sign-off runs (in `make signoff`)
+all pass at both grades except the flat shift hold, which misses as in the
+release run (800 MHz -144.0 and -151.0 ps at SS and FF, 850 MHz -115.1 and
+-124.8 ps). `make handoff-check` passed at 800 MHz on these runs (views,
+SDC, and flat function timing on the hand-off views: setup +5.6 ps at SS,
+hold +5.2 ps at FF); it was not run at 850 MHz, and no second clone
+rebuilt these layouts. Release 1.4
 (`0ef8b60`) stays the last release signed off with `--release` at
 850 MHz; each release builds from its own commit.
 
@@ -105,7 +110,7 @@ figures are sign-off's, the rest the flow's own reports. Base revision
 | Throughput | >= 1.86 and >= 1.75 | 1.884 descriptors a cycle | 1.840 |
 | Refusal check, scan shift, four-state, resets in both builds, IR sum | pass | all pass | all pass |
 | Refusal race probe (`make refusal-race`) | pass | fails: 1 of 93 rounds at 1.25 ns, 1 of 102 at 1.176 ns | the same |
-| Hand-off (`make handoff-check`) | pass | not run | not run |
+| Hand-off (`make handoff-check`) | pass | passes (after the slew ECO) | not run |
 
 ### Spare cells
 
@@ -231,9 +236,9 @@ Open, each listed with its reason:
   59.7 ps (850 MHz) against 60 ps, while the slew stage read every register
   clock pin under 56 ps at TT on the flow's extraction; which pin sign-off
   reads and why the reads differ was not traced.
-- The own checks (`make own-checks`) of the new sign-off runs were started
-  by `make signoff` but had not ended when this was written; their figures
-  in the table below are the release run's.
+- The own checks' figures in the table below are the release run's; the
+  new runs' own checks gave the same verdicts (flat shift hold fails, the
+  rest pass), and their other figures were not copied here.
 - The own flat shift-hold check misses at both grades (`flat-shift-hold`):
   -151.0 ps at 800 MHz and -124.8 ps at 850 MHz at FF, 456 of the
   misses at the D pins of the partitions' gated `fifo_word` registers,
@@ -252,8 +257,9 @@ Open, each listed with its reason:
 - `make refusal-race` fails: a refused base that meets the departure of a
   pending code 31 record is never reported (`refusal-race`). The fault is
   in the locked `cme_counters`.
-- `make handoff` and `make handoff-check` were not run on release 2.1, and
-  the tops' record rows were not renewed (a release run may not write them).
+- `make handoff` and `make handoff-check` ran at 800 MHz only, on the runs
+  after the slew ECO; the 800 MHz top's record rows were not renewed (its
+  run was a `--release` run, which may not write them).
 - The resizer estimates the nets that it makes without wires when the wires
   come from an extraction, so the slew stage's repair_design, setup and hold
   repair judge their own new nets with no wire; the stage's long-wire split
