@@ -391,7 +391,7 @@ alone::
 
     setup +7.2 ps, hold +5.9 ps (FF), clock slew 59.7 ps at TT, 539,021 um of wire
 
-The partition's finish stage ran again in the session that added the slew
+The partition's finish stage ran again when the flow gained the slew
 stage, and its GDS stage with it. The database came out equal to the one
 that sign-off had judged, but the GDS did not (its bytes hold the time it
 was written), so no partition run had judged the GDS that the top holds.
