@@ -421,7 +421,9 @@ flow files equal d298ae6's::
 
 The 850 MHz ``--record`` run rewrote the top's rows of runs/signoff.csv
 (wire 539,021 um against 557,500 um before). Its ``--release`` run followed
-in its own folder; its result is given below where it ended in time.
+in its own folder, on 6c7a604 with the renewed rows::
+
+    SIGNOFF PASS cme_top_850: 31 passed; not applicable: frozen, antenna, rebuilt
 The own checks in the same ``make signoff`` runs passed at both grades
 except the flat shift hold (800 MHz -144.0 and -151.0 ps at SS and FF,
 850 MHz -115.1 and -124.8 ps, as in the release run). ``make handoff-check``

@@ -26,9 +26,9 @@ scale.
 
 ## Status
 
-**Release 2.1 is signed off at 800 MHz (`--release`), and its 850 MHz
-top gives SIGNOFF PASS with `--record`; the 850 MHz `--release` run had
-not ended when this was written.** Its release run laid out both grades
+**Release 2.1 is signed off at both grades: after the slew ECO both
+partitions and both tops give SIGNOFF PASS, the tops with `--release`
+(31 checks each).** Its release run laid out both grades
 again from an empty build (layout at `c60d8aa`, sign-off at `ecda79f`,
 runs/release_2_1.rst), where both tops failed `--release` on slew alone
 (`electrical`, `clocks`) and the 850 MHz top also on `record`. A slew ECO
@@ -39,9 +39,11 @@ record): 4 and 3 cells changed, the late clock leaves upsized or split and
 one long data wire split. Sign-off on 57e7ba4 (flow files as `d298ae6`):
 both partitions SIGNOFF PASS (30 checks), the 800 MHz top SIGNOFF PASS
 with `--release` (31), and the 850 MHz top SIGNOFF PASS with `--record`
-(30), which renewed its record rows. A first pair of top runs had failed
+(30), which renewed its record rows, and then with `--release` (31). A first pair of top runs had failed
 `levels` alone, because the partition's GDS had been written again after
-its sign-off run; the partitions' runs were made again first. The restored own flat shift-hold check failed in the
+its sign-off run; the partitions' runs were made again first. The
+release's figures come from these runs, with the flat shift hold, the
+refusal race and the other items below still open. The restored own flat shift-hold check failed in the
 release run at both grades (-151.0 and -124.8 ps at FF, 456 and 473
 endpoints, 456 of them the D pins of the partitions' gated `fifo_word`
 registers). The flat shift constraints are locked and hold no false path
@@ -56,8 +58,8 @@ release run (800 MHz -144.0 and -151.0 ps at SS and FF, 850 MHz -115.1 and
 SDC, and flat function timing on the hand-off views: setup +5.6 ps at SS,
 hold +5.2 ps at FF); it was not run at 850 MHz, and no second clone
 rebuilt these layouts. Release 1.4
-(`0ef8b60`) stays the last release signed off with `--release` at
-850 MHz; each release builds from its own commit.
+(`0ef8b60`) was the last release signed off with `--release` at 850 MHz
+before this one; each release builds from its own commit.
 
 What changes in release 2.1:
 
@@ -93,7 +95,7 @@ figures are sign-off's, the rest the flow's own reports. Base revision
 |---|---|---|---|
 | Sign-off, partition (`make signoff`, `--release`) | SIGNOFF PASS | PASS (29), PASS (30) | PASS (29), PASS (30) |
 | Sign-off, top, release run (`--release`) | SIGNOFF PASS | FAIL: 29 passed, `clocks` and `electrical` fail | FAIL: 28 passed, `clocks`, `electrical` and `record` fail |
-| Sign-off, top after the slew ECO (top-2.1-800-s, top-2.1-850-s) | SIGNOFF PASS | PASS (31, `--release`) | PASS (30, `--record`); `--release` not ended |
+| Sign-off, top after the slew ECO (top-2.1-800-s, top-2.1-850-s) | SIGNOFF PASS | PASS (31, `--release`) | PASS (30, `--record`), PASS (31, `--release`) |
 | Setup at SS (sign-off) | slack >= 0 | partition +27.9 ps, top +5.9 ps | partition +6.4 ps, top +7.2 ps |
 | Hold (sign-off) | slack >= 0 | partition +5.2 ps, top +5.0 ps; after the slew ECO +6.2 ps | partition +5.1 ps, top +5.9 ps; after it +5.9 ps |
 | Data slew (sign-off) | <= 0.32 ns | top 0.336 ns at 1 pin (fails); after the slew ECO passes | top 0.364 ns, 149 pins (fails); after it passes |
@@ -230,8 +232,6 @@ and the ECO route in a new session (runs/release_2_0.rst).
 
 Open, each listed with its reason:
 
-- The 850 MHz top's `--release` run on the slew-ECO layout was running
-  when this was written; its `--record` run passed.
 - Sign-off reads the tops' clock slew at TT as 59.4 ps (800 MHz) and
   59.7 ps (850 MHz) against 60 ps, while the slew stage read every register
   clock pin under 56 ps at TT on the flow's extraction; which pin sign-off
