@@ -23,3 +23,13 @@ foreach partition {u_channel0 u_channel1 u_channel2 u_channel3} {
     $partition/u_resets.u_read_reset_sync.stage1_reg/D \
     $partition/u_resets.u_write_reset_sync.stage1_reg/D]]
 }
+
+# FIFO HEAD WORD
+# The partition's FIFO head word registers (fifo_word, 114 in each copy) are
+# loaded from the FIFO's group-clock words, and their D pins miss hold in
+# shift mode for the same reason as the first stages above. With scan_en high
+# their D input is never selected either, and the scan shift simulation holds
+# these D pins at X as well.
+foreach partition {u_channel0 u_channel1 u_channel2 u_channel3} {
+  set_false_path -hold -to [get_pins $partition/fifo_word*_reg/D]
+}

@@ -68,6 +68,7 @@ module cme_counters (
   logic [COUNTERS-1:0] count_pending_next;
   logic                base_pending;
   logic                base_pending_next;
+  logic                base_leaving;
   logic [25:0]         refused_base;
   logic [4:0]          record_code;
   logic [4:0]          record_code_next;
@@ -84,7 +85,8 @@ module cme_counters (
     end
   end
 
-  assign base_pending_next = (base_pending & ~(record_taken & (record_code == 5'd31))) | (refuse & ~base_pending);
+  assign base_leaving = record_taken & (record_code == 5'd31);
+  assign base_pending_next = (base_pending & ~base_leaving) | refuse;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -96,9 +98,10 @@ module cme_counters (
     end
   end
 
-  // The first refusal is kept until its record leaves
+  // The first refusal is kept until its record leaves. A refusal in the cycle
+  // in which that record leaves is the first of the next record.
   always_ff @(posedge clk) begin
-    if (refuse & ~base_pending) begin
+    if (refuse & (~base_pending | base_leaving)) begin
       refused_base <= refuse_base;
     end
   end
