@@ -375,7 +375,7 @@ CI_DIR := $(BUILD)/ci
 ci:
 	python3 flow/grade.py --check
 	$(MAKE) -k -j3 --output-sync=target ci-top-function ci-channel-function ci-flow fourstate resets-by-build \
-	  buckets-check refusal-check register-clocks-fault
+	  buckets-check refusal-check refusal-race register-clocks-fault
 
 ci-top-function:
 	signoff run signoff/cme_top.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/top-function
@@ -406,7 +406,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-channel signoff-top scan-shift own-checks
 
 signoff: signoff-channel signoff-top scan-shift own-checks fourstate resets-by-build buckets-check \
-  refusal-check
+  refusal-check refusal-race
 
 # The top's run reads the partition's report, so it waits for the partition's
 # run to end, but not for it to pass. signoff-channel fails afterwards if the
@@ -430,11 +430,13 @@ signoff-top: $(SIGNOFF_DIR)/$(TOP_SIGNOFF).status
 # Flat timing and clock trees through both levels, hold-buffer area, SLVT
 # share, utilization, channel widths, the summed IR drop, the hold into the
 # skew schedule's offset sinks and the spare cells of both levels, on the
-# sign-off runs' netlists, parasitics and reports and the final databases. OWN_TOP_SIGNOFF and OWN_TOP_DIR point them at another top, such as
-# a later ECO's.
+# sign-off runs' netlists, parasitics and reports and the final databases.
+# OWN_TOP_DIR and OWN_TOP_PLACE_DB point them at another top's final and placed
+# databases, such as a functional ECO's (eco/eco.mk).
 CHECK = flow/checks/run_check.sh
 OWN_TOP_SIGNOFF ?= $(TOP_SIGNOFF)
 OWN_TOP_DIR ?= $(TOP)
+OWN_TOP_PLACE_DB ?= $(TOP)/place.odb
 OWN_OFFSET_HOLD_DIR ?= $(SIGNOFF_DIR)/offset_hold
 # The own checks read the grade's sign-off runs and skew schedule.
 OWN_CHECK_ENV = SIGNOFF_TOP=$(SIGNOFF_DIR)/$(OWN_TOP_SIGNOFF) SIGNOFF_CHANNEL=$(SIGNOFF_DIR)/$(CHANNEL_SIGNOFF) \
@@ -458,7 +460,7 @@ own-checks-run:
 	$(MAKE) --no-print-directory offset-hold OFFSET_HOLD_DIR=$(OWN_OFFSET_HOLD_DIR) || status=1; \
 	$(MAKE) --no-print-directory spare-check LEVEL=cme_channel PLACE_DB=$(CHANNEL)/place.odb DB=$(CHANNEL)/final.odb \
 	  || status=1; \
-	$(MAKE) --no-print-directory spare-check LEVEL=cme_top PLACE_DB=$(TOP)/place.odb DB=$(OWN_TOP_DIR)/final.odb \
+	$(MAKE) --no-print-directory spare-check LEVEL=cme_top PLACE_DB=$(OWN_TOP_PLACE_DB) DB=$(OWN_TOP_DIR)/final.odb \
 	  || status=1; \
 	exit $$status
 

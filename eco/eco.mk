@@ -1,25 +1,36 @@
 # FUNCTIONAL ECO
-# The guard-limit ECO of release 1.4 is in the RTL from release 2.0 (release
-# 1.4 builds from commit 0ef8b60). Its stages stay for a later ECO that may
-# change base layers, which puts its patches in eco/ and brings its own
-# sign-off configurations. eco-src applies ECO_PATCHES, every eco/*.patch
-# unless given, to a copy of rtl/, tb/, model/ and tests/cases/ in
-# build/eco/src, which both speed grades share. The stages work on the
-# released top's database in $(BUILD)/cme_top_eco.
-# With no patch eco-src fails, and so does every stage after it, rather than
-# run on the released sources.
+# A functional ECO puts a change of the RTL into a released top's routed
+# layout, at the same grade. The start is that release's top build folder,
+# made by `make top-gds` at the release's own commit and put in ECO_START
+# (build/cme_top_start, or build/850/cme_top_start at 850 MHz); make never
+# rebuilds it here. The ECO's sources are the RTL in rtl/, or with
+# ECO_PATCHES a copy of rtl/, tb/, model/ and tests/cases/ in build/eco/src
+# with those patches applied (eco-src), as for release 1.4's guard-limit ECO.
+# The stages work in $(BUILD)/cme_top_eco, and the ECO'd top is signed off
+# as cme_top on its own files (signoff-eco).
+ECO_START ?= $(BUILD)/cme_top_start
+ECO_START_FILES := synth.v place.odb final.odb final.spef final.gds scan_chains.list reports/scan_chains.txt
+$(addprefix $(ECO_START)/,$(ECO_START_FILES)):
+	@echo "eco: $@ is missing: ECO_START must hold the released top's build folder" >&2; exit 1
+
 ECO_SRC := build/eco/src
-ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO_PATCHES ?=
 .PHONY: eco-src
 eco-src:
 	@if [ -z "$(strip $(ECO_PATCHES))" ]; then \
-	  echo "eco-src: no patch in eco/ and ECO_PATCHES is empty, so there are no patched sources" >&2; exit 1; fi
+	  echo "eco-src: ECO_PATCHES is empty, so there are no patched sources" >&2; exit 1; fi
 	@mkdir -p $(dir $(ECO_SRC))
 	flock $(ECO_SRC).lock eco/apply_patches.sh $(ECO_SRC) $(ECO_PATCHES)
 
 TOP_ECO := $(BUILD)/cme_top_eco
+ifeq ($(strip $(ECO_PATCHES)),)
+ECO_RTL = $(TOP_RTL)
+ECO_SRC_TARGET :=
+else
 ECO_RTL = $(sort $(wildcard $(ECO_SRC)/rtl/common/*.sv)) $(sort $(wildcard $(ECO_SRC)/rtl/channel/*.sv)) \
   $(sort $(wildcard $(ECO_SRC)/rtl/top/*.sv))
+ECO_SRC_TARGET := eco-src
+endif
 
 $(TOP_ECO)/%: export DESIGN := cme_top
 $(TOP_ECO)/%: export LEVEL_DIR := $(TOP_ECO)
@@ -32,10 +43,10 @@ $(TOP_ECO)/%: export SYNTH_LIBS := $(call sram_libs,$(TOP_SRAMS) $(CHANNEL_SRAMS
 $(TOP_ECO)/%: export MACRO_LEFS := $(call sram_lefs,$(TOP_SRAMS)) $(CHANNEL)/final/cme_channel.lef
 $(TOP_ECO)/%: export MACRO_LIBS := $(call sram_libs,$(TOP_SRAMS)) $(CHANNEL)/final/cme_channel_SS.lib
 $(TOP_ECO)/%: export FAST_MACRO_LIBS := $(CHANNEL)/final/cme_channel_FF.lib
-$(TOP_ECO)/%: export START_DIR := $(TOP)
+$(TOP_ECO)/%: export START_DIR := $(ECO_START)
 
-# The copy of the sources exists only once eco-src has run, so the stamp of
-# the synthesis reads their list when its recipe runs.
+# The patched copy exists only once eco-src has run, so the stamp of the
+# synthesis reads the list of sources when its recipe runs.
 define eco_stamp
 	@mkdir -p $(@D)/reports $(@D)/logs
 	@{ echo "$(DONT_USE_CELLS) $(PLATFORM_DIR) $(MACRO_LEFS) $(MACRO_LIBS) $(CLOCK_PERIOD_PS)"; \
@@ -44,7 +55,7 @@ define eco_stamp
 endef
 
 # SYNTHESIS OF THE PATCHED RTL
-$(TOP_ECO)/synth.stamp: eco-src flow/scripts/synth.tcl FORCE
+$(TOP_ECO)/synth.stamp: $(ECO_SRC_TARGET) flow/scripts/synth.tcl FORCE
 	$(call eco_stamp,$(ECO_RTL))
 $(TOP_ECO)/synth.v: $(TOP_ECO)/synth.stamp
 	$(call run,synth,$(YOSYS) -c flow/scripts/synth.tcl)
@@ -60,11 +71,11 @@ ECO_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
   $(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))))) \
   $(call sram_libs,$(TOP_SRAMS) $(CHANNEL_SRAMS)) $(CHANNEL)/final/cme_channel_SS.lib
 
-$(TOP_ECO)/patch.stamp: $(TOP_ECO)/synth.v $(TOP)/synth.v $(TOP)/final.odb eco/eco_cones.py eco/patch.tcl \
+$(TOP_ECO)/patch.stamp: $(TOP_ECO)/synth.v $(ECO_START)/synth.v $(ECO_START)/final.odb eco/eco_cones.py eco/patch.tcl \
   $(COMMON_TCL) $(TOP_CONFIGS) $(CHANNEL_VIEWS) FORCE
 	$(stamp)
 $(TOP_ECO)/patch.odb: $(TOP_ECO)/patch.stamp
-	$(call run,cones,python3 eco/eco_cones.py --start $(TOP)/synth.v --patched $(TOP_ECO)/synth.v \
+	$(call run,cones,python3 eco/eco_cones.py --start $(ECO_START)/synth.v --patched $(TOP_ECO)/synth.v \
 	  --libs "$(ECO_LIBS)" --tcl $(TOP_ECO)/cones.tcl --report $(TOP_ECO)/reports/cones.txt)
 	$(call openroad_run,patch,eco/patch.tcl)
 
@@ -76,9 +87,8 @@ $(TOP_ECO)/place.odb: $(TOP_ECO)/place.stamp
 
 # REPAIR, ROUTE AND CHECK
 # The first repair reads the start's parasitics, which its finish stage wrote.
-$(TOP)/final.spef: $(TOP)/final.odb ;
 ECO_BACK_END := $(BACK_END_TCL) $(TOP_CONFIGS) constraints/cme_top.func.sdc constraints/cme_top.shift.sdc $(CHANNEL_VIEWS)
-$(TOP_ECO)/round.stamp: $(TOP_ECO)/place.odb $(TOP)/final.spef eco/round.sh eco/repair.tcl eco/route.tcl \
+$(TOP_ECO)/round.stamp: $(TOP_ECO)/place.odb $(ECO_START)/final.spef eco/round.sh eco/repair.tcl eco/route.tcl \
   eco/eco_procs.tcl flow/scripts/eco_extract.tcl $(ECO_BACK_END) FORCE
 	$(stamp)
 $(TOP_ECO)/routed.odb: $(TOP_ECO)/round.stamp
@@ -94,27 +104,30 @@ $(TOP_ECO)/final.gds: $(CHANNEL)/final.gds
 
 # LAYERS CHANGED
 # The start's and the ECO'd top's GDS, compared layer by layer.
-$(TOP_ECO)/reports/gds_layers.txt: $(TOP)/final.gds $(TOP_ECO)/final.gds eco/gds_layers.py
-	$(PYTHON_EXE) eco/gds_layers.py $(TOP)/final.gds $(TOP_ECO)/final.gds cme_top > $@.new
+$(TOP_ECO)/reports/gds_layers.txt: $(ECO_START)/final.gds $(TOP_ECO)/final.gds eco/gds_layers.py
+	$(PYTHON_EXE) eco/gds_layers.py $(ECO_START)/final.gds $(TOP_ECO)/final.gds cme_top > $@.new
 	mv $@.new $@
 	tail -n 1 $@
 
 # THE START AGAINST ITS RELEASE
-# The start's sign-off figures, this run's, against the record rows of the
-# release that the ECO starts from, at the record commit ECO_START_RECORD
-# (release 1.4 started from release 1.3's, 970bc21). The start is that
-# release's top only if they are equal. A rebuild that differs is reported
-# here, not failed, and the ECO then applies to that rebuild.
+# The start's sign-off figures, from the report.json of a sign-off run of
+# the start (ECO_START_REPORT), against the record rows of the release that
+# the ECO starts from, at its record commit ECO_START_RECORD. The start is
+# that release's top only if they are equal. A rebuild that differs is
+# reported here, not failed, and the ECO then applies to that rebuild.
+ECO_START_REPORT ?=
 ECO_START_RECORD ?=
 .PHONY: eco-start-record
-eco-start-record: $(SIGNOFF_DIR)/$(TOP_SIGNOFF).status
-	@if [ -z "$(ECO_START_RECORD)" ]; then \
-	  echo "eco-start-record: ECO_START_RECORD names no record commit to compare the start with" >&2; exit 1; fi
+eco-start-record:
+	@if [ -z "$(ECO_START_RECORD)" -o -z "$(ECO_START_REPORT)" ]; then \
+	  echo "eco-start-record: ECO_START_REPORT and ECO_START_RECORD name the start's run and record commit" >&2; \
+	  exit 1; fi
 	@mkdir -p $(TOP_ECO)/reports
-	python3 eco/compare_record.py $(SIGNOFF_DIR)/$(TOP_SIGNOFF)/report.json $(TOP_SIGNOFF) $(ECO_START_RECORD) \
+	python3 eco/compare_record.py $(ECO_START_REPORT) $(TOP_SIGNOFF) $(ECO_START_RECORD) \
 	  | tee $(TOP_ECO)/reports/start_record.txt
 
-.PHONY: eco-patch eco-place eco-route eco-final eco-gds eco-layers
+.PHONY: eco-synth eco-patch eco-place eco-route eco-final eco-gds eco-layers
+eco-synth: $(TOP_ECO)/synth.v
 eco-layers: $(TOP_ECO)/reports/gds_layers.txt
 eco-patch: $(TOP_ECO)/patch.odb
 eco-place: $(TOP_ECO)/place.odb
@@ -122,13 +135,41 @@ eco-route: $(TOP_ECO)/routed.odb
 eco-final: $(TOP_ECO)/final.odb
 eco-gds: $(TOP_ECO)/final.gds
 
-# SCAN SHIFT OF THE ECO'D TOP
+# SIGN-OFF OF THE ECO'D TOP
+# The top's configuration on the ECO's files (-D top=...), after the
+# partition's run of the same make run, as for a top built from its sources,
+# and into the same folder, since the level is cme_top. The own checks then
+# run on the ECO'd top, and the scan shift on its netlist. The simulations
+# and probes on the RTL are those of make signoff.
+.PHONY: signoff-eco signoff-top-eco own-checks-eco scan-shift-eco
+signoff-eco: signoff-channel signoff-top-eco scan-shift-eco own-checks-eco fourstate resets-by-build \
+  buckets-check refusal-check refusal-race eco-layers
+
+$(SIGNOFF_DIR)/$(TOP_SIGNOFF).eco.status: eco-gds | $(SIGNOFF_DIR)/$(CHANNEL_SIGNOFF).status
+	@mkdir -p $(@D)
+	status=0; $(SLOTS_RUN) $(TOP_SIGNOFF_SLOTS) signoff run signoff/$(TOP_SIGNOFF).toml -D top=$(TOP_ECO) \
+	  -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(TOP_SIGNOFF) || status=$$?; echo $$status > $@
+
+signoff-top-eco: $(SIGNOFF_DIR)/$(TOP_SIGNOFF).eco.status
+	@exit $$(cat $<)
+
+own-checks-eco: $(SIGNOFF_DIR)/$(CHANNEL_SIGNOFF).status $(SIGNOFF_DIR)/$(TOP_SIGNOFF).eco.status
+	@$(MAKE) --no-print-directory own-checks-run OWN_TOP_DIR=$(TOP_ECO) OWN_TOP_PLACE_DB=$(ECO_START)/place.odb
+
 # An ECO that adds no flop keeps the start's chains, with its own netlist.
-.PHONY: scan-shift-eco
 ECO_SCAN_VIEWS := $(TOP_ECO)/scan_views
-scan-shift-eco: $(CHANNEL)/final.odb $(TOP_ECO)/final.odb
+scan-shift-eco: $(CHANNEL)/final.odb $(TOP_ECO)/final.odb $(ECO_START)/scan_chains.list \
+  $(ECO_START)/reports/scan_chains.txt
 	@mkdir -p $(ECO_SCAN_VIEWS)/reports
-	cp $(TOP)/scan_chains.list $(ECO_SCAN_VIEWS)/scan_chains.list
-	cp $(TOP)/reports/scan_chains.txt $(ECO_SCAN_VIEWS)/reports/scan_chains.txt
+	cp $(ECO_START)/scan_chains.list $(ECO_SCAN_VIEWS)/scan_chains.list
+	cp $(ECO_START)/reports/scan_chains.txt $(ECO_SCAN_VIEWS)/reports/scan_chains.txt
 	cp $(TOP_ECO)/final.v $(ECO_SCAN_VIEWS)/final.v
-	CHANNEL_DIR=$(CHANNEL) TOP_DIR=$(ECO_SCAN_VIEWS) tests/scan/run.sh cme_top $(BUILD)/scan_shift/cme_top_eco
+	CHANNEL_DIR=$(CHANNEL) TOP_DIR=$(ECO_SCAN_VIEWS) tests/scan/run.sh cme_channel $(BUILD)/scan_shift/cme_channel
+	CHANNEL_DIR=$(CHANNEL) TOP_DIR=$(ECO_SCAN_VIEWS) tests/scan/run.sh cme_top $(BUILD)/scan_shift/cme_top
+
+# HAND-OFF OF THE ECO'D TOP
+.PHONY: handoff-eco handoff-check-eco
+handoff-eco:
+	$(MAKE) --no-print-directory handoff HANDOFF_TOP=$(TOP_ECO)
+handoff-check-eco:
+	$(MAKE) --no-print-directory handoff-check HANDOFF_TOP=$(TOP_ECO)

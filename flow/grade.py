@@ -70,7 +70,7 @@ def signoff_toml(source, grade, level):
                         f'design = "designs/{level}_{grade}.json"', source)
     text = replace_once(text, f'vars = {{ CLOCK_PERIOD_PS = "{BASE_PERIOD_PS}" }}',
                         f'vars = {{ CLOCK_PERIOD_PS = "{spec["period_ps"]}" }}', source)
-    text = re.sub(r'"build/(cme_channel|cme_top)/', rf'"{spec["build"]}/\1/', text)
+    text = re.sub(r'"build/(cme_channel|cme_top)([/"])', rf'"{spec["build"]}/\1\2', text)
     if level == "cme_top":
         # The levels check reads the grade's partition run, not the 800 MHz one.
         text = replace_once(

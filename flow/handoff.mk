@@ -6,6 +6,8 @@ HANDOFF := $(BUILD)/handoff
 STA ?= sta
 PYTHON_EXE ?= python3
 HANDOFF_LEVELS := cme_channel cme_top
+# The top's build folder, or a functional ECO's (eco/eco.mk).
+HANDOFF_TOP ?= $(TOP)
 
 # The partition's GDS, abstract and per-corner timing views are the ones
 # that the top was built on. The netlists and SPEF come from the sign-off
@@ -20,7 +22,7 @@ $(eval $(call handoff_copy,$(HANDOFF)/cme_channel/cme_channel.gds,$(CHANNEL)/fin
 $(eval $(call handoff_copy,$(HANDOFF)/cme_channel/cme_channel.lef,$(CHANNEL)/final/cme_channel.lef))
 $(foreach corner,$(CORNERS),$(eval $(call handoff_copy,$(HANDOFF)/cme_channel/cme_channel_$(corner).lib,\
   $(CHANNEL)/final/cme_channel_$(corner).lib)))
-$(eval $(call handoff_copy,$(HANDOFF)/cme_top/cme_top.gds,$(TOP)/final.gds))
+$(eval $(call handoff_copy,$(HANDOFF)/cme_top/cme_top.gds,$(HANDOFF_TOP)/final.gds))
 $(foreach level,$(HANDOFF_LEVELS),\
   $(eval $(call handoff_copy,$(HANDOFF)/$(level)/$(level).v,$(SIGNOFF_DIR)/$(level)$(GRADE_SUFFIX)/layout/final.v))\
   $(eval $(call handoff_copy,$(HANDOFF)/$(level)/$(level).pg.v,$(SIGNOFF_DIR)/$(level)$(GRADE_SUFFIX)/layout/final.pg.v))\
@@ -80,7 +82,7 @@ HANDOFF_FILES := $(HANDOFF)/skew_schedule.rst $(HANDOFF)/clock_insertion.rst \
 # the database that the level's GDS was written from.
 HANDOFF_SPARES_TCL := flow/scripts/handoff_spares.tcl
 $(HANDOFF)/cme_channel/cme_channel_spares.csv: $(CHANNEL)/final.odb
-$(HANDOFF)/cme_top/cme_top_spares.csv: $(TOP)/final.odb
+$(HANDOFF)/cme_top/cme_top_spares.csv: $(HANDOFF_TOP)/final.odb
 $(HANDOFF)/%_spares.csv: $(HANDOFF_SPARES_TCL) flow/scripts/util.tcl
 	@mkdir -p $(@D) $(HANDOFF)/logs
 	@echo "handoff spares: $(notdir $*)"
@@ -104,7 +106,7 @@ handoff-check: handoff
 	  --netlist $(HANDOFF)/cme_channel/cme_channel.v --power-netlist $(HANDOFF)/cme_channel/cme_channel.pg.v \
 	  | tee $(HANDOFF_CHECKS)/views_cme_channel.log || status=1; \
 	$(PYTHON_EXE) flow/scripts/handoff_check_views.py --cell cme_top --gds $(HANDOFF)/cme_top/cme_top.gds \
-	  --def $(TOP)/final.def --partition cme_channel | tee $(HANDOFF_CHECKS)/views_cme_top.log || status=1; \
+	  --def $(HANDOFF_TOP)/final.def --partition cme_channel | tee $(HANDOFF_CHECKS)/views_cme_top.log || status=1; \
 	for level in $(HANDOFF_LEVELS); do for mode in func shift; do \
 	  DESIGN=$$level MODE=$$mode HANDOFF_DIR=$(HANDOFF) $(STA) -no_init -no_splash -exit flow/scripts/handoff_check_sdc.tcl \
 	    > $(HANDOFF_CHECKS)/sdc_$${level}_$$mode.log 2>&1 || status=1; \

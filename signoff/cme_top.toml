@@ -2,10 +2,15 @@ include = "signoff/cme_top.limits.toml"
 design = "design.json"
 patience = 6
 
+# The top's build folder. A functional ECO's run names its own (make
+# signoff-eco, -D top=...), and the level stays cme_top.
+[vars]
+top = "build/cme_top"
+
 [files]
-synth = "build/cme_top/synth.v"
-odb = "build/cme_top/final.odb"
-gds = "build/cme_top/final.gds"
+synth = "$top/synth.v"
+odb = "$top/final.odb"
+gds = "$top/final.gds"
 
 [[mode]]
 # The speed grade sets the core period that the SDC reads, in ps.
@@ -105,6 +110,23 @@ name = "refusal_last_write"
 patch = "tests/faults/refusal_last_write.patch"
 command = "make refusal-check"
 says = "REFUSAL CHECK FAIL"
+
+# REFUSAL RACE
+# A base write refused in the cycle in which the pending code-31 record
+# leaves, swept cycle by cycle across that departure at the grade's core
+# period, must get a record of its own in the same batch. The bench reads
+# only the top's ports.
+[[extra_bench]]
+top = "cme_top_refusal_race_tb"
+files = ["tests/refusal/cme_top_refusal_race_tb.sv"]
+
+# The old code-31 flag logic, which drops a refusal made as the pending
+# record leaves, must fail the refusal race.
+[[fault]]
+name = "refusal_race_flag"
+patch = "tests/faults/refusal_race_flag.patch"
+command = "make refusal-race"
+says = "REFUSAL RACE FAIL"
 
 # PORT BUDGETS
 [[timing.port]]
