@@ -9,7 +9,7 @@
 # The stages work in $(BUILD)/cme_top_eco, and the ECO'd top is signed off
 # as cme_top on its own files (signoff-eco).
 ECO_START ?= $(BUILD)/cme_top_start
-ECO_START_FILES := synth.v place.odb final.odb final.spef final.gds scan_chains.list reports/scan_chains.txt
+ECO_START_FILES := synth.v final.v place.odb final.odb final.spef final.gds scan_chains.list reports/scan_chains.txt
 $(addprefix $(ECO_START)/,$(ECO_START_FILES)):
 	@echo "eco: $@ is missing: ECO_START must hold the released top's build folder" >&2; exit 1
 
@@ -65,18 +65,22 @@ eco-synth: $(TOP_ECO)/synth.v
 
 # CONES AND PATCH
 # eco/eco_cones.py compares the start's and the patched netlists and writes
-# the changed registers' cones, which the patch stage copies into the
-# released top's database, sweeping the gates that no longer reach a load.
+# the changed registers' cones, cut where a start gate still in the routed
+# netlist already makes a net of the cone, and the patch stage copies them
+# into the released top's database, sweeping the gates that no longer reach
+# a load.
 ECO_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
   $(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))))) \
   $(call sram_libs,$(TOP_SRAMS) $(CHANNEL_SRAMS)) $(CHANNEL)/final/cme_channel_SS.lib
 
-$(TOP_ECO)/patch.stamp: $(TOP_ECO)/synth.v $(ECO_START)/synth.v $(ECO_START)/final.odb eco/eco_cones.py eco/patch.tcl \
+$(TOP_ECO)/patch.stamp: $(TOP_ECO)/synth.v $(ECO_START)/synth.v $(ECO_START)/final.v $(ECO_START)/final.odb \
+  eco/eco_cones.py eco/patch.tcl \
   $(COMMON_TCL) $(TOP_CONFIGS) $(CHANNEL_VIEWS) FORCE
 	$(stamp)
 $(TOP_ECO)/patch.odb: $(TOP_ECO)/patch.stamp
 	$(call run,cones,python3 eco/eco_cones.py --start $(ECO_START)/synth.v --patched $(TOP_ECO)/synth.v \
-	  --libs "$(ECO_LIBS)" --tcl $(TOP_ECO)/cones.tcl --report $(TOP_ECO)/reports/cones.txt)
+	  --libs "$(ECO_LIBS)" --tcl $(TOP_ECO)/cones.tcl --report $(TOP_ECO)/reports/cones.txt \
+	  --start-final $(ECO_START)/final.v)
 	$(call openroad_run,patch,eco/patch.tcl)
 
 # PLACEMENT OF THE NEW CELLS

@@ -4,17 +4,26 @@ netlists of the same top, and writes the new netlist's cones of those
 registers as a Tcl script for the ECO's patch stage.
 
     eco_cones.py --start START.v --patched PATCHED.v --libs "LIB ..." \
-        --tcl cones.tcl --report cones.txt
+        --tcl cones.tcl --report cones.txt [--start-final FINAL.v]
 
 Both netlists come from flow/scripts/synth.tcl, so registers, macros and
 ports keep their RTL names, while gates and internal nets are numbered anew.
 A cone is compared by its function, from a register's or macro's input pin
 back to register and macro outputs, ports and constants: both netlists are
-simulated on the same 4,096 random patterns at those leaves, because ABC
-maps unchanged logic differently once anything changes. Every input pin of a
-register or macro and every output port is an end. Equal patterns are not a
-proof, and sign-off's equiv check proves the ECO'd netlist against the
-patched one.
+simulated on the same 65,536 random patterns at those leaves, because ABC
+maps unchanged logic differently once anything changes. A quarter of the
+patterns draw each leaf at 1 with probability 1/2, the others at 7/8, 1/8
+and 15/16, so that a change seen only when several leaves agree (a 5-bit
+code at 31, say) still shows. Every input pin of a register or macro and
+every output port is an end. Equal patterns are not a proof, and sign-off's
+equiv check proves the ECO'd netlist against the patched one.
+
+With --start-final, the start's routed netlist, a changed cone is cut at
+every net whose patterns equal those of a start net driven by a gate that
+is still in the routed netlist under its synthesized name, other than a
+buffer, so the patch copies only the logic that the start lacks and takes
+the rest from the start's gates. The flow's changes to a gate (size, Vt,
+pin order, buffering of its loads) keep its function.
 """
 import argparse
 import gzip
@@ -185,8 +194,7 @@ class Netlist:
             if leaf[0] == "const":
                 result = MASK if leaf[1] == "1" else 0
             else:
-                seed = hashlib.sha512(repr(leaf).encode()).digest()
-                result = random.Random(seed).getrandbits(WIDTH)
+                result = leaf_patterns(repr(leaf))
         else:
             name, pin = self.driver[net]
             cell, pins = self.instances[name]
@@ -213,20 +221,6 @@ class Netlist:
                 ends[("port", port)] = port
         return ends
 
-    def cone_cells(self, net, found):
-        net = self.resolve(net)
-        if self.leaf(net) is not None:
-            return
-        name, _ = self.driver[net]
-        if name in found:
-            return
-        found.add(name)
-        cell, pins = self.instances[name]
-        directions = self.directions(cell)
-        for pin, input_net in pins.items():
-            if directions.get(pin) == "input":
-                self.cone_cells(input_net, found)
-
 
 class Directions:
     """A cell's pin directions; a bus pin's bits take the bus's direction."""
@@ -240,15 +234,46 @@ class Directions:
         return self.pins.get(pin.split("[")[0])
 
 
-WIDTH = 4096
+BLOCK = 16384
+WIDTH = 4 * BLOCK
 MASK = (1 << WIDTH) - 1
 
 
+def leaf_patterns(name):
+    """A leaf's patterns: four blocks, at 1 with probability 1/2, 7/8, 1/8 and
+    15/16."""
+    draw = random.Random(hashlib.sha512(name.encode()).digest())
+
+    def bits():
+        return draw.getrandbits(BLOCK)
+
+    blocks = [bits(), bits() | bits() | bits(), bits() & bits() & bits(), bits() | bits() | bits() | bits()]
+    result = 0
+    for index, block in enumerate(blocks):
+        result |= block << (index * BLOCK)
+    return result
+
+
+COMPILED = {}
+
+
 def evaluate(function, inputs):
-    expression = function.replace("!", "~").replace("*", "&").replace("+", "|")
-    expression = re.sub(r"\b([A-Za-z_]\w*)\b", lambda match: f"inputs[{match.group(1)!r}]", expression)
-    expression = re.sub(r"\b1\b", "MASK", expression)
-    return eval(expression, {"MASK": MASK}, {"inputs": inputs}) & MASK
+    code = COMPILED.get(function)
+    if code is None:
+        expression = function.replace("!", "~").replace("*", "&").replace("+", "|")
+        expression = re.sub(r"\b([A-Za-z_]\w*)\b", lambda match: f"inputs[{match.group(1)!r}]", expression)
+        expression = re.sub(r"\b1\b", "MASK", expression)
+        code = COMPILED[function] = compile(expression, function, "eval")
+    return eval(code, {"MASK": MASK}, {"inputs": inputs}) & MASK
+
+
+def final_instances(path):
+    """Instance names of a routed netlist, as the synthesized netlist writes them."""
+    names = set()
+    for match in re.finditer(r"^\s*[A-Za-z_]\w*\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", open(path).read(), re.M):
+        name = match.group(1)
+        names.add(name[1:] if name.startswith("\\") else name)
+    return names
 
 
 def tcl_word(text):
@@ -262,6 +287,7 @@ def main():
     parser.add_argument("--libs", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--start-final", help="the start's routed netlist, to cut the cones at start gates")
     args = parser.parse_args()
     sys.setrecursionlimit(100000)
 
@@ -292,10 +318,47 @@ def main():
     if not changed:
         sys.exit("the two netlists have the same cones; nothing to patch")
 
+    # START NETS TO CUT AT
+    cuts = {}
+    if args.start_final:
+        kept = final_instances(args.start_final)
+        for net, (name, pin) in sorted(start.driver.items()):
+            cell = start.instances[name][0]
+            if name not in kept or start.is_boundary(cell) or cell.startswith("BUF"):
+                continue
+            cuts.setdefault(start.value(net), ("pin", name, pin))
+
     # CONES OF THE CHANGED ENDS
+    # A patched net with the patterns of a start net is taken from the start.
+    taken = {}
+
+    def cut(net):
+        net = patched.resolve(net)
+        if patched.leaf(net) is not None or not cuts:
+            return None
+        found = cuts.get(patched.value(net))
+        if found is not None:
+            taken[net] = found
+        return found
+
     gates = set()
+
+    def cone(net):
+        net = patched.resolve(net)
+        if patched.leaf(net) is not None or cut(net) is not None:
+            return
+        name, _ = patched.driver[net]
+        if name in gates:
+            return
+        gates.add(name)
+        cell, pins = patched.instances[name]
+        directions = patched.directions(cell)
+        for pin, input_net in pins.items():
+            if directions.get(pin) == "input":
+                cone(input_net)
+
     for end in changed:
-        patched.cone_cells(patched_ends[end], gates)
+        cone(patched_ends[end])
     nets = {}
 
     def net_key(net):
@@ -305,6 +368,8 @@ def main():
             if leaf[0] == "open":
                 sys.exit(f"net {net} in a changed cone has no driver")
             return " ".join(leaf)
+        if net in taken:
+            return " ".join(taken[net])
         if net not in nets:
             nets[net] = f"net {len(nets)}"
         return nets[net]
@@ -331,6 +396,10 @@ def main():
         file.write(f"ends changed: {len(changed)}\n")
         for name, pins in sorted(registers.items()):
             file.write(f"  {name} {' '.join(pins)}\n")
+        if args.start_final:
+            file.write(f"nets taken from start gates: {len(set(taken.values()))}\n")
+            for net, (_, name, pin) in sorted(taken.items()):
+                file.write(f"  {net} from {name} {pin}\n")
         file.write(f"gates in the changed cones: {len(gates)}\n")
         counts = defaultdict(int)
         for name in gates:
