@@ -89,12 +89,32 @@ $(TOP_ECO)/place.stamp: $(TOP_ECO)/patch.odb eco/place.tcl eco/eco_procs.tcl FOR
 $(TOP_ECO)/place.odb: $(TOP_ECO)/place.stamp
 	$(call openroad_run,place,eco/place.tcl)
 
+# FLAT PORT HOLD LIST
+# The top's output ports under ECO_PORT_HOLD_MARGIN of flat shift-mode hold
+# slack at FF, with their flat required time, written by eco/flat_port_hold.tcl
+# from the start's sign-off run ECO_START_SIGNOFF and the grade's partition
+# run. The list is committed, and the ECO's shift-mode repairs hold those
+# ports to it (eco/repair.tcl).
+ECO_PORT_HOLD := eco/flat_port_hold$(GRADE_SUFFIX).txt
+ECO_PORT_HOLD_MARGIN := 10
+ECO_START_SIGNOFF ?=
+.PHONY: eco-port-hold-list
+eco-port-hold-list:
+	@if [ -z "$(ECO_START_SIGNOFF)" ]; then \
+	  echo "eco-port-hold-list: ECO_START_SIGNOFF names no sign-off run of the start" >&2; exit 1; fi
+	SIGNOFF_TOP=$(ECO_START_SIGNOFF) SIGNOFF_CHANNEL=$(SIGNOFF_DIR)/$(CHANNEL_SIGNOFF) \
+	  PORT_MARGIN_PS=$(ECO_PORT_HOLD_MARGIN) PORT_LIST=$(ECO_PORT_HOLD) \
+	  sta -no_init -no_splash -exit eco/flat_port_hold.tcl
+
 # REPAIR, ROUTE AND CHECK
 # The first repair reads the start's parasitics, which its finish stage wrote.
 ECO_BACK_END := $(BACK_END_TCL) $(TOP_CONFIGS) constraints/cme_top.func.sdc constraints/cme_top.shift.sdc $(CHANNEL_VIEWS)
-$(TOP_ECO)/round.stamp: $(TOP_ECO)/place.odb $(ECO_START)/final.spef eco/round.sh eco/repair.tcl eco/route.tcl \
+$(TOP_ECO)/round.stamp: $(TOP_ECO)/place.odb $(ECO_START)/final.spef $(ECO_PORT_HOLD) eco/round.sh eco/repair.tcl \
+  eco/route.tcl \
   eco/eco_procs.tcl flow/scripts/eco_extract.tcl $(ECO_BACK_END) FORCE
 	$(stamp)
+$(TOP_ECO)/routed.odb: export ECO_PORT_HOLD := $(ECO_PORT_HOLD)
+$(TOP_ECO)/routed.odb: export ECO_PORT_HOLD_MARGIN := $(ECO_PORT_HOLD_MARGIN)
 $(TOP_ECO)/routed.odb: $(TOP_ECO)/round.stamp
 	$(SLOTS_RUN) $(TOP_ROUTE_SLOTS) eco/round.sh
 

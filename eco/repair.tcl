@@ -69,6 +69,56 @@ if {$mode eq "func"} {
 foreach corner [sta::scenes] {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
+
+# FLAT PORT HOLD
+# In shift mode the top's own constraints put an output port's hold
+# requirement at the top's mean scan_clk arrival, while the own flat timing
+# check, timing through the partitions, puts it at the flat design's, which
+# is later. The ports that eco/flat_port_hold.tcl listed from the start's
+# flat timing (ECO_PORT_HOLD) are held here to that flat required time plus
+# ECO_PORT_HOLD_MARGIN, so that the hold repair below gives them the delay.
+# Each port's new top-level required time is read back and must equal it.
+set port_hold_file [expr {[info exists ::env(ECO_PORT_HOLD)] ? $::env(ECO_PORT_HOLD) : ""}]
+if {$mode eq "shift" && $port_hold_file ne ""} {
+  set port_margin [expr {double($::env(ECO_PORT_HOLD_MARGIN))}]
+  set port_file [open $port_hold_file]
+  set port_rows {}
+  foreach line [split [read $port_file] "\n"] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    if {[llength $line] != 3 || ![string is double -strict [lindex $line 1]]} {
+      error "eco: $port_hold_file: cannot read '$line'"
+    }
+    lappend port_rows $line
+  }
+  close $port_file
+  proc port_hold_end {port} {
+    set ends [find_timing_paths -path_delay min -to [get_ports $port] -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} {
+      error "eco: no hold path to the port $port"
+    }
+    set end [lindex $ends 0]
+    set slack [get_property $end slack]
+    set arrival [get_property [lindex [get_property $end points] end] arrival]
+    return [list $arrival [expr {$arrival - $slack}]]
+  }
+  foreach row $port_rows {
+    lassign $row port flat_required flat_slack
+    set target [expr {$flat_required + $port_margin}]
+    set value $target
+    for {set attempt 0} {$attempt < 3} {incr attempt} {
+      set_output_delay -clock scan_clk -min $value [get_ports $port]
+      lassign [port_hold_end $port] arrival required
+      if {abs($required - $target) < 0.05} break
+      set value [expr {$value + $target - $required}]
+    }
+    if {abs($required - $target) >= 0.05} {
+      error "eco: the port $port has a hold required time of $required ps, not $target ps"
+    }
+    puts [format "eco: port %s held to %.1f ps (flat required %.1f ps, slack %.1f ps at the start), arrival %.1f ps" \
+      $port $target $flat_required $flat_slack $arrival]
+  }
+  puts "eco: [llength $port_rows] ports held to the flat hold requirement"
+}
 report_timing_summary ${output}_${mode}_before
 if {$mode eq "func"} {
   repair_timing -setup -setup_margin 0 {*}$repair_options
