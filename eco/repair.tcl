@@ -74,50 +74,72 @@ foreach corner [sta::scenes] {
 # In shift mode the top's own constraints put an output port's hold
 # requirement at the top's mean scan_clk arrival, while the own flat timing
 # check, timing through the partitions, puts it at the flat design's, which
-# is later. The ports that eco/flat_port_hold.tcl listed from the start's
-# flat timing (ECO_PORT_HOLD) are held here to that flat required time plus
-# ECO_PORT_HOLD_MARGIN, so that the hold repair below gives them the delay.
-# Each port's new top-level required time is read back and must equal it.
-set port_hold_file [expr {[info exists ::env(ECO_PORT_HOLD)] ? $::env(ECO_PORT_HOLD) : ""}]
-if {$mode eq "shift" && $port_hold_file ne ""} {
-  set port_margin [expr {double($::env(ECO_PORT_HOLD_MARGIN))}]
-  set port_file [open $port_hold_file]
-  set port_rows {}
-  foreach line [split [read $port_file] "\n"] {
+# is later. A port that eco/flat_port_hold.tcl listed from the start's flat
+# timing with a slack S under the margin M needs M - S more delay, which is
+# the same in the top's view and in the flat one. The first shift-mode
+# repair (ECO_PORT_HOLD, the list) reads each listed port's arrival A in the
+# top's view, still the start's, and writes A - S + M as the port's hold
+# target (ECO_PORT_HOLD_TARGETS); every shift-mode repair holds the ports to
+# their targets, so that the hold repair below gives them the delay. Each
+# port's top-level required time is read back and must equal its target.
+proc port_hold_end {port} {
+  set ends [find_timing_paths -path_delay min -to [get_ports $port] -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    error "eco: no hold path to the port $port"
+  }
+  set end [lindex $ends 0]
+  set slack [get_property $end slack]
+  set arrival [get_property [lindex [get_property $end points] end] arrival]
+  return [list $arrival [expr {$arrival - $slack}]]
+}
+
+proc read_port_rows {path columns} {
+  set file [open $path]
+  set rows {}
+  foreach line [split [read $file] "\n"] {
     if {[string match "#*" $line] || [string trim $line] eq ""} continue
-    if {[llength $line] != 3 || ![string is double -strict [lindex $line 1]]} {
-      error "eco: $port_hold_file: cannot read '$line'"
+    if {[llength $line] != $columns || ![string is double -strict [lindex $line 1]]} {
+      error "eco: $path: cannot read '$line'"
     }
-    lappend port_rows $line
+    lappend rows $line
   }
-  close $port_file
-  proc port_hold_end {port} {
-    set ends [find_timing_paths -path_delay min -to [get_ports $port] -group_path_count 1 -endpoint_path_count 1]
-    if {![llength $ends]} {
-      error "eco: no hold path to the port $port"
+  close $file
+  return $rows
+}
+
+set port_list [expr {[info exists ::env(ECO_PORT_HOLD)] ? $::env(ECO_PORT_HOLD) : ""}]
+set port_targets [expr {[info exists ::env(ECO_PORT_HOLD_TARGETS)] ? $::env(ECO_PORT_HOLD_TARGETS) : ""}]
+if {$mode eq "shift" && $port_targets ne ""} {
+  if {$port_list ne ""} {
+    set port_margin [expr {double($::env(ECO_PORT_HOLD_MARGIN))}]
+    set file [open $port_targets w]
+    puts $file "# Written by eco/repair.tcl from $port_list: port, hold target (ps), start arrival (ps), flat slack (ps)"
+    foreach row [read_port_rows $port_list 3] {
+      lassign $row port flat_required flat_slack
+      lassign [port_hold_end $port] arrival required
+      puts $file [format "%s %.1f %.1f %.1f" $port [expr {$arrival - $flat_slack + $port_margin}] $arrival $flat_slack]
     }
-    set end [lindex $ends 0]
-    set slack [get_property $end slack]
-    set arrival [get_property [lindex [get_property $end points] end] arrival]
-    return [list $arrival [expr {$arrival - $slack}]]
+    close $file
   }
+  set port_rows [read_port_rows $port_targets 4]
   foreach row $port_rows {
-    lassign $row port flat_required flat_slack
-    set target [expr {$flat_required + $port_margin}]
-    set value $target
+    lassign $row port target start_arrival flat_slack
+    # The hold requirement is the clock edge, its uncertainty and the
+    # negated -min delay, so the delay is corrected once from the first read.
+    set value [expr {-$target}]
     for {set attempt 0} {$attempt < 3} {incr attempt} {
       set_output_delay -clock scan_clk -min $value [get_ports $port]
       lassign [port_hold_end $port] arrival required
       if {abs($required - $target) < 0.05} break
-      set value [expr {$value + $target - $required}]
+      set value [expr {$value - ($target - $required)}]
     }
     if {abs($required - $target) >= 0.05} {
       error "eco: the port $port has a hold required time of $required ps, not $target ps"
     }
-    puts [format "eco: port %s held to %.1f ps (flat required %.1f ps, slack %.1f ps at the start), arrival %.1f ps" \
-      $port $target $flat_required $flat_slack $arrival]
+    puts [format "eco: port %s held to %.1f ps (start arrival %.1f ps, flat slack %.1f ps), arrival %.1f ps" \
+      $port $target $start_arrival $flat_slack $arrival]
   }
-  puts "eco: [llength $port_rows] ports held to the flat hold requirement"
+  puts "eco: [llength $port_rows] ports held to their flat hold targets"
 }
 report_timing_summary ${output}_${mode}_before
 if {$mode eq "func"} {

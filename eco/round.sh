@@ -13,10 +13,13 @@ openroad_run() {
 
 # REPAIR BEFORE THE FIRST ROUTE
 # Function first, then hold in shift mode, where the ports of ECO_PORT_HOLD
-# take their flat hold requirement.
+# get their hold targets, which every later shift-mode check keeps.
 openroad_run repair eco/repair.tcl ECO_INPUT=place ECO_OUTPUT=repair_func ECO_SPEF="$START_DIR/final.spef"
+targets=$LEVEL_DIR/port_hold_targets.txt
+rm -f "$targets"
 openroad_run repair_shift eco/repair.tcl ECO_MODE=shift ECO_INPUT=repair_func ECO_OUTPUT=repair \
-  ECO_SPEF="$START_DIR/final.spef" ECO_PORT_HOLD="$ECO_PORT_HOLD" ECO_PORT_HOLD_MARGIN="$ECO_PORT_HOLD_MARGIN"
+  ECO_SPEF="$START_DIR/final.spef" ECO_PORT_HOLD="$ECO_PORT_HOLD" ECO_PORT_HOLD_MARGIN="$ECO_PORT_HOLD_MARGIN" \
+  ECO_PORT_HOLD_TARGETS="$targets"
 
 # ROUTE AND CHECK
 # Each route is extracted in a session of its own and checked in both modes.
@@ -29,8 +32,7 @@ for pass in 1 2 3; do
   openroad_run check_${pass}_func eco/repair.tcl ECO_INPUT=route_$pass ECO_OUTPUT=check_${pass}_func \
     ECO_SPEF="$LEVEL_DIR/route_$pass.spef"
   openroad_run check_${pass}_shift eco/repair.tcl ECO_MODE=shift ECO_INPUT=check_${pass}_func \
-    ECO_OUTPUT=check_${pass}_shift ECO_SPEF="$LEVEL_DIR/route_$pass.spef" ECO_PORT_HOLD="$ECO_PORT_HOLD" \
-    ECO_PORT_HOLD_MARGIN="$ECO_PORT_HOLD_MARGIN"
+    ECO_OUTPUT=check_${pass}_shift ECO_SPEF="$LEVEL_DIR/route_$pass.spef" ECO_PORT_HOLD_TARGETS="$targets"
   if [[ ! -s $LEVEL_DIR/check_${pass}_func_changes.txt && ! -s $LEVEL_DIR/check_${pass}_shift_changes.txt ]]; then
     cp "$LEVEL_DIR/route_$pass.odb" "$LEVEL_DIR/routed.odb"
     echo "eco: timing met after route $pass"
