@@ -150,6 +150,7 @@ module cme_top_refusal_race_tb;
   task automatic stop(string message);
     $display("ERROR %0.3f ns: %s", $realtime, message);
     $display("REFUSAL RACE FAIL");
+    $display("BENCH FAIL");
     $finish;
   endtask
 
@@ -651,10 +652,14 @@ module cme_top_refusal_race_tb;
     $display("rounds: %0d reference, %0d probe, %0d judged, %0d with vB missing", reference_rounds.size(),
              probe_rounds.size(), judged, missing);
 
+    // The probe's verdict, and then the bench verdict that sign-off reads
+    // from an extra bench's last line.
     if (errors == 0) begin
       $display("REFUSAL RACE PASS");
+      $display("BENCH PASS");
     end else begin
       $display("REFUSAL RACE FAIL");
+      $display("BENCH FAIL");
     end
     $finish;
   end

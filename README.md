@@ -343,8 +343,9 @@ current, and runs `signoff run --only lock,design,bench,mutants,coverage` at
 both levels of the 800 MHz grade, the partition's flow through placement
 with the floorplan and chain check and the spare check, `signoff run
 --early` on the placed partition and the synthesized top, the four-state
-reset check, the BUCKETS check, the refusal check, the resets test in both
-simulator builds and the clocked-register count's fault test.
+reset check, the BUCKETS check, the refusal check and the refusal race, the
+resets test in both simulator builds and the clocked-register count's fault
+test.
 
 Other targets:
 
@@ -354,7 +355,7 @@ Other targets:
 | `make channel-gds`, `make channel-final-views` | The partition through clock tree (with the listed offsets), shift-mode hold, routing, ECO, Vt swap, finish and GDS, and its LEF and Liberty of each corner |
 | `make top-gds` | The top on the partition's views, through the same stages and a slew ECO between Vt swap and finish (`make top-eco-slew`) |
 | `make check-floorplan` | Holds the placed partition to the floorplan and scan targets, and follows every chain |
-| `make signoff` | Both levels to GDS, `signoff run` on each, the scan shift simulation, the own checks (the spare check among them), the four-state check, the BUCKETS check, the refusal check and the resets test in both simulator builds (hours, outside CI) |
+| `make signoff` | Both levels to GDS, `signoff run` on each, the scan shift simulation, the own checks (the spare check among them), the four-state check, the BUCKETS check, the refusal check, the refusal race and the resets test in both simulator builds (hours, outside CI) |
 | `make scan-shift`, `make own-checks` | The scan shift simulation, and the project's own checks on the sign-off runs' outputs |
 | `make fourstate` | Four-state reset simulation of `cme_top` in Icarus |
 | `make handoff` | The hand-off views into `build/handoff` from the sign-off runs of the partition and the top: GDS, LEF, Liberty of each corner, netlists, SPEF of each corner, flat SDC of both modes, the skew schedule, the clock insertion table and each level's spare-cell table (doc/integration.rst) |
@@ -363,11 +364,12 @@ Other targets:
 | `make GRADE=850 ...` | Any target at the 850 MHz grade, in `build/850`, with the grade's sign-off configurations and skew schedule; `make signoff GRADE=850` signs the grade off |
 | `make offset-hold` | The worst hold into each skew schedule row's sinks, at its level, in both modes at SS and FF, on the sign-off runs (also among the own checks) |
 | `make resets-by-build` | The top bench's resets test over seeds 3 to 10 at 1.25 and 1.176 ns, in a plain and a line-coverage Verilator build, which must pass and agree seed by seed (also in `make signoff` and `make ci`) |
-| `make eco-src` | For a later ECO that may change base layers: applies `ECO_PATCHES` (every `eco/*.patch` unless given) to a copy of `rtl/`, `tb/`, `model/` and `tests/cases/` in `build/eco/src`, and fails when there is no patch |
-| `make eco-gds` | The release 1.4 ECO stages on the released top's database (synthesis of the patched RTL, patch, placement of the new cells, repair, route and check rounds, fill and GDS) in `build/cme_top_eco`; they change base layers (plan, section Functional ECO: guard limit) |
+| `make eco-gds` | A functional ECO of the top: synthesis of the RTL in `rtl/` (or of a copy with `ECO_PATCHES` applied, `make eco-src`), the changed registers' cones against the start's synthesis, patch, placement of the new cells, repair (the ports of `eco/flat_port_hold*.txt` held to the flat shift-mode hold requirement), route and check rounds, fill and GDS, in `build/cme_top_eco`, on the released top's build folder in `build/cme_top_start` (`ECO_START`); it changes base layers |
+| `make signoff-eco` | The ECO'd top's sign-off as `cme_top` (`-D top=build/cme_top_eco`) after the partition's run, and the scan shift, own checks, four-state, BUCKETS, refusal and refusal race checks, the resets test and the GDS layer comparison with the start; `make handoff-eco`, `make handoff-check-eco` hand it off |
+| `make eco-port-hold-list ECO_START_SIGNOFF=...` | Writes `eco/flat_port_hold*.txt`: the top's output ports under 10 ps of flat shift-mode hold slack at FF in the start's sign-off run, with their flat required time |
 | `make buckets-check` | Fails unless the top's `BUCKETS` equals every partition's, on `rtl/` |
 | `make refusal-check` | SET_BASE pairs and triples a few cycles apart against a held descriptor and an empty calendar, at 1.25 and 1.176 ns, where each code 31 record must name the first write refused (the bench is also an extra bench of both tops) |
-| `make refusal-race` | A second refusal swept across the departure of a pending code 31 record, at both periods; it fails on the current RTL (`refusal-race` in signoff/pending) and is outside `make signoff` and CI |
+| `make refusal-race` | A second refusal swept across the departure of a pending code 31 record, at both periods, which must get its own record in the same batch (also an extra bench of both tops, in `make signoff` and CI, with the old flag logic as its fault) |
 | `make register-clocks-fault` | The own timing checks' count of clocked registers on a three-flop chain with a gated flop and `scan_en` at 1, which must fail on the kit's Liberty as shipped and pass on the shift-mode copy |
 | `make spare-check` | The spare cells of `LEVEL` (`cme_channel` unless given) in `DB` against those of `PLACE_DB`: count and share, reach, tied inputs, open outputs, clocked and chained flops, names, cells and places (also among the own checks) |
 | `make spare-check-fault` | The spare check on a copy of the placed level with one spare moved, one input untied and one flop off its chain, which must fail |
@@ -409,7 +411,7 @@ ImageMagick for the README picture, GNU make, GNU time (`/usr/bin/time`),
 | `tests/` | Directed cases generated by the model, four-state reset check, scan shift simulation, the resets test in both simulator builds and the deliberate faults that sign-off plants |
 | `constraints/` | SDC of both levels in functional and shift mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `eco/` | The release 1.4 ECO stages (cone comparison, patch, placement, repair, route rounds, finish) and their make targets, for an ECO that may change base layers |
+| `eco/` | The functional ECO stages (cone comparison, patch, placement, repair, route rounds, finish), their make targets and the flat port hold lists of release 2.2's starts |
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
 | `doc/` | Plan, interface specification, design review, skew schedule and integration notes |
 | `runs/` | Run table, run records and layout pictures |
