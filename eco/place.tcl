@@ -6,39 +6,56 @@ set block [ord::get_db_block]
 set reports $::env(LEVEL_DIR)/reports
 
 # TARGETS
-# Each new cell starts at the mean of the start cells on its nets. A cell
-# whose nets reach only other new cells takes their mean, in a second pass.
+# A new cell drives only new nets, which reach new cells and the changed
+# registers' inputs. Each new cell starts at the mean place of the changed
+# registers that it reaches, so that a cone's gates sit together at its
+# registers and a far input comes in over one wire, which the repair
+# buffers, rather than lying scattered between far inputs and the registers.
 set new_cells [eco_new_cells]
-set targets {}
-for {set pass 0} {$pass < 4} {incr pass} {
-  foreach inst $new_cells {
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    foreach iterm [$inst getITerms] {
+set new_names {}
+foreach inst $new_cells {
+  dict set new_names [$inst getName] 1
+}
+proc reached_ends {inst new_names} {
+  set ends {}
+  set seen {}
+  set work [list $inst]
+  while {[llength $work]} {
+    set cell [lindex $work 0]
+    set work [lrange $work 1 end]
+    if {[dict exists $seen [$cell getName]]} continue
+    dict set seen [$cell getName] 1
+    foreach iterm [$cell getITerms] {
+      if {[$iterm getIoType] ne "OUTPUT"} continue
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial]} continue
       foreach other [$net getITerms] {
+        if {[$other getIoType] eq "OUTPUT"} continue
         set other_inst [$other getInst]
-        if {$other_inst eq $inst} continue
-        set other_name [$other_inst getName]
-        if {[string match eco_* $other_name]} {
-          if {![dict exists $targets $other_name]} continue
-          lassign [dict get $targets $other_name] x y
+        if {[dict exists $new_names [$other_inst getName]]} {
+          lappend work $other_inst
         } else {
-          set box [$other_inst getBBox]
-          set x [expr {([$box xMin] + [$box xMax]) / 2}]
-          set y [expr {([$box yMin] + [$box yMax]) / 2}]
+          dict set ends [$other_inst getName] $other_inst
         }
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        incr count
       }
     }
-    if {$count} {
-      dict set targets [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-    }
   }
+  return [dict values $ends]
+}
+set targets {}
+foreach inst $new_cells {
+  set ends [reached_ends $inst $new_names]
+  if {![llength $ends]} {
+    error "eco: [$inst getName] reaches no changed register"
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach end $ends {
+    set box [$end getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  dict set targets [$inst getName] [list [expr {$sum_x / [llength $ends]}] [expr {$sum_y / [llength $ends]}]]
 }
 foreach inst $new_cells {
   if {![dict exists $targets [$inst getName]]} {

@@ -58,6 +58,13 @@ if {$first} {
     read_spef -corner $corner $::env(ECO_SPEF)
   }
 }
+# On a routed database the global router follows every change, as in the
+# flow's ECO stage, since the router's callback on a cell swap needs its
+# incremental state.
+set routed [expr {[lindex [split $input _] 0] in {route check}}]
+if {$routed} {
+  global_route -start_incremental
+}
 if {$mode eq "func"} {
   repair_design -slew_margin [expr {$first ? 20 : 0}] -cap_margin 0 -match_cell_footprint
 }
@@ -168,6 +175,9 @@ if {$added} {
   detailed_placement
   eco_unlock_start_cells
   check_placement -verbose
+}
+if {$routed} {
+  global_route -end_incremental -congestion_report_file $reports/${output}_congestion.rpt
 }
 report_timing_summary ${output}_${mode}_after
 write_db $::env(LEVEL_DIR)/$output.odb
