@@ -1022,13 +1022,63 @@ Closure
 Both grades close on the same locked limits, budgets, offsets and own checks
 as release 1.3. The skew schedules are measured again on the new trees.
 
-The next ECO (release 2.1) is metal-only. It uses spares alone, and its
-``[frozen]`` table keeps ``base_layers``. The release 1.4 stages copy new
-cells in, legalize them, size cells and fill gaps, which all change base
-layers, so they stay only for an ECO that may change base layers. The
-metal-only stage maps the changed cones onto the spare cell types, binds
-them to the nearest free spares, lifts ``dont_touch`` on the spares that it
-uses alone, and repairs with spare buffers, spare inverters and wires only.
-It holds every net that the patch does not change (the clock and power nets
-among them) as special nets and routes only the patch's nets, and its goal
-on ``nets_rerouted`` is the patch's own count.
+The spare cells are there for a metal-only ECO, which would map a changed
+cone onto the spare cell types, bind it to the nearest free spares and
+route only the patch's nets. That stage is not built. Release 2.2's ECO
+(section Functional ECO: refusal race) changes base layers with the release
+1.4 stages.
+
+Functional ECO: refusal race
+----------------------------
+
+Release 2.2 puts the mended code-31 flag logic of ``cme_counters``
+(Bazaruto-CME interface, section Status records) into release 2.1's routed
+tops of both grades as a functional ECO, with release 2.1's partitions
+unchanged. A base write refused in the cycle in which the pending code-31
+record leaves now sets the flag again and loads ``refused_base``, so it gets
+a record of its own in the same batch.
+
+Start and sources
+^^^^^^^^^^^^^^^^^
+
+The RTL in ``rtl/`` is the mended one, so the ECO synthesizes it as it is,
+and its start is release 2.1's top build folder (layout at ``d298ae6``),
+which ``make top-gds`` at release 2.1's commit builds, moved to
+``build/cme_top_start``. Make never rebuilds the start; each file that the
+ECO reads from it has a rule that only fails when the file is missing.
+
+Cones
+^^^^^
+
+``eco/eco_cones.py`` compares the cones of every register input and output
+port between the start's synthesis and the new one on 65,536 random
+patterns, a quarter of them with each leaf biased to 1/2, 7/8, 1/8 and
+15/16, because the change shows only while a code-31 record leaves, which
+needs five code bits at 1. A changed cone is cut at every net whose
+patterns equal those of a start gate still in the routed netlist, so the
+patch copies only the logic that the start lacks. Sign-off's ``equiv`` and
+``rtl`` checks prove the result.
+
+Placement, repair and route
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A new cell starts at the mean place of the changed registers that it
+reaches and is legalized with every start cell locked. The repair before
+the first route buffers the new cells' far inputs on placement estimates
+with a 20% slew margin, then repairs hold in shift mode. Each route is
+extracted in a session of its own and checked in both modes, with setup
+and hold repair inside an incremental global route, and a round ends when a
+check changes nothing.
+
+Flat shift-mode hold at the top's ports
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The own flat timing check in shift mode times the top's output ports
+against the flat design's mean scan_clk arrival, which lies later than the
+top's own, and at 850 MHz 17 ports of release 2.1 missed hold there by up
+to 17.3 ps while the top's sign-off passed them. ``make eco-port-hold-list``
+lists, from the start's sign-off runs, each output port under 10 ps of flat
+slack at FF. The first shift-mode repair sets each listed port's hold
+target to its arrival in the top's view less its flat slack plus 10 ps,
+which is the delay that the flat check needs, and every later check keeps
+those targets. At 800 MHz no port is listed.

@@ -12,10 +12,10 @@ set reports $::env(LEVEL_DIR)/reports
 
 # FILL
 # A start filler goes back under its own name and in its own place unless a
-# new cell now covers part of it. The gaps left around the new cells get
-# fillers of their own.
+# new cell, or a start cell that the repair resized or moved, now covers
+# part of it. The gaps left around them get fillers of their own.
 set new_boxes {}
-foreach inst [eco_new_cells] {
+foreach inst [eco_changed_cells] {
   set box [$inst getBBox]
   dict lappend new_boxes [$box yMin] [list [$box xMin] [$box xMax]]
 }
