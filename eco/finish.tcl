@@ -62,8 +62,7 @@ stop_on_faults "supply connections" [check_supply_connections]
 # DATABASE, DEF AND NETLIST
 write_db $::env(LEVEL_DIR)/final.odb
 write_def $::env(LEVEL_DIR)/final.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R} \
-  $::env(LEVEL_DIR)/final.v
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fillers] $::env(LEVEL_DIR)/final.v
 
 # PARASITICS AND REPORTS
 define_process_corner -ext_model_index 0 X

@@ -99,3 +99,78 @@ Route stage                    2,554 s, 9.5 GB         2,534 s, 9.5 GB
 
 The checks' figures are the flow's own, on its extraction; sign-off's are
 below.
+
+Sign-off
+--------
+
+The partitions' runs, at ``20eaa30`` beside the locked files, before the
+ECO::
+
+    make signoff-channel GRADE=800 SIGNOFF_FLAGS=--release NUM_THREADS=4 SIGNOFF_JOBS=6
+    SIGNOFF PASS cme_channel: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS cme_channel_850: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The ECO'd tops, each grade's ``make signoff-eco`` (``signoff run
+signoff/cme_top.toml -D top=build/cme_top_eco --release``), with the
+partition's run taken as it stands::
+
+    make -k signoff-eco GRADE=800 SIGNOFF_FLAGS=--release NUM_THREADS=4 SIGNOFF_JOBS=6 -o build/signoff/cme_channel.status
+
+At 800 MHz (layout of ``235148e``), failed checks::
+
+    FAIL  electrical   7 of 13 items passed
+          fail slew/func/SS: 1 pins over; worst wire21711/A 0.39 ns (at most 0.32)
+    FAIL  equiv        5 of 6 items passed
+          fail registers: 231 of 10794 registers' next states differ from the synthesised netlist:
+          host_data[0]_reg, host_data[100]_reg, ... and 226 more
+    FAIL  rtl          5 of 6 items passed
+          fail registers: 1 of 10884 registers' next states differ from the RTL: record_valid
+
+The 231 registers of ``equiv`` are ``record_valid``, ``_79577_`` and
+``_79578_``, 112 ``host_data``, 114 ``u_host_port.skid_data`` and two
+``host_valid`` registers. The two unnamed registers are ``_78015_`` and
+``_78016_`` in the new synthesis (the same D nets, ``_11740_`` and
+``_13083_``); ``eco_cones.py`` pairs unnamed registers by their order and
+the patch keeps the start's names, so ``equiv`` pairs neither, and every
+host port register that reads them differs with them. ``record_valid``
+loads ``base_pending_next | (|count_pending_next)``, which changed with the
+mend, but only while a code-31 record leaves, a refusal arrives and no
+counter is pending, which none of the 65,536 patterns drew. ``wire21711``
+is one of the 12 buffers that the first repair put on a far input's wire
+on placement estimates with a 20% slew margin; the check after the route
+found the violation and could not repair it with footprint-matched sizing
+on a net without estimated parasitics.
+
+At 850 MHz the finish first stopped (ECO development, item 5); after
+``ea90cbf`` its run reported ``electrical`` failing at ``wire22321/A``
+(0.3997 ns) and ``wire22307/A`` (0.3523 ns), both on the same far input,
+and was stopped there, before ``equiv`` and ``rtl``, since the cause is the
+same as at 800 MHz. No ``make handoff-eco`` or ``make handoff-check-eco``
+was run.
+
+Flat shift hold
+---------------
+
+The own flat shift-mode check with the locked ``fifo_word`` false path
+(the loads of ``flow/checks/flat_timing.tcl``), on release 2.1's sign-off
+runs and this commit's partition runs:
+
+========================= ================= =================
+Read                      800 MHz           850 MHz
+========================= ================= =================
+Hold at FF                +5.2 ps           -17.3 ps, 17 endpoints
+Hold at SS                +20.8 ps          +15.0 ps
+========================= ================= =================
+
+The 17 are top output ports (``scan_out[17]``, ``scan_out[7]``,
+``host_data[79]`` and others), launched by the top's gated merge-queue
+registers (and ``grp*_ready`` from the partitions), against a required time
+of 370.1 ps at FF set by the flat design's mean scan_clk arrival
+(``merge_data[36]_reg/CLK`` at 360.1 ps plus 10 ps of uncertainty). The ECO
+listed 36 ports under 10 ps at 850 MHz and none at 800 MHz
+(``eco/flat_port_hold_850.txt``), and its first shift-mode repair put one
+``HB4xp67`` before each. On the 850 MHz ECO'd top, with its ``final.v``
+(filler cells taken out) and the finish stage's own extraction in place of
+a sign-off run's, the check passes: +5.3 ps at FF (worst at an output FIFO
+SRAM pin, no port among the ten worst) and +15.0 ps at SS. That layout is
+not signed off, so ``flat-shift-hold`` stays open.

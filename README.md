@@ -8,11 +8,10 @@ ASAP7 on two levels: the channel partition `cme_channel`, hardened once and
 placed four times, and the top `cme_top` with the slot sequencer, the
 four-way merge, a 1,024-word output FIFO and the command decoder. There are
 24 SRAMs in all. It comes in two speed grades from one commit, 800 MHz and
-850 MHz. Base revision 2.0 holds the guard limit of release 1.4 in the RTL
-and carries spare cells at both levels for metal-only ECOs. Release 2.1 is
-that base revision laid out again with the slot sequencer's refusal value
-mended and the own shift-mode checks timing the gated registers (Status,
-below).
+850 MHz. Release 2.1 is the last layout signed off at both grades. The
+RTL now holds the locked code-31 flag mend of `cme_counters` (release 2.2),
+which a functional ECO on release 2.1's tops puts into the layout; that ECO
+is built at both grades but not signed off (Status, below).
 
 ![cme_top of release 2.1](runs/cme_top_route_2_1_small.png)
 
@@ -22,46 +21,45 @@ runs/release_2_1.rst): the output FIFO's four SRAMs on the west edge, the
 four routed partitions along the south edge and the top's logic in the
 strip above them. Its 42 spare clusters stand in that strip, the FIFO band,
 the channels and the port-buffer strip, too small to pick out at this
-scale.
+scale. runs/cme_top_route_2_2.png is the release 2.2 ECO's 800 MHz top.
 
 ## Status
 
-**Release 2.1 is signed off at both grades: after the slew ECO both
-partitions and both tops give SIGNOFF PASS, the tops with `--release`
-(31 checks each).** Its release run laid out both grades
-again from an empty build (layout at `c60d8aa`, sign-off at `ecda79f`,
-runs/release_2_1.rst), where both tops failed `--release` on slew alone
-(`electrical`, `clocks`) and the 850 MHz top also on `record`. A slew ECO
-stage on the routed top (`flow/scripts/eco_slew.tcl`) now follows the Vt
-stage, and it ran on the release run's tops (runs top-2.1-800-s and
-top-2.1-850-s, layout at `d298ae6`, section Slew ECO runs of the run
-record): 4 and 3 cells changed, the late clock leaves upsized or split and
-one long data wire split. Sign-off on 57e7ba4 (flow files as `d298ae6`):
-both partitions SIGNOFF PASS (30 checks), the 800 MHz top SIGNOFF PASS
-with `--release` (31), and the 850 MHz top SIGNOFF PASS with `--record`
-(30), which renewed its record rows, and then with `--release` (31). A first pair of top runs had failed
-`levels` alone, because the partition's GDS had been written again after
-its sign-off run; the partitions' runs were made again first. The
-release's figures come from these runs, with the flat shift hold, the
-refusal race and the other items below still open. The restored own flat shift-hold check failed in the
-release run at both grades (-151.0 and -124.8 ps at FF, 456 and 473
-endpoints, 456 of them the D pins of the partitions' gated `fifo_word`
-registers). The flat shift constraints are locked and hold no false path
-to those D pins, so the miss stands at both grades (`flat-shift-hold`);
-the scan shift simulation holds them at X and every chain still unloads
-what it loaded, so such a path would be safe. `make refusal-race` shows a
-refused base lost in the cycle a code 31 record leaves (`refusal-race`,
-locked RTL). The own checks of the new sign-off runs (in `make signoff`)
-all pass at both grades except the flat shift hold, which misses as in the
-release run (800 MHz -144.0 and -151.0 ps at SS and FF, 850 MHz -115.1 and
--124.8 ps). `make handoff-check` passed at 800 MHz on these runs (views,
-SDC, and flat function timing on the hand-off views: setup +5.6 ps at SS,
-hold +5.2 ps at FF); it was not run at 850 MHz, and no second clone
-rebuilt these layouts. Release 1.4
-(`0ef8b60`) was the last release signed off with `--release` at 850 MHz
-before this one; each release builds from its own commit.
+**Release 2.2 is open: its ECO'd tops are not signed off. Release 2.1
+(commit `586c5fd`, layout at `d298ae6`) stays signed off at both grades,
+with the old code-31 flag logic.** Figures in this section come from
+commits `20eaa30` to `ea90cbf` (runs/release_2_2.rst).
 
-What changes in release 2.1:
+- Closed: the lock's `cme_counters` and flat shift constraints are copied.
+  `make refusal-race` passes at both core periods (0 of 93 and 0 of 102
+  rounds lose the second refusal) and is in `make signoff`, `make ci` and
+  both tops' sign-off as an extra bench, with the old flag logic as its
+  `[[fault]]`. A local CI run (`.ci/run`, empty HOME, clone beside the
+  lock) passed on `6af7b22`. Both partitions, unchanged, gave SIGNOFF PASS
+  with `--release` at both grades on `20eaa30` (30 checks each).
+- Open, the ECO (`eco-2.2` in signoff/pending): the ECO stages (`make
+  eco-gds`) copied 74 gates into release 2.1's tops at both grades, routed
+  158 and 239 nets with no violation and met the flow's own timing after
+  one route. The 800 MHz top's `--release` sign-off run fails `equiv` (231
+  registers' next states differ from the new synthesis), `rtl`
+  (`record_valid` differs from the RTL) and `electrical` (one wire buffer's
+  input slew 0.39 ns). The cone comparison works on random patterns and
+  missed `record_valid`, whose change shows only while a code-31 record
+  leaves, a refusal arrives and no counter is pending; and the patch kept
+  two registers that Yosys leaves unnamed under the start's names
+  (`_79577_`, `_79578_`) where the new synthesis has `_78015_` and
+  `_78016_`, so `equiv` cannot pair them, and the 228 host port registers
+  that read them differ with them. The 850 MHz run was stopped after
+  `electrical` failed the same way (2 pins). `make handoff` and `make
+  handoff-check` were not run on the ECO'd tops.
+- Open, the flat shift hold (`flat-shift-hold`): with the locked
+  `fifo_word` false path the own flat shift-mode check passes on release
+  2.1's 800 MHz layout (+5.2 ps at FF) and misses at 850 MHz by -17.3 ps at
+  17 top output ports. The ECO holds the 36 ports under 10 ps to the flat
+  requirement, and on its 850 MHz layout the check passes (+5.3 ps at FF,
+  +15.0 ps at SS, on the flow's extraction, not on a sign-off run).
+
+Release 2.1, the signed-off layout, changed:
 
 - A code 31 record names the first SET_BASE refused since the last one. The
   locked slot sequencer keeps the first write of a hold in `write_first`,
@@ -239,26 +237,27 @@ Open, each listed with its reason:
 - The own checks' figures in the table below are the release run's; the
   new runs' own checks gave the same verdicts (flat shift hold fails, the
   rest pass), and their other figures were not copied here.
-- The own flat shift-hold check misses at both grades (`flat-shift-hold`):
-  -151.0 ps at 800 MHz and -124.8 ps at 850 MHz at FF, 456 of the
-  misses at the D pins of the partitions' gated `fifo_word` registers,
-  launched from the FIFO's `grp_clk` words, which scan_clk reaches before
-  the partition's `core_clk` pin in shift mode. With scan_en high these D
-  inputs are never selected, and the scan shift simulation holds them at X
-  with the synchronizer first stages (126 D pins in the partition, 504 at
-  the top) while every chain still unloads what it loaded; but the flat
-  shift constraints are locked and carry the hold false path to the first
-  stages only. A copy of the check's loads with that false path added (not
-  committed) passed at 800 MHz (+5.0 ps) and missed at 850 MHz by -17.4 ps
-  at 17 top output ports, launched by the top's gated merge-queue
-  registers against a required time set by the flat design's mean clock
-  arrival; the top's own sign-off run passes those ports. All of these are
-  FF reads on the release run's layouts.
-- `make refusal-race` fails: a refused base that meets the departure of a
-  pending code 31 record is never reported (`refusal-race`). The fault is
-  in the locked `cme_counters`.
-- `make handoff` and `make handoff-check` ran at 800 MHz only, on the runs
-  after the slew ECO; the 800 MHz top's record rows were not renewed (its
+- Release 2.2's ECO is not signed off (`eco-2.2`; Status). Found on the
+  way and fixed, but not yet run through sign-off: the ECO's finish stage
+  wrote the other Vt filler cells into `final.v` (fixed in `eco/finish.tcl`
+  after the run; sign-off exports its own netlist), and a resized start
+  cell used to get its filler back on top of it (fixed in `ea90cbf`, the
+  850 MHz finish ran with it, the 800 MHz one before it with no resized
+  cell). Still to do: renaming the unnamed registers to the new
+  synthesis's names in the patch, a formal comparison of each changed
+  register's cone in `eco/eco_cones.py` (the random patterns also decide where a cone is
+  cut at a start gate, so a cut can hide the same kind of rare
+  difference), and a slew repair after the route that reaches a far
+  input's wire (the first repair's 20% margin on placement estimates fell
+  short by about 25%).
+- The own flat shift-hold check (`flat-shift-hold`; Status) misses on
+  release 2.1's 850 MHz layout; the ECO's fix is measured on the flow's
+  extraction only.
+- The locked `cme_counters` is in the RTL, the benches and `make
+  refusal-race`, but release 2.1's layouts keep the old flag logic until an
+  ECO or a new layout is signed off.
+- `make handoff` and `make handoff-check` ran at 800 MHz only, on release
+  2.1's runs after the slew ECO, and not at 850 MHz; the 800 MHz top's record rows were not renewed (its
   run was a `--release` run, which may not write them).
 - The resizer estimates the nets that it makes without wires when the wires
   come from an extraction, so the slew stage's repair_design, setup and hold
