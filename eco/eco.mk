@@ -73,14 +73,17 @@ ECO_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
   $(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))))) \
   $(call sram_libs,$(TOP_SRAMS) $(CHANNEL_SRAMS)) $(CHANNEL)/final/cme_channel_SS.lib
 
+# ECO_FORCE lists register inputs that changed though the patterns showed no
+# difference, as sign-off's rtl or equiv check found.
+ECO_FORCE := eco/force_ends.txt
 $(TOP_ECO)/patch.stamp: $(TOP_ECO)/synth.v $(ECO_START)/synth.v $(ECO_START)/final.v $(ECO_START)/final.odb \
-  eco/eco_cones.py eco/patch.tcl \
+  $(ECO_FORCE) eco/eco_cones.py eco/patch.tcl \
   $(COMMON_TCL) $(TOP_CONFIGS) $(CHANNEL_VIEWS) FORCE
 	$(stamp)
 $(TOP_ECO)/patch.odb: $(TOP_ECO)/patch.stamp
 	$(call run,cones,python3 eco/eco_cones.py --start $(ECO_START)/synth.v --patched $(TOP_ECO)/synth.v \
 	  --libs "$(ECO_LIBS)" --tcl $(TOP_ECO)/cones.tcl --report $(TOP_ECO)/reports/cones.txt \
-	  --start-final $(ECO_START)/final.v)
+	  --start-final $(ECO_START)/final.v --force $(ECO_FORCE))
 	$(call openroad_run,patch,eco/patch.tcl)
 
 # PLACEMENT OF THE NEW CELLS
@@ -180,12 +183,14 @@ signoff-top-eco: $(SIGNOFF_DIR)/$(TOP_SIGNOFF).eco.status
 own-checks-eco: $(SIGNOFF_DIR)/$(CHANNEL_SIGNOFF).status $(SIGNOFF_DIR)/$(TOP_SIGNOFF).eco.status
 	@$(MAKE) --no-print-directory own-checks-run OWN_TOP_DIR=$(TOP_ECO) OWN_TOP_PLACE_DB=$(ECO_START)/place.odb
 
-# An ECO that adds no flop keeps the start's chains, with its own netlist.
+# An ECO that adds no flop keeps the start's chains, with its own netlist
+# and the new names of the unnamed registers (renames.txt of the patch).
 ECO_SCAN_VIEWS := $(TOP_ECO)/scan_views
 scan-shift-eco: $(CHANNEL)/final.odb $(TOP_ECO)/final.odb $(ECO_START)/scan_chains.list \
   $(ECO_START)/reports/scan_chains.txt
 	@mkdir -p $(ECO_SCAN_VIEWS)/reports
-	cp $(ECO_START)/scan_chains.list $(ECO_SCAN_VIEWS)/scan_chains.list
+	awk 'NR == FNR { name[$$1] = $$2; next } { if ($$2 in name) $$2 = name[$$2]; print }' \
+	  $(TOP_ECO)/renames.txt $(ECO_START)/scan_chains.list > $(ECO_SCAN_VIEWS)/scan_chains.list
 	cp $(ECO_START)/reports/scan_chains.txt $(ECO_SCAN_VIEWS)/reports/scan_chains.txt
 	cp $(TOP_ECO)/final.v $(ECO_SCAN_VIEWS)/final.v
 	CHANNEL_DIR=$(CHANNEL) TOP_DIR=$(ECO_SCAN_VIEWS) tests/scan/run.sh cme_channel $(BUILD)/scan_shift/cme_channel

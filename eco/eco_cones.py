@@ -288,6 +288,8 @@ def main():
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--start-final", help="the start's routed netlist, to cut the cones at start gates")
+    parser.add_argument("--force", help="a file of register inputs (NAME PIN a line) that changed though the "
+                        "patterns show no difference, as a formal check found")
     args = parser.parse_args()
     sys.setrecursionlimit(100000)
 
@@ -302,6 +304,7 @@ def main():
     if len(start_unnamed) != len(patched_unnamed):
         sys.exit(f"{len(start_unnamed)} unnamed registers in the start, {len(patched_unnamed)} in the patched netlist")
     patched.rename(dict(zip(patched_unnamed, start_unnamed)))
+    renames = [(old, new) for new, old in zip(patched_unnamed, start_unnamed) if old != new]
 
     # CHANGED ENDS
     start_ends = start.ends()
@@ -315,6 +318,19 @@ def main():
     missing = sorted(set(start_ends) - set(patched_ends))
     if missing:
         sys.exit(f"ends of the start are gone from the patched netlist: {missing[:5]}")
+    forced = []
+    if args.force:
+        for line in open(args.force):
+            line = line.split("#", 1)[0].split()
+            if not line:
+                continue
+            end = ("pin", line[0], line[1])
+            if end not in patched_ends:
+                sys.exit(f"forced end {line[0]} {line[1]} is not a register input of the patched netlist")
+            if end not in changed:
+                changed.append(end)
+                forced.append(end)
+        changed.sort()
     if not changed:
         sys.exit("the two netlists have the same cones; nothing to patch")
 
@@ -332,9 +348,13 @@ def main():
     # A patched net with the patterns of a start net is taken from the start.
     taken = {}
 
+    # A changed register's own input net is never cut: where patterns cannot
+    # tell it from a start net (a forced end), that start net is the old logic.
+    roots = {patched.resolve(patched_ends[end]) for end in changed}
+
     def cut(net):
         net = patched.resolve(net)
-        if patched.leaf(net) is not None or not cuts:
+        if patched.leaf(net) is not None or not cuts or net in roots:
             return None
         found = cuts.get(patched.value(net))
         if found is not None:
@@ -385,6 +405,11 @@ def main():
         if end[0] != "pin":
             sys.exit(f"the output port {end[1]} changed; the ECO patches register and macro inputs only")
         lines.append(f"lappend eco_ends [list {tcl_word(end[1])} {end[2]} {tcl_word(net_key(patched_ends[end]))}]")
+    # The start's unnamed registers take the patched netlist's names, which
+    # the sign-off equivalence check pairs by.
+    lines.append("set eco_renames {}")
+    for old, new in renames:
+        lines.append(f"lappend eco_renames [list {tcl_word(old)} {tcl_word(new)}]")
     with open(args.tcl, "w") as file:
         file.write("\n".join(lines) + "\n")
 
@@ -393,7 +418,9 @@ def main():
         registers[end[1]].append(end[2])
     with open(args.report, "w") as file:
         file.write(f"ends compared: {len(patched_ends)}\n")
-        file.write(f"ends changed: {len(changed)}\n")
+        file.write(f"ends changed: {len(changed)}, {len(forced)} of them forced\n")
+        for old, new in renames:
+            file.write(f"  unnamed register {old} renamed {new}\n")
         for name, pins in sorted(registers.items()):
             file.write(f"  {name} {' '.join(pins)}\n")
         if args.start_final:

@@ -6,6 +6,34 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set reports $::env(LEVEL_DIR)/reports
 
+# UNNAMED REGISTERS
+# Registers that Yosys left unnamed take the patched netlist's names, which
+# sign-off's equivalence check pairs registers by, before the start's cells
+# are listed, so that they stay start cells. A start cell that holds such a
+# name is renamed out of the way first. The cones name them by their start
+# names, which find_inst maps. renames.txt maps the scan chain list.
+set eco_rename_map {}
+foreach pair $eco_renames {
+  lassign $pair old new
+  set holder [$block findInst $new]
+  if {$holder ne "NULL"} {
+    $holder rename eco_renamed_$new
+  }
+}
+set file [open $::env(LEVEL_DIR)/renames.txt w]
+foreach pair $eco_renames {
+  lassign $pair old new
+  set inst [$block findInst $old]
+  if {$inst eq "NULL"} {
+    error "eco: no unnamed register $old in the start database"
+  }
+  $inst rename $new
+  dict set eco_rename_map $old $new
+  puts $file "$old $new"
+  puts "eco: register $old renamed $new"
+}
+close $file
+
 # START
 # Every later stage compares its cells with the start's. Fillers are taken
 # out here and put back by the fill stage wherever no cell has taken their
@@ -28,6 +56,9 @@ close $fillers
 
 # The database keeps the brackets of a bus bit's register escaped.
 proc find_inst {name} {
+  if {[dict exists $::eco_rename_map $name]} {
+    set name [dict get $::eco_rename_map $name]
+  }
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} {
     set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]

@@ -43,13 +43,12 @@ set repair_options {-match_cell_footprint -skip_pin_swap -skip_gate_cloning -ski
 
 # SLEW AND CAPACITANCE
 # Before the first route the new nets have no wires, so slew and load are
-# repaired on placement estimates of every net, with a margin. At none, the
-# first 800 MHz round buffered one net here and three more after its route,
-# where the command word registers' nets, with the new gates 110 um away,
-# read about 5% over the slew limit, which cost a second route (eco-800-b).
-# A margin of 20% took six nets there, and 35% took 23, start nets among
-# them. After a route the repair reads that route's extracted wires, with no
-# margin.
+# repaired on placement estimates of every net, with a margin of 45%. A far
+# input's wire, buffered on those estimates, reads up to 1.56 times its
+# estimate once routed (0.40 ns against 0.256 ns at a 20% margin), and the
+# repair after a route, with footprint-matched sizes and no estimate for a
+# net that it would make, cannot mend it there. After a route the repair
+# reads that route's extracted wires, with no margin.
 set first [expr {$input eq "place"}]
 if {$first} {
   estimate_parasitics -placement
@@ -66,7 +65,7 @@ if {$routed} {
   global_route -start_incremental
 }
 if {$mode eq "func"} {
-  repair_design -slew_margin [expr {$first ? 20 : 0}] -cap_margin 0 -match_cell_footprint
+  repair_design -slew_margin [expr {$first ? 45 : 0}] -cap_margin 0 -match_cell_footprint
 }
 
 # TIMING
