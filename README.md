@@ -243,13 +243,16 @@ Open, each listed with its reason:
   after the run; sign-off exports its own netlist), and a resized start
   cell used to get its filler back on top of it (fixed in `ea90cbf`, the
   850 MHz finish ran with it, the 800 MHz one before it with no resized
-  cell). Still to do: renaming the unnamed registers to the new
-  synthesis's names in the patch, a formal comparison of each changed
-  register's cone in `eco/eco_cones.py` (the random patterns also decide where a cone is
-  cut at a start gate, so a cut can hide the same kind of rare
-  difference), and a slew repair after the route that reaches a far
-  input's wire (the first repair's 20% margin on placement estimates fell
-  short by about 25%).
+  cell). From `89b58af` the patch renames the unnamed registers to the
+  new synthesis's names, `eco/force_ends.txt` adds `record_valid` (found
+  by sign-off's `rtl` check, not by the patterns) and a changed register's
+  own input net is never cut to a start net, and the first repair's slew
+  margin is 45%. A second ECO run on those fixes was started; its result
+  is not in this README. Still open: the cone comparison is not formal (the
+  random patterns also decide where a cone is cut at a start gate, so a cut
+  can hide the same kind of rare difference; sign-off's `equiv` and `rtl`
+  checks are what prove the result).
+
 - The own flat shift-hold check (`flat-shift-hold`; Status) misses on
   release 2.1's 850 MHz layout; the ECO's fix is measured on the flow's
   extraction only.
