@@ -43,15 +43,14 @@ set repair_options {-match_cell_footprint -skip_pin_swap -skip_gate_cloning -ski
 
 # SLEW AND CAPACITANCE
 # Before the first route the new nets have no wires, so slew and load are
-# repaired on placement estimates, with a margin of 45%, on the nets of the
-# new cells alone: every other net and every start cell is held with
-# dont_touch meanwhile, since at that margin the repair also resized start
-# cells in place, over their neighbours. A far input's wire, buffered on
-# those estimates, reads up to 1.56 times its estimate once routed (0.40 ns
-# against 0.256 ns at a 20% margin), and the repair after a route, with
-# footprint-matched sizes and no estimate for a net that it would make,
-# cannot mend it there. After a route the repair reads that route's
-# extracted wires, with no margin, on every net.
+# repaired on placement estimates of every net, with a margin of 20%. A far
+# input's wire, buffered on those estimates, read up to 1.56 times its
+# estimate once routed (0.40 ns against 0.256 ns), and the repair after a
+# route, with footprint-matched sizes and no estimate for a net that it
+# would make, cannot mend it there; a margin of 45% resized start cells over
+# their neighbours, and held to the new cells' nets it buffered 301 times at
+# 800 MHz and could not buffer before held load pins at 850 MHz. After a
+# route the repair reads that route's extracted wires, with no margin.
 set first [expr {$input eq "place"}]
 if {$first} {
   estimate_parasitics -placement
@@ -68,40 +67,7 @@ if {$routed} {
   global_route -start_incremental
 }
 if {$mode eq "func"} {
-  set held_nets {}
-  set held_cells {}
-  if {$first} {
-    set new_nets {}
-    foreach inst [eco_new_cells] {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL"} {
-          dict set new_nets [$net getName] 1
-        }
-      }
-    }
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && ![dict exists $new_nets [$net getName]] && ![$net isDoNotTouch]} {
-        $net setDoNotTouch 1
-        lappend held_nets $net
-      }
-    }
-    set start [eco_start_cells]
-    foreach inst [$block getInsts] {
-      if {[dict exists $start [$inst getName]] && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend held_cells $inst
-      }
-    }
-    puts "eco: [llength $held_nets] nets and [llength $held_cells] start cells held for the first slew repair"
-  }
-  repair_design -slew_margin [expr {$first ? 45 : 0}] -cap_margin 0 -match_cell_footprint
-  foreach net $held_nets {
-    $net setDoNotTouch 0
-  }
-  foreach inst $held_cells {
-    $inst setDoNotTouch 0
-  }
+  repair_design -slew_margin [expr {$first ? 20 : 0}] -cap_margin 0 -match_cell_footprint
 }
 
 # TIMING
