@@ -23,7 +23,9 @@ every net whose patterns equal those of a start net driven by a gate that
 is still in the routed netlist under its synthesized name, other than a
 buffer, so the patch copies only the logic that the start lacks and takes
 the rest from the start's gates. The flow's changes to a gate (size, Vt,
-pin order, buffering of its loads) keep its function.
+pin order, buffering of its loads) keep its function. The cone of a forced
+end (--force) is copied whole, since its difference is one that the
+patterns miss, and so may be a start net's that they call equal.
 """
 import argparse
 import gzip
@@ -348,13 +350,21 @@ def main():
     # A patched net with the patterns of a start net is taken from the start.
     taken = {}
 
-    # A changed register's own input net is never cut: where patterns cannot
-    # tell it from a start net (a forced end), that start net is the old logic.
+    # A changed register's own input net is never cut. A forced end's cone is
+    # not cut at all: the patterns cannot tell its nets from start nets, so a
+    # start net with the same patterns may be the old logic, as sign-off's
+    # equiv check found at record_valid's inputs. Forced cones are walked
+    # first, and a net that they copy is cut in no other cone.
     roots = {patched.resolve(patched_ends[end]) for end in changed}
+    whole = set()
+    cutting = [True]
 
     def cut(net):
         net = patched.resolve(net)
-        if patched.leaf(net) is not None or not cuts or net in roots:
+        if not cutting[0]:
+            whole.add(net)
+            return None
+        if patched.leaf(net) is not None or not cuts or net in roots or net in whole:
             return None
         found = cuts.get(patched.value(net))
         if found is not None:
@@ -377,6 +387,10 @@ def main():
             if directions.get(pin) == "input":
                 cone(input_net)
 
+    cutting[0] = False
+    for end in forced:
+        cone(patched_ends[end])
+    cutting[0] = True
     for end in changed:
         cone(patched_ends[end])
     nets = {}

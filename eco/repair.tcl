@@ -43,14 +43,12 @@ set repair_options {-match_cell_footprint -skip_pin_swap -skip_gate_cloning -ski
 
 # SLEW AND CAPACITANCE
 # Before the first route the new nets have no wires, so slew and load are
-# repaired on placement estimates of every net, with a margin of 20%. A far
-# input's wire, buffered on those estimates, read up to 1.56 times its
-# estimate once routed (0.40 ns against 0.256 ns), and the repair after a
-# route, with footprint-matched sizes and no estimate for a net that it
-# would make, cannot mend it there; a margin of 45% resized start cells over
-# their neighbours, and held to the new cells' nets it buffered 301 times at
-# 800 MHz and could not buffer before held load pins at 850 MHz. After a
-# route the repair reads that route's extracted wires, with no margin.
+# repaired on placement estimates of every net, with a margin of 20%. After
+# a route the repair reads that route's extracted wires, with no margin.
+# Placement's estimate crosses a partition, where the routed wire goes round
+# its edge, up to twice as long: a load pin still over its slew limit after
+# a route gets buffers along the wire's own route, one each 100 um of it
+# (eco_split_slew_wires), and the round routes again.
 set first [expr {$input eq "place"}]
 if {$first} {
   estimate_parasitics -placement
@@ -68,6 +66,9 @@ if {$routed} {
 }
 if {$mode eq "func"} {
   repair_design -slew_margin [expr {$first ? 20 : 0}] -cap_margin 0 -match_cell_footprint
+  if {!$first} {
+    eco_split_slew_wires ${output}_slew 100 BUFx4f_ASAP7_75t_R
+  }
 }
 
 # TIMING
