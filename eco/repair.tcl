@@ -151,8 +151,17 @@ if {$mode eq "shift" && $port_targets ne ""} {
   puts "eco: [llength $port_rows] ports held to their flat hold targets"
 }
 report_timing_summary ${output}_${mode}_before
+# On a routed database the buffering moves rebuild a net's tree from its
+# global route, and stop (RSZ-0074) on a net whose route reaches only some of
+# its pins; the repair then goes on without buffering.
 if {$mode eq "func"} {
-  repair_timing -setup -setup_margin 0 {*}$repair_options
+  if {[catch {repair_timing -setup -setup_margin 0 {*}$repair_options} message]} {
+    if {!$routed || ![string match "*RSZ-0074*" $message]} {
+      error $message
+    }
+    puts "eco: setup repair stopped ($message); repaired again without buffering"
+    repair_timing -setup -setup_margin 0 -skip_buffering {*}$repair_options
+  }
 }
 if {[info exists hold_delay_cells]} {
   unset_dont_use [get_lib_cells $hold_delay_cells]
