@@ -170,6 +170,7 @@ repair_timing -hold -hold_margin 0 {*}$repair_options
 
 set changes [open $::env(LEVEL_DIR)/${output}_changes.txt w]
 set added 0
+set resized 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
@@ -178,10 +179,13 @@ foreach inst [$block getInsts] {
     incr added
   } elseif {[dict get $before $name] ne $master} {
     puts $changes "resized $name [dict get $before $name] $master"
+    incr resized
   }
 }
 close $changes
-if {$added} {
+# A cell of the same footprint may be wider (NOR2x1 and NOR2x2), so a resize
+# is legalized as an addition is.
+if {$added || $resized} {
   eco_lock_start_cells
   detailed_placement
   eco_unlock_start_cells
