@@ -1056,7 +1056,14 @@ patterns, a quarter of them with each leaf biased to 1/2, 7/8, 1/8 and
 15/16, because the change shows only while a code-31 record leaves, which
 needs five code bits at 1. A changed cone is cut at every net whose
 patterns equal those of a start gate still in the routed netlist, so the
-patch copies only the logic that the start lacks. Sign-off's ``equiv`` and
+patch copies only the logic that the start lacks. ``record_valid`` loads
+``base_pending_next | (|count_pending_next)``, which changed only while a
+code-31 record leaves, a refusal arrives and no counter is pending, so no
+pattern shows it: ``eco/force_ends.txt`` lists its D pin as changed, and a
+listed end's cone is copied whole, since a start net with the same patterns
+may be the old logic. Yosys leaves two registers unnamed, numbered like
+gates; they are paired by their order in the netlists, and the patch
+renames the start's to the new synthesis's names. Sign-off's ``equiv`` and
 ``rtl`` checks prove the result.
 
 Placement, repair and route
@@ -1068,7 +1075,12 @@ the first route buffers the new cells' far inputs on placement estimates
 with a 20% slew margin, then repairs hold in shift mode. Each route is
 extracted in a session of its own and checked in both modes, with setup
 and hold repair inside an incremental global route, and a round ends when a
-check changes nothing.
+check changes nothing. Placement's estimate crosses a partition where the
+routed wire goes round its edge, up to twice as long, so a load pin still
+over its slew limit after a route gets buffers along the routed wire, one
+each 100 um of it. A setup repair that stops on a net whose global route
+reaches only some of its pins (RSZ-0074) runs again without buffering, and
+every addition or resize is legalized with the start cells locked.
 
 Flat shift-mode hold at the top's ports
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
