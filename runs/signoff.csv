@@ -45,7 +45,7 @@ cme_top,max_delays_ns,1.25
 cme_top,period_ns,1.25
 cme_top,power_mw,132.392
 cme_top,setup_slack_ns,0.007559
-cme_top,synth_cells,46463
+cme_top,synth_cells,45169
 cme_top,timed_endpoints,45640
 cme_top,wire_length_um,548180
 cme_top_850,bench_cycles,10625
