@@ -60,7 +60,7 @@ cme_top_850,max_delays_ns,1.176
 cme_top_850,period_ns,1.176
 cme_top_850,power_mw,139.253
 cme_top_850,setup_slack_ns,0.007227
-cme_top_850,synth_cells,45950
+cme_top_850,synth_cells,45169
 cme_top_850,timed_endpoints,45848
 cme_top_850,wire_length_um,539021
 cme_top_850_eco,bench_cycles,10625
