@@ -26,7 +26,7 @@ openroad_run repair_shift eco/repair.tcl ECO_MODE=shift ECO_INPUT=repair_func EC
 # A repair there sends the round through route and antenna repair again.
 input=repair
 reference=
-for pass in 1 2 3 4; do
+for pass in 1 2 3 4 5; do
   openroad_run route_$pass eco/route.tcl ECO_INPUT=$input ECO_OUTPUT=route_$pass ECO_REFERENCE=$reference
   openroad_run extract_$pass flow/scripts/eco_extract.tcl ECO_INPUT=route_$pass
   openroad_run check_${pass}_func eco/repair.tcl ECO_INPUT=route_$pass ECO_OUTPUT=check_${pass}_func \
@@ -41,5 +41,5 @@ for pass in 1 2 3 4; do
   input=check_${pass}_shift
   reference=route_${pass}_cells.txt
 done
-echo "eco: timing still repaired after route 4" >&2
+echo "eco: timing still repaired after route 5" >&2
 exit 1
