@@ -80,7 +80,64 @@ The partitions' stamps match their inputs, so no partition stage ran again.
    filler stays out where a resized start cell covers it. The 800 MHz finish
    had run before that commit, with no resized cell.
 
-The release ECO (run 4, and the 850 MHz finish of ``ea90cbf``):
+6. ``89b58af`` to ``a95f490`` (second run, after sign-off of run 4, below):
+   the patch renames the start's unnamed registers to the new synthesis's
+   names, ``eco/force_ends.txt`` lists ``record_valid_reg D``, and an end's
+   own input net is never cut. Sign-off's ``equiv`` and ``rtl`` then failed
+   at ``record_valid`` alone (both grades): its D gate, a NOR2, took both
+   inputs from start gates (``_67108_``, ``_78909_``) whose patterns matched,
+   and one of them was the old logic. ``electrical`` failed at one pin a
+   grade (``wire21711/A`` 391.5 ps, ``wire22327/A`` 380.0 ps).
+7. ``fa2642e`` (third run): a forced end's cone is copied whole (216 gates,
+   6 nets taken from start gates). The far pins' wires ran 234.2 um and
+   219.7 um on M2 and M3 round the top edge of ``u_channel0``, where the
+   first repair's placement estimate crossed the partition (114 um); a
+   larger driver left 348 ps, so the check after a route puts buffers along
+   the routed wire, one each 100 um. At 800 MHz the check after the first
+   route split three such wires (6 buffers), and the round ended after the
+   second route with nothing to repair.
+8. At 850 MHz the check after the second route stopped in the setup repair
+   (RSZ-0074 at ``record_valid_reg/QN``, a global route that reached 1 of
+   3 pins); from ``2f9f59f`` that repair runs again without buffering
+   (setup -63.0 to +0.5 ps). Route 3 then stopped on ``eco_cell_190``,
+   resized NOR2x1 to NOR2x2 and not legalized; from ``fe5342b`` a resize is
+   legalized as an addition is. The check after route 3 (-5.6 ps) and after
+   route 4 (-0.1 ps) swapped the Vt of two and one cells, whose nets lost
+   their wires in the incremental global router, so ``161fb51`` and the
+   next commit allow up to five routes. Passes 2 to 5 at 850 MHz ran from
+   the saved databases with the same commands as ``eco/round.sh`` (the
+   scripts' earlier passes take the same branches), not by one ``make``.
+
+The release ECO (third run, eco-2.2c-800 and eco-2.2c-850 in runs.rst;
+``fa2642e`` at 800 MHz, 850 MHz as in item 8):
+
+============================== ======================= =======================
+Figure                         800 MHz                 850 MHz
+============================== ======================= =======================
+Register inputs changed        33 (1 forced)           33 (1 forced)
+Gates copied, start gates gone 216, 77                 216, 77
+Repair before the route        27 buffers              72 buffers, 2 resized;
+                                                       36 hold buffers at the
+                                                       listed ports
+Routes, nets routed            2: 346, 27              5: 463, 42, 27, 4, 5
+Route violations               0                       0
+Checks after the routes        6 slew buffers, 1       4 slew buffers, 20
+                               split buffer, 7         resized (Vt and size)
+                               resized; then nothing   over four checks; then
+                                                       nothing
+Setup SS, hold FF (last check) +5.9 ps, +6.2 ps        +1.2 ps, +5.7 ps
+Standard cells, area           53,040, 8,241.3 um2     53,432, 8,281.0 um2
+Route stage                    1,412 s and 1,496 s     1,378 to 1,491 s each,
+                               (7 threads)             about 10 GB
+============================== ======================= =======================
+
+The 800 MHz folder's ``repair_func``, ``repair`` and their reports were
+written again at 19:09 to 19:16 by a ``make handoff-eco`` that found the
+round's stamp changed (2 threads) and was stopped in ``route_1``; the
+routed and final databases, which sign-off and the hand-off read, are those
+of the third run, and the hand-off was then made with ``-o`` on them.
+
+The run 4 ECO (and the 850 MHz finish of ``ea90cbf``):
 
 ============================== ======================= =======================
 Figure                         800 MHz                 850 MHz
@@ -148,6 +205,47 @@ and was stopped there, before ``equiv`` and ``rtl``, since the cause is the
 same as at 800 MHz. No ``make handoff-eco`` or ``make handoff-check-eco``
 was run.
 
+Sign-off of the third run
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+At 800 MHz, ``make -k signoff-eco GRADE=800 SIGNOFF_FLAGS=--release
+NUM_THREADS=4 SIGNOFF_JOBS=6`` with ``-o`` on the partition's status and the
+ECO's routed and final files (``fe5342b``; the layout is ``fa2642e``'s)::
+
+    FAIL  record       16 of 17 items passed
+          fail synth_cells: 45169, recorded as 46463 (within 929)
+    SIGNOFF FAIL cme_top (not signed off): 30 passed; failed: record; not applicable: frozen, antenna, rebuilt
+
+The ECO synthesizes the mended RTL anew, and ABC gave 2.8% fewer cells than
+release 2.1's synthesis. ``signoff run signoff/cme_top.toml -D
+top=build/cme_top_eco --only size,record --record`` wrote 45,169 into
+runs/signoff.csv (``ddb4bf4``; the 850 MHz row the same, ``3a842f7``), and
+the release run on ``ddb4bf4``, into a folder of its own::
+
+    signoff run signoff/cme_top.toml -D top=build/cme_top_eco -j 6 --release --out /var/cache/so800rel
+    figures: bench_descriptors_per_cycle=1.884 bench_cycles=10188 synth_cells=45169 die_area_um2=95533
+      core_area_um2=94117 cell_area_um2=8241.3 wire_length_um=5.4285e+05 power_mw=132.35 period_ns=1.25
+      setup_slack_ns=0.005938 hold_slack_ns=0.00616 timed_endpoints=45848 exceptions=5 excepted_endpoints=20
+    SIGNOFF PASS cme_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+The rest of the first ``make signoff-eco`` run passed: scan shift of the
+ECO'd netlist (all chains, 126 and 504 D pins held at X), flat timing
+(function setup +5.6 ps at SS, hold +20.8 / +5.2 ps at SS / FF; shift hold
++20.8 / +5.2 ps), the clock tree (core_clk 471.1 to 567.5 ps at SS, skew
+96.4 ps; grp_clk at most 194.7 ps, skew 22.5 ps), design figures, IR sum
+(cme_top 1.085%, partition 0.784%), offset hold, spare checks, four-state
+(2,790 samples), resets by build (8 seeds at both periods), BUCKETS,
+refusal and refusal-race checks, and the GDS layer comparison. ``make
+handoff`` and ``make handoff-check`` (``HANDOFF_TOP=build/cme_top_eco``, with
+``-o`` on the ECO's files) passed.
+
+At 850 MHz, ``make -k signoff-eco GRADE=850`` as above on ``3a842f7``:
+every check up to ``mutants`` passed (28, with ``equiv``, ``rtl``,
+``electrical``, ``slack``, ``clocks`` and ``lvs``), and ``drc``, ``faults``
+and ``record`` had not ended when this record was written. ``make handoff``
+and ``make handoff-check`` passed on its views, and the flat timing loads
+below read its extraction.
+
 Flat shift hold
 ---------------
 
@@ -172,5 +270,18 @@ listed 36 ports under 10 ps at 850 MHz and none at 800 MHz
 ``HB4xp67`` before each. On the 850 MHz ECO'd top, with its ``final.v``
 (filler cells taken out) and the finish stage's own extraction in place of
 a sign-off run's, the check passes: +5.3 ps at FF (worst at an output FIFO
-SRAM pin, no port among the ten worst) and +15.0 ps at SS. That layout is
-not signed off, so ``flat-shift-hold`` stays open.
+SRAM pin, no port among the ten worst) and +15.0 ps at SS.
+
+On the third run's tops, read from their sign-off runs' views and
+extraction (``make own-checks-eco`` at 800 MHz; at 850 MHz the four flat
+timing loads of ``own-checks-run`` alone, started while that run's later
+checks went on):
+
+========================= ================= =================
+Read                      800 MHz           850 MHz
+========================= ================= =================
+Shift hold at FF          +5.2 ps           +5.3 ps
+Shift hold at SS          +20.8 ps          +15.0 ps
+Function setup at SS      +5.6 ps           +1.1 ps
+Function hold, SS and FF  +20.8, +5.2 ps    +15.0, +5.3 ps
+========================= ================= =================

@@ -138,6 +138,8 @@ top-2.1-800-s       top     slew ECO     +5.9       0        +6.2   0        0  
 top-2.1-850-s       top     slew ECO     +6.2       0        +5.9   0        0     8,256      release_2_1.rst
 eco-2.2-800         top     ECO          +0.6       0        +6.2   0        0     8,229      release_2_2.rst
 eco-2.2-850         top     ECO          +6.0       0        +5.9   0        0     8,263      release_2_2.rst
+eco-2.2c-800        top     ECO          +5.9       0        +6.2   0        0     8,241      release_2_2.rst
+eco-2.2c-850        top     ECO          +1.2       0        +5.7   0        0     8,281      release_2_2.rst
 =================== ======= ============ ========== ======== ====== ======== ===== ========== ===============================
 
 From the clock tree on, hold is the worst of SS and FF. The runs from

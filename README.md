@@ -8,10 +8,11 @@ ASAP7 on two levels: the channel partition `cme_channel`, hardened once and
 placed four times, and the top `cme_top` with the slot sequencer, the
 four-way merge, a 1,024-word output FIFO and the command decoder. There are
 24 SRAMs in all. It comes in two speed grades from one commit, 800 MHz and
-850 MHz. Release 2.1 is the last layout signed off at both grades. The
-RTL now holds the locked code-31 flag mend of `cme_counters` (release 2.2),
-which a functional ECO on release 2.1's tops puts into the layout; that ECO
-is built at both grades but not signed off (Status, below).
+850 MHz. Release 2.2 is release 2.1's layout with the locked code-31 flag
+mend of `cme_counters`, put into its tops by a functional ECO at both
+grades; the 800 MHz ECO'd top is signed off, and the 850 MHz one's sign-off
+had not ended (Status, below). Release 2.1 is the last layout signed off at
+both grades.
 
 ![cme_top of release 2.1](runs/cme_top_route_2_1_small.png)
 
@@ -25,39 +26,49 @@ scale. runs/cme_top_route_2_2.png is the release 2.2 ECO's 800 MHz top.
 
 ## Status
 
-**Release 2.2 is open: its ECO'd tops are not signed off. Release 2.1
-(commit `586c5fd`, layout at `d298ae6`) stays signed off at both grades,
-with the old code-31 flag logic.** Figures in this section come from
-commits `20eaa30` to `ea90cbf` (runs/release_2_2.rst).
+**Release 2.2: the functional ECO puts the locked code-31 flag mend into
+release 2.1's tops at both grades. At 800 MHz its `--release` run is
+SIGNOFF PASS (31 checks); at 850 MHz its `--release` run had passed every check up to `drc`,
+`faults` and `record` when these figures were taken, and is not signed off
+here.** Figures in this section come from
+the third ECO run (layout at `fa2642e` for 800 MHz; 850 MHz as
+runs/release_2_2.rst, section ECO development, item 8, says) and its
+sign-off runs: 800 MHz on `ddb4bf4`, 850 MHz on `3a842f7`
+(runs/release_2_2.rst).
 
-- Closed: the lock's `cme_counters` and flat shift constraints are copied.
-  `make refusal-race` passes at both core periods (0 of 93 and 0 of 102
-  rounds lose the second refusal) and is in `make signoff`, `make ci` and
-  both tops' sign-off as an extra bench, with the old flag logic as its
-  `[[fault]]`. A local CI run (`.ci/run`, empty HOME, clone beside the
-  lock) passed on `6af7b22`. Both partitions, unchanged, gave SIGNOFF PASS
-  with `--release` at both grades on `20eaa30` (30 checks each).
-- Open, the ECO (`eco-2.2` in signoff/pending): the ECO stages (`make
-  eco-gds`) copied 74 gates into release 2.1's tops at both grades, routed
-  158 and 239 nets with no violation and met the flow's own timing after
-  one route. The 800 MHz top's `--release` sign-off run fails `equiv` (231
-  registers' next states differ from the new synthesis), `rtl`
-  (`record_valid` differs from the RTL) and `electrical` (one wire buffer's
-  input slew 0.39 ns). The cone comparison works on random patterns and
-  missed `record_valid`, whose change shows only while a code-31 record
-  leaves, a refusal arrives and no counter is pending; and the patch kept
-  two registers that Yosys leaves unnamed under the start's names
-  (`_79577_`, `_79578_`) where the new synthesis has `_78015_` and
-  `_78016_`, so `equiv` cannot pair them, and the 228 host port registers
-  that read them differ with them. The 850 MHz run was stopped after
-  `electrical` failed the same way (2 pins). `make handoff` and `make
-  handoff-check` were not run on the ECO'd tops.
-- Open, the flat shift hold (`flat-shift-hold`): with the locked
-  `fifo_word` false path the own flat shift-mode check passes on release
-  2.1's 800 MHz layout (+5.2 ps at FF) and misses at 850 MHz by -17.3 ps at
-  17 top output ports. The ECO holds the 36 ports under 10 ps to the flat
-  requirement, and on its 850 MHz layout the check passes (+5.3 ps at FF,
-  +15.0 ps at SS, on the flow's extraction, not on a sign-off run).
+- The lock's `cme_counters` and flat shift constraints are copied. `make
+  refusal-race` passes at both core periods (0 of 93 and 0 of 102 rounds
+  lose the second refusal) and is in `make signoff`, `make ci` and both
+  tops' sign-off as an extra bench, with the old flag logic as its
+  `[[fault]]`. Both partitions, unchanged, gave SIGNOFF PASS with
+  `--release` at both grades on `20eaa30` (30 checks each).
+- The ECO (`make eco-gds`) copied 216 gates into each top (33 register
+  inputs, `record_valid` among them by `eco/force_ends.txt`), removed 77,
+  and routed with no violation: 2 routes at 800 MHz, 5 at 850 MHz.
+- 800 MHz: `signoff run --release` gives SIGNOFF PASS, 31 checks (setup
+  +5.9 ps, hold +6.2 ps, every pin's slew within 0.32 ns, 53,040 cells,
+  8,241.3 um2, 542,850 um of wire, 132.35 mW, 1.884 descriptors a cycle).
+  The `make signoff-eco` run before it failed only `record`, at the
+  synthesized cell count (45,169 against release 2.1's 46,463), which
+  `--only size,record --record` renewed. Its own checks and probes pass:
+  flat setup +5.6 ps at SS, flat hold +20.8 and +5.2 ps at SS and FF in
+  both modes, core_clk 471.1 to 567.5 ps at SS (skew 96.4 ps), scan shift
+  of all chains, IR sum, offset hold, spare, four-state, resets-by-build,
+  BUCKETS, refusal and refusal-race checks. `make handoff` and `make
+  handoff-check` pass on it.
+- 850 MHz: the `make signoff-eco` run (`--release`) on `3a842f7` passed
+  28 checks, `equiv`, `rtl`, `electrical`, `slack`, `clocks`, `lvs` and
+  `mutants` among them; `drc`, `faults` and `record` had not ended. The
+  flow's check after the last route read setup +1.2 ps at SS and hold
+  +5.7 ps at FF. `make handoff` and `make handoff-check` pass on it.
+- The flat shift hold (`flat-shift-hold`): with the locked `fifo_word`
+  false path the own flat shift-mode check passes on the 800 MHz ECO'd top
+  (hold +20.8 ps at SS, +5.2 ps at FF). At 850 MHz release 2.1's layout
+  missed by -17.3 ps at 17 top output ports; the ECO holds the 36 ports
+  under 10 ps to the flat requirement, and on the 850 MHz ECO'd top, read
+  from its sign-off run's views and extraction, the check passes (hold
+  +15.0 ps at SS, +5.3 ps at FF; function setup +1.1 ps, hold +15.0 and
+  +5.3 ps).
 
 Release 2.1, the signed-off layout, changed:
 
@@ -217,7 +228,11 @@ start) and its stage reports (runs/eco_guard_limit.rst).
 
 ### Closed and open
 
-Done for release 2.1: the refusal value mended in the locked RTL, with the
+Done for release 2.2: the locked code-31 flag mend in the RTL, `make
+refusal-race` with its fault in sign-off and CI, the functional ECO at both
+grades, the 800 MHz top's `--release` SIGNOFF PASS, the flat shift hold on
+both ECO'd tops and the hand-off at both grades. Done for release 2.1: the
+refusal value mended in the locked RTL, with the
 model, `make refusal-check`, its fault and the extra bench at both tops;
 the own shift-mode checks timing every register, with the count that fails
 on an unclocked one and its fault test; both grades laid out again from an
@@ -237,31 +252,24 @@ Open, each listed with its reason:
 - The own checks' figures in the table below are the release run's; the
   new runs' own checks gave the same verdicts (flat shift hold fails, the
   rest pass), and their other figures were not copied here.
-- Release 2.2's ECO is not signed off (`eco-2.2`; Status). Found on the
-  way and fixed, but not yet run through sign-off: the ECO's finish stage
-  wrote the other Vt filler cells into `final.v` (fixed in `eco/finish.tcl`
-  after the run; sign-off exports its own netlist), and a resized start
-  cell used to get its filler back on top of it (fixed in `ea90cbf`, the
-  850 MHz finish ran with it, the 800 MHz one before it with no resized
-  cell). From `89b58af` the patch renames the unnamed registers to the
-  new synthesis's names, `eco/force_ends.txt` adds `record_valid` (found
-  by sign-off's `rtl` check, not by the patterns) and a changed register's
-  own input net is never cut to a start net, and the first repair's slew
-  margin is 45%. A second ECO run on those fixes was started; its result
-  is not in this README. Still open: the cone comparison is not formal (the
-  random patterns also decide where a cone is cut at a start gate, so a cut
-  can hide the same kind of rare difference; sign-off's `equiv` and `rtl`
-  checks are what prove the result).
-
-- The own flat shift-hold check (`flat-shift-hold`; Status) misses on
-  release 2.1's 850 MHz layout; the ECO's fix is measured on the flow's
-  extraction only.
-- The locked `cme_counters` is in the RTL, the benches and `make
-  refusal-race`, but release 2.1's layouts keep the old flag logic until an
-  ECO or a new layout is signed off.
-- `make handoff` and `make handoff-check` ran at 800 MHz only, on release
-  2.1's runs after the slew ECO, and not at 850 MHz; the 800 MHz top's record rows were not renewed (its
-  run was a `--release` run, which may not write them).
+- Release 2.2's ECO: the 850 MHz top's `--release` run had not ended
+  (`eco-2.2` in signoff/pending). The cone comparison is not formal:
+  random patterns decide which register inputs changed and where a cone is
+  cut at a start gate, and they missed `record_valid` (listed by hand in
+  `eco/force_ends.txt` after sign-off's `rtl` check found it); sign-off's
+  `equiv` and `rtl` checks are what prove the result.
+- The ECO's check after a route repairs setup with no margin, so each
+  route's small changes at 850 MHz left a new miss of up to 5.6 ps that the
+  next check mended (five routes); the last check read +1.2 ps at SS on the
+  flow's extraction.
+- The 850 MHz ECO's passes 2 to 5 ran from the saved databases with the
+  commands of `eco/round.sh`, one pass at a time while the scripts were
+  mended, and not as one `make eco-gds` from the start; a rebuild from the
+  start was not run.
+- The hand-off of release 2.2 was made and checked at both grades from
+  the ECO's files with `-o` on them, since the ECO's stamps changed with
+  its scripts after the runs; `make handoff-eco` would build the round
+  again first.
 - The resizer estimates the nets that it makes without wires when the wires
   come from an extraction, so the slew stage's repair_design, setup and hold
   repair judge their own new nets with no wire; the stage's long-wire split
