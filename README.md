@@ -41,7 +41,8 @@ sign-off runs: 800 MHz on `ddb4bf4`, 850 MHz on `3a842f7`
   lose the second refusal) and is in `make signoff`, `make ci` and both
   tops' sign-off as an extra bench, with the old flag logic as its
   `[[fault]]`. Both partitions, unchanged, gave SIGNOFF PASS with
-  `--release` at both grades on `20eaa30` (30 checks each).
+  `--release` at both grades on `20eaa30` (30 checks each). A local CI run
+  (`.ci/run`, empty HOME, clone beside the lock) passed on `f608f9a`.
 - The ECO (`make eco-gds`) copied 216 gates into each top (33 register
   inputs, `record_valid` among them by `eco/force_ends.txt`), removed 77,
   and routed with no violation: 2 routes at 800 MHz, 5 at 850 MHz.
