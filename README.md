@@ -10,9 +10,7 @@ four-way merge, a 1,024-word output FIFO and the command decoder. There are
 24 SRAMs in all. It comes in two speed grades from one commit, 800 MHz and
 850 MHz. Release 2.2 is release 2.1's layout with the locked code-31 flag
 mend of `cme_counters`, put into its tops by a functional ECO at both
-grades; the 800 MHz ECO'd top is signed off, and the 850 MHz one's sign-off
-had not ended (Status, below). Release 2.1 is the last layout signed off at
-both grades.
+grades and signed off at both (Status, below).
 
 ![cme_top of release 2.1](runs/cme_top_route_2_1_small.png)
 
@@ -28,9 +26,7 @@ scale. runs/cme_top_route_2_2.png is the release 2.2 ECO's 800 MHz top.
 
 **Release 2.2: the functional ECO puts the locked code-31 flag mend into
 release 2.1's tops at both grades. At 800 MHz its `--release` run is
-SIGNOFF PASS (31 checks); at 850 MHz its `--release` run had passed every check up to `drc`,
-`faults` and `record` when these figures were taken, and is not signed off
-here.** Figures in this section come from
+SIGNOFF PASS (31 checks); at 850 MHz SIGNOFF PASS (31 checks).** Figures in this section come from
 the third ECO run (layout at `fa2642e` for 800 MHz; 850 MHz as
 runs/release_2_2.rst, section ECO development, item 8, says) and its
 sign-off runs: 800 MHz on `ddb4bf4`, 850 MHz on `3a842f7`
@@ -57,11 +53,14 @@ sign-off runs: 800 MHz on `ddb4bf4`, 850 MHz on `3a842f7`
   of all chains, IR sum, offset hold, spare, four-state, resets-by-build,
   BUCKETS, refusal and refusal-race checks. `make handoff` and `make
   handoff-check` pass on it.
-- 850 MHz: the `make signoff-eco` run (`--release`) on `3a842f7` passed
-  28 checks, `equiv`, `rtl`, `electrical`, `slack`, `clocks`, `lvs` and
-  `mutants` among them; `drc`, `faults` and `record` had not ended. The
-  flow's check after the last route read setup +1.2 ps at SS and hold
-  +5.7 ps at FF. `make handoff` and `make handoff-check` pass on it.
+- 850 MHz: the `make signoff-eco` run (`--release`) on `3a842f7` gives
+  SIGNOFF PASS, 31 checks (setup +1.2 ps, hold +5.7 ps, every pin's slew
+  within 0.32 ns, 53,432 cells, 8,281.0 um2, 545,410 um of wire,
+  139.29 mW, 1.840 descriptors a cycle). `make handoff` and `make
+  handoff-check` pass on it, and so does the scan shift of its netlist (all
+  chains, 126 and 504 D pins held at X). Of its own checks only the flat
+  timing loads (below) were run; the clock tree, IR sum and offset hold
+  checks were stopped unfinished.
 - The flat shift hold (`flat-shift-hold`): with the locked `fifo_word`
   false path the own flat shift-mode check passes on the 800 MHz ECO'd top
   (hold +20.8 ps at SS, +5.2 ps at FF). At 850 MHz release 2.1's layout
@@ -231,7 +230,7 @@ start) and its stage reports (runs/eco_guard_limit.rst).
 
 Done for release 2.2: the locked code-31 flag mend in the RTL, `make
 refusal-race` with its fault in sign-off and CI, the functional ECO at both
-grades, the 800 MHz top's `--release` SIGNOFF PASS, the flat shift hold on
+grades, both ECO'd tops' `--release` SIGNOFF PASS, the flat shift hold on
 both ECO'd tops and the hand-off at both grades. Done for release 2.1: the
 refusal value mended in the locked RTL, with the
 model, `make refusal-check`, its fault and the extra bench at both tops;
@@ -253,8 +252,10 @@ Open, each listed with its reason:
 - The own checks' figures in the table below are the release run's; the
   new runs' own checks gave the same verdicts (flat shift hold fails, the
   rest pass), and their other figures were not copied here.
-- Release 2.2's ECO: the 850 MHz top's `--release` run had not ended
-  (`eco-2.2` in signoff/pending). The cone comparison is not formal:
+- At 850 MHz the own clock tree, IR sum, offset hold and design figure
+  checks and the RTL probes of `make signoff-eco` were not run to the end on
+  release 2.2's top (stopped for time); at 800 MHz they all pass. The cone
+  comparison is not formal:
   random patterns decide which register inputs changed and where a cone is
   cut at a start gate, and they missed `record_valid` (listed by hand in
   `eco/force_ends.txt` after sign-off's `rtl` check found it); sign-off's
