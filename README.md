@@ -25,9 +25,9 @@ scale. runs/cme_top_route_2_2.png is the release 2.2 ECO's 800 MHz top.
 ## Status
 
 **Release 2.2: the functional ECO puts the locked code-31 flag mend into
-release 2.1's tops at both grades. At 800 MHz its `--release` run is
-SIGNOFF PASS (31 checks); at 850 MHz SIGNOFF PASS (31 checks).** Figures in this section come from
-the third ECO run (layout at `fa2642e` for 800 MHz; 850 MHz as
+release 2.1's tops at both grades, and both ECO'd tops give SIGNOFF PASS
+with `--release` (31 checks each).** Figures in this section come from the
+third ECO run (layout at `fa2642e` for 800 MHz; 850 MHz as
 runs/release_2_2.rst, section ECO development, item 8, says) and its
 sign-off runs: 800 MHz on `ddb4bf4`, 850 MHz on `3a842f7`
 (runs/release_2_2.rst).
@@ -61,7 +61,7 @@ sign-off runs: 800 MHz on `ddb4bf4`, 850 MHz on `3a842f7`
   chains, 126 and 504 D pins held at X). Of its own checks only the flat
   timing loads (below) were run; the clock tree, IR sum and offset hold
   checks were stopped unfinished.
-- The flat shift hold (`flat-shift-hold`): with the locked `fifo_word`
+- The flat shift hold (left signoff/pending): with the locked `fifo_word`
   false path the own flat shift-mode check passes on the 800 MHz ECO'd top
   (hold +20.8 ps at SS, +5.2 ps at FF). At 850 MHz release 2.1's layout
   missed by -17.3 ps at 17 top output ports; the ECO holds the 36 ports
@@ -70,7 +70,7 @@ sign-off runs: 800 MHz on `ddb4bf4`, 850 MHz on `3a842f7`
   +15.0 ps at SS, +5.3 ps at FF; function setup +1.1 ps, hold +15.0 and
   +5.3 ps).
 
-Release 2.1, the signed-off layout, changed:
+Release 2.1 changed:
 
 - A code 31 record names the first SET_BASE refused since the last one. The
   locked slot sequencer keeps the first write of a hold in `write_first`,
