@@ -241,7 +241,10 @@ $(TOP)/route.odb $(TOP)/eco.odb: private SLOTS := $(TOP_ROUTE_SLOTS)
 # The routed top's clock-pin and data slews are repaired on its extracted
 # wires (flow/scripts/eco_slew.tcl), and the top is finished from that
 # database. The partition is finished from its Vt stage: its release layout
-# meets sign-off's slew limits without this stage.
+# meets sign-off's slew limits without this stage. The stage runs in up to
+# three passes, each on wires extracted afresh from the one before, since a
+# pass's route gives new wires to the nets of every cell that it moved, clock
+# leaves among them; a pass that finds nothing over its targets ends it.
 $(TOP)/eco_slew.stamp: $(TOP)/eco_vt.odb flow/scripts/eco_slew.tcl flow/scripts/eco_extract.tcl \
   flow/scripts/eco_route.tcl $(BACK_END_TCL) $$(BACK_END_INPUTS) FORCE
 	$(stamp)
@@ -250,6 +253,12 @@ $(TOP)/eco_slew.odb: $(TOP)/eco_slew.stamp
 	$(call run,eco_slew_extract,ECO_INPUT=eco_vt $(OPENROAD) -no_init -exit flow/scripts/eco_extract.tcl)
 	$(call openroad_run,eco_slew,flow/scripts/eco_slew.tcl)
 	$(call run,eco_slew_reroute,ECO_SLEW_PHASE=route $(OPENROAD) -no_init -exit flow/scripts/eco_slew.tcl)
+	$(call run,eco_slew_extract_2,ECO_INPUT=eco_slew $(OPENROAD) -no_init -exit flow/scripts/eco_extract.tcl)
+	$(call run,eco_slew_2,ECO_SLEW_PASS=2 $(OPENROAD) -no_init -exit flow/scripts/eco_slew.tcl)
+	$(call run,eco_slew_reroute_2,ECO_SLEW_PASS=2 ECO_SLEW_PHASE=route $(OPENROAD) -no_init -exit flow/scripts/eco_slew.tcl)
+	$(call run,eco_slew_extract_3,ECO_INPUT=eco_slew $(OPENROAD) -no_init -exit flow/scripts/eco_extract.tcl)
+	$(call run,eco_slew_3,ECO_SLEW_PASS=3 $(OPENROAD) -no_init -exit flow/scripts/eco_slew.tcl)
+	$(call run,eco_slew_reroute_3,ECO_SLEW_PASS=3 ECO_SLEW_PHASE=route $(OPENROAD) -no_init -exit flow/scripts/eco_slew.tcl)
 $(TOP)/finish.stamp: $(TOP)/eco_slew.odb
 $(TOP)/final.odb: export FINISH_INPUT := eco_slew
 $(CHANNEL)/final.odb: export FINISH_INPUT := eco_vt

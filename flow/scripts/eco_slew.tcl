@@ -74,9 +74,57 @@ source flow/scripts/eco_route.tcl
 # leaves whose slew comes from the wire rather than the buffer.
 # ECO_SLEW_PHASE=route only routes again, in a session of its own, what the
 # first session's detailed route left with violations.
+#
+# PASSES
+# The stage runs in passes (ECO_SLEW_PASS, 1 by default). The first reads
+# the Vt stage's database; each later one reads the previous pass's database
+# on wires extracted from it afresh, since a pass's route takes new wires for
+# every net of a cell that its repairs moved or resized, clock leaves
+# included, and the slews read before that route no longer hold. A later
+# pass repairs only where a register clock pin still reads over the clock
+# target at TT or a long wire over the data target; where none does, it
+# writes nothing and marks the pass clean, and the passes after it do
+# nothing.
 set phase [expr {[info exists ::env(ECO_SLEW_PHASE)] ? $::env(ECO_SLEW_PHASE) : "repair"}]
+set pass [expr {[info exists ::env(ECO_SLEW_PASS)] ? $::env(ECO_SLEW_PASS) : 1}]
+if {![string is integer -strict $pass] || $pass < 1} {
+  error "slew eco: ECO_SLEW_PASS is '$pass', not a pass number"
+}
+set eco_slew_input [expr {$pass == 1 ? "eco_vt" : "eco_slew"}]
+# Reports and new cells of the first pass keep their names; later passes add
+# the pass number.
+set suffix [expr {$pass == 1 ? "" : "_$pass"}]
 set reports $::env(LEVEL_DIR)/reports
-set drc_report $reports/slew_eco_drc.rpt
+set drc_report $reports/slew_eco_drc$suffix.rpt
+set pass_file $reports/slew_eco_pass$pass.txt
+proc pass_state {number} {
+  set name $::reports/slew_eco_pass$number.txt
+  if {![file readable $name]} {
+    error "slew eco: pass $number left no state in $name"
+  }
+  set file [open $name]
+  set state [string trim [read $file]]
+  close $file
+  if {$state ni {clean repaired}} {
+    error "slew eco: pass $number state '$state' in $name, not clean or repaired"
+  }
+  return $state
+}
+proc write_pass_state {state} {
+  set file [open $::pass_file w]
+  puts $file $state
+  close $file
+}
+if {$phase ne "route"} {
+  file delete -force $pass_file
+}
+if {$pass > 1 && [pass_state [expr {$pass - 1}]] eq "clean"} {
+  if {$phase ne "route"} {
+    write_pass_state clean
+  }
+  puts "slew eco: pass $pass not run, pass [expr {$pass - 1}] was clean"
+  exit 0
+}
 set fillers {}
 foreach vt {R L SL} {
   lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
@@ -91,6 +139,10 @@ proc finish_database {block} {
 }
 
 if {$phase eq "route"} {
+  if {[pass_state $pass] eq "clean"} {
+    puts "slew eco: pass $pass clean, nothing routed"
+    exit 0
+  }
   lassign [eco_violations $drc_report] nets boxes
   if {![llength $boxes]} {
     puts "slew eco: no violations after the repair session's route"
@@ -103,14 +155,14 @@ if {$phase eq "route"} {
   set block [ord::get_db_block]
   remove_fillers
   global_route -start_incremental
-  global_route -end_incremental -congestion_report_file $reports/slew_eco_reroute_congestion.rpt
-  set left [route_eco $block $reports/slew_eco_reroute.log $drc_report 2]
+  global_route -end_incremental -congestion_report_file $reports/slew_eco_reroute_congestion$suffix.rpt
+  set left [route_eco $block $reports/slew_eco_reroute$suffix.log $drc_report 2]
   puts "slew eco: $left violations after the route in a new session"
   finish_database $block
   exit 0
 }
 
-read_db $::env(LEVEL_DIR)/eco_vt.odb
+read_db $::env(LEVEL_DIR)/$eco_slew_input.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 
@@ -121,9 +173,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 file delete -force $drc_report
 foreach corner [sta::scenes] {
-  read_spef -corner $corner $::env(LEVEL_DIR)/eco_vt.spef
+  read_spef -corner $corner $::env(LEVEL_DIR)/$eco_slew_input.spef
 }
-report_timing_summary slew_eco_before
+report_timing_summary slew_eco_before$suffix
 
 set before {}
 foreach inst [$block getInsts] {
@@ -163,6 +215,46 @@ foreach pin $clock_sinks {
   set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
   dict lappend leaves [get_full_name $driver] $pin
 }
+# LONG WIRES
+# A data net of one or two sinks whose driver is already a large buffer, and
+# whose sink reads over the data slew target at any corner on the extracted
+# wires, gets its slew from the wire, as the split clock leaves do. A BUFx6f
+# placed halfway between the driver and its sinks' centre takes the sinks.
+# repair_design cannot be left these nets: it estimates the nets that it
+# makes without wires, and in a first form of this stage it put a BUFx2 next
+# to such a driver at 800 MHz and left it the whole 183 um wire, which took
+# the sink from 0.336 to 0.362 ns at SS. The wires are found before any
+# change, and split after the clock leaves; the clock changes touch no data
+# net.
+set data_slew_target [expr {0.95 * 320.0}]
+set long_wire_drivers {}
+foreach driver [get_cells -filter "ref_name =~ BUFx*"] {
+  if {![regexp {^BUFx(12|16|24)} [get_property $driver ref_name]]} continue
+  set output [get_pins -of_objects $driver -filter "direction == output"]
+  set net [get_nets -of_objects $output]
+  if {$net eq ""} continue
+  set sinks [get_pins -of_objects $net -filter "direction == input"]
+  if {[llength $sinks] == 0 || [llength $sinks] > 2} continue
+  if {[llength [lsearch -all -inline [lmap sink $sinks {get_property $sink is_clock}] 1]]} continue
+  set worst 0.0
+  foreach sink $sinks {
+    set worst [expr {max($worst, [get_property $sink slew_max])}]
+  }
+  if {$worst <= $data_slew_target} continue
+  lappend long_wire_drivers [list [get_full_name $driver] $worst]
+}
+
+# A later pass with no clock leaf and no long wire over its target is clean.
+if {$pass > 1 && ![dict size $leaves] && ![llength $long_wire_drivers]} {
+  puts [format "slew eco: pass %d clean: every register clock pin at or under %.1f ps at TT, no long wire over %.1f ps" \
+    $pass $clock_slew_target $data_slew_target]
+  write_pass_state clean
+  exit 0
+}
+write_pass_state repaired
+puts [format "slew eco: pass %d repairs %d clock leaves and %d long wires" $pass [dict size $leaves] \
+  [llength $long_wire_drivers]]
+
 proc worst_sink_slew {net} {
   set worst 0.0
   foreach pin [get_pins -of_objects $net -filter "direction == input"] {
@@ -209,36 +301,20 @@ dict for {name sinks} $leaves {
   incr split
   insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx6f_ASAP7_75t_L] 0] -net [get_full_name $net] \
     -load_pins $sinks -location [list $x $y] \
-    -buffer_name clock_slew_split$split -net_name clock_slew_split_net$split
-  puts [format "clock slew: %s %s, %.1f ps at TT, %d far sinks moved to clock_slew_split%d at (%.1f, %.1f)" \
-    $name $master $before_slew [llength $sinks] $split $x $y]
+    -buffer_name clock_slew_split$suffix$split -net_name clock_slew_split_net$suffix$split
+  puts [format "clock slew: %s %s, %.1f ps at TT, %d far sinks moved to clock_slew_split%s%d at (%.1f, %.1f)" \
+    $name $master $before_slew [llength $sinks] $suffix $split $x $y]
 }
 puts "clock slew: [dict size $leaves] leaves over $clock_slew_target ps at TT, $split split"
 
-# LONG WIRES
-# A data net of one or two sinks whose driver is already a large buffer, and
-# whose sink reads over the data slew target at any corner on the extracted
-# wires, gets its slew from the wire, as the split clock leaves do. A BUFx6f
-# placed halfway between the driver and its sinks' centre takes the sinks.
-# repair_design cannot be left these nets: it estimates the nets that it
-# makes without wires, and in a first form of this stage it put a BUFx2 next
-# to such a driver at 800 MHz and left it the whole 183 um wire, which took
-# the sink from 0.336 to 0.362 ns at SS.
-set data_slew_target [expr {0.95 * 320.0}]
+# The long wires found above are split here.
 set long_wires 0
-foreach driver [get_cells -filter "ref_name =~ BUFx*"] {
-  if {![regexp {^BUFx(12|16|24)} [get_property $driver ref_name]]} continue
+foreach entry $long_wire_drivers {
+  lassign $entry name worst
+  set driver [get_cells $name]
   set output [get_pins -of_objects $driver -filter "direction == output"]
   set net [get_nets -of_objects $output]
-  if {$net eq ""} continue
   set sinks [get_pins -of_objects $net -filter "direction == input"]
-  if {[llength $sinks] == 0 || [llength $sinks] > 2} continue
-  if {[llength [lsearch -all -inline [lmap sink $sinks {get_property $sink is_clock}] 1]]} continue
-  set worst 0.0
-  foreach sink $sinks {
-    set worst [expr {max($worst, [get_property $sink slew_max])}]
-  }
-  if {$worst <= $data_slew_target} continue
   set box [[sta::sta_to_db_inst $driver] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
@@ -254,9 +330,9 @@ foreach driver [get_cells -filter "ref_name =~ BUFx*"] {
   incr long_wires
   insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx6f_ASAP7_75t_L] 0] -net [get_full_name $net] \
     -load_pins $sinks -location [list $x $y] \
-    -buffer_name data_slew_split$long_wires -net_name data_slew_split_net$long_wires
-  puts [format "data slew: %s %s, %.1f ps, %d sinks moved to data_slew_split%d at (%.1f, %.1f)" \
-    [get_full_name $driver] [get_property $driver ref_name] $worst [llength $sinks] $long_wires $x $y]
+    -buffer_name data_slew_split$suffix$long_wires -net_name data_slew_split_net$suffix$long_wires
+  puts [format "data slew: %s %s, %.1f ps, %d sinks moved to data_slew_split%s%d at (%.1f, %.1f)" \
+    $name [get_property $driver ref_name] $worst [llength $sinks] $suffix $long_wires $x $y]
 }
 puts "data slew: $long_wires long wires split"
 
@@ -282,10 +358,10 @@ proc repair_around_route_faults {log args} {
 }
 remove_fillers
 global_route -start_incremental
-tee -file $reports/slew_eco_design.log {repair_design -slew_margin 5 -cap_margin 5 -verbose}
-repair_around_route_faults $reports/slew_eco_setup.log -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap
+tee -file $reports/slew_eco_design$suffix.log {repair_design -slew_margin 5 -cap_margin 5 -verbose}
+repair_around_route_faults $reports/slew_eco_setup$suffix.log -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap
 set hold_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : 5}]
-repair_around_route_faults $reports/slew_eco_hold.log -hold -hold_margin $hold_margin
+repair_around_route_faults $reports/slew_eco_hold$suffix.log -hold -hold_margin $hold_margin
 
 # Cells that no repair touched stay where they are; placed cells only, so
 # that fixed ones, the spare cells among them, stay fixed.
@@ -323,6 +399,6 @@ dict for {name net} $changed_nets {
   }
 }
 puts "slew eco: $changed_cells cells changed, [dict size $changed_nets] nets routed again"
-global_route -end_incremental -congestion_report_file $reports/slew_eco_congestion.rpt
-route_eco $block $reports/slew_eco_route.log $drc_report 0
+global_route -end_incremental -congestion_report_file $reports/slew_eco_congestion$suffix.rpt
+route_eco $block $reports/slew_eco_route$suffix.log $drc_report 0
 finish_database $block
