@@ -92,8 +92,9 @@ if {![string is integer -strict $pass] || $pass < 1} {
 }
 set eco_slew_input [expr {$pass == 1 ? "eco_vt" : "eco_slew"}]
 # Reports and new cells of the first pass keep their names; later passes add
-# the pass number.
+# the pass number (slew_eco_design_2.log, clock_slew_split_2_1).
 set suffix [expr {$pass == 1 ? "" : "_$pass"}]
+set infix [expr {$pass == 1 ? "" : "_${pass}_"}]
 set reports $::env(LEVEL_DIR)/reports
 set drc_report $reports/slew_eco_drc$suffix.rpt
 set pass_file $reports/slew_eco_pass$pass.txt
@@ -189,6 +190,13 @@ foreach inst [$block getInsts] {
 # at the far sinks drives those over the target, so that the leaf's driver
 # keeps the near ones.
 set clock_slew_target 56.0
+# A later pass takes a leaf that a route moved over the target after a pass
+# had read it under, so it sizes that leaf's driver 4 ps lower. A route gives
+# a changed leaf a new wire, whose paths to the far sinks need not be the old
+# ones: on a copy of the partition's Vt-stage database, a leaf driver sized
+# to read 45.0 ps on its old wire read 53.6 ps after the route, the same
+# driver slew (39.0 against 39.4 ps) with a longer way to one sink.
+set clock_slew_aim [expr {$pass == 1 ? $clock_slew_target : $clock_slew_target - 4.0}]
 # get_property gives the worst scene's slew, so the TT one is read from
 # report_slews, which prints rise and fall as min:max.
 proc typical_slew {pin} {
@@ -275,7 +283,7 @@ dict for {name sinks} $leaves {
   if {$start >= 0} {
     foreach target [lrange $strengths [expr {$start + 1}] end] {
       replace_cell $driver [lindex [get_lib_cells */$target] 0]
-      if {[worst_sink_slew $net] <= $clock_slew_target} {
+      if {[worst_sink_slew $net] <= $clock_slew_aim} {
         set chosen $target
         break
       }
@@ -301,9 +309,9 @@ dict for {name sinks} $leaves {
   incr split
   insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx6f_ASAP7_75t_L] 0] -net [get_full_name $net] \
     -load_pins $sinks -location [list $x $y] \
-    -buffer_name clock_slew_split$suffix$split -net_name clock_slew_split_net$suffix$split
+    -buffer_name clock_slew_split$infix$split -net_name clock_slew_split_net$infix$split
   puts [format "clock slew: %s %s, %.1f ps at TT, %d far sinks moved to clock_slew_split%s%d at (%.1f, %.1f)" \
-    $name $master $before_slew [llength $sinks] $suffix $split $x $y]
+    $name $master $before_slew [llength $sinks] $infix $split $x $y]
 }
 puts "clock slew: [dict size $leaves] leaves over $clock_slew_target ps at TT, $split split"
 
@@ -330,9 +338,9 @@ foreach entry $long_wire_drivers {
   incr long_wires
   insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx6f_ASAP7_75t_L] 0] -net [get_full_name $net] \
     -load_pins $sinks -location [list $x $y] \
-    -buffer_name data_slew_split$suffix$long_wires -net_name data_slew_split_net$suffix$long_wires
+    -buffer_name data_slew_split$infix$long_wires -net_name data_slew_split_net$infix$long_wires
   puts [format "data slew: %s %s, %.1f ps, %d sinks moved to data_slew_split%s%d at (%.1f, %.1f)" \
-    $name [get_property $driver ref_name] $worst [llength $sinks] $suffix $long_wires $x $y]
+    $name [get_property $driver ref_name] $worst [llength $sinks] $infix $long_wires $x $y]
 }
 puts "data slew: $long_wires long wires split"
 
