@@ -35,34 +35,34 @@ cme_channel_850,timed_endpoints,24024
 cme_channel_850,wire_length_um,217792
 cme_top,bench_cycles,10188
 cme_top,bench_descriptors_per_cycle,1.884
-cme_top,cell_area_um2,8285.1
+cme_top,cell_area_um2,8204.14
 cme_top,core_area_um2,94117.1
 cme_top,die_area_um2,95533.1
 cme_top,excepted_endpoints,20
 cme_top,exceptions,5
-cme_top,hold_slack_ns,0.005827
+cme_top,hold_slack_ns,0.00378
 cme_top,max_delays_ns,1.25
 cme_top,period_ns,1.25
-cme_top,power_mw,132.392
-cme_top,setup_slack_ns,0.007559
+cme_top,power_mw,132.171
+cme_top,setup_slack_ns,0.006226
 cme_top,synth_cells,45169
-cme_top,timed_endpoints,45640
-cme_top,wire_length_um,548180
+cme_top,timed_endpoints,45848
+cme_top,wire_length_um,563106
 cme_top_850,bench_cycles,10625
 cme_top_850,bench_descriptors_per_cycle,1.84
-cme_top_850,cell_area_um2,8255.98
+cme_top_850,cell_area_um2,8268.96
 cme_top_850,core_area_um2,94117.1
 cme_top_850,die_area_um2,95533.1
 cme_top_850,excepted_endpoints,20
 cme_top_850,exceptions,5
-cme_top_850,hold_slack_ns,0.005852
+cme_top_850,hold_slack_ns,0.005075
 cme_top_850,max_delays_ns,1.176
 cme_top_850,period_ns,1.176
-cme_top_850,power_mw,139.253
-cme_top_850,setup_slack_ns,0.007227
+cme_top_850,power_mw,139.248
+cme_top_850,setup_slack_ns,0.00681
 cme_top_850,synth_cells,45169
 cme_top_850,timed_endpoints,45848
-cme_top_850,wire_length_um,539021
+cme_top_850,wire_length_um,563639
 cme_top_850_eco,bench_cycles,10625
 cme_top_850_eco,bench_descriptors_per_cycle,1.84
 cme_top_850_eco,cell_area_um2,8078.63
