@@ -293,3 +293,96 @@ Shift hold at SS          +20.8 ps          +15.0 ps
 Function setup at SS      +5.6 ps           +1.1 ps
 Function hold, SS and FF  +20.8, +5.2 ps    +15.0, +5.3 ps
 ========================= ================= =================
+
+Build from an empty checkout
+----------------------------
+
+The ECO'd tops above are release 2.1's layout with the mend put in. A
+``make signoff`` from a clean checkout lays the tops out afresh from the
+mended RTL, and such a run of ``cd9e5ec`` failed at the 800 MHz top on two
+checks that signoff/pending did not cover::
+
+    cme_top:clocks:slew/func/TT   60.217 ps at u_output_fifo.staged_data[409]_reg/CLK, 1 of 10803 pins (at most 60)
+    cme_top:clocks:slew/shift/TT  60.217 ps at the same pin
+    cme_top:record:wire_length_um 563,100 um, recorded as 548,180 um (within 11,000)
+
+The slew stage read the routed top once, repaired what it found over its
+56 ps aim at TT, and routed again; nothing read the route that it made.
+From ``7c2c5d4`` and ``8482fd4`` it runs in up to three passes, each later
+pass on a new extraction of the one before, and a later pass sizes a
+leaf's driver to 52 ps. The record's rows for the tops were release 2.1's
+slew-ECO'd tops (with the synthesized cell count of release 2.2's ECO'd
+tops), never a top that the flow laid out from release 2.2's RTL.
+
+Run m: ``make -k -j4 signoff`` and ``make -k -j4 signoff GRADE=850`` of
+``8482fd4`` from an empty ``build/``, side by side (runs channel-2.2-800-m,
+channel-2.2-850-m, top-2.2-800-m and top-2.2-850-m in runs.rst). Its build
+folder was lost with the machine; the figures below are from its logs and
+reports as read during the run. The slew stage::
+
+    800 MHz pass 1  clock slew: clkbuf_leaf_26_clock_fifo_tap_clk BUFx12_ASAP7_75t_L to BUFx12f_ASAP7_75t_SL, 59.4 to 55.6 ps at TT
+                    clock slew: clkbuf_leaf_12_clock_fifo_tap_clk BUFx12_ASAP7_75t_L to BUFx16f_ASAP7_75t_SL, 62.1 to 55.6 ps at TT
+                    slew eco: 4 cells changed, 8 nets routed again
+            pass 2  clock slew: clkbuf_leaf_12_clock_fifo_tap_clk BUFx16f_ASAP7_75t_SL, 60.2 ps at TT, 2 far sinks moved to clock_slew_split_2_1 at (20.8, 206.7)
+                    slew eco: 2 cells changed, 4 nets routed again
+            pass 3  clean: every register clock pin at or under 56.0 ps at TT, no long wire over 304.0 ps
+    850 MHz pass 1  0 clock leaves and 0 long wires repaired
+                    slew eco: 2 cells changed, 6 nets routed again
+            pass 2  clean
+
+Pass 2 at 800 MHz shows the fault that the run of ``cd9e5ec`` met: the route after
+pass 1 wired leaf_12's net again, and its sinks read 60.2 ps at TT on the
+new extraction, over the stage's aim, after pass 1 had read 55.6 ps on
+its estimate. Each pass's route took about 50 minutes (the stage 2,974 s).
+
+Sign-off (partitions and tops in ``make signoff``)::
+
+    SIGNOFF PASS cme_channel: 30 passed       SIGNOFF PASS cme_channel_850: 30 passed
+    SIGNOFF FAIL cme_top: 30 passed; failed: record
+          fail wire_length_um: 5.6311e+05, recorded as 5.4818e+05 (within 1.1e+04)
+    SIGNOFF FAIL cme_top_850: 30 passed; failed: record
+          fail wire_length_um: 5.6364e+05, recorded as 5.3902e+05 (within 1.08e+04)
+
+==================================== ======================= =======================
+Figure (sign-off's)                  top 800 MHz             top 850 MHz
+==================================== ======================= =======================
+Clock slew at TT, worst pin          54.32 ps,               52.19 ps,
+                                     command decoder         host_data[85]_reg/CLK
+                                     word[14]_reg/CLK
+Setup at SS, hold                    +6.226 ps, +3.78 ps     +6.81 ps, +5.075 ps
+Cell area, wire                      8,204.1 um2, 563,106 um 8,269.0 um2, 563,639 um
+Placed cells, timed endpoints        52,173, 45,848          52,698, 45,848
+Power at TT, workload                132.17 mW               139.25 mW
+==================================== ======================= =======================
+
+The partitions' figures equal their rows of the record. The top's routed
+wire before the slew stage was already 563,101 um (800 MHz) and 563,636
+um (850 MHz), 4% over release 2.1's 540,680 and 539,010 um: the mended
+RTL synthesizes to 45,169 cells against 46,463, and the placement that
+follows differs. Which part of the layout holds the longer wire was not
+traced.
+
+Every other check passed in both runs: scan shift, flat timing (800 MHz
+function setup +6.2 ps at SS, hold +16.0 and +3.8 ps at SS and FF in both
+modes; 850 MHz +6.4 ps, +12.0 and +5.1 ps), the clock trees (core_clk
+454.7 to 537.3 ps at SS, skew 82.6 ps, and 476.8 to 583.8 ps, skew
+98.3 ps; grp_clk at most 194.6 and 195.6 ps), the design figures, IR sum,
+offset hold, spare, four-state, resets-by-build, BUCKETS, refusal and
+refusal-race checks.
+
+Record renewal. The tops' rows were renewed from run m's sign-off outputs,
+every check but ``record`` having passed, in two runs a grade::
+
+    signoff run signoff/cme_top_850.toml --only size,slack,power,bench,exceptions,sdc,record --record
+    signoff run signoff/cme_top_850.toml --only placement,routing,constrained,record --record
+    signoff run signoff/cme_top.toml --only placement,routing,constrained,size,slack,power,bench,exceptions,sdc,record --record
+
+which wrote cell area, timed endpoints, setup, hold, power and wire
+length of ``cme_top`` and ``cme_top_850`` (``95eefb2``).
+
+Run n: ``make -k -j4 signoff`` and ``make -k -j4 signoff GRADE=850`` of
+``95eefb2`` in a new clone with an empty ``build/``, side by side, on a
+new machine (runs channel-2.2-800-n, channel-2.2-850-n). Both partitions
+gave SIGNOFF PASS (30 checks) with every figure equal to their record
+rows. The top's route stage took 5,691 s. The tops were in their ECO stage
+when this was written.

@@ -140,6 +140,12 @@ eco-2.2-800         top     ECO          +0.6       0        +6.2   0        0  
 eco-2.2-850         top     ECO          +6.0       0        +5.9   0        0     8,263      release_2_2.rst
 eco-2.2c-800        top     ECO          +5.9       0        +6.2   0        0     8,241      release_2_2.rst
 eco-2.2c-850        top     ECO          +1.2       0        +5.7   0        0     8,281      release_2_2.rst
+channel-2.2-800-m   channel final        +27.9      0        +5.2   0        0     4,969      release_2_2.rst
+channel-2.2-850-m   channel final        +6.4       0        +5.1   0        0     5,003      release_2_2.rst
+top-2.2-800-m       top     slew ECO     +6.2       0        +3.8   0        0     8,204      release_2_2.rst
+top-2.2-850-m       top     slew ECO     +6.8       0        +5.1   0        0     8,269      release_2_2.rst
+channel-2.2-800-n   channel final        +27.9      0        +5.2   0        0     4,969      release_2_2.rst
+channel-2.2-850-n   channel final        +6.4       0        +5.1   0        0     5,003      release_2_2.rst
 =================== ======= ============ ========== ======== ====== ======== ===== ========== ===============================
 
 From the clock tree on, hold is the worst of SS and FF. The runs from
@@ -250,3 +256,8 @@ channel-route-w and top-route-w are release 1.1, the ``make signoff`` run of
 514c933 from a clean clone, with sign-off runs full-channel-12 and full-top-7
 and the release runs release-channel-1.1 and release-top-1.1
 (release_1_1.rst). Their slacks are sign-off's.
+
+The 2.2 m runs are the ``make signoff`` of ``8482fd4`` from an empty build,
+the first layout of release 2.2's RTL by the flow, and the n runs the
+``make signoff`` of ``95eefb2`` from a clean clone; both give sign-off's
+figures (release_2_2.rst, section Build from an empty checkout).

@@ -24,13 +24,31 @@ scale. runs/cme_top_route_2_2.png is the release 2.2 ECO's 800 MHz top.
 
 ## Status
 
-**Release 2.2: the functional ECO puts the locked code-31 flag mend into
-release 2.1's tops at both grades, and both ECO'd tops give SIGNOFF PASS
-with `--release` (31 checks each).** Figures in this section come from the
-third ECO run (layout at `fa2642e` for 800 MHz; 850 MHz as
-runs/release_2_2.rst, section ECO development, item 8, says) and its
-sign-off runs: 800 MHz on `ddb4bf4`, 850 MHz on `3a842f7`
-(runs/release_2_2.rst).
+**Release 2.2 at both grades: the ECO'd tops of release 2.1's layout give
+SIGNOFF PASS with `--release`; the flow's own layout of the mended RTL,
+built by `make signoff` from a clean checkout, is not yet signed off at the
+top.** A `make signoff` of `cd9e5ec` from a clean checkout failed the
+800 MHz top's clock slew at TT (60.217 ps against 60 ps at
+`u_output_fifo.staged_data[409]_reg/CLK`) and its wire-length record
+(563,100 um against 548,180 um). The slew stage now reads its own route
+again in up to three passes (`8482fd4`), and the tops' record rows were
+renewed from an empty-build run of `8482fd4` (run m) in which every other
+check passed (`95eefb2`). A `make signoff` of `95eefb2` from a clean clone
+and an empty `build/` (run n) was still running at this commit: both
+partitions gave SIGNOFF PASS (30 checks) with every figure equal to their
+record rows, and the tops were in their ECO stage, not yet signed off.
+Until run n ends, the last finished layouts of the tops are run m's, of
+`8482fd4`, whose sign-off failed `record` alone at both grades before the
+renewal (runs/release_2_2.rst, section Build from an empty checkout).
+
+The ECO'd tops' figures below come from the third ECO run (layout at
+`fa2642e` for 800 MHz; 850 MHz as runs/release_2_2.rst, section ECO
+development, item 8, says) and its sign-off runs: 800 MHz on `ddb4bf4`,
+850 MHz on `3a842f7`, against the record as it stood then; the renewed
+rows are the flow's layout's, and the ECO'd tops' wire (542,850 and
+545,410 um) lies outside them. The ECO's scripts (`eco/`, `make eco-gds`,
+`make signoff-eco`) are not part of `make signoff` or `make ci`; they made
+those tops, signed off on `ddb4bf4` and `3a842f7`, and have not run since.
 
 - The lock's `cme_counters` and flat shift constraints are copied. `make
   refusal-race` passes at both core periods (0 of 93 and 0 of 102 rounds
@@ -228,7 +246,9 @@ start) and its stage reports (runs/eco_guard_limit.rst).
 
 ### Closed and open
 
-Done for release 2.2: the locked code-31 flag mend in the RTL, `make
+Done for release 2.2: the slew stage in up to three passes, each on the
+route of the one before, and the tops' record rows renewed from the flow's
+layout of the mended RTL (run m); the locked code-31 flag mend in the RTL, `make
 refusal-race` with its fault in sign-off and CI, the functional ECO at both
 grades, both ECO'd tops' `--release` SIGNOFF PASS, the flat shift hold on
 both ECO'd tops and the hand-off at both grades. Done for release 2.1: the
@@ -245,16 +265,20 @@ and the ECO route in a new session (runs/release_2_0.rst).
 
 Open, each listed with its reason:
 
-- Sign-off reads the tops' clock slew at TT as 59.4 ps (800 MHz) and
-  59.7 ps (850 MHz) against 60 ps, while the slew stage read every register
-  clock pin under 56 ps at TT on the flow's extraction; which pin sign-off
-  reads and why the reads differ was not traced.
+- The slew stage reads the routes of its first two passes again; a repair
+  made in its third pass is routed and then read only by sign-off. In run m
+  the third pass at 800 MHz and the second at 850 MHz found nothing to
+  repair.
+- The flow's layout of release 2.2's RTL has 563,100 um of routed wire at
+  800 MHz and 563,600 um at 850 MHz before the slew stage, 4% over release
+  2.1's layout (540,680 and 539,010 um). The mended RTL synthesizes to
+  45,169 cells against 46,463; where the longer wire lies was not traced.
 - The own checks' figures in the table below are the release run's; the
   new runs' own checks gave the same verdicts (flat shift hold fails, the
   rest pass), and their other figures were not copied here.
 - At 850 MHz the own clock tree, IR sum, offset hold and design figure
   checks and the RTL probes of `make signoff-eco` were not run to the end on
-  release 2.2's top (stopped for time); at 800 MHz they all pass. The cone
+  the ECO'd top (stopped for time); at 800 MHz they all pass. The cone
   comparison is not formal:
   random patterns decide which register inputs changed and where a cone is
   cut at a start gate, and they missed `record_valid` (listed by hand in
