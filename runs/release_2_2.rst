@@ -334,6 +334,13 @@ Pass 2 at 800 MHz shows the fault that the run of ``cd9e5ec`` met: the route aft
 pass 1 wired leaf_12's net again, and its sinks read 60.2 ps at TT on the
 new extraction, over the stage's aim, after pass 1 had read 55.6 ps on
 its estimate. Each pass's route took about 50 minutes (the stage 2,974 s).
+In run n's Vt-stage database of the 800 MHz top, which the slew stage
+starts from, ``u_output_fifo.staged_data[409]_reg`` (at 20.1, 206.8 um) is
+one of the 21 sinks of ``clkbuf_leaf_12_clock_fifo_tap_clk``
+(BUFx12_ASAP7_75t_L), and ``u_command_decoder.word[14]_reg``, sign-off's
+worst clock pin in run m, one of the 21 of ``clkbuf_leaf_26``, the leaf
+that pass 1 sized (read by odb calls on the database, the net and driver
+of each CLK pin; that short script is not in the repository).
 
 Sign-off (partitions and tops in ``make signoff``)::
 
@@ -384,5 +391,56 @@ Run n: ``make -k -j4 signoff`` and ``make -k -j4 signoff GRADE=850`` of
 ``95eefb2`` in a new clone with an empty ``build/``, side by side, on a
 new machine (runs channel-2.2-800-n, channel-2.2-850-n). Both partitions
 gave SIGNOFF PASS (30 checks) with every figure equal to their record
-rows. The top's route stage took 5,691 s. The tops were in their ECO stage
-when this was written.
+rows. The top's route stage took 5,691 s, its ECO stage 3,409 s and the
+slew stage 2,018 s and 2,240 s for its first two passes at 800 MHz. The
+slew stage wrote what run m's did, line for line::
+
+    800 MHz pass 1  clkbuf_leaf_26 59.4 to 55.6 ps, clkbuf_leaf_12 62.1 to 55.6 ps at TT; 4 cells changed, 8 nets routed again
+            pass 2  clkbuf_leaf_12 60.2 ps at TT, 2 far sinks moved to clock_slew_split_2_1 at (20.8, 206.7); 2 cells changed, 4 nets routed again
+            pass 3  clean: every register clock pin at or under 56.0 ps at TT, no long wire over 304.0 ps
+    850 MHz pass 1  0 clock leaves and 0 long wires repaired; 2 cells changed, 6 nets routed again
+            pass 2  clean; pass 3 not run
+
+A whole top sign-off takes about 100 minutes, so at 800 MHz the make run
+was stopped once its top's sign-off had started, and sign-off ran in
+groups into folders of their own::
+
+    signoff run signoff/cme_top.toml -j 8 --only clocks,electrical,slack,placement,routing,constrained,record --out ...
+    PASS  placement, electrical, slack, routing, constrained
+    PASS  clocks       10 of 10 items passed
+          slew/func/TT  54.32 ps (at most 60), u_command_decoder.word[14]_reg/CLK; 0 of 10803 pins over
+          slew/shift/TT 54.32 ps, the same pin
+    PASS  record       9 of 9 items passed
+    figures: cell_area_um2=8204.1 wire_length_um=5.6311e+05 setup_slack_ns=0.006226 hold_slack_ns=0.00378 timed_endpoints=45848
+    SIGNOFF PARTIAL cme_top (not signed off): 7 passed
+
+These figures equal run m's, and the renewed record holds them. The second
+group::
+
+    signoff run signoff/cme_top.toml -j 8 --only lock,size,structure,design,grid,crossings,lvs,equiv,sdc,exceptions,corners,parasitics,macros,bench,power,ir,record --out ...
+    PASS  lock, size, structure, design, crossings, equiv, bench, grid, parasitics, corners, macros, power, lvs, ir, exceptions, sdc
+    PASS  record       8 of 8 items passed
+    figures: bench_descriptors_per_cycle=1.884 bench_cycles=10188 synth_cells=45169 power_mw=132.17
+    SIGNOFF PARTIAL cme_top (not signed off): 17 passed
+
+So 23 of the 800 MHz top's 31 checks pass on run n's layout; ``drc``,
+``coverage``, ``mutants``, ``gatesim``, ``rtl``, ``levels``, ``goals`` and
+``faults`` were not run (``drc`` alone took 58 minutes at 850 MHz), and
+neither were the scan shift and own checks of that make run. Its RTL
+checks had passed before the stop: four-state (2,790 samples), BUCKETS,
+refusal, refusal race and resets-by-build.
+
+At 850 MHz the make run went on::
+
+    SIGNOFF PASS cme_top_850: 31 passed; not applicable: frozen, antenna, rebuilt
+    figures: bench_descriptors_per_cycle=1.84 synth_cells=45169 cell_area_um2=8269 wire_length_um=5.6364e+05
+      power_mw=139.25 setup_slack_ns=0.00681 hold_slack_ns=0.005075 timed_endpoints=45848
+    clocks: slew/func/TT and slew/shift/TT 52.19 ps (at most 60), host_data[85]_reg/CLK; 0 of 10803 pins over
+
+Scan shift of both levels (126 and 504 D pins held at X), four-state,
+BUCKETS, refusal, refusal race, resets-by-build and the four flat timing
+loads passed; the other own checks were still running when this was
+written.
+
+The 800 MHz top of run n, drawn by ``make picture``, is
+runs/cme_top_route_2_2_n.png.

@@ -146,6 +146,8 @@ top-2.2-800-m       top     slew ECO     +6.2       0        +3.8   0        0  
 top-2.2-850-m       top     slew ECO     +6.8       0        +5.1   0        0     8,269      release_2_2.rst
 channel-2.2-800-n   channel final        +27.9      0        +5.2   0        0     4,969      release_2_2.rst
 channel-2.2-850-n   channel final        +6.4       0        +5.1   0        0     5,003      release_2_2.rst
+top-2.2-800-n       top     slew ECO     +6.2       0        +3.8   0        0     8,204      release_2_2.rst
+top-2.2-850-n       top     slew ECO     +6.8       0        +5.1   0        0     8,269      release_2_2.rst
 =================== ======= ============ ========== ======== ====== ======== ===== ========== ===============================
 
 From the clock tree on, hold is the worst of SS and FF. The runs from
@@ -260,4 +262,6 @@ and the release runs release-channel-1.1 and release-top-1.1
 The 2.2 m runs are the ``make signoff`` of ``8482fd4`` from an empty build,
 the first layout of release 2.2's RTL by the flow, and the n runs the
 ``make signoff`` of ``95eefb2`` from a clean clone; both give sign-off's
-figures (release_2_2.rst, section Build from an empty checkout).
+figures (release_2_2.rst, section Build from an empty checkout). The top's
+DRC column in the m and n runs is sign-off's (run m; run n at 850 MHz);
+``drc`` was not run on top-2.2-800-n, whose 0 is the router's.

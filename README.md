@@ -12,34 +12,53 @@ four-way merge, a 1,024-word output FIFO and the command decoder. There are
 mend of `cme_counters`, put into its tops by a functional ECO at both
 grades and signed off at both (Status, below).
 
-![cme_top of release 2.1](runs/cme_top_route_2_1_small.png)
+![cme_top of release 2.2](runs/cme_top_route_2_2_n_small.png)
 
-The picture is the 800 MHz top of release 2.1 after its slew ECO and final
-stages (run top-2.1-800-s, layout at `d298ae6`, drawn by `make picture`;
-runs/release_2_1.rst): the output FIFO's four SRAMs on the west edge, the
+The picture is the 800 MHz top of release 2.2 as `make signoff` lays it
+out from an empty build (run n, `95eefb2`, drawn by `make picture`;
+runs/release_2_2.rst): the output FIFO's four SRAMs on the west edge, the
 four routed partitions along the south edge and the top's logic in the
 strip above them. Its 42 spare clusters stand in that strip, the FIFO band,
 the channels and the port-buffer strip, too small to pick out at this
-scale. runs/cme_top_route_2_2.png is the release 2.2 ECO's 800 MHz top.
+scale. runs/cme_top_route_2_2_n.png is the same at 1,200 pixels, and
+runs/cme_top_route_2_2.png is the release 2.2 ECO's 800 MHz top.
 
 ## Status
 
-**Release 2.2 at both grades: the ECO'd tops of release 2.1's layout give
-SIGNOFF PASS with `--release`; the flow's own layout of the mended RTL,
-built by `make signoff` from a clean checkout, is not yet signed off at the
-top.** A `make signoff` of `cd9e5ec` from a clean checkout failed the
-800 MHz top's clock slew at TT (60.217 ps against 60 ps at
-`u_output_fifo.staged_data[409]_reg/CLK`) and its wire-length record
-(563,100 um against 548,180 um). The slew stage now reads its own route
-again in up to three passes (`8482fd4`), and the tops' record rows were
-renewed from an empty-build run of `8482fd4` (run m) in which every other
-check passed (`95eefb2`). A `make signoff` of `95eefb2` from a clean clone
-and an empty `build/` (run n) was still running at this commit: both
-partitions gave SIGNOFF PASS (30 checks) with every figure equal to their
-record rows, and the tops were in their ECO stage, not yet signed off.
-Until run n ends, the last finished layouts of the tops are run m's, of
-`8482fd4`, whose sign-off failed `record` alone at both grades before the
-renewal (runs/release_2_2.rst, section Build from an empty checkout).
+**Release 2.2 is the flow's own layout of the mended RTL, built by `make
+signoff` of `95eefb2` from a clean clone and an empty `build/` (run n). At
+850 MHz it gives SIGNOFF PASS at both levels (31 checks at the top). At
+800 MHz the partition gives SIGNOFF PASS (30 checks) and the top passes
+every sign-off check that was run, `clocks` and `record` among them
+(23 of its 31 checks, in two runs of `--only`), but `drc`, `coverage`,
+`mutants`, `gatesim`, `rtl`, `levels`, `goals` and `faults` were not run
+and its whole sign-off run was not made, so the 800 MHz top
+of this layout is not signed off.** Figures in the table come from run n
+(runs/release_2_2.rst, section Build from an empty checkout); run n's
+sign-off figures equal those of run m, the empty-build run of `8482fd4`.
+
+| Target | Specification | 800 MHz | 850 MHz |
+|---|---|---|---|
+| Sign-off, partition | SIGNOFF PASS | PASS (30) | PASS (30) |
+| Sign-off, top | SIGNOFF PASS | not signed off: 23 checks pass in two `--only` runs, 8 not run | PASS (31) |
+| Clock slew at TT, every clock pin (sign-off) | <= 60 ps | 54.32 ps at `u_command_decoder.word[14]_reg/CLK`, 0 of 10,803 over | 52.19 ps at `host_data[85]_reg/CLK`, 0 of 10,803 over |
+| Wire length (sign-off, record) | within 2% of the record | 563,106 um (record 563,106) | 563,639 um (record 563,639) |
+| Setup at SS, hold (sign-off) | slack >= 0 | partition +27.9 ps, +5.2 ps; top +6.2 ps, +3.8 ps | partition +6.4 ps, +5.1 ps; top +6.8 ps, +5.1 ps |
+| Cell area, placed cells (top) | report | 8,204.1 um2, 52,173 | 8,269.0 um2, 52,698 |
+| Power at TT, workload (top with four partitions) | report | 132.17 mW | 139.25 mW |
+| Throughput | >= 1.86 and >= 1.75 | 1.884 descriptors a cycle | 1.840 descriptors a cycle |
+| Own checks, scan shift and probes of `make signoff` | pass | four-state, BUCKETS, refusal, refusal race and resets-by-build pass; scan shift and own checks not run in run n (the make run was stopped) | scan shift (both levels), four-state, BUCKETS, refusal, refusal race, resets-by-build and the four flat timing loads pass; the other own checks were still running at this commit |
+
+Run n's make run at 800 MHz was stopped once its top's sign-off had
+started, since a whole top run takes about 100 minutes and would not have
+ended in the time left; sign-off then ran in groups of checks into folders
+of their own. A `make signoff` of `cd9e5ec` from a clean checkout had
+failed the 800 MHz top's clock slew at TT (60.217 ps against 60 ps at
+`u_output_fifo.staged_data[409]_reg/CLK`, a sink of the tap clock's leaf 12)
+and its wire-length record (563,100 um against 548,180 um). The slew stage
+now reads its own route again in up to three passes (`8482fd4`), and the
+tops' record rows were renewed (`95eefb2`) from the empty-build run m of
+`8482fd4`, in which every other check passed.
 
 The ECO'd tops' figures below come from the third ECO run (layout at
 `fa2642e` for 800 MHz; 850 MHz as runs/release_2_2.rst, section ECO
@@ -248,7 +267,10 @@ start) and its stage reports (runs/eco_guard_limit.rst).
 
 Done for release 2.2: the slew stage in up to three passes, each on the
 route of the one before, and the tops' record rows renewed from the flow's
-layout of the mended RTL (run m); the locked code-31 flag mend in the RTL, `make
+layout of the mended RTL (run m); a `make signoff` of `95eefb2` from a
+clean clone giving SIGNOFF PASS at 850 MHz at both levels and, at 800 MHz,
+at the partition and on the 23 top checks that were run (run n); the
+locked code-31 flag mend in the RTL, `make
 refusal-race` with its fault in sign-off and CI, the functional ECO at both
 grades, both ECO'd tops' `--release` SIGNOFF PASS, the flat shift hold on
 both ECO'd tops and the hand-off at both grades. Done for release 2.1: the
@@ -265,6 +287,12 @@ and the ECO route in a new session (runs/release_2_0.rst).
 
 Open, each listed with its reason:
 
+- The 800 MHz top of run n is not signed off: sign-off's `drc`,
+  `coverage`, `mutants`, `gatesim`, `rtl`, `levels`, `goals` and `faults`
+  were not run on it, nor its scan shift and own checks, because the make
+  run was stopped for time (runs/release_2_2.rst). In run m, on a layout
+  with the same sign-off figures, the top's whole run passed every check
+  but `record`, which was then renewed.
 - The slew stage reads the routes of its first two passes again; a repair
   made in its third pass is routed and then read only by sign-off. In run m
   the third pass at 800 MHz and the second at 850 MHz found nothing to
