@@ -423,10 +423,17 @@ group::
     figures: bench_descriptors_per_cycle=1.884 bench_cycles=10188 synth_cells=45169 power_mw=132.17
     SIGNOFF PARTIAL cme_top (not signed off): 17 passed
 
-So 23 of the 800 MHz top's 31 checks pass on run n's layout; ``drc``,
-``coverage``, ``mutants``, ``gatesim``, ``rtl``, ``levels``, ``goals`` and
-``faults`` were not run (``drc`` alone took 58 minutes at 850 MHz), and
-neither were the scan shift and own checks of that make run. Its RTL
+A third group, ``--only coverage,mutants,gatesim,rtl,levels,goals,faults``,
+passed coverage, gatesim, rtl, mutants, levels and faults and failed
+``goals``, which found neither of its figures in that group::
+
+    bench_descriptors_per_cycle error this run measured no figure bench_descriptors_per_cycle
+    die_area_um2 error this run measured no figure die_area_um2
+
+So 29 of the 800 MHz top's 31 checks pass on run n's layout; ``goals`` was
+not judged on a run that measured its figures, ``drc`` was not run
+(``drc`` alone took 58 minutes at 850 MHz), and neither were the scan
+shift and own checks of that make run. Its RTL
 checks had passed before the stop: four-state (2,790 samples), BUCKETS,
 refusal, refusal race and resets-by-build.
 
@@ -439,8 +446,9 @@ At 850 MHz the make run went on::
 
 Scan shift of both levels (126 and 504 D pins held at X), four-state,
 BUCKETS, refusal, refusal race, resets-by-build and the four flat timing
-loads passed; the other own checks were still running when this was
-written.
+loads passed, and the make run ended with exit 0 after the rest of the
+own checks (design figures, IR sum 0.826% and 1.144%, offset hold, spare
+checks).
 
 The 800 MHz top of run n, drawn by ``make picture``, is
 runs/cme_top_route_2_2_n.png.

@@ -27,12 +27,14 @@ runs/cme_top_route_2_2.png is the release 2.2 ECO's 800 MHz top.
 
 **Release 2.2 is the flow's own layout of the mended RTL, built by `make
 signoff` of `95eefb2` from a clean clone and an empty `build/` (run n). At
-850 MHz it gives SIGNOFF PASS at both levels (31 checks at the top). At
+850 MHz it gives SIGNOFF PASS at both levels (31 checks at the top), and
+the whole `make signoff GRADE=850` passes. At
 800 MHz the partition gives SIGNOFF PASS (30 checks) and the top passes
 every sign-off check that was run, `clocks` and `record` among them
-(23 of its 31 checks, in two runs of `--only`), but `drc`, `coverage`,
-`mutants`, `gatesim`, `rtl`, `levels`, `goals` and `faults` were not run
-and its whole sign-off run was not made, so the 800 MHz top
+(29 of its 31 checks, in three runs of `--only`), but `drc` was not run,
+`goals` failed in the one group that held it because that group measured
+neither of its figures (throughput and die area, read in the other
+groups), and its whole sign-off run was not made, so the 800 MHz top
 of this layout is not signed off.** Figures in the table come from run n
 (runs/release_2_2.rst, section Build from an empty checkout); run n's
 sign-off figures equal those of run m, the empty-build run of `8482fd4`.
@@ -40,14 +42,14 @@ sign-off figures equal those of run m, the empty-build run of `8482fd4`.
 | Target | Specification | 800 MHz | 850 MHz |
 |---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | PASS (30) | PASS (30) |
-| Sign-off, top | SIGNOFF PASS | not signed off: 23 checks pass in two `--only` runs, 8 not run | PASS (31) |
+| Sign-off, top | SIGNOFF PASS | not signed off: 29 checks pass in three `--only` runs; `drc` not run, `goals` failed for want of its figures in its group | PASS (31) |
 | Clock slew at TT, every clock pin (sign-off) | <= 60 ps | 54.32 ps at `u_command_decoder.word[14]_reg/CLK`, 0 of 10,803 over | 52.19 ps at `host_data[85]_reg/CLK`, 0 of 10,803 over |
 | Wire length (sign-off, record) | within 2% of the record | 563,106 um (record 563,106) | 563,639 um (record 563,639) |
 | Setup at SS, hold (sign-off) | slack >= 0 | partition +27.9 ps, +5.2 ps; top +6.2 ps, +3.8 ps | partition +6.4 ps, +5.1 ps; top +6.8 ps, +5.1 ps |
 | Cell area, placed cells (top) | report | 8,204.1 um2, 52,173 | 8,269.0 um2, 52,698 |
 | Power at TT, workload (top with four partitions) | report | 132.17 mW | 139.25 mW |
 | Throughput | >= 1.86 and >= 1.75 | 1.884 descriptors a cycle | 1.840 descriptors a cycle |
-| Own checks, scan shift and probes of `make signoff` | pass | four-state, BUCKETS, refusal, refusal race and resets-by-build pass; scan shift and own checks not run in run n (the make run was stopped) | scan shift (both levels), four-state, BUCKETS, refusal, refusal race, resets-by-build and the four flat timing loads pass; the other own checks were still running at this commit |
+| Own checks, scan shift and probes of `make signoff` | pass | four-state, BUCKETS, refusal, refusal race and resets-by-build pass; scan shift and own checks not run in run n (the make run was stopped) | `make signoff GRADE=850` exit 0: scan shift (both levels), own checks (flat timing, design figures, IR sum, offset hold, spare checks among them), four-state, BUCKETS, refusal, refusal race and resets-by-build pass |
 
 Run n's make run at 800 MHz was stopped once its top's sign-off had
 started, since a whole top run takes about 100 minutes and would not have
@@ -269,7 +271,7 @@ Done for release 2.2: the slew stage in up to three passes, each on the
 route of the one before, and the tops' record rows renewed from the flow's
 layout of the mended RTL (run m); a `make signoff` of `95eefb2` from a
 clean clone giving SIGNOFF PASS at 850 MHz at both levels and, at 800 MHz,
-at the partition and on the 23 top checks that were run (run n); the
+at the partition and on 29 top checks (run n); the
 locked code-31 flag mend in the RTL, `make
 refusal-race` with its fault in sign-off and CI, the functional ECO at both
 grades, both ECO'd tops' `--release` SIGNOFF PASS, the flat shift hold on
@@ -287,9 +289,9 @@ and the ECO route in a new session (runs/release_2_0.rst).
 
 Open, each listed with its reason:
 
-- The 800 MHz top of run n is not signed off: sign-off's `drc`,
-  `coverage`, `mutants`, `gatesim`, `rtl`, `levels`, `goals` and `faults`
-  were not run on it, nor its scan shift and own checks, because the make
+- The 800 MHz top of run n is not signed off: sign-off's `drc` was not
+  run on it, `goals` failed in a group of checks that measured neither of
+  its figures, and its scan shift and own checks were not run, because the make
   run was stopped for time (runs/release_2_2.rst). In run m, on a layout
   with the same sign-off figures, the top's whole run passed every check
   but `record`, which was then renewed.
